@@ -81,3 +81,14 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"  # FIGURE symbols_per_cycle of the workload run
 min = 0.5
+
+# Outline, fixed at RTL freeze: the 4:1 rectangle between the two neighbours, base and final drop alike
+[[goal]]
+figure = "die_area_um2"             # die of 3,893.44 x 990.08 um declared at RTL freeze, no larger
+max = 3855000
+
+[[goal]]
+figure = "die_aspect_ratio"         # the die, as the neighbours see it, is 4:1 within 1%
+value = "die_width_um / die_height_um"
+min = 3.96
+max = 4.04
