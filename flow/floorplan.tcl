@@ -38,25 +38,25 @@ set tap [$db findMaster $tap_master]
 set tap_share [expr {[um [$tap getWidth]] / (2.0 * $tap_distance)}]
 
 # CORE
-# The core keeps the aspect ratio. It holds the cells at the target utilization once placed,
-# unless the macro row needs more width, and then the row sets it.
+# The die keeps the aspect ratio, since the die is the rectangle that the neighbours see. The core
+# holds the cells at the target utilization once placed, unless the macro row needs more width, and
+# then the row sets it. The height is rounded down to whole rows, so the die is never less than 4:1.
 set sram [$db findMaster $sram_master]
 set macro_width [um [$sram getHeight]]
 set macro_height [um [$sram getWidth]]
 set free_area [expr {$cell_area * $placement_growth / ($utilization - $tap_share)}]
 set area_height [expr {sqrt(($free_area + $macro_area) / $aspect_ratio)}]
 set row_width [expr {8 * $macro_width + 4 * $channel_width + 2 * $back_gap + $centre_min}]
-set core_height [expr {max($area_height, $row_width / $aspect_ratio)}]
-set core_rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(round($aspect_ratio * $core_height / $site_width))}]
+set core_sites [expr {int(ceil(max($row_width, $aspect_ratio * $area_height) / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_rows [expr {int(floor(($die_width / $aspect_ratio - 2 * $core_margin_y) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set expected [expr {$cell_area * $placement_growth / ($core_width * $core_height - $macro_area) + $tap_share}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um set by the %s, utilization about %.1f%%" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um set by the %s, die %.2f x %.2f um (%.3f:1), utilization about %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {$area_height * $aspect_ratio >= $row_width ? "cell area" : "macro row"}] \
-    [expr {100 * $expected}]]
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {100 * $expected}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -8,7 +8,7 @@ set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd_
 # FLOORPLAN
 set utilization 0.425                  ;# standard-cell area over core area less macro area
 set placement_growth 1.07              ;# cell area that placement and its repairs add, as measured
-set aspect_ratio 4.0                   ;# core width over core height
+set aspect_ratio 4.0                   ;# die width over die height
 set core_margin_x 10.12                ;# die edge to core, 22 sites
 set core_margin_y 10.88                ;# die edge to core, 4 rows
 set north_gap 15.0                     ;# macro row to the north core edge, for the port-1 ties

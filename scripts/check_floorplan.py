@@ -200,8 +200,9 @@ def check_utilization(design, masters, settings, report):
           f"macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f}% within {100 * UTILIZATION_TOLERANCE:.1f} points of {100 * target:.1f}%")
-    ratio = (core[2] - core[0]) / (core[3] - core[1])
-    report.check("aspect_ratio", abs(ratio - number(settings, "aspect_ratio")) < 0.01, f"core aspect ratio {ratio:.3f}")
+    die = design["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    report.check("aspect_ratio", abs(ratio - number(settings, "aspect_ratio")) < 0.01, f"die aspect ratio {ratio:.3f}")
 
 
 def find_macros(design, masters, settings):
