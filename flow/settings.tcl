@@ -55,7 +55,7 @@ set clock_layers met3-met4
 # Share of each layer's tracks held back from global routing. The global router ends its rip-up
 # while the edges over the adjusted capacity still have free tracks, so larger reserves left a few
 # tracks of overflow that it never worked off. met1 and met2 keep a reserve for pin access.
-set layer_adjustment {met1 0.1 met2 0.2 met3 0.0 met4 0.0}
+set layer_adjustment {met1 0.1 met2 0.15 met3 0.0 met4 0.0}
 set trial_fanout_limit 1000            ;# nets with more pins wait for the clock tree
 
 # CLOCK TREE

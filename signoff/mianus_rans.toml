@@ -4,44 +4,40 @@ design = "design.json"
 [power]
 # Both ends of every met5 strap, where the chip's rails join the block
 sources.VDD = [
-    ["met5", 11.12, 970.70],
-    ["met5", 3882.32, 970.70],
-    ["met5", 11.12, 957.63],
-    ["met5", 3882.32, 957.63],
-    ["met5", 11.12, 285.79],
-    ["met5", 3882.32, 285.79],
-    ["met5", 11.12, 250.88],
-    ["met5", 3882.32, 250.88],
+    ["met5", 11.12, 950.30],
+    ["met5", 3881.86, 950.30],
+    ["met5", 11.12, 938.59],
+    ["met5", 3881.86, 938.59],
+    ["met5", 11.12, 266.75],
+    ["met5", 3881.86, 266.75],
     ["met5", 11.12, 210.88],
-    ["met5", 3882.32, 210.88],
+    ["met5", 3881.86, 210.88],
     ["met5", 11.12, 170.88],
-    ["met5", 3882.32, 170.88],
+    ["met5", 3881.86, 170.88],
     ["met5", 11.12, 130.88],
-    ["met5", 3882.32, 130.88],
+    ["met5", 3881.86, 130.88],
     ["met5", 11.12, 90.88],
-    ["met5", 3882.32, 90.88],
+    ["met5", 3881.86, 90.88],
     ["met5", 11.12, 50.88],
-    ["met5", 3882.32, 50.88],
+    ["met5", 3881.86, 50.88],
 ]
 sources.VSS = [
-    ["met5", 11.12, 974.10],
-    ["met5", 3882.32, 974.10],
-    ["met5", 11.12, 961.03],
-    ["met5", 3882.32, 961.03],
-    ["met5", 11.12, 282.39],
-    ["met5", 3882.32, 282.39],
-    ["met5", 11.12, 230.88],
-    ["met5", 3882.32, 230.88],
+    ["met5", 11.12, 953.70],
+    ["met5", 3881.86, 953.70],
+    ["met5", 11.12, 941.99],
+    ["met5", 3881.86, 941.99],
+    ["met5", 11.12, 263.35],
+    ["met5", 3881.86, 263.35],
     ["met5", 11.12, 190.88],
-    ["met5", 3882.32, 190.88],
+    ["met5", 3881.86, 190.88],
     ["met5", 11.12, 150.88],
-    ["met5", 3882.32, 150.88],
+    ["met5", 3881.86, 150.88],
     ["met5", 11.12, 110.88],
-    ["met5", 3882.32, 110.88],
+    ["met5", 3881.86, 110.88],
     ["met5", 11.12, 70.88],
-    ["met5", 3882.32, 70.88],
+    ["met5", 3881.86, 70.88],
     ["met5", 11.12, 30.88],
-    ["met5", 3882.32, 30.88],
+    ["met5", 3881.86, 30.88],
 ]
 
 [files]
