@@ -320,3 +320,81 @@ clock, with the clock running.
 After the last release, ``s_axis_tready`` rises within 20 ``parser_clk`` cycles, and the
 first beat offered in that cycle is accepted. The packet-start mark of the first beat after a
 parser reset is set, so that packet is decoded normally.
+
+Format revision
+---------------
+
+The revision (sign-off level ``mianus_rans_crc``) keeps every port, packet and beat of the base
+and adds the check words and the trailer that the specification gives (section Format
+revision). What changes at the ports is listed here.
+
+Block packet
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 31:24
+     - type, ``8'hB0``
+   * - 1 to LANES
+     - 31:0
+     - check word of lane ``beat - 1``: the expected CRC-32C of its segment
+   * - LANES + 1 onward
+     - 31:0
+     - two stream words each, as in the base
+
+A block packet whose tlast comes on a check word, or on the header, ends as an underrun at the
+block's start (status beat 1, lane = the lowest lane whose check word is missing), followed by
+the trailer. A block packet whose tlast comes on the last check word carries no stream word,
+which is well-formed only if every segment is empty.
+
+Trailer beat
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - trailer beat
+   * - ``m_axis_tdata``
+     - bits 7:0 CRC mask, bits 15:8 end-state mask (bit ``i`` for lane ``i``, bits at and above
+       ``LANES`` are 0), bits 31:16 are 0
+   * - ``m_axis_tkeep``
+     - ``4'b1111``
+   * - ``m_axis_tid``
+     - 0
+   * - ``m_axis_tuser``
+     - ``2'b11``
+   * - ``m_axis_tlast``
+     - 1
+
+``m_axis_tuser`` tells the three kinds of beat apart: bit 1 low is a symbol beat, ``2'b10`` a
+status beat and ``2'b11`` the trailer. A writer that looks only at bit 1 sees the trailer as one
+more beat to check, which is what the revision intends.
+
+Order and resets
+~~~~~~~~~~~~~~~~
+
+Every block that starts ends with its trailer, and the trailer is the block's last beat: after
+its symbol beats, after the partly filled beats of a block cut short, and after its status beat.
+The next packet's first beat, of any kind, comes after the trailer. Backpressure changes only the
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - trailer
+   * - ``core_rst_n`` low at any point of a block or of its trailer
+     - no trailer: every beat not yet accepted is lost, as in the base, and ``m_axis_tvalid``
+       falls at once; decoding starts again at the next packet after release
+   * - ``parser_rst_n`` low while a block is in progress, its check words included
+     - the block ends with status beat 5, then the trailer, with both bits set for every lane
+       whose segment had not ended
+   * - ``parser_rst_n`` low after the block's last lane has finished, or while its trailer waits
+       or is on the port
+     - no effect: the trailer is sent unchanged

@@ -410,3 +410,86 @@ the die 3,893.44 x 990.08 um (3.8548 mm2), 10.12 um and 10.88 um of margin on ea
 macro row with 100 um channels sets the width, and the 4:1 ratio the height. A global route of
 that outline carries every net with no overflow (see the routed layout's run record). The final
 drop keeps this outline, the pins and the macro placement.
+
+Format revision
+---------------
+
+The next archive format revision adds three checks to every block: a CRC-32C over each lane's
+decoded segment, a check that each lane ends its segment in the encoder's initial state, and an
+error trailer beat on the output stream. The base tapes out without it. The revision is a second
+configuration of the same top module, ``mianus_rans`` with the same ports, delivered as an RTL
+patch in ``eco/`` and closed as the sign-off level ``mianus_rans_crc`` in the base's outline,
+pins and macro placement. The ports and beats are given in :doc:`interface` (section Format
+revision).
+
+Check words
+~~~~~~~~~~~
+
+In the revision a block packet carries, between its header and its stream words, ``LANES`` check
+words of 32 bits, one beat each, lane 0 first. Each holds the expected CRC-32C of that lane's
+segment. Every lane has one, also a lane whose segment is empty. The packet decoder reads them
+after it accepts the header and before the block starts, and keeps them in the working set with
+the segment lengths. The stream words follow exactly as in the base.
+
+CRC
+~~~
+
+The CRC is CRC-32C (Castagnoli): polynomial ``0x1EDC6F41``, input and output reflected (the
+register shifts right with ``0x82F63B78``), initial value ``0xFFFFFFFF`` and final XOR
+``0xFFFFFFFF``. Its check value, over the nine ASCII bytes ``123456789``, is ``0xE3069283``. It
+covers the output bytes of the lane's segment, one byte a symbol, mapped through the block's
+symbol map, in decoding order: exactly the bytes that the lane's symbol beats carry. The CRC of
+an empty segment is ``0x00000000``. The check word holds the CRC as a 32-bit number, bit 0 of
+the CRC in bit 0 of the word.
+
+End state
+~~~~~~~~~
+
+The encoder starts every lane at ``x = 2^16``, so a lane that decodes its whole segment from a
+well-formed stream ends at ``x = 2^16`` after its last symbol's renormalization. The revision
+compares each lane's state with ``0x00010000`` after the round in which its segment ends. A lane
+with an empty segment has no state to compare and never fails this check.
+
+Trailer
+~~~~~~~
+
+Every block that starts, that is every block header accepted while the shadow set is valid,
+ends with exactly one trailer beat. It carries two masks with one bit a lane (bit ``i`` for lane
+``i``): the CRC mask and the end-state mask. A lane's CRC bit is set when its segment ended and
+its CRC differs from its check word, and its end-state bit when its segment ended in another
+state than ``2^16``. A lane whose segment an underrun or a parser reset cut has both bits set.
+A lane with an empty segment has its CRC bit set only if its check word is not 0. A clean block
+gives a trailer with both masks 0.
+
+The trailer is the block's last beat: it follows the block's symbol beats and, for a block that
+an underrun or a parser reset ended, the status beat. A packet that does not start a block (a
+configuration packet, a block packet without a valid configuration, an unknown type) gives no
+trailer. A block packet that ends within its check words ends as an underrun at the block's
+start: no round runs, status beat 1 names the lowest lane whose check word is missing, and the
+trailer flags every lane whose segment is not empty.
+
+Units in the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - packet decoder
+     - reads the ``LANES`` check words after the header into the working set
+   * - lane
+     - compares its state with ``2^16`` when its segment ends and holds the result for the block
+   * - CRC unit (``u_crc``, beside the packer)
+     - one CRC-32C register a lane, updated with the mapped byte of each symbol that the lane
+       pushes, one byte a cycle; compares with the check word at the segment's end
+   * - output packer
+     - queues the trailer beat after the block's last beat
+   * - round sequencer
+     - ends a block only after the trailer is queued
+
+The CRC register of a lane updates in the cycle after the lane pushes its symbol in P7, so each
+lane has seven cycles for one byte and the update is a single 8-bit step of the reflected CRC.
+The revision adds about 8% to the base's logic, beside the packer, in the strip that the base
+leaves around it. Block start takes ``LANES`` more FIFO reads, within the 600-cycle budget of
+the throughput table, and a block takes one more output beat.
