@@ -123,3 +123,80 @@ it. Bench runs are named as in :doc:`verification`.
      - After the block ends, entries up to its tlast are discarded; a header is accepted only at
        a marked entry.
      - ``test=malformed``
+
+Format revision
+---------------
+
+The plan of the format revision (the specification's and the interface's sections Format
+revision, as first written) was reviewed the same way, by reading only the requirements and the
+plan and working cases through it. The rows V1 to V9 are its findings. The fixes are in both
+documents now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A block packet of four empty segments ends on its last check word. The block-end rule
+       discards entries up to a tlast that the refill has not taken, so the next packet is
+       dropped.
+     - high
+     - A tlast that the packet decoder reads among the check words ends the packet; nothing
+       further is discarded.
+     - ``underrun`` and ``segments`` cases of the revision (all-empty block, then a good block)
+   * - V2
+     - An underrun on a lane's last symbol: its segment is both cut and ended, and its state
+       holds a word that does not exist.
+     - medium
+     - The lane that lacked the word is cut (both bits); a lane that ended in that round with
+       the word it needed is compared as usual.
+     - ``underrun`` case of the revision, model tests
+   * - V3
+     - A parser reset near a block's last round: whether the block ends normally or with status
+       5, and which lanes count as cut, is not defined at the ports.
+     - medium
+     - The block ends after the round running when the core sees the reset; lanes that ended in
+       it are compared; near the last round either outcome may come, each following the table.
+     - ``test=parser_reset`` and the parser reset in each cycle of a trailer
+   * - V4
+     - Empty lanes in a block cut during its check words: a stale check word from the last
+       block, and a contradiction between "every non-empty lane" and the empty-lane rule.
+     - medium
+     - Check words are cleared at the header; the empty-lane row of the trailer table holds in
+       every case.
+     - ``underrun`` case of the revision (cut in the check words with empty lanes), model tests
+   * - V5
+     - The pad word of an odd-length packet can be taken by a lane, so no underrun is reported.
+     - medium
+     - The packet's last beat bounds the stream and the pad counts as a stream word; the end
+       state shows the fault.
+     - model tests (pad taken)
+   * - V6
+     - The revision's plan claimed it fits "with room to spare" but gave no utilization, while
+       46% cannot be met in the outline.
+     - medium
+     - The revision's utilization is stated and its miss listed as an open item of its own.
+     - floorplan check of the revision's placed and final layouts
+   * - V7
+     - A writer that reads only ``m_axis_tuser[1]`` decodes the masks as a status code and lane
+       (lane 0 failing both checks reads as "underrun, lane 1").
+     - low
+     - The trailer carries code 6 in bits 7:0 and the masks in bits 23:16 and 31:24.
+     - every revision run (trailer beats compared in full)
+   * - V8
+     - A block cut on its header with leading empty lanes names an empty lane in status beat 1.
+     - low
+     - Status beat 1 names the lowest lane whose segment is not empty; with every segment empty
+       the block ends normally.
+     - ``underrun`` case of the revision
+   * - V9
+     - "Block start" had two meanings, and an implementation that starts the refill at the
+       header takes check word 0 as stream words.
+     - low
+     - The block starts at its header; the refill takes entries only after the last check word.
+     - every revision run (non-zero check words)

@@ -347,10 +347,12 @@ Block packet
      - 31:0
      - two stream words each, as in the base
 
-A block packet whose tlast comes on a check word, or on the header, ends as an underrun at the
-block's start (status beat 1, lane = the lowest lane whose check word is missing), followed by
-the trailer. A block packet whose tlast comes on the last check word carries no stream word,
-which is well-formed only if every segment is empty.
+A block packet whose tlast comes on the header or on a check word other than the last leaves
+the missing check words at 0. Unless every segment is empty, it ends as an underrun at the
+block's start (status beat 1 naming the lowest lane whose segment is not empty), followed by the
+trailer. A block packet whose tlast comes on the last check word carries no stream word, which is
+well-formed only if every segment is empty. The refill unit reads a block's entries only after
+its last check word.
 
 Trailer beat
 ~~~~~~~~~~~~
@@ -361,8 +363,8 @@ Trailer beat
    * - field
      - trailer beat
    * - ``m_axis_tdata``
-     - bits 7:0 CRC mask, bits 15:8 end-state mask (bit ``i`` for lane ``i``, bits at and above
-       ``LANES`` are 0), bits 31:16 are 0
+     - bits 7:0 code 6, bits 15:8 are 0, bits 23:16 CRC mask, bits 31:24 end-state mask (bit
+       ``i`` of a mask for lane ``i``, bits at and above ``LANES`` 0)
    * - ``m_axis_tkeep``
      - ``4'b1111``
    * - ``m_axis_tid``
@@ -373,8 +375,8 @@ Trailer beat
      - 1
 
 ``m_axis_tuser`` tells the three kinds of beat apart: bit 1 low is a symbol beat, ``2'b10`` a
-status beat and ``2'b11`` the trailer. A writer that looks only at bit 1 sees the trailer as one
-more beat to check, which is what the revision intends.
+status beat and ``2'b11`` the trailer. A writer that looks only at bit 1 and bits 7:0 sees code
+6, which no status beat uses.
 
 Order and resets
 ~~~~~~~~~~~~~~~~
@@ -393,8 +395,9 @@ timing.
      - no trailer: every beat not yet accepted is lost, as in the base, and ``m_axis_tvalid``
        falls at once; decoding starts again at the next packet after release
    * - ``parser_rst_n`` low while a block is in progress, its check words included
-     - the block ends with status beat 5, then the trailer, with both bits set for every lane
-       whose segment had not ended
+     - the block ends with status beat 5 after the round that runs when the core sees the reset,
+       then the trailer, with both bits set for every lane whose segment had not ended; near the
+       block's last round the block may instead end normally, as the specification says
    * - ``parser_rst_n`` low after the block's last lane has finished, or while its trailer waits
        or is on the port
      - no effect: the trailer is sent unchanged

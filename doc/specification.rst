@@ -427,9 +427,12 @@ Check words
 
 In the revision a block packet carries, between its header and its stream words, ``LANES`` check
 words of 32 bits, one beat each, lane 0 first. Each holds the expected CRC-32C of that lane's
-segment. Every lane has one, also a lane whose segment is empty. The packet decoder reads them
-after it accepts the header and before the block starts, and keeps them in the working set with
-the segment lengths. The stream words follow exactly as in the base.
+segment. Every lane has one, also a lane whose segment is empty. The block starts when its header
+is accepted, as in the base. The check words are cleared to 0 then, and the packet decoder reads
+them next and keeps them in the working set with the segment lengths. The refill unit takes the
+packet's entries only after the last check word, so the stream words follow exactly as in the
+base. A tlast that the packet decoder reads among the check words ends the packet, and nothing
+further is discarded for it.
 
 CRC
 ~~~
@@ -455,18 +458,50 @@ Trailer
 
 Every block that starts, that is every block header accepted while the shadow set is valid,
 ends with exactly one trailer beat. It carries two masks with one bit a lane (bit ``i`` for lane
-``i``): the CRC mask and the end-state mask. A lane's CRC bit is set when its segment ended and
-its CRC differs from its check word, and its end-state bit when its segment ended in another
-state than ``2^16``. A lane whose segment an underrun or a parser reset cut has both bits set.
-A lane with an empty segment has its CRC bit set only if its check word is not 0. A clean block
-gives a trailer with both masks 0.
+``i``): the CRC mask and the end-state mask. A block is in progress from its header until its
+trailer is queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - CRC bit
+     - end-state bit
+   * - segment ended
+     - CRC differs from the check word
+     - state differs from ``2^16``
+   * - segment cut: still active when an underrun or a parser reset ended the block, or the lane
+       that lacked a word in the round of an underrun
+     - 1
+     - 1
+   * - segment empty
+     - check word not 0
+     - 0
+
+A lane whose segment ends in the round that an underrun or a parser reset ends, and that took
+the word it needed, has ended, and is compared as usual. A clean block gives a trailer with both
+masks 0. The masks are sent as the interface gives them, beside a code of their own (6), so that
+a writer that reads only ``m_axis_tuser[1]`` sees a code that no status beat uses.
 
 The trailer is the block's last beat: it follows the block's symbol beats and, for a block that
 an underrun or a parser reset ended, the status beat. A packet that does not start a block (a
 configuration packet, a block packet without a valid configuration, an unknown type) gives no
-trailer. A block packet that ends within its check words ends as an underrun at the block's
-start: no round runs, status beat 1 names the lowest lane whose check word is missing, and the
-trailer flags every lane whose segment is not empty.
+trailer.
+
+A block packet that ends before its last check word leaves the missing check words at 0. If every
+segment is empty the block then ends normally. Otherwise it ends as an underrun at the block's
+start: no round runs, status beat 1 names the lowest lane whose segment is not empty, and every
+such lane is cut. A parser reset while the check words are read ends the block the same way,
+with status beat 5.
+
+The core sees a parser reset a few core_clk cycles after the pin, through the reset synchronizer
+and the stop handshake, and the block ends after the round that is running then. A reset near a
+block's last round can therefore end the block normally or with status beat 5, depending on the
+phase between the clocks. Either outcome follows the table above.
+
+The packet's last beat bounds the stream. Its upper word, the pad of a packet with an odd number
+of stream words, counts as a stream word: a lane that takes it has no underrun, and its end state
+shows the fault.
 
 Units in the revision
 ~~~~~~~~~~~~~~~~~~~~~
@@ -492,4 +527,7 @@ The CRC register of a lane updates in the cycle after the lane pushes its symbol
 lane has seven cycles for one byte and the update is a single 8-bit step of the reflected CRC.
 The revision adds about 8% to the base's logic, beside the packer, in the strip that the base
 leaves around it. Block start takes ``LANES`` more FIFO reads, within the 600-cycle budget of
-the throughput table, and a block takes one more output beat.
+the throughput table, and a block takes one more output beat. The utilization figure of the
+requirement for the revision, 46%, is missed as the base's 42.5% is (section Planned size): at
+about 8% more cell area the revision comes near 19% of the same outline, and the miss stays an
+open item of its own.
