@@ -4,9 +4,11 @@ SHELL := /bin/bash
 
 # DESIGN
 TOP := mianus_rans
+LEVEL ?= $(TOP)
 LANES := 4
 THREADS := 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BENCH_FILES ?= tb/mianus_rans_tb.sv
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -27,22 +29,25 @@ FLOW_DIR := build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 SRAM_LIB := $(FLOW_DIR)/views/$(SRAM).lib
 SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
+FLOORPLAN_STAGE ?= floorplan
+FLOORPLAN_INPUTS ?=
+BASE_FLOORPLAN := build/flow/1_floorplan_frozen.def
 SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(RC_MAX_RULES) $(RC_MIN_RULES)
 FLOW_COMMON = flow/open.tcl flow/settings.tcl $(CONSTRAINTS) $(KIT_VIEWS) $(SRAM_LIB) $(SRAM_LEF) $(LAYOUT_HOOKS)
 
-export TOP LANES THREADS RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LIB SRAM_LEF
+export TOP LEVEL LANES THREADS RTL_FILES BENCH_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LIB SRAM_LEF
 export RC_MAX_RULES RC_MIN_RULES
-export FLOW_DIR SYNTH_DIR SYNTH_SDC FLOW_SDC
+export FLOW_DIR SYNTH_DIR SYNTH_SDC FLOW_SDC BASE_FLOORPLAN
 
 include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: all synth floorplan place trial cts groute antenna route eco final gds signoff-files picture check-floorplan check-placed ci own-checks signoff clean FORCE
+.PHONY: crc-source all synth floorplan place trial cts groute antenna route eco final gds signoff-files picture check-floorplan check-placed ci own-checks signoff clean FORCE
 all: signoff-files picture
 
 synth: $(SYNTH_DIR)/synth.v
@@ -100,7 +105,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(ROUTE) -log $(FLOW_DIR)/logs/$(1).log flow/$(2).tcl
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v))
+$(eval $(call stage,1_floorplan,$(FLOORPLAN_STAGE),$(SYNTH_DIR)/synth.v $(FLOORPLAN_INPUTS)))
 $(eval $(call stage,2_power_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_taps_ties,taps_ties,$(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_taps_ties.odb))
@@ -132,7 +137,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py $(LEFS) $(CELL_G
 
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
-	python3 scripts/check_floorplan.py flow/settings.tcl $< $(LEFS)
+	python3 scripts/check_floorplan.py flow/settings.tcl $< $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
 
 picture: runs/placement.png runs/congestion.png runs/layout.png
 
@@ -158,19 +163,56 @@ check-placed: $(FLOW_DIR)/8_detail_place.odb flow/check_placed.tcl
 ci:
 	scripts/ci.sh
 
+# FINAL RTL DROP
+# The revision is the base's RTL and bench with the patches in eco/ applied to a copy. It runs
+# through the same stages in its own folder, from the base's floorplan with the standard cells
+# taken out, so that the outline, pins, macros and keep-outs stay. crc-NAME makes NAME for it.
+CRC_DIR := build/crc
+CRC_SOURCE := $(CRC_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(CRC_DIR)/source.sum: $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES) FORCE
+	$(write_sum)
+
+$(CRC_SOURCE)/patched: $(CRC_DIR)/source.sum
+	rm -rf $(CRC_SOURCE)
+	mkdir -p $(CRC_SOURCE)
+	cp -r rtl tb $(CRC_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(CRC_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(BASE_FLOORPLAN): $(FLOW_DIR)/1_floorplan.odb flow/frozen_floorplan.tcl
+	$(ROUTE) -log $(FLOW_DIR)/logs/frozen_floorplan.log flow/frozen_floorplan.tcl
+
+CRC_MAKE = $(MAKE) LEVEL=mianus_rans_crc FLOW_DIR=$(CRC_DIR)/flow CHECK_BUILD=$(CRC_DIR) BENCH_BUILD=$(CRC_DIR)/tb \
+    EQUIVALENCE_DIR=$(CRC_DIR)/equivalence FLOORPLAN_STAGE=eco_floorplan FLOORPLAN_INPUTS=$(BASE_FLOORPLAN) \
+    RTL_FILES="$$(ls $(CRC_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" BENCH_FILES=$(CRC_SOURCE)/tb/mianus_rans_tb.sv
+
+crc-source: $(CRC_SOURCE)/patched
+
+crc-%: $(CRC_SOURCE)/patched $(BASE_FLOORPLAN)
+	$(CRC_MAKE) $*
+
 # SIGN-OFF
 # The own checks run on the final layout, then the sign-off command on every check.
 FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v \
     CHECK_SPEF="slow=$(FLOW_DIR)/reports/slow.spef fast=$(FLOW_DIR)/reports/fast.spef"
 
+# The revision is held to its own utilization, 46%, and to its own pending rows.
+FLOORPLAN_CHECK_LEVEL = $(if $(filter-out $(TOP),$(LEVEL)),--level $(LEVEL) --utilization 0.46)
+
 own-checks: signoff-files
-	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_DIR)/final.def $(LEFS)
+	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_DIR)/final.def $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
 	$(MAKE) scan-shift clock-report $(FINAL_CHECKS)
 	$(MAKE) four-state
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/final.v
 
-signoff: own-checks handoff
-	signoff run signoff/mianus_rans.toml -j $(THREADS)
+# Both levels are judged, the revision also when the base fails, and make fails if either does.
+signoff: own-checks handoff crc-own-checks crc-handoff
+	status=0; \
+	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/views $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -433,6 +433,7 @@ def scan_chains(design, masters, settings, report):
 
 
 def main(argv):
+    global PENDING_PREFIX
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan's settings "
                                      "(exit 1 on a miss, 2 on what cannot be read).")
     parser.add_argument("settings")
@@ -440,10 +441,17 @@ def main(argv):
     parser.add_argument("lef", nargs="+", help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--pending", default="signoff/pending",
                         help=f"list of open items; rows keyed {PENDING_PREFIX}CHECK are reported as open")
+    parser.add_argument("--level", help="a sign-off level other than the base, whose pending rows are keyed "
+                        "check_floorplan_LEVEL.CHECK")
+    parser.add_argument("--utilization", type=float, help="the level's utilization target, in place of the settings'")
     options = parser.parse_args(argv[1:])
+    if options.level:
+        PENDING_PREFIX = f"check_floorplan_{options.level}."
     report = Report(read_pending(options.pending))
     try:
         settings = read_settings(options.settings)
+        if options.utilization is not None:
+            settings["utilization"] = str(options.utilization)
         masters, sites = read_lef(options.lef)
         design, _ = read_def(options.def_file, sites)
         unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))

@@ -6,6 +6,7 @@ CHECK_SPEF ?=
 CHECK_NETLIST ?= $(CHECK_DEF)
 SCAN_SIMULATOR ?= tools/gate_sim.sh
 FOUR_STATE_RUN ?= segments
+CHECK_BUILD ?= build
 
 CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))
 CHECK_SPEF_FILES := $(foreach spef,$(CHECK_SPEF),$(lastword $(subst =, ,$(spef))))
@@ -16,11 +17,11 @@ checks_goal := $(.DEFAULT_GOAL)
 .PHONY: scan-shift clock-report four-state
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
-	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build build/scan
+	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
 
 clock-report: $(CHECK_DEF) $(CHECK_SPEF_FILES) $(SRAM_LIB) $(SRAM_LEF) scripts/clock_report.py scripts/clock_report.tcl
 	python3 scripts/clock_report.py $< $(CHECK_LEFS) --macro-lib $(SRAM_LIB) $(addprefix --spef ,$(CHECK_SPEF)) \
-	    --rc $(PLATFORM_DIR)/setRC.tcl --build build/clock
+	    --rc $(PLATFORM_DIR)/setRC.tcl --build $(CHECK_BUILD)/clock
 
 four-state:
 	tb/run_bench.sh --four-state $(FOUR_STATE_RUN)

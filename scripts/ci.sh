@@ -32,5 +32,18 @@ step equivalence make equivalence
 step scan-shift make scan-shift
 step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_place.def -j 8 --out build/signoff/ci-early
 
+# FINAL RTL DROP
+step crc-source make crc-source
+step crc-function signoff run signoff/mianus_rans_crc.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/signoff/ci-crc-function
+step crc-place make crc-place
+step crc-placed make crc-check-placed
+step crc-floorplan make crc-check-floorplan
+step crc-compare python3 scripts/compare_floorplans.py build/flow/8_detail_place.def build/crc/flow/8_detail_place.def
+step crc-equivalence make crc-equivalence
+step crc-scan-shift make crc-scan-shift
+step crc-early signoff run signoff/mianus_rans_crc.toml --early build/crc/flow/8_detail_place.def -j 8 \
+    --out build/signoff/ci-crc-early
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

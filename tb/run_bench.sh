@@ -26,7 +26,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --top-module mianus_rans_tb --Mdir $build/obj -o bench \
     $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-    $rtl -f tb/bench.f > $build/build.log 2>&1; then
+    $rtl ${BENCH_FILES:-$(cat tb/bench.f)} > $build/build.log 2>&1; then
   grep -m 5 '%Error' $build/build.log || tail -5 $build/build.log
   echo "bench did not build, see $build/build.log"
   exit 1
