@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 run=${1:-segments}
 shift || true
-build=build/tb/fourstate
+build=${BENCH_BUILD:-build/tb}/fourstate
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p $build
@@ -17,7 +17,7 @@ sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' "$sram" > $build/sky130_s
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
   ls ${RTL_FILES:-rtl/*.sv}
-  cat tb/bench.f
+  if [ -n "${BENCH_FILES:-}" ]; then ls $BENCH_FILES; else cat tb/bench.f; fi
 } > $build/files.f
 
 set +e
