@@ -491,8 +491,9 @@ trailer.
 A block packet that ends before its last check word leaves the missing check words at 0. If every
 segment is empty the block then ends normally. Otherwise it ends as an underrun at the block's
 start: no round runs, status beat 1 names the lowest lane whose segment is not empty, and every
-such lane is cut. A parser reset while the check words are read ends the block the same way,
-with status beat 5.
+such lane is cut. A parser reset while the check words are read ends the block at its start
+with status beat 5, even if every segment is empty, and every lane whose segment is not empty is
+cut.
 
 The core sees a parser reset a few core_clk cycles after the pin, through the reset synchronizer
 and the stop handshake, and the block ends after the round that is running then. A reset near a
