@@ -369,7 +369,7 @@ the middle, and the output packer under the south pins.
    * - macro row width
      - 8 x 416.54 + 4 channels x 100 + centre 120 + gaps 20 = about 3,870 um
    * - core
-     - about 3,870 x 968 um (3.75 mm2), 4:1
+     - 3,873 x 949 um (3.68 mm2), in a 4:1 die
    * - macro area
      - 8 x 683.1 x 416.54 um = 2.28 mm2
    * - standard-cell area measured at synthesis
@@ -385,11 +385,21 @@ Planned size
 
 The plan estimated about 36,000 placed cells and 0.46 mm2 of standard cells, which at 42.5%
 utilization would fill a 4:1 core around the macro row. The first synthesis of the full design
-(four lanes, every unit at full size) gave 18,563 cells and 0.18 mm2, about half. The core is
-therefore set by the macro row, whose width the macros and channels fix, and by the 4:1 aspect
-ratio. Utilization comes out near 20%, not 42.5%. No logic is added to reach the planned size,
-and the requirement's utilization figure stays an open item. The final drop, at about 8% more
-logic, fits the same outline with room to spare.
+(four lanes, every unit at full size) gave 18,563 cells and 0.18 mm2, about half. No logic is
+added to reach the planned size, and the requirement's utilization figure stays an open item.
+
+The smallest outline follows from the macros. The eight macros (683.1 x 416.54 um) turned in one
+row are 3,332 um wide with no channel at all, so a 4:1 core is at least 833 um high. The free
+area of that core is 3,332 x 833 - 8 x 683.1 x 416.54 = 0.50 mm2, and the placed cell area of
+0.23 mm2 fills 46% of it. At 42.5% the free area would be 0.54 mm2, and the core about 3,356 um
+wide, which leaves about 24 um of width for all the channels together. Each lane's channel must
+carry about 130 port-0 nets of each macro face, which needs tens of um (see the channel series
+in the run records). Unturned macros are 683 um wide, so two rows of four are 833 um high before
+any strip, and a 4:1 outline around them is wider than the single row. No arrangement of eight
+macros reaches 42.5% at the measured cell area with channels that route.
+
+LANES stays 4. LANES 5 would come nearer the estimated 36,000 cells, but it needs ten macros,
+and the requirement gives eight.
 
 Utilization is standard-cell area (logic, buffers and taps, no fill or decap) over core area less
 macro area, on the placed database. 42.5% for the base leaves room for the final RTL drop at 46%.
@@ -405,11 +415,13 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit ``6cedb44``. A later change needs a reason from a report, a review or
-a failing test. The outline is fixed with it: the core is 3,873.20 x 968.32 um (3.7505 mm2) and
-the die 3,893.44 x 990.08 um (3.8548 mm2), 10.12 um and 10.88 um of margin on each side. The
-macro row with 100 um channels sets the width, and the 4:1 ratio the height. A global route of
-that outline carries every net with no overflow (see the routed layout's run record). The final
-drop keeps this outline, the pins and the macro placement.
+a failing test. The outline was declared with it as a die of 3,893.44 x 990.08 um, and it is now
+part of the specification's limits: a die of at most 3,855,000 um2 whose width is 3.96 to 4.04
+times its height, since the die is the rectangle between the two neighbours. The die is
+3,892.98 x 971.04 um (3.7802 mm2, 4.009:1) and the core 3,872.74 x 949.28 um, with 10.12 um and
+10.88 um of margin on each side. The macro row with 100 um channels sets the width, and the die's
+4:1 ratio the height, rounded down to whole rows. The final drop keeps this outline, the pins and
+the macro placement.
 
 Format revision
 ---------------
