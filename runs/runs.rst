@@ -78,3 +78,13 @@ stage named, in um2.
      - 0
      - 229,623
      - :doc:`make_signoff_clean`
+   * - two rows of unturned macros, 60 um band (bands of 20 to 90 um tried)
+     - ead7b44 and the two-row floorplan scripts (not kept)
+     - trial global route
+     - +0.50
+     - 0
+     - not timed
+     - 2 (met1)
+     - not routed
+     - 237,325 with taps, utilization 19.3%
+     - :doc:`utilization_two_rows`
