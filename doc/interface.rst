@@ -314,12 +314,50 @@ clock, with the clock running.
        beat 5; beats already queued for output are sent; the configuration survives unless a
        configuration packet was in progress
    * - both
-     - as after power-up: no output, shadow set invalid, ``s_axis_tready`` high a few cycles
-       after both releases
+     - as after power-up: no output, shadow set invalid, ``s_axis_tready`` high at the edge given
+       below
 
-After the last release, ``s_axis_tready`` rises within 20 ``parser_clk`` cycles, and the
-first beat offered in that cycle is accepted. The packet-start mark of the first beat after a
-parser reset is set, so that packet is decoded normally.
+The packet-start mark of the first beat after a parser reset is set, so that packet is decoded
+normally.
+
+Release
+~~~~~~~
+
+``s_axis_tready`` rises at a fixed rising edge of ``parser_clk`` after the last release. Edges are
+counted from the release, the first edge after it being edge 1. ``s_axis_tready`` is high from
+the edge in the table on, and the first beat offered is accepted at the edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - last release
+     - ``s_axis_tready`` high from edge
+   * - ``parser_rst_n``, with ``core_rst_n`` already high
+     - 12 or 13
+   * - ``core_rst_n``, with ``parser_rst_n`` already high
+     - 11, 12 or 13
+   * - either, with ``test_mode`` high
+     - 10 or 11
+
+When both resets are released, ``s_axis_tready`` rises at the later of the two edges that each
+release would give by itself.
+
+The count comes from the reset synchronizers and the stop handshake. After a parser release, the
+write side stays in reset up to edge 2. Its synchronizers show the read side stopped and the core
+out of reset at edge 4, so it leaves ``stop`` at edge 5 and, after two cycles in ``clear``,
+signals ready from edge 7. The read side resumes at the third ``core_clk`` edge after that, 24 to
+36 ns later. The write side sees the resume two edges after it, enters ``run`` at the next edge and
+raises ``s_axis_tready`` one edge later. Edge 9 comes 26.7 ns after edge 7, so the resume falls
+before edge 9 or before edge 10, which gives edge 12 or 13 depending on the phase of the clocks.
+
+After a core release, the core's reset synchronizer takes two ``core_clk`` edges (12 to 24 ns).
+The write side samples the released reset at edge 1, 2 or 3 and leaves ``stop`` two edges later,
+and from there the handshake runs as above, nine or ten edges from the sample. Here both
+crossings depend on the phase, which gives edges 11 to 13.
+
+With ``test_mode`` high the reset synchronizers are bypassed, so the write side leaves reset, or
+samples the released core reset, at edge 1. A crossing sampled at the very instant of an edge of
+the other clock may be taken at that edge or at the next, and the ranges above include both.
 
 Format revision
 ---------------

@@ -79,16 +79,24 @@ Runs
 Every run also checks, in every cycle, that the ``m_axis`` outputs are low from a core reset to
 the first beat and hold the last beat between beats.
 
+Every run also checks the ``parser_clk`` edge at which ``s_axis_tready`` rises after each last
+release, as :doc:`interface` (section Resets) gives it. The testbench records the rising edges of
+both clocks and works out from them the edge that the phase gives, or two edges when edges of the
+two clocks fall at the same instant. A rise at any other edge fails the run, and so does a
+``s_axis_tready`` still low after it. With the first stage of the parser's reset synchronizer
+planted without its reset in a scratch copy of the RTL, all nine runs failed (``s_axis_tready rose
+at parser_clk edge 12 after the last release, expected edge 13``). The same fault in the core's
+reset synchronizer failed ``test=core_reset`` and ``test=both_resets``.
+
 The runs above use the design at its default of four lanes. ``tb/run_lanes.sh`` builds the
 testbench again for three and for five lanes, with ``BENCH_LANES`` defined to the lane count, and
 runs ``test=alphabets`` on the ``alphabets`` case and ``test=both_resets`` on the ``clean`` case,
 each from its ``lanes3`` or ``lanes5`` files. The sign-off build leaves ``BENCH_LANES`` undefined,
 so its instance of the design keeps the default.
 
-Not yet covered: the release latency of ``s_axis_tready`` after a parser reset is bounded only
-loosely by the specification, so a reset synchronizer whose first stage loses its reset is not
-caught. A parser reset that cuts a configuration packet while its beats are still in the FIFO is
-not run, because the specification does not say whether such a packet counts as in progress.
+Not yet covered: a parser reset that cuts a configuration packet while its beats are still in the
+FIFO is not run, because the specification does not say whether such a packet counts as in
+progress.
 
 Own checks
 ----------
@@ -131,3 +139,51 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
    * - ``tb/run_lanes.sh``
      - the bench at three and five lanes
      - a flipped expected beat
+
+Surviving mutant
+----------------
+
+Sign-off run 2 left two survivors. The parser reset synchronizer's first stage without its reset
+is now caught by the release check above. The mutant check run alone on this testbench caught it
+first in ``test=segments`` and scored 30 of 30 and 19 of 20. The other survivor is the enable of
+lane 2's ``u_symbol_gate`` stuck at 1. It changes no port while ``scan_en`` is low, but it is not
+equivalent, so it stays a survivor.
+
+The gate clocks the P4 registers below. With the enable stuck, they load in every cycle instead of
+only at the end of P4 of an active lane. Every read is qualified by the lane's ``active``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - read
+   * - ``symbol``
+     - count write address in P5, ``ctx`` and the packer's symbol at the end of P7
+   * - ``frequency``, ``cumulative``
+     - carry-save product at the end of P5
+   * - ``total_next``, ``total_hit``
+     - context total, rebuild request and rebuild context at the end of P5
+
+The reads at the end of P5 take the value loaded at the end of P4, with no extra load between.
+``symbol`` depends only on ``table_word``, ``candidate`` and ``x[9:0]``, which change only at the
+end of P2, P3 and P7 and in the load steps, so the extra loads at the end of P5 and P6 give the
+value of P4 again. After P7 the registers take unrelated values, and the next read follows the
+next P4 load. Stalls, rebuilds, block starts and load steps come only between rounds, with
+``phase`` at 0. A core reset clears ``phase`` and ``active``, and a block ended by an underrun or a
+parser reset stops its lanes only after P7. In shift mode ``scan_en`` opens the gate in both
+designs.
+
+The mutant shows when ``scan_en`` is high at the end of P5 of a round. ``table_word`` then loads
+the frequency bank's count word, the original still holds the symbol of P4, and the mutant loads a
+wrong one at the end of P6 and sends it at P7. In a scan test the same happens in a capture cycle
+from a loaded state, and it shows only at the netlist's ``scan_out``, because the RTL ties
+``scan_out`` low. Two scratch copies of the testbench showed both sides:
+
+- With ``scan_en`` low, the RTL and the mutant gave the same ``m_axis`` transfers and the same
+  ``s_axis_tready`` changes, at the same times, in all nine runs.
+- With ``scan_en`` pulsed at the end of every P5, or of every fifth, found from the sequencer's
+  ``phase``, ``test=workload`` and ``test=intervals`` passed on the RTL and failed on the mutant
+  at lane 2's first or second beat (``23232346`` for ``23232323``).
+
+A run like the second reaches inside the design and drives ``scan_en`` in functional mode, which
+the interface leaves undefined, so it is not part of the testbench.

@@ -13,7 +13,8 @@ module mianus_rans_tb;
   localparam int RECONFIGURE_AT = CLEAN_AT + CLEAN_AT / 2;
   localparam real PARSER_PERIOD_NS = 13.333;
   localparam int RESET_CYCLES = 3;               // the specification's minimum, in cycles of the reset's own clock
-  localparam int READY_RISE_CYCLES = 20;         // parser_clk cycles after the last release
+  localparam int RESET_SYNC_EDGES = 2;           // reset synchronizer depth, 0 with test_mode high
+  localparam int EDGE_HISTORY = 64;
   localparam int ROUND_CYCLES = 7;
   localparam int MAX_ERRORS = 20;
   localparam int QUIET_CYCLES = 300;
@@ -463,6 +464,12 @@ module mianus_rans_tb;
   // RESET BEHAVIOUR AT THE PORTS
   int parser_edges_after_release = -1;   // counting while s_axis_tready is awaited
   bit ready_fell = 1'b0;                 // s_axis_tready seen low since the last reset asserted
+  realtime parser_release_time = 0.0;
+  realtime core_release_time = 0.0;
+  bit parser_release_bypassed = 1'b0;
+  bit core_release_bypassed = 1'b0;
+  realtime parser_edge_times [$];
+  realtime core_edge_times [$];
 
   always @(negedge core_rst_n) begin
     core_resets++;
@@ -490,9 +497,87 @@ module mianus_rans_tb;
       report_error("s_axis_tready did not fall at once with parser_rst_n");
   end
 
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+    core_release_bypassed = test_mode;
+  end
+
+  always @(posedge parser_rst_n) begin
+    parser_release_time = $realtime;
+    parser_release_bypassed = test_mode;
+  end
+
   always @(posedge core_rst_n or posedge parser_rst_n)
     if (core_rst_n && parser_rst_n)
       parser_edges_after_release = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_times.push_back($realtime);
+    if (core_edge_times.size() > EDGE_HISTORY)
+      void'(core_edge_times.pop_front());
+  end
+
+  // Index of the first recorded edge after a time. An edge of the other clock at the same time may
+  // be sampled either way, so the earliest prediction counts it as after and the latest does not.
+  function automatic int edge_after(realtime times [$], realtime moment, bit same_time_after);
+    foreach (times[i])
+      if (times[i] > moment || (same_time_after && times[i] == moment))
+        return i;
+    return -1;
+  endfunction
+
+  // Parser edge at which s_axis_tready rises, counted from the last release as the interface gives it.
+  // Returns 0 while an edge that it needs is still to come.
+  function automatic bit ready_rise_edge(bit same_time_after, output int rise);
+    int write_start;
+    int core_seen;
+    int sample;
+    int write_ready;
+    int core_resume;
+    int parser_resume;
+    int first;
+    realtime core_seen_time;
+
+    // Write side out of reset, and the released core reset at its synchronizer
+    if (parser_release_time < parser_edge_times[0]) begin
+      write_start = 0;
+    end else begin
+      write_start = edge_after(parser_edge_times, parser_release_time, same_time_after);
+      if (write_start < 0)
+        return 1'b0;
+      write_start += parser_release_bypassed ? 0 : RESET_SYNC_EDGES;
+    end
+    if (core_release_time < core_edge_times[0]) begin
+      core_seen_time = 0.0;
+    end else if (core_release_bypassed) begin
+      core_seen_time = core_release_time;
+    end else begin
+      core_seen = edge_after(core_edge_times, core_release_time, same_time_after);
+      if (core_seen < 0 || core_seen + RESET_SYNC_EDGES - 1 >= core_edge_times.size())
+        return 1'b0;
+      core_seen_time = core_edge_times[core_seen + RESET_SYNC_EDGES - 1];
+    end
+    sample = edge_after(parser_edge_times, core_seen_time, same_time_after);
+    if (sample < 0)
+      return 1'b0;
+    if (sample < write_start)
+      sample = write_start;
+
+    // Clear, ready, the read side's resume and its way back
+    write_ready = sample + 4;
+    if (write_ready >= parser_edge_times.size())
+      return 1'b0;
+    core_resume = edge_after(core_edge_times, parser_edge_times[write_ready], same_time_after) + 2;
+    if (core_resume < 2 || core_resume >= core_edge_times.size())
+      return 1'b0;
+    parser_resume = edge_after(parser_edge_times, core_edge_times[core_resume], same_time_after);
+    if (parser_resume < 0)
+      return 1'b0;
+
+    first = edge_after(parser_edge_times, core_release_time > parser_release_time ? core_release_time : parser_release_time, 1'b0);
+    rise = parser_resume + 3 - first + 1;
+    return 1'b1;
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_reset_seen && $isunknown(m_axis_tvalid))
@@ -505,6 +590,13 @@ module mianus_rans_tb;
 
   // s_axis_tready may stay high for three parser_clk cycles after a core reset asserts, never longer
   always @(posedge parser_clk) begin
+    int earliest;
+    int latest;
+    bit known;
+
+    parser_edge_times.push_back($realtime);
+    if (parser_edge_times.size() > EDGE_HISTORY)
+      void'(parser_edge_times.pop_front());
     if (parser_edges_after_core_reset < 1000)
       parser_edges_after_core_reset++;
     if (parser_reset_seen && $isunknown(s_axis_tready))
@@ -515,18 +607,27 @@ module mianus_rans_tb;
         && s_axis_tready !== 1'b0)
       report_error($sformatf("s_axis_tready still high %0d parser_clk cycles after core_rst_n fell", parser_edges_after_core_reset - 1));
 
-    // A core reset of the minimum length can end before s_axis_tready has fallen
+    // This edge samples the level set at the last one. A core reset of the minimum length can end
+    // before s_axis_tready has fallen.
     if (parser_edges_after_release >= 0) begin
+      known = ready_rise_edge(1'b1, earliest) && ready_rise_edge(1'b0, latest);
       if (s_axis_tready === 1'b1 && ready_fell) begin
         ready_rises++;
+        if (!known || parser_edges_after_release < earliest || parser_edges_after_release > latest)
+          report_error($sformatf("s_axis_tready rose at parser_clk edge %0d after the last release, expected edge %0s",
+                                 parser_edges_after_release, !known ? "later"
+                                 : earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest)));
         if (s_axis_tvalid === 1'b1)
           ready_rises_offered++;
         else
           report_error("no beat was offered in the first cycle of s_axis_tready after a reset");
         parser_edges_after_release = -1;
-      end else if (++parser_edges_after_release > READY_RISE_CYCLES) begin
-        report_error($sformatf("s_axis_tready still low %0d parser_clk cycles after the resets were released", READY_RISE_CYCLES));
+      end else if (known && parser_edges_after_release >= latest) begin
+        report_error($sformatf("s_axis_tready still low at parser_clk edge %0d after the last release, expected at edge %0d",
+                               parser_edges_after_release, latest));
         parser_edges_after_release = -1;
+      end else begin
+        parser_edges_after_release++;
       end
     end
     if (s_axis_tready === 1'b0)
