@@ -1,5 +1,5 @@
-set abstract $::env(HANDOFF_DIR)/$::env(TOP).lef
-set whole_abstract $::env(HANDOFF_WORK)/$::env(TOP).whole.lef
+set abstract $::env(HANDOFF_DIR)/$::env(LEVEL).lef
+set whole_abstract $::env(HANDOFF_WORK)/$::env(LEVEL).whole.lef
 set blocked_layers {met1 met2 met3 met4}
 
 read_lef $::env(TECH_LEF)

@@ -39,7 +39,7 @@ set_propagated_clock [all_clocks]
 if {$flow_spef ne ""} {
     read_spef $flow_spef
 } else {
-    set spef $handoff_dir/spef/$::env(TOP)_$corner.spef
+    set spef $handoff_dir/spef/$::env(LEVEL)_$corner.spef
     file mkdir [file dirname $spef]
     extract_parasitics -ext_model_file $rules
     write_spef $spef
@@ -50,6 +50,6 @@ report_checks -path_delay max -group_path_count 2
 report_checks -path_delay min -group_path_count 2
 
 # TIMING VIEW
-set liberty $handoff_dir/lib/$::env(TOP)_$corner.lib
+set liberty $handoff_dir/lib/$::env(LEVEL)_$corner.lib
 file mkdir [file dirname $liberty]
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $liberty
+write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(TOP) $liberty

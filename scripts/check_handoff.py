@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -17,6 +18,7 @@ LOAD = 0.020                           # pF on every output
 OUTPUT_PROBES = ["m_axis_tvalid", "m_axis_tdata[0]", "s_axis_tready", "scan_out[1]"]
 INPUT_PROBES = ["m_axis_tready", "s_axis_tvalid", "s_axis_tdata[0]", "scan_in[1]"]
 STA_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "bidirect"}
+HELPER_WORDS = ["signoff", "at_mean_arrival", "mean_clock_arrival", "clock_tree_built"]
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
@@ -276,15 +278,45 @@ def check_timing(corner, view, cell_library, design, clocks, work, report, envir
 
 def read_clocks(sdc):
     clocks = {match[1]: float(match[0]) for match in
-              re.findall(r"create_clock\s+-name\s+\S+\s+-period\s+([\d.]+)\s+\[get_ports\s+(\w+)\]", Path(sdc).read_text())}
+              re.findall(r"create_clock\s+-name\s+\S+\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", Path(sdc).read_text())}
     if not clocks:
         raise Unreadable(f"{sdc}: no create_clock on a port")
     return clocks
 
 
 # SDC
-def check_sdcs(sdcs, netlist, libraries, top, work, report, environment):
+def sdc_mode_corner(sdc, top):
+    match = re.fullmatch(rf"{re.escape(top)}_(\w+?)_((?:ss|tt|ff)_n?\d+C_\dv\d+)\.sdc", sdc.name)
+    if not match:
+        raise Unreadable(f"{sdc} is not named like {top}_func_ss_100C_1v60.sdc")
+    return match[1], match[2]
+
+
+# The SDC goes to the top without the sign-off installation, so it must source nothing, use none of
+# its helper's procedures or variables, and give each port delay as a number. Comments are read
+# too, for a path in them.
+def check_alone(sdc, report):
+    words = list(HELPER_WORDS)
+    installed = shutil.which("signoff")
+    if installed:
+        words.append(str(Path(installed).resolve().parent.parent))
+    found = []
+    for number, line in enumerate(Path(sdc).read_text().splitlines(), 1):
+        command = line.split("#", 1)[0]
+        if re.search(r"(^|[;\[{])\s*source\b", command):
+            found.append(f"line {number} sources a file")
+        found += [f"line {number} names {word}" for word in words if word.lower() in line.lower()]
+        if "-reference_pin" in command:
+            found.append(f"line {number} keeps a reference pin")
+    report.check(not found, f"{sdc.name} stands alone: no file sourced, no sign-off helper, port delays as numbers",
+                 "; ".join(found[:3]))
+
+
+def check_sdcs(sdcs, netlist, cell_libraries, macro_libraries, top, work, report, environment):
     for sdc in sdcs:
+        check_alone(sdc, report)
+        _, corner = sdc_mode_corner(sdc, top)
+        libraries = [cell_libraries[corner]] + macro_libraries
         script = work / f"sdc_{sdc.stem}.tcl"
         script.write_text("".join(f"read_liberty {library}\n" for library in libraries)
                           + f"read_verilog {netlist}\nlink_design {top}\nread_sdc {sdc}\nputs DONE\n")
@@ -307,7 +339,8 @@ def main(argv):
     parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIBERTY", required=True)
     parser.add_argument("--cell-library", action="append", default=[], metavar="CORNER=LIBERTY", required=True)
     parser.add_argument("--macro-library", action="append", default=[])
-    parser.add_argument("--sdc", action="append", default=[], type=Path, help="mode SDC to read on the netlist")
+    parser.add_argument("--sdc", action="append", default=[], type=Path,
+                        help="TOP_MODE_CORNER.sdc to read on the netlist with that corner's cell library")
     parser.add_argument("--work", required=True, type=Path)
     options = parser.parse_args(argv[1:])
     report = Report()
@@ -323,9 +356,12 @@ def main(argv):
         check_lef(design, lef, options.top, report)
         check_gds(options.gds, design, options.top, report)
 
-        func_sdc = next((sdc for sdc in options.sdc if sdc.stem == "func"), None)
+        func_sdc = next((sdc for sdc in options.sdc if sdc_mode_corner(sdc, options.top)[0] == "func"), None)
         if func_sdc is None:
-            raise Unreadable("no func.sdc among the SDCs")
+            raise Unreadable("no SDC of mode func among the SDCs")
+        unviewed = {sdc_mode_corner(sdc, options.top)[1] for sdc in options.sdc} - set(cell_libraries)
+        if unviewed:
+            raise Unreadable(f"SDCs of corners without a cell library: {listed(unviewed)}")
         clocks = read_clocks(func_sdc)
         write_wrapper(design, options.top, options.work / "wrapper.v")
         figures = {}
@@ -346,8 +382,8 @@ def main(argv):
                          f"{key[0]} clock-to-output grows from {ranked[0]} to {ranked[-1]}",
                          " ".join(f"{value:.3f}" for value in values))
 
-        check_sdcs(options.sdc, options.netlist, [cell_libraries[ranked[-1]]] + options.macro_library,
-                   options.top, options.work, report, environment)
+        check_sdcs(options.sdc, options.netlist, cell_libraries, options.macro_library, options.top, options.work,
+                   report, environment)
     except (Unreadable, OSError, KeyError, ValueError, IndexError, ImportError) as error:
         print(f"CANNOT READ {error}")
         return 2
