@@ -47,7 +47,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: crc-source all synth floorplan place trial cts groute antenna route eco final gds signoff-files picture check-floorplan check-placed ci own-checks signoff clean FORCE
+.PHONY: crc-source compare-floorplans all synth floorplan place trial cts groute antenna route eco final gds signoff-files picture check-floorplan check-placed ci own-checks signoff clean FORCE
 all: signoff-files picture
 
 synth: $(SYNTH_DIR)/synth.v
@@ -207,8 +207,12 @@ own-checks: signoff-files
 	$(MAKE) four-state
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/final.v
 
+# The revision's final layout keeps the base's die, core, pins and macros exactly.
+compare-floorplans: signoff-files crc-signoff-files
+	python3 scripts/compare_floorplans.py $(FLOW_DIR)/final.def $(CRC_DIR)/flow/final.def
+
 # Both levels are judged, the revision also when the base fails, and make fails if either does.
-signoff: own-checks handoff crc-own-checks crc-handoff
+signoff: own-checks handoff crc-own-checks crc-handoff compare-floorplans
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \

@@ -2,6 +2,7 @@
  "top": "mianus_rans",
  "files": [
   "build/crc/source/rtl/clock_gate.sv",
+  "build/crc/source/rtl/crc_unit.sv",
   "build/crc/source/rtl/input_fifo.sv",
   "build/crc/source/rtl/lane.sv",
   "build/crc/source/rtl/mianus_rans.sv",
