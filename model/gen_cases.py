@@ -8,6 +8,7 @@ import random
 import rans_model as rm
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+REVISION_FOLDER = "crc"
 IN_SENTINEL = "F" * 9
 OUT_SENTINEL = "F" * 12
 
@@ -126,12 +127,14 @@ def exact_returns(home, counts, rng):
 class Expected:
     segments: list
     truncated: bool = False
+    masks: tuple = None         # (CRC, end state) that the faults put in, None where not stated
 
 
 @dataclass
 class Case:
     name: str
     lanes: int
+    revision: bool = False
     beats: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
     config: dict = None
@@ -142,19 +145,50 @@ class Case:
     def configure(self, alphabet, log_interval, segments_or_lengths, symbols, ignored=0):
         lengths = [x if isinstance(x, int) else len(x) for x in segments_or_lengths]
         self.beats += rm.config_packet(alphabet, log_interval, lengths, symbols, ignored=ignored)
-        self.config = dict(alphabet=alphabet, log_interval=log_interval, lengths=lengths)
+        self.config = dict(alphabet=alphabet, log_interval=log_interval, lengths=lengths,
+                           symbols=symbols)
 
-    def block(self, segments, extra_words=(), keep_words=None, header=rm.TYPE_BLOCK << 24):
+    def block(self, segments, extra_words=(), keep_words=None, header=rm.TYPE_BLOCK << 24,
+              check_xor=None, states=None, keep_checks=None, cut=None):
+        """check_xor flips bits of some lanes' check words, states starts some lanes' encoders
+        away from 2^16, keep_checks ends the packet after that many check words, and cut names
+        the lanes that a truncation by keep_words leaves unfinished."""
         assert [len(s) for s in segments] == self.config["lengths"]
-        words = rm.encode_block(segments, self.config["alphabet"], self.config["log_interval"])
-        truncated = keep_words is not None
-        if truncated:
+        initial = [rm.STATE_LOW] * self.lanes
+        for lane, state in (states or {}).items():
+            initial[lane] = state
+        words = rm.encode_block(segments, self.config["alphabet"], self.config["log_interval"],
+                                initial)
+        truncated = keep_words is not None or keep_checks is not None
+        if keep_words is not None:
             words = words[:keep_words]
-        self.beats += rm.block_packet(list(words) + list(extra_words), header)
-        self.blocks.append(Expected(segments, truncated))
+
+        checks = []
+        masks = None
+        if self.revision:
+            checks = rm.check_words(segments, self.config["symbols"])
+            crc_mask = end_mask = 0
+            for lane, flip in (check_xor or {}).items():
+                assert flip
+                checks[lane] ^= flip
+                crc_mask |= 1 << lane
+            for lane, state in enumerate(initial):
+                if segments[lane] and state != rm.STATE_LOW:
+                    end_mask |= 1 << lane
+            if keep_checks is not None:
+                checks = checks[:keep_checks]
+                words = []
+                cut = [lane for lane, segment in enumerate(segments) if segment]
+            if cut is not None or not truncated:
+                for lane in cut or ():
+                    crc_mask |= 1 << lane
+                    end_mask |= 1 << lane
+                masks = (crc_mask, end_mask)
+        self.beats += rm.block_packet(list(words) + list(extra_words), header, checks)
+        self.blocks.append(Expected(segments, truncated, masks))
 
     def decode(self):
-        return rm.decode(self.beats, self.lanes)
+        return rm.decode(self.beats, self.lanes, self.revision)
 
 
 def lane_lengths(base, lanes, rng, spread=0.3):
@@ -163,8 +197,8 @@ def lane_lengths(base, lanes, rng, spread=0.3):
 
 # CASES
 
-def workload():
-    case = Case("workload", 4)
+def workload(revision=False):
+    case = Case("workload", 4, revision)
     alphabet = 16
     lasts = [[0, 5, 15, 9], [3, 0, 12, 7], [14, 1, 0, 2]]
     case.configure(alphabet, 10, [1024] * 4, phred_map(QUALITY_BINS_16))
@@ -176,8 +210,8 @@ def workload():
     return case
 
 
-def alphabets(lanes=4, seed=2001):
-    case = Case("alphabets" if lanes == 4 else f"alphabets.lanes{lanes}", lanes)
+def alphabets(lanes=4, seed=2001, revision=False):
+    case = Case("alphabets" if lanes == 4 else f"alphabets.lanes{lanes}", lanes, revision)
     rng = random.Random(seed)
     plans = [
         (1, 6, constant_rows(1), 52, symbol_map(b"N")),
@@ -196,8 +230,8 @@ def alphabets(lanes=4, seed=2001):
     return case
 
 
-def segments_case():
-    case = Case("segments", 4)
+def segments_case(revision=False):
+    case = Case("segments", 4, revision)
     rng = random.Random(3001)
     bases = base_rows(4)
 
@@ -233,8 +267,8 @@ def segments_case():
     return case
 
 
-def intervals():
-    case = Case("intervals", 4)
+def intervals(revision=False):
+    case = Case("intervals", 4, revision)
     rng = random.Random(4001)
     quality = quality_rows(16, 1.5, 4.0)
 
@@ -293,8 +327,8 @@ def intervals():
     return case
 
 
-def malformed():
-    case = Case("malformed", 4)
+def malformed(revision=False):
+    case = Case("malformed", 4, revision)
     rng = random.Random(5001)
     bases = base_rows(4)
     quality = quality_rows(16, 1.5, 4.0)
@@ -372,8 +406,8 @@ def underrun_cut(words, segments):
     return None
 
 
-def clean(lanes=4, seed=6001):
-    case = Case("clean" if lanes == 4 else f"clean.lanes{lanes}", lanes)
+def clean(lanes=4, seed=6001, revision=False):
+    case = Case("clean" if lanes == 4 else f"clean.lanes{lanes}", lanes, revision)
     rng = random.Random(seed)
     segments = [markov(rng, base_rows(4), n) for n in lane_lengths(24, lanes, rng)]
     case.configure(4, 6, segments, symbol_map(BASES))
@@ -381,29 +415,156 @@ def clean(lanes=4, seed=6001):
     return case
 
 
-def reconfigure():
+def reconfigure(revision=False):
     """The clean block with no configuration ahead of it, then the whole clean case."""
-    case = clean()
+    case = clean(revision=revision)
     case.name = "reconfigure"
     block_start = 1 + case.lanes + rm.MAP_BEATS
     case.beats = case.beats[block_start:] + case.beats
     return case
 
 
-def all_cases():
-    return [
-        workload(),
-        alphabets(),
-        segments_case(),
-        intervals(),
-        malformed(),
-        clean(),
-        reconfigure(),
-        clean(3, 6003),
-        clean(5, 6005),
-        alphabets(3, 2003),
-        alphabets(5, 2005),
+# REVISION CASES
+
+def revision_case(name, lanes, seed, alphabet, log_interval, lengths, symbols, rows):
+    """Returns the case and a source of blocks on one configuration, so blocks run back to back."""
+    case = Case(name, lanes, True)
+    rng = random.Random(seed)
+    case.configure(alphabet, log_interval, lengths, symbols)
+
+    def segments():
+        return [markov(rng, rows, n) for n in case.config["lengths"]]
+    return case, segments
+
+
+def crc_mismatch():
+    case, segments = revision_case("crc_mismatch", 4, 8001, 4, 6, (30, 27, 33, 25),
+                                   symbol_map(BASES), base_rows(4))
+
+    # bit 0 of lane 1, bit 31 of lane 3, every bit of lane 0
+    for flips in ({1: 0x00000001}, {3: 0x80000000}, {0: 0xFFFFFFFF}):
+        case.block(segments(), check_xor=flips)
+        case.block(segments())
+
+    # an empty lane with a check word other than 0
+    case.configure(4, 6, (30, 27, 0, 25), symbol_map(BASES))
+    case.block(segments(), check_xor={2: 0x00000100})
+    case.block(segments())
+    return case
+
+
+def end_state():
+    case, segments = revision_case("end_state", 4, 8002, 16, 6, (40, 36, 44, 38),
+                                   phred_map(QUALITY_BINS_16), quality_rows(16, 1.5, 4.0))
+
+    # Each start state decodes the same symbols. 0x00030000 and 0xFFFFFFFF differ from 2^16 only
+    # outside the low half, so a compare of the low 16 bits alone misses them.
+    for lane, state in ((2, rm.STATE_LOW + 1), (0, 0x00030000), (3, 0xFFFFFFFF)):
+        case.block(segments(), states={lane: state})
+        case.block(segments())
+    return case
+
+
+def both_faults():
+    case, segments = revision_case("both", 4, 8003, 5, 7, (33, 29, 35, 31),
+                                   symbol_map(BASES), base_rows(5))
+
+    # both faults in lane 2, then a CRC fault in lane 0 with an end-state fault in lane 3
+    case.block(segments(), check_xor={2: 0x00010000}, states={2: rm.STATE_LOW + 1})
+    case.block(segments())
+    case.block(segments(), check_xor={0: 0x00800000}, states={3: 0x00020000})
+    case.block(segments())
+    return case
+
+
+def every_lane(lanes=4, seed=8004):
+    name = "every_lane" if lanes == 4 else f"every_lane.lanes{lanes}"
+    rng = random.Random(seed)
+    case, segments = revision_case(name, lanes, seed, 4, 6, lane_lengths(28, lanes, rng),
+                                   symbol_map(BASES), base_rows(4))
+    every = range(lanes)
+
+    # CRC in every lane, end state in every lane, then half of the lanes each
+    case.block(segments(), check_xor={lane: 1 << (7 * lane) for lane in every})
+    case.block(segments())
+    case.block(segments(), states={lane: rm.STATE_LOW + 1 + lane for lane in every})
+    case.block(segments())
+    case.block(segments(), check_xor={lane: 0x10 for lane in every if lane % 2},
+               states={lane: 0x00020000 for lane in every if not lane % 2})
+    case.block(segments())
+    case.block(segments(), check_xor={lane: 0x5A5A5A5A for lane in every},
+               states={lane: 0x00010100 for lane in every})
+    case.block(segments())
+    return case
+
+
+def round_cut(case, segments, start):
+    """Cut that runs out in the first round from start that takes a word. Returns the words
+    kept and the lanes left unfinished."""
+    config = rm.Config(case.config["alphabet"], case.config["log_interval"],
+                       tuple(case.config["lengths"]), case.config["symbols"])
+    decoder = rm.Decoder(case.lanes)
+    decoder.block(config, rm.encode_block(segments, config.alphabet, config.log_interval))
+    taken = decoder.blocks[0].round_words
+    active = sum(1 for segment in segments if segment)
+
+    # An odd cut is padded with a word that the first lane in need then takes, so it needs a
+    # round in which two lanes take a word.
+    for last in range(start, len(taken)):
+        keep = 2 * active + sum(taken[:last])
+        if taken[last] > keep % 2:
+            break
+    assert all(len(segment) != last + 1 for segment in segments)
+    return keep, [lane for lane, segment in enumerate(segments) if len(segment) > last + 1]
+
+
+def underrun():
+    case, segments = revision_case("underrun", 4, 8005, 4, 6, (60, 14, 0, 100),
+                                   symbol_map(BASES), base_rows(4))
+
+    # mid-segment after lane 1 has finished, clean and then with lane 1's check word wrong
+    for flips in (None, {1: 0x00000004}):
+        block = segments()
+        keep, cut = round_cut(case, block, 40)
+        assert cut == [0, 3]
+        case.block(block, keep_words=keep, cut=cut, check_xor=flips)
+        case.block(segments())
+
+    # within the check words, and after the last check word with no stream word
+    case.configure(4, 6, (20, 0, 18, 22), symbol_map(BASES))
+    for kept in (0, 2):
+        case.block(segments(), keep_checks=kept)
+        case.block(segments())
+    case.block(segments(), keep_words=0, cut=[0, 2, 3])
+    case.block(segments())
+    return case
+
+
+def all_cases(revision=False):
+    cases = [
+        workload(revision),
+        alphabets(revision=revision),
+        segments_case(revision),
+        intervals(revision),
+        malformed(revision),
+        clean(revision=revision),
+        reconfigure(revision),
+        clean(3, 6003, revision),
+        clean(5, 6005, revision),
+        alphabets(3, 2003, revision),
+        alphabets(5, 2005, revision),
     ]
+    if revision:
+        cases += [
+            crc_mismatch(),
+            end_state(),
+            both_faults(),
+            every_lane(),
+            every_lane(3, 8103),
+            every_lane(5, 8105),
+            underrun(),
+        ]
+    return cases
 
 
 # FILES
@@ -450,7 +611,52 @@ what the generator writes.
 """
 
 
-def write(cases, folder):
+REVISION_README_HEAD = """\
+Format revision test cases
+==========================
+
+These cases are in the format of the revision given in section Format revision of the
+Mianus-RANS specification: every block packet carries ``LANES`` check words after its header, and
+every block that starts ends with a trailer beat. ``model/gen_cases.py`` generates them from fixed
+seeds together with the base cases in the folder above, and they must not be edited by hand. The
+file formats are those of the base cases.
+
+A case with a base case's name holds the same packets as that case, with the check words added,
+so its expected beats are the base case's beats with a trailer after each block that starts. The
+``workload`` case keeps the base's size, so its throughput figure compares with the base's. The
+other cases are new. Each block with a fault is followed by a clean block on the same
+configuration, and the blocks run back to back:
+
+- ``crc_mismatch``: one wrong check word (bit 0 of lane 1, bit 31 of lane 3, every bit of lane
+  0), and an empty lane 2 whose check word is not 0.
+- ``end_state``: one lane's encoder started at ``2^16 + 1`` (lane 2), ``0x00030000`` (lane 0)
+  or ``0xFFFFFFFF`` (lane 3), so only that lane's end-state bit is set.
+- ``both``: both faults in lane 2, then a CRC fault in lane 0 with an end-state fault in lane 3.
+- ``every_lane``: a CRC fault in every lane, an end-state fault in every lane, CRC faults in the
+  odd lanes with end-state faults in the even lanes, and both faults in every lane. The
+  ``lanes3`` and ``lanes5`` files hold the same at three and five lanes.
+- ``underrun``: an underrun in round 45 that lane 3 names, with lane 0 cut, lane 1 finished
+  and lane 2 empty, once with lane 1's check word right and once wrong. Then packets that end on
+  the header and on the second check word, and one that ends on the last check word with no
+  stream word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lanes
+     - input beats
+     - output beats
+     - blocks
+     - rounds
+     - rebuilds
+     - status beats
+     - trailer beats
+     - trailers with a bit set
+"""
+
+
+def write(cases, folder, head=README_HEAD, trailers=False):
     folder.mkdir(parents=True, exist_ok=True)
     rows = []
     for case in cases:
@@ -460,15 +666,22 @@ def write(cases, folder):
         figures = decoder.figures()
         cells = [case.name, case.lanes, len(case.beats), len(output), figures["blocks"],
                  figures["rounds"], figures["rebuilds"], figures["status_beats"]]
+        if trailers:
+            cells += [figures["trailer_beats"], figures["flagged_trailers"]]
         rows.append("   * - " + "\n     - ".join(str(c) for c in cells))
-    (folder / "README.rst").write_text(README_HEAD + "\n".join(rows) + "\n")
+    (folder / "README.rst").write_text(head + "\n".join(rows) + "\n")
+
+
+def write_all(folder):
+    write(all_cases(), folder)
+    write(all_cases(revision=True), folder / REVISION_FOLDER, REVISION_README_HEAD, True)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     args = parser.parse_args()
-    write(all_cases(), args.out)
+    write_all(args.out)
 
 
 if __name__ == "__main__":

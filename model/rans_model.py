@@ -30,6 +30,12 @@ STATUS_PARSER_RESET = 5
 # TUSER BITS
 TUSER_FIRST = 1
 TUSER_STATUS = 2
+TUSER_TRAILER = TUSER_FIRST | TUSER_STATUS
+TRAILER_CODE = 6
+
+# CRC-32C, REFLECTED
+CRC_POLY_REFLECTED = 0x82F63B78
+CRC_XOR = 0xFFFFFFFF        # initial value and final XOR
 
 
 class InBeat(NamedTuple):
@@ -76,6 +82,28 @@ class BlockRecord:
     final_states: list = field(default_factory=list)
     status: int = 0
     underrun_lanes: list = field(default_factory=list)
+    checks: list = None
+    cut_lanes: list = field(default_factory=list)
+    crcs: list = field(default_factory=list)
+    crc_mask: int = 0
+    end_mask: int = 0
+
+
+# CRC-32C
+
+def crc32c(data, crc=0):
+    """Continues crc, the CRC of earlier bytes, over data. The initial value equals the final
+    XOR, so crc = 0 loads the register with 0xFFFFFFFF."""
+    register = crc ^ CRC_XOR
+    for byte in data:
+        register ^= byte
+        for _ in range(8):
+            register = register >> 1 ^ (CRC_POLY_REFLECTED if register & 1 else 0)
+    return register ^ CRC_XOR
+
+
+def check_words(segments, symbol_map):
+    return [crc32c(bytes(symbol_map[s] for s in segment)) for segment in segments]
 
 
 # FREQUENCY TABLES
@@ -191,6 +219,10 @@ def status_beat(code, lane=0):
     return OutBeat(TUSER_STATUS, lane, 1, 0xF, code | lane << 8)
 
 
+def trailer_beat(crc_mask, end_mask):
+    return OutBeat(TUSER_TRAILER, 0, 1, 0xF, TRAILER_CODE | crc_mask << 16 | end_mask << 24)
+
+
 class LaneDecoder:
 
     def __init__(self, index, config):
@@ -231,14 +263,16 @@ class LaneDecoder:
 
 class Decoder:
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, revision=False):
         if not LANES_MIN <= lanes <= LANES_MAX:
             raise ValueError(f"LANES {lanes} outside {LANES_MIN} to {LANES_MAX}")
         self.lanes = lanes
+        self.revision = revision
         self.shadow = None
         self.output = []
         self.blocks = []
         self.statuses = []
+        self.trailers = []
 
     def run(self, beats):
         packet = []
@@ -260,6 +294,8 @@ class Decoder:
             "words_used": sum(b.words_used for b in self.blocks),
             "output_beats": len(self.output),
             "status_beats": len(self.statuses),
+            "trailer_beats": len(self.trailers),
+            "flagged_trailers": sum(1 for masks in self.trailers if any(masks)),
         }
 
     def status(self, code, lane=0):
@@ -274,10 +310,15 @@ class Decoder:
             if self.shadow is None:
                 self.status(STATUS_NO_CONFIG)
             else:
+                body = packet[1:]
+                checks = None
+                if self.revision:
+                    checks = [beat.data for beat in body[:self.lanes]]
+                    body = body[self.lanes:]
                 words = []
-                for beat in packet[1:]:
+                for beat in body:
                     words += [beat.data & WORD_MASK, beat.data >> WORD_BITS]
-                self.block(self.shadow, words)
+                self.block(self.shadow, words, checks)
         else:
             self.status(STATUS_BAD_TYPE)
 
@@ -301,17 +342,37 @@ class Decoder:
                              lengths=lengths,
                              symbol_map=tuple(symbol_map))
 
-    def block(self, config, words):
-        record = BlockRecord(index=len(self.blocks), config=config, words_in_packet=len(words))
+    def block(self, config, words, checks=None, reset_rounds=None):
+        """checks holds the check words that arrived, None in the base format. A parser reset
+        is modelled by reset_rounds, the number of rounds that complete before it ends the
+        block (0 for a reset during the block start)."""
+        record = BlockRecord(index=len(self.blocks), config=config, words_in_packet=len(words),
+                             checks=None if checks is None else list(checks))
         self.blocks.append(record)
         lanes = [LaneDecoder(i, config) for i in range(self.lanes)]
         active = [lane for lane in lanes if lane.remaining > 0]
+
+        # cut at the block start
+        if reset_rounds == 0:
+            self.cut(record, lanes, active, STATUS_PARSER_RESET, [])
+            return
+        # a packet that ends among its check words: the missing ones count as 0, and with every
+        # segment empty the block ends normally
+        if checks is not None and len(checks) < self.lanes:
+            if active:
+                self.cut(record, lanes, active, STATUS_UNDERRUN, [active[0].index])
+            else:
+                record.symbols = [lane.symbols for lane in lanes]
+                record.final_states = [lane.state for lane in lanes]
+                self.trailer(record, lanes)
+            return
 
         # initial states, high halves then low halves
         count = len(active)
         if len(words) < 2 * count:
             missing = len(words) if len(words) < count else len(words) - count
-            self.underrun(record, lanes, [lane.index for lane in active[missing:]])
+            self.cut(record, lanes, active, STATUS_UNDERRUN,
+                     [lane.index for lane in active[missing:]])
             return
         for i, lane in enumerate(active):
             lane.state = words[i] << WORD_BITS | words[count + i]
@@ -338,7 +399,8 @@ class Decoder:
             record.round_words.append(taken)
             record.words_used = position
             if lacking:
-                self.underrun(record, lanes, lacking)
+                cut = [lane for lane in active if lane.remaining > 0 or lane.index in lacking]
+                self.cut(record, lanes, cut, STATUS_UNDERRUN, lacking)
                 return
 
             for lane in active:
@@ -348,31 +410,63 @@ class Decoder:
                     record.rebuilds.append(event)
             active = [lane for lane in active if lane.remaining > 0]
 
+            # a reset after the last lane has finished ends nothing
+            if active and record.rounds == reset_rounds:
+                self.cut(record, lanes, active, STATUS_PARSER_RESET, [])
+                return
+
         record.symbols = [lane.symbols for lane in lanes]
         record.final_states = [lane.state for lane in lanes]
+        self.trailer(record, lanes)
 
-    def underrun(self, record, lanes, lacking):
+    def cut(self, record, lanes, cut, code, lacking):
+        """Ends a block early: partial beats in lane order, the status beat, the trailer."""
         for lane in lanes:
             beat = lane.flush(True)
             if beat:
                 self.output.append(beat)
         record.symbols = [lane.symbols for lane in lanes]
         record.final_states = [lane.state for lane in lanes]
-        record.status = STATUS_UNDERRUN
+        record.status = code
         record.underrun_lanes = lacking
-        self.status(STATUS_UNDERRUN, lacking[0])
+        record.cut_lanes = [lane.index for lane in cut]
+        self.status(code, lacking[0] if lacking else 0)
+        self.trailer(record, lanes)
+
+    def trailer(self, record, lanes):
+        if record.checks is None:
+            return
+        for lane in lanes:
+            bit = 1 << lane.index
+            crc = crc32c(bytes(lane.config.symbol_map[s] for s in lane.symbols))
+            record.crcs.append(crc)
+            if lane.index in record.cut_lanes:
+                record.crc_mask |= bit
+                record.end_mask |= bit
+            elif not lane.config.lengths[lane.index]:
+                # a check word that never arrived counts as 0
+                if lane.index < len(record.checks) and record.checks[lane.index]:
+                    record.crc_mask |= bit
+            else:
+                if crc != record.checks[lane.index]:
+                    record.crc_mask |= bit
+                if lane.state != STATE_LOW:
+                    record.end_mask |= bit
+        self.trailers.append((record.crc_mask, record.end_mask))
+        self.output.append(trailer_beat(record.crc_mask, record.end_mask))
 
 
-def decode(beats, lanes=4):
-    decoder = Decoder(lanes)
+def decode(beats, lanes=4, revision=False):
+    decoder = Decoder(lanes, revision)
     output = decoder.run(beats)
     return output, decoder
 
 
 # ENCODER
 
-def encode_block(segments, alphabet, log_interval):
-    """Returns the stream words of one block, initial states first."""
+def encode_block(segments, alphabet, log_interval, initial_states=None):
+    """Returns the stream words of one block, initial states first. initial_states gives each
+    lane's encoder start, which the decoder reaches after the lane's last symbol."""
     lanes = len(segments)
 
     # forward pass through the adaptive model
@@ -388,7 +482,8 @@ def encode_block(segments, alphabet, log_interval):
         coded.append(entries)
 
     # rounds in reverse, lanes in reverse
-    states = [STATE_LOW] * lanes
+    states = list(initial_states or [STATE_LOW] * lanes)
+    assert len(states) == lanes and all(STATE_LOW <= x < 1 << 32 for x in states), states
     words = []
     rounds = max((len(segment) for segment in segments), default=0)
     for r in reversed(range(rounds)):
@@ -427,9 +522,10 @@ def config_packet(alphabet, log_interval, lengths, symbol_map, lane_field=None, 
     return packet(datas)
 
 
-def block_packet(words, header=TYPE_BLOCK << 24):
+def block_packet(words, header=TYPE_BLOCK << 24, checks=()):
+    """checks are the revision's check words, placed after the header."""
     if len(words) % 2:
         words = list(words) + [0]
-    datas = [header]
+    datas = [header] + list(checks)
     datas += [words[i] | words[i + 1] << WORD_BITS for i in range(0, len(words), 2)]
     return packet(datas)

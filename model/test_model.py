@@ -233,12 +233,16 @@ def test_case_file_format(name):
         int(line, 16)
 
 
-def test_case_files_current(tmp_path):
-    gen_cases.write(gen_cases.all_cases(), tmp_path)
-    written = sorted(p.name for p in tmp_path.iterdir())
-    committed = sorted(p.name for p in gen_cases.CASES_DIR.iterdir())
+@pytest.mark.parametrize("folder", ["", gen_cases.REVISION_FOLDER])
+def test_case_files_current(tmp_path, folder):
+    gen_cases.write_all(tmp_path)
+    written_folder = tmp_path / folder
+    committed_folder = gen_cases.CASES_DIR / folder
+    written = sorted(p.name for p in written_folder.iterdir())
+    committed = sorted(p.name for p in committed_folder.iterdir())
     assert written == committed
-    _, mismatch, errors = filecmp.cmpfiles(tmp_path, gen_cases.CASES_DIR, written, shallow=False)
+    files = [name for name in written if (written_folder / name).is_file()]
+    _, mismatch, errors = filecmp.cmpfiles(written_folder, committed_folder, files, shallow=False)
     assert not mismatch and not errors
 
 
