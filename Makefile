@@ -186,7 +186,8 @@ $(BASE_FLOORPLAN): $(FLOW_DIR)/1_floorplan.odb flow/frozen_floorplan.tcl
 
 CRC_MAKE = $(MAKE) LEVEL=mianus_rans_crc FLOW_DIR=$(CRC_DIR)/flow CHECK_BUILD=$(CRC_DIR) BENCH_BUILD=$(CRC_DIR)/tb \
     EQUIVALENCE_DIR=$(CRC_DIR)/equivalence FLOORPLAN_STAGE=eco_floorplan FLOORPLAN_INPUTS=$(BASE_FLOORPLAN) \
-    RTL_FILES="$$(ls $(CRC_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" BENCH_FILES=$(CRC_SOURCE)/tb/mianus_rans_tb.sv
+    RTL_FILES="$$(ls $(CRC_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+    BENCH_FILES="$(CRC_SOURCE)/tb/crc_revision.vh $(CRC_SOURCE)/tb/mianus_rans_tb.sv"
 
 crc-source: $(CRC_SOURCE)/patched
 

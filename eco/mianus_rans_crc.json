@@ -42,6 +42,7 @@
  "bench": {
   "top": "mianus_rans_tb",
   "files": [
+   "build/crc/source/tb/crc_revision.vh",
    "build/crc/source/tb/mianus_rans_tb.sv"
   ],
   "inc": [],
@@ -58,7 +59,10 @@
    "+test=backpressure",
    "+test=core_reset",
    "+test=parser_reset",
-   "+test=both_resets"
+   "+test=both_resets",
+   "+test=checks",
+   "+test=trailer_backpressure",
+   "+test=trailer_resets"
   ]
  },
  "spec": "doc/specification.rst",

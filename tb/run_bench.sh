@@ -7,9 +7,14 @@ if [ "${1:-}" = "--four-state" ]; then
   exec tools/fourstate_bench.sh "$@"
 fi
 
+bench_files=${BENCH_FILES:-$(cat tb/bench.f)}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload alphabets segments intervals malformed backpressure core_reset parser_reset both_resets)
+  # tb/crc_revision.vh selects the format revision, which has three runs of its own
+  if [[ $bench_files == *crc_revision.vh* ]]; then
+    runs+=(checks trailer_backpressure trailer_resets)
+  fi
 fi
 rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 build=${BENCH_BUILD:-build/tb}
@@ -26,7 +31,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --top-module mianus_rans_tb --Mdir $build/obj -o bench \
     $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-    $rtl ${BENCH_FILES:-$(cat tb/bench.f)} > $build/build.log 2>&1; then
+    $rtl $bench_files > $build/build.log 2>&1; then
   grep -m 5 '%Error' $build/build.log || tail -5 $build/build.log
   echo "bench did not build, see $build/build.log"
   exit 1
@@ -47,11 +52,11 @@ for run in "${runs[@]}"; do
   figures=$(grep '^FIGURE ' $log | cut -d' ' -f2- | tr '\n' ' ' || true)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $log; then
     passed=$((passed + 1))
-    printf 'PASS  %-13s %6.1f s  %s\n' "$run" "$seconds" "$figures"
+    printf 'PASS  %-20s %6.1f s  %s\n' "$run" "$seconds" "$figures"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 -e '^ERROR' -e '%Error' -e '%Fatal' $log || echo "$last")
-    printf 'FAIL  %-13s %6.1f s  %s\n' "$run" "$seconds" "${reason:0:200}"
+    printf 'FAIL  %-20s %6.1f s  %s\n' "$run" "$seconds" "${reason:0:200}"
   fi
 done
 

@@ -4,7 +4,14 @@ cd "$(dirname "$0")/.."
 
 rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 build=${LANES_BUILD:-build/lanes}
+bench_files=${BENCH_FILES:-$(cat tb/bench.f)}
 cases=${LANES_CASES:-tests/cases}
+runs=(alphabets clean)
+# tb/crc_revision.vh selects the format revision, which reads its own cases and adds every_lane
+if [[ $bench_files == *crc_revision.vh* ]]; then
+  cases=${LANES_CASES:-tests/cases/crc}
+  runs+=(every_lane)
+fi
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p $build/models
@@ -24,19 +31,20 @@ for lanes in 3 5; do
       -DFUNCTIONAL -DUNIT_DELAY= -DBENCH_LANES=$lanes --x-initial unique --x-assign unique \
       --top-module mianus_rans_tb --Mdir $folder/obj -o bench \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-      $rtl -f tb/bench.f > $folder/build.log 2>&1; then
+      $rtl $bench_files > $folder/build.log 2>&1; then
     grep -m 5 '%Error' $folder/build.log || tail -5 $folder/build.log
     echo "FAIL  lanes$lanes  bench did not build, see $folder/build.log"
-    failed=$((failed + 2))
+    failed=$((failed + ${#runs[@]}))
     continue
   fi
 
   # RUNS
   # The clean case goes through both_resets, the run that the four-lane bench gives it
-  for run in alphabets clean; do
+  for run in "${runs[@]}"; do
     case $run in
-      alphabets) test=alphabets ;;
-      clean)     test=both_resets ;;
+      alphabets)  test=alphabets ;;
+      clean)      test=both_resets ;;
+      every_lane) test=alphabets ;;
     esac
     log=$folder/run.$run.log
     start=$(date +%s%N)
