@@ -98,6 +98,72 @@ Not yet covered: a parser reset that cuts a configuration packet while its beats
 FIFO is not run, because the specification does not say whether such a packet counts as in
 progress.
 
+Format revision
+---------------
+
+The revision's testbench is the base's with ``tb/crc_revision.vh`` compiled ahead of it. That file
+defines ``REVISION``, which makes the testbench read its cases from ``tests/cases/crc/`` and adds
+three runs. Without the file the testbench is the base's, and its runs print the same lines.
+
+When a case is loaded, every trailer in its expected beats is checked against the rules of
+:doc:`specification` (section Format revision) that need no decoding. A trailer must have code 6,
+``tid`` 0, ``tkeep`` 4'b1111 and no mask bit at or above ``LANES``. Every block that starts must
+end with exactly one trailer. The CRC-32C of each lane that ended, computed from its symbol beats,
+must match its CRC bit against the check word, and an empty lane's CRC bit must follow its check
+word. Every cut lane must have both bits set, and a block cut in its check words must give status
+beat 1 for the lowest lane whose segment is not empty. The end-state bit of a lane that ended is
+taken from the case, because only decoding gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers in the revision
+   * - ``test=workload`` to ``test=both_resets``
+     - the base's nine runs on the revision's cases of the same names, trailers compared in full.
+       After a parser reset in mid-block the testbench expects the flushed beats, status beat 5
+       and then the case's trailer with both bits set for every lane whose last beat had not come
+       out. A block that ends normally before the core sees the reset is also accepted.
+       ``test=parser_reset`` adds a reset between the second and third check words (status 5,
+       every lane flagged) and one after the first lane of the longest block has ended (that lane
+       compared as usual, the others flagged)
+   * - ``test=checks``
+     - the ``clean``, ``crc_mismatch``, ``end_state``, ``both``, ``every_lane`` and ``underrun``
+       cases, each after both resets, with input gaps and ``m_axis_tready`` low in 10% of the
+       cycles. Each case must hold a trailer of its own kind (masks 0, CRC bits alone, end-state
+       bits alone, both, every lane flagged, an underrun and a block cut in its check words)
+   * - ``test=trailer_backpressure``
+     - the ``malformed`` and ``segments`` cases with ``m_axis_tready`` low from the handshake of
+       the beat before each trailer. Once the trailer is on the port it stays low for 1 to 40
+       cycles, or in one trailer of four for 200 to 1,500 cycles, and is low at random in 30% of
+       the other cycles
+   * - ``test=trailer_resets``
+     - the ``clean`` block with ``m_axis_tready`` low from the handshake of its last symbol beat
+       until six cycles after the trailer appears. A core reset is asserted in each cycle from
+       that handshake to the trailer's, and the trailer must never be sent, with the ``m_axis``
+       outputs low at once and the next clean stream decoded exactly. A parser reset is then
+       asserted in each of the same cycles, and the trailer must be sent unchanged, followed by
+       the clean stream sent after the release
+
+``tb/run_lanes.sh`` builds the revision's testbench at three and five lanes when the bench files
+name ``tb/crc_revision.vh``, and runs the ``every_lane`` case through ``test=alphabets`` beside the
+base's two runs.
+
+Not yet covered in the revision: the end-state bit of a lane that ended is checked only against
+the model's expected beats. A parser reset that lands on a block's last round, where either
+outcome is allowed, is not aimed at, and neither is a parser reset during the check words of a
+block whose segments are all empty.
+
+The revision's case files are generated with the base's by ``model/gen_cases.py`` into
+``tests/cases/crc/``, in the same formats. Each base case is there again in the revision's format
+under its own name, and ``crc_mismatch``, ``end_state``, ``both``, ``every_lane`` and ``underrun``
+are added. The model's tests check that each regenerated base case gives the base's beats with
+one trailer after each block that starts.
+
+The revision's RTL and testbench are the base's with ``eco/rtl.patch`` and ``eco/tb.patch``
+applied to a copy in ``build/crc/source`` (``make crc-source``). Its sign-off configuration runs
+the twelve runs above, with coverage and mutants on the patched RTL.
+
 Own checks
 ----------
 
@@ -139,6 +205,11 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
    * - ``tb/run_lanes.sh``
      - the bench at three and five lanes
      - a flipped expected beat
+   * - ``scripts/compare_floorplans.py``
+     - the revision's final layout against the base's: die, core, every pin's layer, edge,
+       position and shape, every macro's place and orientation, the keep-outs
+     - a copy of the revision's final DEF with ``m_axis_tvalid`` moved by one site (exit 1,
+       ``pin m_axis_tvalid x: 1735350 against 1735810``)
 
 Surviving mutant
 ----------------
