@@ -258,3 +258,12 @@ from a loaded state, and it shows only at the netlist's ``scan_out``, because th
 
 A run like the second reaches inside the design and drives ``scan_en`` in functional mode, which
 the interface leaves undefined, so it is not part of the testbench.
+
+The revision's mutant check (the same draw on the patched RTL) caught 30 of 30 and 18 of 20
+control mutants, with coverage at 98.8% of lines and 99.1% of branches (sign-off functions run on
+the patched RTL). Its two survivors are both clock-gate enables held open. One is lane 2's
+``u_symbol_gate`` above. The other is lane 0's ``active`` stuck at 1 in the enable of
+``u_table_gate`` (``phase[3] & active``), so an inactive lane loads ``table_word`` in P3. Its
+only readers are the P4 registers behind ``u_symbol_gate``, which an inactive lane does not
+load, and a lane becomes active only at a block start, before a P3 that loads it again. It shows
+only through scan, as the other one does, and stays a survivor.
