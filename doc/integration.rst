@@ -1,28 +1,75 @@
 Mianus-RANS integration notes
 =============================
 
-Mianus-RANS is delivered as a hard block for the chip's top level: a GDS, a LEF abstract, timing
-views at the slow, typical and fast corners, the final netlist, its parasitics and the SDC by
-mode. ``make handoff`` builds them all from the repository into ``build/handoff/``.
+Mianus-RANS is delivered as a hard block for the chip's top level, in two revisions with one
+outline and one pinout: the base (sign-off level ``mianus_rans``), which tapes out first, and the
+format revision (``mianus_rans_crc``), which adds the CRC-32C, the end-state check and the
+trailer beat. Both are the module ``mianus_rans`` with the same ports. ``make handoff`` builds the
+base's views into ``build/handoff/mianus_rans/`` and ``make crc-handoff`` the revision's into
+``build/handoff/mianus_rans_crc/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file (``LEVEL`` is the level's name)
+   * - layout
+     - ``LEVEL.gds``
+   * - abstract
+     - ``LEVEL.lef``
+   * - netlist
+     - ``LEVEL.v``
+   * - timing, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``lib/LEVEL_CORNER.lib``
+   * - parasitics, by corner
+     - ``spef/LEVEL_CORNER.spef``
+   * - constraints, by mode and corner
+     - ``sdc/LEVEL_MODE_CORNER.sdc``
+
+Each SDC stands alone. The port delays, which the project's constraints count from the clock's
+mean arrival at the block's registers, are written out as numbers for that corner's clock tree,
+and the file sources nothing. The numbers differ by corner because the tree's latency does.
 
 Placement and pins
 ------------------
 
-The block is a 4:1 rectangle that sits between the container parser to the north and the output
-writer to the south. The input stream and both clocks and resets enter on the north edge, above
-the centre column. The output stream, with ``m_axis_tready``, leaves on the south edge near its
-middle. ``scan_*``, ``scan_en`` and ``test_mode`` are on the west edge. Pins are on met2 (north
-and south) and met3 (west). Signals inside the block use met1 to met4, so the top level may
-route over it on met5 only where no strap runs.
+Both revisions have the same die, 3,892.98 x 971.04 um (4.009:1), with the core 10.12 um inside
+it east and west and 10.88 um north and south. The eight SRAM macros stand in one row along the
+north side and are placed alike in both. The block sits between the container parser to the
+north and the output writer to the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north, over the centre column
+     - ``parser_clk``, ``parser_rst_n``, ``s_axis_*``, and ``core_clk`` and ``core_rst_n`` in
+       the middle of them
+     - met2
+   * - south, about the middle
+     - ``m_axis_*``, ``m_axis_tready`` included
+     - met2
+   * - west, in the strip under the macros
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - met3
+
+Every pin has the same layer, edge and position in both revisions (``scripts/compare_floorplans.py``
+compares the two final layouts). Signals inside the block use met1 to met4, so the top level may
+cross it on met5 only where no strap runs.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS`` at 1.8 V. They join the cells' ``VPWR`` and ``VGND``
-and the SRAMs' ``vccd1`` and ``vssd1``. The block's grid ends in met5 straps that run east to west over the full width of the
-block. The chip's rails join them at the east and west ends, where sign-off feeds them for the static drop
-check. The static drop limit of 3% per rail is the block's own share, since the drops of the
-block and of the chip's grid add.
+The supply nets are ``VDD`` and ``VSS`` at 1.8 V. They join the cells' ``VPWR`` and ``VGND`` and
+the SRAMs' ``vccd1`` and ``vssd1``. The block's grid ends in met5 straps that run east to west
+over the full width of the block, over the macros' supply rails and at 40 um pitch in the strip.
+The chip's rails join them at the east and west ends, 1 um inside the die, where sign-off feeds
+them for the static drop (the points are listed under ``[power]`` in each level's sign-off
+configuration). The static drop limit of 3% per rail counts 6 mW in each macro, and it is the
+block's own share, since the drops of the block and of the chip's grid add. The drops of each
+revision are in the README's table.
 
 Clocks and resets
 -----------------
@@ -46,7 +93,9 @@ Clocks and resets
 The two clocks are asynchronous, and the block synchronizes everything that crosses between
 them. The top level must not time them as related. Each reset may be asserted at any time and
 must stay low for at least three cycles of its own clock with the clock running. The block
-releases its resets through its own synchronizers.
+releases its resets through its own two-flop synchronizers. ``s_axis_tready`` then rises at the
+``parser_clk`` edge that :doc:`interface` (section Resets) gives, 10 to 13 edges after the last
+release.
 
 Port timing
 -----------
@@ -55,22 +104,27 @@ Port timing
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
      - input delay (min, max)
      - output delay (min, max)
    * - ``s_axis_*``
+     - func
      - parser_clk
      - 0.0, 5.3 ns
      - 0.0, 5.3 ns
    * - ``m_axis_*``
+     - func
      - core_clk
      - 0.0, 5.4 ns
      - 0.0, 5.4 ns
-   * - ``scan_*`` in func
+   * - ``scan_*``
+     - func
      - core_clk
      - 0, 40% of the period
      - 0, 40% of the period
-   * - every port in shift
+   * - every port
+     - shift
      - both
      - 0.0, 16.0 ns
      - 0.0, 16.0 ns
@@ -82,23 +136,47 @@ and the scan ports.
 Test
 ----
 
-Scan shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. There are eight
-chains, stitched by location after placement:
+Scan shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en`` is the
+clock gates' test enable, and with ``test_mode`` high the reset pins drive the flops' resets
+directly, past the synchronizers. In mode func both must be low. There are eight chains,
+stitched by location after placement. Chain 0 holds the parser_clk flops and chains 1 to 7 the
+core_clk flops.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
+     - flops, base
+     - flops, revision
    * - 0
      - parser_clk
+     - 577
      - 577
    * - 1, 3, 5, 7
      - core_clk
      - 489 each
+     - 534 each
    * - 2, 4, 6
      - core_clk
      - 488 each
- The clock gates' test enable
-is ``scan_en``. With ``test_mode`` high the reset pins drive the flops' resets directly.
+     - 533 each
+
+The revision's trailer
+----------------------
+
+The revision ends every block that starts with one trailer beat, ``m_axis_tuser`` at ``2'b11``,
+after the block's symbol beats and its status beat. Its data carries code 6 in bits 7:0, a CRC
+mask in bits 23:16 and an end-state mask in bits 31:24, one bit a lane. :doc:`interface`
+(section Format revision) gives the beat, its order and what each reset does to it. A block packet
+of the revision carries ``LANES`` check words after its header, so the container parser must send
+the revision's format to the revision.
+
+Estimates
+---------
+
+The SRAM macro has a typical view only. Its delays and checks are scaled to the slow and fast
+corners by the cell library's own ratio (see the specification, section Memories), and every
+figure that rests on them is an estimate: setup and hold slack on paths to and from the macros,
+the clock latency at their pins, the macros' power, and the static drop, which counts 6 mW a
+macro.

@@ -287,8 +287,13 @@ cells.
      - ``{1, ctx[3:0], s[3:0]}``
      - ``count[s]`` in bits 15:0, zero above
 
-The kit's SRAM Liberty is typical only, so sign-off derates it by 10% at the slow and fast
-corners. Every timing figure that rests on it is an estimate.
+The kit's SRAM Liberty is typical only (1.8 V, 25 C). Sign-off scales the macro's delays by the
+standard-cell library's own ratio between the corners, measured on a flop's clock-to-output and a
+buffer at 0.2 ns slew and 6.9 fF: 1.95 late at ss_100C_1v60, with its setup checks, and 0.55
+early at ff_n40C_1v95. The other side of each corner keeps 10%, which is what the memory
+compiler's own process corners give at 1.8 V and 25 C, and hold checks keep the view's values.
+The flow takes both factors at both corners. The ratio is the logic's, not the macro's, so every
+timing figure that rests on the macro stays an estimate (see the run record of the SRAM derate).
 
 Clocks, resets and modes
 ------------------------
