@@ -181,8 +181,8 @@ $(CRC_SOURCE)/patched: $(CRC_DIR)/source.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(CRC_SOURCE) < $$patch || exit 1; done
 	touch $@
 
-$(BASE_FLOORPLAN): $(FLOW_DIR)/1_floorplan.odb flow/frozen_floorplan.tcl
-	$(ROUTE) -log $(FLOW_DIR)/logs/frozen_floorplan.log flow/frozen_floorplan.tcl
+$(BASE_FLOORPLAN): build/flow/1_floorplan.odb flow/frozen_floorplan.tcl
+	FLOW_DIR=build/flow $(ROUTE) -log build/flow/logs/frozen_floorplan.log flow/frozen_floorplan.tcl
 
 CRC_MAKE = $(MAKE) LEVEL=mianus_rans_crc FLOW_DIR=$(CRC_DIR)/flow CHECK_BUILD=$(CRC_DIR) BENCH_BUILD=$(CRC_DIR)/tb \
     EQUIVALENCE_DIR=$(CRC_DIR)/equivalence FLOORPLAN_STAGE=eco_floorplan FLOORPLAN_INPUTS=$(BASE_FLOORPLAN) \

@@ -16,6 +16,12 @@ set channel_width 100.0                ;# between the two banks of a lane
 set back_gap 10.0                      ;# between back-to-back banks of two lanes
 set centre_min 120.0                   ;# narrowest centre column between lanes 1 and 2
 set macro_halo 2.0                     ;# placement keep-out around each macro
+# dataflow: each lane at its own banks; middle: the lanes left to the placer. The format revision
+# takes middle, since with the lanes fenced its added logic left a few tracks of overflow at the
+# centre column's mouth.
+set lane_floorplan [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "mianus_rans_crc" ? "middle" : "dataflow"}]
+set centre_strip_width 800.0           ;# middle of the strip kept for the shared units (dataflow)
+set packer_depth 100.0                 ;# rows under the south pins held for the output packer (dataflow)
 
 # PINS
 set pin_layer_horizontal met3
