@@ -88,3 +88,53 @@ stage named, in um2.
      - not routed
      - 237,325 with taps, utilization 19.3%
      - :doc:`utilization_two_rows`
+   * - middle floorplan, 4 threads (sign-off groups slack, electrical, power)
+     - eefaa1e
+     - GDS
+     - +0.532
+     - 0
+     - +0.134 (ff)
+     - 0
+     - 0 router markers
+     - 248,920 with taps
+     - :doc:`floorplan_dataflow`
+   * - data-flow floorplan, 40 um band at the column foot (sign-off groups slack, electrical, power)
+     - eefaa1e and the draft fences
+     - GDS
+     - +0.638
+     - 0
+     - +0.121 (ff)
+     - 0
+     - 0 router markers
+     - 249,469 with taps
+     - :doc:`floorplan_dataflow`
+   * - data-flow floorplan, lower half of the column capped (sign-off groups slack, electrical, power)
+     - eefaa1e and the draft fences
+     - GDS
+     - +1.550
+     - 0
+     - +0.132 (ff)
+     - 0
+     - 0 router markers
+     - 253,018 with taps, utilization 17.4% placed
+     - :doc:`floorplan_dataflow`
+   * - data-flow floorplan, channels of 80, 60, 40 and 30 um
+     - eefaa1e and the draft fences
+     - global route
+     - +0.301 to -2.176 (global route)
+     - 0 to -51.339 (global route)
+     - not timed
+     - 3, 11, router stopped at 40 and 30
+     - not routed
+     - utilization 19.3% to 26.5%
+     - :doc:`utilization_channels`
+   * - revision, data-flow placement, six variants at the centre column
+     - 3375dcc with the data-flow fences and each variant's edit (not kept)
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 2 to 139 (met2 at the column's mouth, met1 under the north pins)
+     - not routed
+     - not measured
+     - :doc:`floorplan_dataflow`
