@@ -355,16 +355,32 @@ enable.
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle, long edge east to west. The eight macros stand in one row against
-the north side, turned so that their 683 um side runs north to south (416.54 um wide each), with
-about 15 um to the north edge for the port-1 tie cells. Each lane's slot and frequency banks face
-each other across a channel of 100 um that holds their port-0 front end (read data
-registers, nibble select, table-word register, count increment and port mux), so that about 100
-nets, not 140, go down to the strip. Between lane pairs the macros stand back to back with only a
-few um of routing. Lanes 0 and 1 lie west of a centre column, lanes 2 and 3 east of it. The
-centre column holds the input FIFO under the north pins and the packet decoder. The strip south
-of the row holds each lane's datapath under its own macros, the refill unit and rebuild engine in
-the middle, and the output packer under the south pins.
+The die is a 4:1 rectangle, long edge east to west. The eight macros stand in one row against the
+north side, turned so that their 683 um side runs north to south (416.54 um wide each), with about
+15 um to the north edge for the port-1 tie cells. Each lane's slot and frequency banks face each
+other across a channel of 100 um. Between lane pairs the macros stand back to back with only a few
+um of routing. Lanes 0 and 1 lie west of a centre column, lanes 2 and 3 east of it.
+
+The placement follows the data flow. Global placement fences each lane's port-0 front end
+(candidate and table-word registers, nibble select, count register and increment, port mux) into
+its channel, and the rest of the lane's round into the strip under its own two banks, out to the
+middle of the back-to-back gaps. The output packer is fenced into 500 x 100 um under the south
+pins. The fences are found by query: a lane's registers and macros by their hierarchical names,
+and a combinational cell by its fan-in, which joins a lane only when that lane's registers and
+macros alone read it. The middle 800 um of the strip and the centre column take everything else:
+the input FIFO under the north pins, the packet decoder, refill unit, sequencer and rebuild
+engine, and the take decision that every lane reads. The lower half of the column is held to a
+density of 25% while placing, since every wire between the column and the strip passes its foot.
+The fences go again after global placement, so that repair and clock buffers are placed by
+their loads.
+
+Against the placer's own layout, which gathered every lane in the middle of the strip, the
+data-flow placement shortens the outer lanes' macro buses from about 1.5 mm to the width of a
+channel. The refill decision gains about 1.4 ns after routing and the sign-off setup slack rose
+from +0.532 to +1.550 ns on the same commit, for 17% more wire and 0.56 mW less power (run record
+of the data-flow floorplan). The format revision keeps the outline, pins, macros and keep-outs,
+but its added logic overflowed the column's mouth by a few tracks with the lanes fenced, so its
+placement is the placer's own.
 
 .. list-table::
    :header-rows: 1
