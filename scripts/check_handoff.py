@@ -312,10 +312,10 @@ def check_alone(sdc, report):
                  "; ".join(found[:3]))
 
 
-def check_sdcs(sdcs, netlist, cell_libraries, macro_libraries, top, work, report, environment):
+def check_sdcs(sdcs, netlist, cell_libraries, macro_libraries, top, level, work, report, environment):
     for sdc in sdcs:
         check_alone(sdc, report)
-        _, corner = sdc_mode_corner(sdc, top)
+        _, corner = sdc_mode_corner(sdc, level)
         libraries = [cell_libraries[corner]] + macro_libraries
         script = work / f"sdc_{sdc.stem}.tcl"
         script.write_text("".join(f"read_liberty {library}\n" for library in libraries)
@@ -332,6 +332,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Check the hand-off views against the final layout "
                                      "(exit 1 on a miss, 2 on what cannot be read or run).")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--level", help="the sign-off level that names the view files; the top by default")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
@@ -356,10 +357,10 @@ def main(argv):
         check_lef(design, lef, options.top, report)
         check_gds(options.gds, design, options.top, report)
 
-        func_sdc = next((sdc for sdc in options.sdc if sdc_mode_corner(sdc, options.top)[0] == "func"), None)
+        func_sdc = next((sdc for sdc in options.sdc if sdc_mode_corner(sdc, options.level or options.top)[0] == "func"), None)
         if func_sdc is None:
             raise Unreadable("no SDC of mode func among the SDCs")
-        unviewed = {sdc_mode_corner(sdc, options.top)[1] for sdc in options.sdc} - set(cell_libraries)
+        unviewed = {sdc_mode_corner(sdc, options.level or options.top)[1] for sdc in options.sdc} - set(cell_libraries)
         if unviewed:
             raise Unreadable(f"SDCs of corners without a cell library: {listed(unviewed)}")
         clocks = read_clocks(func_sdc)
@@ -382,8 +383,8 @@ def main(argv):
                          f"{key[0]} clock-to-output grows from {ranked[0]} to {ranked[-1]}",
                          " ".join(f"{value:.3f}" for value in values))
 
-        check_sdcs(options.sdc, options.netlist, cell_libraries, options.macro_library, options.top, options.work,
-                   report, environment)
+        check_sdcs(options.sdc, options.netlist, cell_libraries, options.macro_library, options.top,
+                   options.level or options.top, options.work, report, environment)
     except (Unreadable, OSError, KeyError, ValueError, IndexError, ImportError) as error:
         print(f"CANNOT READ {error}")
         return 2

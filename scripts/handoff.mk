@@ -109,7 +109,7 @@ $(HANDOFF_WORK)/check.sum: $(HANDOFF_FILES) $(FLOW_DIR)/final.def $(SRAM_LIB) sc
 # handed off beside the written SDCs.
 $(HANDOFF_WORK)/check.txt: $(HANDOFF_WORK)/check.sum
 	@rm -f $@ $(filter-out $(HANDOFF_SDCS),$(wildcard $(HANDOFF_DIR)/sdc/*))
-	python3 scripts/check_handoff.py --top $(TOP) --def $(FLOW_DIR)/final.def --lef $(HANDOFF_DIR)/$(LEVEL).lef \
+	python3 scripts/check_handoff.py --top $(TOP) --level $(LEVEL) --def $(FLOW_DIR)/final.def --lef $(HANDOFF_DIR)/$(LEVEL).lef \
 	    --gds $(HANDOFF_DIR)/$(LEVEL).gds --netlist $(HANDOFF_DIR)/$(LEVEL).v --macro-library $(SRAM_LIB) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF_DIR)/lib/$(LEVEL)_$(corner).lib \
 	        --cell-library $(corner)=$(CELL_KIT)/lib/sky130_fd_sc_hd__$(corner).lib) \
