@@ -200,3 +200,59 @@ documents now.
      - low
      - The block starts at its header; the refill takes entries only after the last check word.
      - every revision run (non-zero check words)
+
+Closure
+-------
+
+Reading the routed layout and the reports of the base against the requirements gave the rows C1
+to C6. Each changed the design or its constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The core was 4:1, but the die with its margins was 3,893.44 x 990.08 um, 3.93:1, and the
+       neighbours see the die.
+     - medium
+     - The floorplan sets the die to 4:1 and rounds its height down to whole rows: 3,892.98 x
+       971.04 um, 4.009:1.
+     - sign-off goals ``die_aspect_ratio`` and ``die_area_um2``; floorplan check
+   * - C2
+     - The placer gathered every lane in the middle of the strip, so the outer lanes' macro buses
+       ran about 1.5 mm and the refill decision was the worst path (+0.532 ns at sign-off).
+     - medium
+     - Each lane's front end fenced into its channel and its round under its banks, found by
+       query on the lane hierarchy; the lower centre column capped.
+     - run record of the data-flow floorplan; third whole sign-off run (+1.407 ns)
+   * - C3
+     - The SRAM's typical view was widened by 10% at ss_100C_1v60, which is 0.2 V lower and
+       75 C hotter than the view, while the cell library slows 1.5 to 1.9 times there.
+     - medium
+     - Delays and setup checks scaled by 1.95 at the slow corner and 0.55 at the fast one;
+       hold checks keep the view's values.
+     - run record of the SRAM derate; third whole sign-off run
+   * - C4
+     - The interface bounded the release of ``s_axis_tready`` only within 20 cycles, so a
+       reset synchronizer whose first stage lost its reset passed every test.
+     - low
+     - The exact ``parser_clk`` edge after each release is specified and checked in every run.
+     - every bench run (release check); mutant check
+   * - C5
+     - The hand-off SDC sourced a file of the sign-off installation, so it could not be read at
+       the top level.
+     - medium
+     - The hand-off writes an SDC for each mode and corner with the port delays as numbers, and
+       its check fails on any sourced file.
+     - ``make handoff``, ``make crc-handoff``
+   * - C6
+     - The revision's added logic overflowed the centre column's mouth by 2 to 139 tracks with the
+       lanes fenced.
+     - medium
+     - The revision keeps the frozen floorplan but the placer's own placement.
+     - run record of the data-flow floorplan; the revision's whole sign-off run
