@@ -138,3 +138,23 @@ stage named, in um2.
      - not routed
      - not measured
      - :doc:`floorplan_dataflow`
+   * - third whole sign-off run (4:1 die, data-flow floorplan, SRAM at the corner ratio)
+     - 4b41dc6
+     - sign-off
+     - +1.407
+     - 0
+     - +0.134 (ff)
+     - 0
+     - 0
+     - 230,351
+     - :doc:`signoff_3`
+   * - first whole sign-off run of the revision
+     - 4b41dc6
+     - sign-off
+     - +1.260
+     - 0
+     - +0.127 (ff)
+     - 0
+     - 0
+     - 243,931
+     - :doc:`signoff_crc_1`
