@@ -158,3 +158,13 @@ stage named, in um2.
      - 0
      - 243,931
      - :doc:`signoff_crc_1`
+   * - SRAM delays scaled by the library's corner ratio (timing of the routed layout only)
+     - 7ab1743
+     - timing, func
+     - +0.949 (worst SRAM path)
+     - 0
+     - +0.304 (ff, to a macro)
+     - not run
+     - not run
+     - as routed
+     - :doc:`sram_derate`
