@@ -55,6 +55,7 @@ def test_crc32c_of_nothing():
     assert rm.crc32c(b"") == 0x00000000
 
 
+# The CRC examples of the iSCSI protocol specification, appendix B.4
 @pytest.mark.parametrize("data, crc", [
     (bytes(32), 0x8A9136AA),
     (b"\xff" * 32, 0x62A8AB43),
