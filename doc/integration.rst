@@ -68,8 +68,9 @@ over the full width of the block, over the macros' supply rails and at 40 um pit
 The chip's rails join them at the east and west ends, 1 um inside the die, where sign-off feeds
 them for the static drop (the points are listed under ``[power]`` in each level's sign-off
 configuration). The static drop limit of 3% per rail counts 6 mW in each macro, and it is the
-block's own share, since the drops of the block and of the chip's grid add. The drops of each
-revision are in the README's table.
+block's own share, since the drops of the block and of the chip's grid add. On the workload the
+base draws 78.6 mW and drops 2.15% (38.8 mV) at worst, and the revision 79.9 mW and 2.25%
+(40.6 mV), both estimates (third sign-off run of the base, first of the revision).
 
 Clocks and resets
 -----------------
