@@ -1,69 +1,47 @@
-make signoff from a clean clone
-===============================
+make signoff from a clean checkout
+==================================
 
-A fresh clone of commit 168c378, with ``build/`` linked to an empty folder under ``/var/cache``,
-ran ``make signoff`` in 16 minutes 18 seconds: synthesis to GDS, the own checks, the hand-off
-views, and the whole sign-off run. It ended in SIGNOFF PASS with 29 checks passed, and every
-figure equalled the second whole run's (``record`` 18 of 18), so the flow repeats exactly.
-``lock`` printed N/A there, because the clone had no locked folder beside it.
+A fresh clone of commit ``959abc2``, with its own empty ``build/``, ran ``make signoff`` in
+34 minutes 36 seconds: synthesis to GDS for both levels, the own checks of each, both levels'
+hand-off views, the floorplan comparison, then the whole sign-off run of each level. Both ended
+in SIGNOFF PASS, and every figure equalled the recorded whole runs (``record`` 19 of 19 at each
+level), so the flow repeats exactly. ``lock`` printed N/A, because the clone had no locked folder
+beside it. ``make signoff`` exited 0.
 
 .. code-block:: text
 
-   FLOORPLAN CHECK OPEN: check_floorplan.utilization
+   base
+   FLOORPLAN CHECK OPEN: check_floorplan.utilization           (18.1%)
    SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
    PASS  segments (four-state)
-   PASS  drc          3 of 3 items passed, 837 s
-   PASS  record       18 of 18 items passed, 0 s
+   Verdict: EQUIVALENT (exit 0)
+   HANDOFF CHECK PASS
+   revision
+   FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_crc.utilization   (19.0%)
+   SCAN SHIFT PASS: 8 chains, 4312 flops, every pattern out after exactly its chain's length
+   PASS  segments (four-state)
+   Verdict: EQUIVALENT (exit 0)
+   HANDOFF CHECK PASS
+   FLOORPLAN COMPARISON PASS
+   PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mianus_rans: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-
-Clock insertion delay and skew from the project's clock report (ns, register and macro clock
-pins; the typical corner uses estimated parasitics, the others the extracted ones):
+   PASS  frozen       5 of 5 items passed, 110 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - corner
-     - min
-     - mean
-     - max
-     - skew
-   * - core_clk
-     - ss_100C_1v60
-     - 2.676
-     - 2.828
-     - 2.891
-     - 0.214
-   * - core_clk
-     - tt_025C_1v80
-     - 1.619
-     - 1.705
-     - 1.816
-     - 0.197
-   * - core_clk
-     - ff_n40C_1v95
-     - 0.972
-     - 1.031
-     - 1.051
-     - 0.079
-   * - parser_clk
-     - ss_100C_1v60
-     - 1.019
-     - 1.028
-     - 1.038
-     - 0.019
-   * - parser_clk
-     - tt_025C_1v80
-     - 0.621
-     - 0.624
-     - 0.627
-     - 0.006
-   * - parser_clk
-     - ff_n40C_1v95
-     - 0.397
-     - 0.402
-     - 0.407
-     - 0.010
+   * - level
+     - verdict
+     - own checks
+   * - ``mianus_rans``
+     - SIGNOFF PASS (29)
+     - floorplan check open on utilization only; scan flush, four-state, clock report,
+       equivalence and hand-off pass
+   * - ``mianus_rans_crc``
+     - SIGNOFF PASS (30, ``frozen`` included)
+     - the same, and the floorplan comparison against the base passes
 
-Mode shift gives the same figures. The floorplan check stays open on utilization (17.2%), the
-one item in ``signoff/pending``, so the design is not declared signed off as a whole.
+Neither level is signed off as a whole, since each keeps its utilization item open in
+``signoff/pending``. The doc-only commits after ``959abc2`` change no built file.

@@ -168,3 +168,13 @@ stage named, in um2.
      - not run
      - as routed
      - :doc:`sram_derate`
+   * - make signoff from a clean checkout, both levels
+     - 959abc2
+     - sign-off
+     - +1.407, +1.260
+     - 0
+     - +0.134, +0.127 (ff)
+     - 0
+     - 0
+     - 230,351, 243,931
+     - :doc:`make_signoff_clean`
