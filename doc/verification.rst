@@ -198,10 +198,13 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband
-   * - ``make handoff``
-     - LEF, GDS and Liberty views against the DEF (size, pins, directions, corners)
+   * - ``make handoff``, ``make crc-handoff``
+     - LEF, GDS and Liberty views against the DEF (size, pins, directions, corners); each SDC
+       stands alone (no file sourced, no sign-off name, no reference pin) and reads in a plain
+       STA session
      - a changed LEF height, flipped pin directions, a view labelled with the wrong corner, a
-       missing view
+       missing view; a copy of ``constraints/func.sdc`` (``line 8 names signoff; line 19
+       sources a file``)
    * - ``tb/run_lanes.sh``
      - the bench at three and five lanes
      - a flipped expected beat
