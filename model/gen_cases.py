@@ -595,7 +595,8 @@ plan. Files for three and five lanes carry ``lanes3`` or ``lanes5`` in their nam
 of the streams and never the beats. The ``reconfigure`` case is the ``clean`` block sent before
 any configuration, followed by the whole ``clean`` case. The ``parser_reset`` run sends it after a
 configuration packet cut by a parser reset. The model tests fail when the files here differ from
-what the generator writes.
+what the generator writes. The folder ``crc/`` holds the format revision's cases, from the same
+generator.
 
 .. list-table::
    :header-rows: 1
