@@ -68,7 +68,7 @@ signoff-files: $(SYNTH_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 # step reruns when the content of its inputs changes, not their dates.
 define write_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS) threads $(THREADS) lanes $(LANES)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS) threads $(THREADS) lanes $(LANES) period $(CORE_PERIOD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -194,13 +194,28 @@ crc-source: $(CRC_SOURCE)/patched
 crc-%: $(CRC_SOURCE)/patched $(BASE_FLOORPLAN)
 	$(CRC_MAKE) $*
 
+# SPEED GRADE
+# The 100 MHz grade is the base's RTL and bench with core_clk at 10.0 ns. Like the revision it runs
+# in its own folder from the base's floorplan with the standard cells taken out. fast-NAME makes
+# NAME for it.
+FAST_DIR := build/fast
+FAST_PERIOD := 10.0
+
+FAST_MAKE = $(MAKE) LEVEL=mianus_rans_fast CORE_PERIOD=$(FAST_PERIOD) FLOW_DIR=$(FAST_DIR)/flow CHECK_BUILD=$(FAST_DIR) \
+    BENCH_BUILD=$(FAST_DIR)/tb EQUIVALENCE_DIR=$(FAST_DIR)/equivalence FLOORPLAN_STAGE=eco_floorplan \
+    FLOORPLAN_INPUTS=$(BASE_FLOORPLAN)
+
+fast-%: $(BASE_FLOORPLAN)
+	$(FAST_MAKE) $*
+
 # SIGN-OFF
 # The own checks run on the final layout, then the sign-off command on every check.
 FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v \
-    CHECK_SPEF="slow=$(FLOW_DIR)/reports/slow.spef fast=$(FLOW_DIR)/reports/fast.spef"
+    CHECK_SPEF="slow=$(FLOW_DIR)/reports/slow.spef typical=$(HANDOFF_DIR)/spef/$(LEVEL)_tt_025C_1v80.spef fast=$(FLOW_DIR)/reports/fast.spef"
 
-# The revision is held to its own utilization, 46%, and to its own pending rows.
-FLOORPLAN_CHECK_LEVEL = $(if $(filter-out $(TOP),$(LEVEL)),--level $(LEVEL) --utilization 0.46)
+# Each level other than the base has its own pending rows, and the revision is held to its own
+# utilization, 46%.
+FLOORPLAN_CHECK_LEVEL = $(if $(filter-out $(TOP),$(LEVEL)),--level $(LEVEL)) $(if $(filter mianus_rans_crc,$(LEVEL)),--utilization 0.46)
 
 own-checks: signoff-files
 	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_DIR)/final.def $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
@@ -208,15 +223,17 @@ own-checks: signoff-files
 	$(MAKE) four-state
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/final.v
 
-# The revision's final layout keeps the base's die, core, pins and macros exactly.
-compare-floorplans: signoff-files crc-signoff-files
+# The revision's and the speed grade's final layouts keep the base's die, core, pins and macros exactly.
+compare-floorplans: signoff-files crc-signoff-files fast-signoff-files
 	python3 scripts/compare_floorplans.py $(FLOW_DIR)/final.def $(CRC_DIR)/flow/final.def
+	python3 scripts/compare_floorplans.py $(FLOW_DIR)/final.def $(FAST_DIR)/flow/final.def
 
-# Both levels are judged, the revision also when the base fails, and make fails if either does.
-signoff: own-checks handoff crc-own-checks crc-handoff compare-floorplans
+# Every level is judged, also when another fails, and make fails if any does.
+signoff: own-checks handoff crc-own-checks crc-handoff fast-own-checks fast-handoff compare-floorplans
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mianus_rans_fast.toml -j $(THREADS) || status=1; \
 	exit $$status
 
 clean:

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 12.0 [get_ports core_clk]
+source [file join [file dirname [info script]] period.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name parser_clk -period 13.333 [get_ports parser_clk]
 set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -63,8 +64,8 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 set resets [get_ports {core_rst_n parser_rst_n}]
 
 # The resets assert asynchronously and release through a reset synchronizer in their own domain,
-# so they are bounded to one core_clk period instead of being timed to a clock.
-set_max_delay 12.0 -ignore_clock_latency -from $resets
+# so they are bounded to one functional core_clk period instead of being timed to a clock.
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # INPUT FIFO CROSSINGS
@@ -74,10 +75,10 @@ set storage [get_cells {u_input_fifo.storage*}]
 # The Gray pointers, the stop handshake and the released core reset reach the other domain only
 # through the FIFO's two-flop synchronizers, so the first stages are bounded to one core_clk
 # period.
-set_max_delay 12.0 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # Storage is read on core_clk only behind the synchronized write pointer, which lags the write
 # by two core_clk cycles. The read mux paths are bounded to one core_clk period.
-set_max_delay 12.0 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $storage -to [get_clocks core_clk]
 set_false_path -hold -from $storage -to [get_clocks core_clk]

@@ -1,4 +1,5 @@
 # CLOCKS
+source [file join [file dirname [info script]] period.sdc]
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name parser_clk -period 40.0 [get_ports parser_clk]
 set_clock_uncertainty -setup 0.36 [all_clocks]
@@ -42,7 +43,7 @@ set resets [get_ports {core_rst_n parser_rst_n}]
 # With the synchronizers bypassed the reset pins reach the flops of both domains, core_rst_n also
 # the FIFO's synchronizer of the other clock. The tester changes them only between patterns, with
 # the clocks stopped, so they are bounded like in mode func and carry no tester delay.
-set_max_delay 12.0 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # INPUT FIFO CROSSINGS
@@ -51,7 +52,7 @@ set storage [get_cells {u_input_fifo.storage*}]
 
 # The functional paths between the clocks stay bounded as in mode func. No scan chain crosses
 # between the clocks, so no shift path is cut.
-set_max_delay 12.0 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
-set_max_delay 12.0 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $storage -to [get_clocks core_clk]
 set_false_path -hold -from $storage -to [get_clocks core_clk]

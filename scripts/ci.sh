@@ -45,5 +45,17 @@ step crc-scan-shift make crc-scan-shift
 step crc-early signoff run signoff/mianus_rans_crc.toml --early build/crc/flow/8_detail_place.def -j 8 \
     --out build/signoff/ci-crc-early
 
+# SPEED GRADE
+step fast-function signoff run signoff/mianus_rans_fast.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/signoff/ci-fast-function
+step fast-place make fast-place
+step fast-placed make fast-check-placed
+step fast-floorplan make fast-check-floorplan
+step fast-compare python3 scripts/compare_floorplans.py build/flow/8_detail_place.def build/fast/flow/8_detail_place.def
+step fast-equivalence make fast-equivalence
+step fast-scan-shift make fast-scan-shift
+step fast-early signoff run signoff/mianus_rans_fast.toml --early build/fast/flow/8_detail_place.def -j 8 \
+    --out build/signoff/ci-fast-early
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
