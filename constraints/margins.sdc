@@ -30,6 +30,10 @@ if {![info exists ::env(SIGNOFF_ROLE)] || $::env(SIGNOFF_ROLE) ne "typical"} {
     set_timing_derate -cell_check -late $sram_late $sram_cells
 }
 
-# The macro's address and mask pins carry a 0.04 ns transition limit that no cell meets. The flow
-# reads a copy of its view without that limit, so this limit binds there.
-set_max_transition 1.5 [current_design]
+# TRANSITION LIMIT
+# Every SRAM input is held to 0.5 ns at every corner, the default_max_transition of the macro's
+# view, because its timing tables stop at 0.04 ns and a slower edge is far outside what was
+# characterized. The timer takes a transition limit only on the design, ports or clocks, so this
+# one binds on every net. The address and mask pins' own 0.04 ns in the view is met by no cell of
+# the kit, and the flow reads a copy of the view without it.
+set_max_transition 0.5 [current_design]

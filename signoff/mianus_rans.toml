@@ -59,7 +59,7 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["g_lane*.u_macro/addr0*", "g_lane*.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's design-wide limit applies"
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's 0.5 ns, the default of the same view, applies at every corner"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
