@@ -33,6 +33,19 @@ set cap [odb::dbBlockage_create $block [$core xMin] [expr {$row_bottom - [dbu $b
 $cap setMaxDensity $bus_band_density
 lappend caps $cap
 
+# The rows between the macro row and the north edge hold the macros' port-1 ties. Logic placed
+# there reaches the rest only over the macros' north ends, and the input FIFO spread into them
+# from the centre column and overflowed met1 to met3 over lane 1's frequency bank. They are capped
+# on both sides of the column.
+set row_top [[[dict get $macros 0 slot] getBBox] yMax]
+set column_west [[[dict get $macros 1 frequency] getBBox] xMax]
+set column_east [[[dict get $macros 2 slot] getBBox] xMin]
+foreach {west east} [list [$core xMin] $column_west $column_east [$core xMax]] {
+    set cap [odb::dbBlockage_create $block $west $row_top $east [$core yMax]]
+    $cap setMaxDensity $north_gap_density
+    lappend caps $cap
+}
+
 # FENCES
 # In the data-flow floorplan each lane's port-0 front end is fenced into its channel and the rest
 # of its round into the strip under its banks, and the output packer under the south pins. The

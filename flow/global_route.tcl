@@ -8,7 +8,10 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 file mkdir $flow_dir/reports
-global_route -verbose -congestion_report_file $flow_dir/reports/congestion.rpt
+# Nets are routed without regard to timing. With the critical tenth of them routed first, the
+# speed grade's route kept one met1 track of overflow in the rebuild engine that the rounds never
+# worked off. The repair on the routed wires makes up the slack.
+global_route -verbose -critical_nets_percentage 0 -congestion_report_file $flow_dir/reports/congestion.rpt
 set overflow [write_congestion_map route]
 if {$overflow > 0} {
     error "global route leaves $overflow tracks of overflow, see $flow_dir/reports/route_overflow.txt"

@@ -54,6 +54,7 @@ set channel_density 25                 ;# highest cell density in a channel whil
 set tie_padding 1                      ;# sites each side of a tie cell
 set bus_band_depth 40.0                ;# um of rows under the macro row kept sparse while placing
 set bus_band_density 40                ;# highest cell density there, percent
+set north_gap_density 10               ;# highest cell density between the macro row and the north edge, percent
 
 # ROUTING
 set signal_layers met1-met4
