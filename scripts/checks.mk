@@ -14,7 +14,7 @@ CHECK_SPEF_FILES := $(foreach spef,$(CHECK_SPEF),$(lastword $(subst =, ,$(spef))
 # An include must not take over the default goal of the Makefile.
 checks_goal := $(.DEFAULT_GOAL)
 
-.PHONY: scan-shift clock-report four-state
+.PHONY: scan-shift clock-report four-state endpoint-classes
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -25,5 +25,15 @@ clock-report: $(CHECK_DEF) $(CHECK_SPEF_FILES) $(SRAM_LIB) $(SRAM_LEF) scripts/c
 
 four-state:
 	tb/run_bench.sh --four-state $(FOUR_STATE_RUN)
+
+# SETUP ENDPOINTS BY CLASS
+# The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.
+CLASS_STAGE ?= 11_global_route
+CLASS_SLACK ?= 0.0
+
+endpoint-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb scripts/endpoint_classes.tcl
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK=$(CLASS_SLACK) CLASS_OUT=$(FLOW_DIR)/reports/classes_$(CLASS_STAGE).txt \
+	    $(ROUTE) -log $(FLOW_DIR)/logs/classes_$(CLASS_STAGE).log scripts/endpoint_classes.tcl
 
 .DEFAULT_GOAL := $(checks_goal)

@@ -19,7 +19,8 @@ MODES = {
     "shift": ["constraints/shift.sdc"],
 }
 COLUMNS = ["mode", "corner", "parasitics", "clock", "registers", "macro_pins", "latency_min_ns", "latency_mean_ns",
-           "latency_max_ns", "skew_ns", "register_skew_ns", "macro_latency_min_ns", "macro_latency_max_ns"]
+           "latency_max_ns", "skew_ns", "register_skew_ns", "macro_latency_min_ns", "macro_latency_max_ns",
+           "clock_pin_slew_ns", "clock_pin_slew_pin", "macro_clock_slew_ns"]
 
 
 class Unreadable(Exception):
@@ -59,9 +60,16 @@ def pair(words):
 def parse(lines, mode, corner, parasitics):
     area = None
     rows = []
+    slews = {}
+    macro_input = None
     for line in lines:
         words = line.split()
-        if words[:1] == ["area"] and len(words) == 4:
+        if words[:1] == ["clock_slew"] and len(words) == 6:
+            slews[words[1]] = (float(words[2]), words[3], float(words[4]) if words[5] != "-" else None)
+        elif words[:1] == ["macro_input"] and len(words) == 4:
+            macro_input = {"mode": mode, "corner": corner, "pins": int(words[1]), "slew_ns": float(words[2]),
+                           "pin": words[3]}
+        elif words[:1] == ["area"] and len(words) == 4:
             area = tuple(float(word) for word in words[1:])
         elif words[:1] == ["clock"] and len(words) == 11:
             low, high = pair(words[5:7])
@@ -78,7 +86,13 @@ def parse(lines, mode, corner, parasitics):
             raise Unreadable(f"line not understood in the {mode} {corner} report: {line}")
     if area is None:
         raise Unreadable(f"the {mode} {corner} report has no area line")
-    return area, rows
+    if macro_input is None:
+        raise Unreadable(f"the {mode} {corner} report has no SRAM input line")
+    for row in rows:
+        if row["clock"] not in slews:
+            raise Unreadable(f"the {mode} {corner} report has no clock pin slew of {row['clock']}")
+        row["clock_pin_slew_ns"], row["clock_pin_slew_pin"], row["macro_clock_slew_ns"] = slews[row["clock"]]
+    return area, rows, macro_input
 
 
 def number(value):
@@ -96,6 +110,8 @@ def main():
                         help="layer RC for the estimate")
     parser.add_argument("--build", default="build/clock")
     parser.add_argument("--clocks", default="core_clk,parser_clk", help="clocks that must be found")
+    parser.add_argument("--macro-input-limit", type=float, default=0.5,
+                        help="slowest edge in ns allowed at an SRAM input at every corner and mode")
     args = parser.parse_args()
 
     spef = {}
@@ -118,11 +134,13 @@ def main():
 
         areas = set()
         rows = []
+        macro_inputs = []
         for mode in MODES:
             for corner in CORNERS:
                 spef_file = spef.get(corner, spef.get("all", ""))
                 lines = run_session(args, mode, corner, spef_file, build)
-                area, found = parse(lines, mode, corner, "spef" if spef_file else "estimate")
+                area, found, macro_input = parse(lines, mode, corner, "spef" if spef_file else "estimate")
+                macro_inputs.append(macro_input)
                 clocks = sorted(row["clock"] for row in found)
                 if clocks != sorted(args.clocks.split(",")):
                     raise Unreadable(f"the {mode} {corner} session found clocks {clocks}")
@@ -141,9 +159,10 @@ def main():
         for row in rows:
             writer.writerow({key: number(value) if isinstance(value, float) or value is None else value
                              for key, value in row.items()})
-    print("insertion delay in ns at register and macro clock pins, skew over all of them and over registers alone")
+    print("insertion delay in ns at register and macro clock pins, skew over all of them and over registers alone, "
+          "slowest edge at a register and at a macro clock pin")
     print(f"{'mode':<6} {'corner':<8} {'RC':<8} {'clock':<11} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} "
-          f"{'skew':>7} {'reg skew':>8} {'macros':>13}")
+          f"{'skew':>7} {'reg skew':>8} {'macros':>13} {'reg slew':>8} {'mac slew':>8}")
     for row in rows:
         sinks = f"{row['registers']}+{row['macro_pins']}" if row["macro_pins"] else str(row["registers"])
         macros = f"{number(row['macro_latency_min_ns'])}-{number(row['macro_latency_max_ns'])}" \
@@ -151,7 +170,19 @@ def main():
         print(f"{row['mode']:<6} {row['corner']:<8} {row['parasitics']:<8} {row['clock']:<11} {sinks:>6} "
               f"{number(row['latency_min_ns']):>7} {number(row['latency_mean_ns']):>7} "
               f"{number(row['latency_max_ns']):>7} {number(row['skew_ns']):>7} {number(row['register_skew_ns']):>8} "
-              f"{macros:>13}")
+              f"{macros:>13} {number(row['clock_pin_slew_ns']):>8} {number(row['macro_clock_slew_ns']):>8}")
+
+    # SRAM INPUTS
+    print(f"slowest edge in ns at the SRAMs' port-0 inputs, tied pins aside, against {args.macro_input_limit:.2f}")
+    over = []
+    with open(build / "macro_inputs.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["mode", "corner", "pins", "slew_ns", "pin"])
+        writer.writeheader()
+        for row in macro_inputs:
+            writer.writerow(dict(row, slew_ns=f"{row['slew_ns']:.3f}"))
+            print(f"{row['mode']:<6} {row['corner']:<8} {row['pins']:>4} pins {row['slew_ns']:7.3f}  {row['pin']}")
+            if row["slew_ns"] > args.macro_input_limit:
+                over.append(f"{row['mode']} {row['corner']} {row['slew_ns']:.3f} ns at {row['pin']}")
 
     cell_area, core_area, macro_area = areas.pop()
     utilization = cell_area / (core_area - macro_area)
@@ -161,7 +192,10 @@ def main():
         writer.writerow([f"{cell_area:.1f}", f"{core_area:.1f}", f"{macro_area:.1f}", f"{utilization:.4f}"])
     print(f"utilization {100 * utilization:.1f}%: standard cells {cell_area:.0f} um2 over core {core_area:.0f} um2 "
           f"less macros {macro_area:.0f} um2")
-    print(f"tables in {build}/clocks.csv and {build}/utilization.csv")
+    print(f"tables in {build}/clocks.csv, {build}/macro_inputs.csv and {build}/utilization.csv")
+    if over:
+        print(f"FAIL SRAM input slew over {args.macro_input_limit:.2f} ns: {'; '.join(over)}")
+        return 1
     return 0
 
 

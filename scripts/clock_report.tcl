@@ -101,6 +101,56 @@ foreach clock [all_clocks] {
         [spread $all] [spread $registers] [spread $macros]]
 }
 
+# CLOCK PIN SLEW
+# The slowest edge at any register clock pin, and at any clocked macro pin, of each clock.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst {register 0.0 macro 0.0}
+    set worst_pin {register - macro -}
+    foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+        set slew [get_property $pin slew_max]
+        set kind [expr {[is_macro $pin] ? "macro" : "register"}]
+        if {![string is double -strict $slew]} {
+            if {$kind eq "macro"} continue
+            fail "[get_full_name $pin] has no slew"
+        }
+        if {$slew > [dict get $worst $kind]} {
+            dict set worst $kind $slew
+            dict set worst_pin $kind [get_full_name $pin]
+        }
+    }
+    puts $out [format "clock_slew %s %.4f %s %.4f %s" $name [dict get $worst register] [dict get $worst_pin register] \
+        [dict get $worst macro] [dict get $worst_pin macro]]
+}
+
+# SRAM INPUT SLEW
+# The slowest edge at a port-0 input of any macro, tied pins aside.
+set worst 0.0
+set worst_pin ""
+set count 0
+foreach pin [get_pins -quiet {g_lane*.u_macro/*}] {
+    if {![regexp {/(addr0|din0|csb0|web0|wmask0)(\[\d+\])?$} [get_full_name $pin]]} {
+        continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [get_property [$driver instance] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        fail "[get_full_name $pin] has no slew"
+    }
+    incr count
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+if {!$count} {
+    fail "no SRAM input pin found"
+}
+puts $out [format "macro_input %d %.4f %s" $count $worst $worst_pin]
+
 # A register that no clock reaches is in none of the lists above.
 set unclocked {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
