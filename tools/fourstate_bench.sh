@@ -22,7 +22,7 @@ sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' "$sram" > $build/sky130_s
 
 set +e
 poppy sim -f $build/files.f --top mianus_rans_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-  --threads 4 --build-threads 4 --seed 1 "$@" +test=$run +period_ns=12.0 > $build/run.$run.log 2> $build/run.$run.err
+  --threads 4 --build-threads 4 --seed 1 "$@" +test=$run +period_ns=${CORE_PERIOD:-12.0} > $build/run.$run.log 2> $build/run.$run.err
 status=$?
 set -e
 
