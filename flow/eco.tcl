@@ -10,18 +10,32 @@ extract_corners
 report_stage routed
 
 # REPAIR ON EXTRACTED WIRES
-global_route -start_incremental
-repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-global_route -end_incremental
+# The buffers of a round and their routed wires can break a slew limit that the round's estimate
+# met, where the router takes them round a crowded area, so the next round mends them on the
+# extracted wires. Rounds go on until no limit is broken, up to eco_rounds. Timing repair adds
+# buffers, so the limits are repaired once more after it.
+set round 0
+set violations 1
+while {$violations > 0 && $round < $eco_rounds} {
+    incr round
+    global_route -start_incremental
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
 
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-check_placement -verbose
-check_routing eco
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_placement -verbose
+    check_routing eco
 
-extract_corners
-report_stage eco
+    extract_corners
+    report_stage eco_$round
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_${round}_limits.txt
+    set violations [regexp -all {VIOLATED} [exec cat $flow_dir/reports/eco_${round}_limits.txt]]
+    puts "eco round $round: $violations pins over a slew, capacitance or fanout limit"
+}
+file copy -force $flow_dir/reports/eco_${round}_slack.txt $flow_dir/reports/eco_slack.txt
 
 save_stage 14_eco
