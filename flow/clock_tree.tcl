@@ -129,24 +129,68 @@ foreach lane {0 1 2 3} {
     set net [odb::dbNet_create $block "sram_clock_$lane"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
+
+    # A second buffer midway between the two clock pins drives them, so that the long wire from the
+    # tree ends in a short one and the macros see an edge within the slew limit.
+    set repeater [odb::dbInst_create $block [$db findMaster $sram_clock_cell] "sram_clock_repeater_$lane"]
+    set pins_x 0
+    set pins_y 0
     foreach bank {slot frequency} {
-        [[dict get $macros $lane $bank] findITerm clk0] connect $net
+        set pin_box [[[dict get $macros $lane $bank] findITerm clk0] getBBox]
+        incr pins_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 4}]
+        incr pins_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 4}]
+    }
+    $repeater setLocation $pins_x $pins_y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set macro_net [odb::dbNet_create $block "sram_clock_pins_$lane"]
+    $macro_net setSigType CLOCK
+    [$repeater findITerm X] connect $macro_net
+    foreach bank {slot frequency} {
+        [[dict get $macros $lane $bank] findITerm clk0] connect $macro_net
     }
     set pin [get_pins "[$frequency getName]/clk0"]
+    set spans {}
     foreach level [branch $leaf_buffer] {
         lassign $level tree_net beside
         global_route -start_incremental
         [$buffer findITerm A] connect $tree_net
         $buffer setLocation {*}[$beside getLocation]
+
+        # The wire from the tree to an outer lane's banks can run over a millimetre, and at ss
+        # more than about sram_clock_span of it breaks the slew limit, so repeaters stand evenly
+        # along it. A new one joins the chain behind the buffer.
+        lassign [$buffer getLocation] x1 y1
+        lassign [$repeater getLocation] x2 y2
+        set length [um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
+        while {[llength $spans] < int(ceil($length / $sram_clock_span)) - 1} {
+            set span [odb::dbInst_create $block [$db findMaster $sram_clock_cell] "sram_clock_span_${lane}_[llength $spans]"]
+            set span_net [odb::dbNet_create $block "sram_clock_${lane}_[llength $spans]"]
+            $span_net setSigType CLOCK
+            [$buffer findITerm X] disconnect
+            [$buffer findITerm X] connect $span_net
+            [$span findITerm A] connect $span_net
+            [$span findITerm X] connect $net
+            $span setPlacementStatus PLACED
+            set spans [linsert $spans 0 $span]
+        }
+        set index 0
+        foreach span $spans {
+            incr index
+            set fraction [expr {double($index) / ([llength $spans] + 1)}]
+            $span setLocation [expr {round($x1 + ($x2 - $x1) * $fraction)}] [expr {round($y1 + ($y2 - $y1) * $fraction)}]
+        }
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
         set target [expr {[tcl::mathop::+ {*}[lmap sink $sinks { arrival $sink }]] / [llength $sinks]}]
         set lag [expr {[arrival $pin] - $target}]
-        puts [format "clock: lane %d banks on %s, %.3f ns after the leaf %s" $lane [$tree_net getName] $lag [$leaf getName]]
+        puts [format "clock: lane %d banks on %s through %d repeaters, %.3f ns after the leaf %s, slew %.3f ns" $lane \
+            [$tree_net getName] [llength $spans] $lag [$leaf getName] [get_property $pin slew_max]]
         if {$lag < $sram_clock_lag} break
     }
 }
+
 global_connect
 
 detailed_placement
