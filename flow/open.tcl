@@ -136,7 +136,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 }
 
 # Capacity and use of each routing cell and layer, for the congestion picture, and the overflow of
-# each layer. Returns the total overflow in tracks.
+# each layer. Returns the total overflow in tracks, and leaves the most on one gcell in worst_overflow.
 proc write_congestion_map {name} {
     set grid [[ord::get_db_block] getGCellGrid]
     set xs [$grid getGridX]
@@ -144,6 +144,7 @@ proc write_congestion_map {name} {
     set map [open $::flow_dir/reports/${name}_congestion.csv w]
     set summary [open $::flow_dir/reports/${name}_overflow.txt w]
     set total_overflow 0
+    set ::worst_overflow 0
     puts $map "layer,x1,y1,x2,y2,capacity,usage"
     puts $summary [format "%-6s %10s %10s %12s %10s" layer capacity usage "over cells" overflow]
     foreach layer_name {met1 met2 met3 met4} {
@@ -161,6 +162,7 @@ proc write_congestion_map {name} {
                 if {$usage > $capacity} {
                     incr over_cells
                     set overflow [expr {$overflow + $usage - $capacity}]
+                    set ::worst_overflow [expr {max($::worst_overflow, $usage - $capacity)}]
                 }
                 puts $map [join [list $layer_name [um [lindex $xs $i]] [um [lindex $ys $j]] \
                     [um [lindex $xs [expr {$i + 1}]]] [um [lindex $ys [expr {$j + 1}]]] $capacity $usage] ,]

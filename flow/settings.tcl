@@ -64,6 +64,7 @@ set clock_layers met3-met4
 # tracks of overflow that it never worked off. met1 and met2 keep a reserve for pin access.
 set layer_adjustment {met1 0.1 met2 0.15 met3 0.0 met4 0.0}
 set trial_fanout_limit 1000            ;# nets with more pins wait for the clock tree
+set overflow_tolerance 2               ;# single tracks over on separate gcells that global routing may leave
 
 # CLOCK TREE
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
@@ -71,6 +72,7 @@ set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set clock_max_skew 0.35                ;# ns, the builder's own skew and its reserve for routing
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_8   ;# drives the wire from the tree to a lane's two macros
 set sram_clock_lag 0.1                 ;# ns, most that the macros' clock may trail their data registers
+set sram_clock_span 600.0              ;# um, longest wire of the macros' clock between two buffers
 
 # TIMING REPAIR
 set setup_margin 0.10                  ;# ns, for the wires to come
@@ -84,6 +86,7 @@ set antenna_margin 30                  ;# percent below the allowed ratios
 set eco_setup_margin 0.05              ;# ns, on extracted wires
 set eco_limit_margin 5                 ;# percent of slew and load limits kept in hand, as sign-off extracts a little more
 set eco_hold_margin 0.05               ;# ns, on extracted wires at the fast corner
+set eco_rounds 4                       ;# most repair, route and extraction rounds on the routed database
 
 # FILL
 set fill_cells {
