@@ -124,12 +124,12 @@ foreach clock [all_clocks] {
 }
 
 # SRAM INPUT SLEW
-# The slowest edge at a port-0 input of any macro, tied pins aside.
+# The slowest edge at a port-0 input of any macro, its clock included and tied pins aside.
 set worst 0.0
 set worst_pin ""
 set count 0
 foreach pin [get_pins -quiet {g_lane*.u_macro/*}] {
-    if {![regexp {/(addr0|din0|csb0|web0|wmask0)(\[\d+\])?$} [get_full_name $pin]]} {
+    if {![regexp {/(clk0|addr0|din0|csb0|web0|wmask0)(\[\d+\])?$} [get_full_name $pin]]} {
         continue
     }
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]

@@ -77,7 +77,7 @@ foreach class [concat [dict keys $classes] other] {
     set list [lsort -real -index 0 [dict get $rows $class]]
     set tns 0.0
     foreach row $list {
-        set tns [expr {$tns + [lindex $row 0]}]
+        set tns [expr {$tns + min(0.0, [lindex $row 0])}]
     }
     lassign [lindex $list 0] worst start end
     incr total [llength $list]
