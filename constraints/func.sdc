@@ -79,6 +79,9 @@ set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # Storage is read on core_clk only behind the synchronized write pointer, which lags the write
-# by two core_clk cycles. The read mux paths are bounded to one core_clk period.
+# by two core_clk cycles, so a word holds still for at least two cycles before it is read. Every
+# path from storage is bounded to one core_clk period: through the read mux into the packet
+# decoder's registers and the refill window, and in the base also through the decoder's block
+# start into the registers and clock gates of every lane, which load in the same cycle.
 set_max_delay $core_period -ignore_clock_latency -from $storage -to [get_clocks core_clk]
 set_false_path -hold -from $storage -to [get_clocks core_clk]

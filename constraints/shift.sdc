@@ -54,5 +54,8 @@ set storage [get_cells {u_input_fifo.storage*}]
 # between the clocks, so no shift path is cut.
 set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
+
+# The paths from storage are the same as in mode func, to the decoder, the window and, in the
+# base, the lanes.
 set_max_delay $core_period -ignore_clock_latency -from $storage -to [get_clocks core_clk]
 set_false_path -hold -from $storage -to [get_clocks core_clk]
