@@ -12,11 +12,12 @@ report_stage routed
 # REPAIR ON EXTRACTED WIRES
 # The buffers of a round and their routed wires can break a slew limit that the round's estimate
 # met, where the router takes them round a crowded area, so the next round mends them on the
-# extracted wires. Rounds go on until no limit is broken, up to eco_rounds. Timing repair adds
-# buffers, so the limits are repaired once more after it.
+# extracted wires. Rounds go on until every slew and load keeps eco_limit_margin in hand, which
+# the fill's extraction took on pins left just under a limit, up to eco_rounds. Timing repair
+# adds buffers, so the limits are repaired once more after it.
 set round 0
-set violations 1
-while {$violations > 0 && $round < $eco_rounds} {
+set tight 1
+while {$tight && $round < $eco_rounds} {
     incr round
     global_route -start_incremental
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
@@ -34,7 +35,11 @@ while {$violations > 0 && $round < $eco_rounds} {
     report_stage eco_$round
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_${round}_limits.txt
     set violations [regexp -all {VIOLATED} [exec cat $flow_dir/reports/eco_${round}_limits.txt]]
-    puts "eco round $round: $violations pins over a slew, capacitance or fanout limit"
+    set slew_room [sta::max_slew_check_slack_limit]
+    set load_room [sta::max_capacitance_check_slack_limit]
+    set tight [expr {min($slew_room, $load_room) < $eco_limit_margin / 100.0 || [sta::max_fanout_check_slack_limit] < 0}]
+    puts [format "eco round %d: %d pins over a limit, least room %.1f%% of a slew limit and %.1f%% of a load limit" \
+        $round $violations [expr {100 * $slew_room}] [expr {100 * $load_room}]]
 }
 file copy -force $flow_dir/reports/eco_${round}_slack.txt $flow_dir/reports/eco_slack.txt
 
