@@ -11,7 +11,7 @@ LENGTH_TOLERANCE = 1.0                 # um, for channels, gaps and flush edges
 CLOCK_PORTS = {"core_clk", "parser_clk"}
 PENDING_PREFIX = "check_floorplan."
 BUFFERS = r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$"
-INVERTERS = r"sky130_fd_sc_hd__(clk)?inv_\d+$"
+INVERTERS = r"sky130_fd_sc_hd__(clk)?(buf)?inv(lp)?_\d+$"
 
 
 class Unreadable(Exception):
