@@ -151,6 +151,7 @@ foreach lane {0 1 2 3} {
     }
     set pin [get_pins "[$frequency getName]/clk0"]
     set spans {}
+    set head_net $net
     foreach level [branch $leaf_buffer] {
         lassign $level tree_net beside
         global_route -start_incremental
@@ -170,9 +171,10 @@ foreach lane {0 1 2 3} {
             [$buffer findITerm X] disconnect
             [$buffer findITerm X] connect $span_net
             [$span findITerm A] connect $span_net
-            [$span findITerm X] connect $net
+            [$span findITerm X] connect $head_net
             $span setPlacementStatus PLACED
             set spans [linsert $spans 0 $span]
+            set head_net $span_net
         }
         set index 0
         foreach span $spans {
