@@ -1,12 +1,12 @@
 Mianus-RANS integration notes
 =============================
 
-Mianus-RANS is delivered as a hard block for the chip's top level, in two revisions with one
-outline and one pinout: the base (sign-off level ``mianus_rans``), which tapes out first, and the
-format revision (``mianus_rans_crc``), which adds the CRC-32C, the end-state check and the
-trailer beat. Both are the module ``mianus_rans`` with the same ports. ``make handoff`` builds the
-base's views into ``build/handoff/mianus_rans/`` and ``make crc-handoff`` the revision's into
-``build/handoff/mianus_rans_crc/``:
+Mianus-RANS is delivered as a hard block for the chip's top level, in three sign-off levels with
+one outline and one pinout: the base (``mianus_rans``), which tapes out first, the format
+revision (``mianus_rans_crc``), which adds the CRC-32C, the end-state check and the trailer beat,
+and the speed grade (``mianus_rans_fast``), which is the base with core_clk at 100 MHz. All three
+are the module ``mianus_rans`` with the same ports. ``make handoff``, ``make crc-handoff`` and
+``make fast-handoff`` build each level's views into ``build/handoff/LEVEL/``:
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ and the file sources nothing. The numbers differ by corner because the tree's la
 Placement and pins
 ------------------
 
-Both revisions have the same die, 3,892.98 x 971.04 um (4.009:1), with the core 10.12 um inside
+All three levels have the same die, 3,892.98 x 971.04 um (4.009:1), with the core 10.12 um inside
 it east and west and 10.88 um north and south. The eight SRAM macros stand in one row along the
-north side and are placed alike in both. The block sits between the container parser to the
+north side and are placed alike in all three. The block sits between the container parser to the
 north and the output writer to the south.
 
 .. list-table::
@@ -55,8 +55,8 @@ north and the output writer to the south.
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - met3
 
-Every pin has the same layer, edge and position in both revisions (``scripts/compare_floorplans.py``
-compares the two final layouts). Signals inside the block use met1 to met4, so the top level may
+Every pin has the same layer, edge and position in all three levels (``scripts/compare_floorplans.py``
+compares the revision's and the grade's final layouts with the base's). Signals inside the block use met1 to met4, so the top level may
 cross it on met5 only where no strap runs.
 
 Power
@@ -67,10 +67,31 @@ the SRAMs' ``vccd1`` and ``vssd1``. The block's grid ends in met5 straps that ru
 over the full width of the block, over the macros' supply rails and at 40 um pitch in the strip.
 The chip's rails join them at the east and west ends, 1 um inside the die, where sign-off feeds
 them for the static drop (the points are listed under ``[power]`` in each level's sign-off
-configuration). The static drop limit of 3% per rail counts 6 mW in each macro, and it is the
-block's own share, since the drops of the block and of the chip's grid add. On the workload the
-base draws 78.6 mW and drops 2.15% (38.8 mV) at worst, and the revision 79.9 mW and 2.25%
-(40.6 mV), both estimates (third sign-off run of the base, first of the revision).
+configuration). The static drop limit of 3% per rail counts 6 mW in each macro (7.2 mW in the
+speed grade), and it is the block's own share, since the drops of the block and of the chip's
+grid add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power on the workload
+     - of it in the SRAMs
+     - static drop, worst rail
+   * - base, 83 MHz
+     - 79.1 mW
+     - 66.6 mW
+     - 2.19% (39.4 mV)
+   * - revision, 83 MHz
+     - 80.4 mW
+     - 66.6 mW
+     - 2.26% (40.7 mV)
+   * - speed grade, 100 MHz
+     - 94.5 mW
+     - 79.9 mW
+     - 2.60% (46.8 mV)
+
+The figures are estimates (whole sign-off runs of the layouts of ``fbe060d`` and ``7905ae5``).
 
 Clocks and resets
 -----------------
@@ -83,13 +104,44 @@ Clocks and resets
      - period in shift
      - note
    * - ``core_clk``
-     - 12.0 ns
+     - 12.0 ns, 10.0 ns in the speed grade
      - 40 ns
      - decoder, output stream
    * - ``parser_clk``
      - 13.333 ns
      - 40 ns
      - input stream only, asynchronous to core_clk
+
+The top level balances its own tree against the block's insertion delay. The table gives the
+mean arrival of core_clk at the block's registers and macros from its pin, the spread over them
+and the slowest edge at a register's clock pin, from ``make clock-report`` on the extracted
+layouts (typical with nominal RC). Mode shift has the same tree and the same figures. The
+macros' clock arrives within the spread, no later than 0.06 ns after the registers that take
+their data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - base
+     - 3.136 ns, 0.242 ns, 247 ps
+     - 1.738 ns, 0.118 ns, 153 ps
+     - 1.156 ns, 0.080 ns, 112 ps
+   * - revision
+     - 2.639 ns, 0.436 ns, 217 ps
+     - 1.464 ns, 0.234 ns, 136 ps
+     - 0.979 ns, 0.158 ns, 102 ps
+   * - speed grade
+     - 3.244 ns, 0.327 ns, 220 ps
+     - 1.788 ns, 0.158 ns, 137 ps
+     - 1.189 ns, 0.106 ns, 102 ps
+
+parser_clk arrives at 1.01 to 1.12 ns at ss, 0.57 to 0.63 ns at tt and 0.39 to 0.43 ns at ff, with
+under 0.06 ns of spread, in all three levels. Sign-off's own extraction reads the base's slowest
+edge at typical as 138 ps against the 153 ps above, and judges it against 150 ps.
 
 The two clocks are asynchronous, and the block synchronizes everything that crosses between
 them. The top level must not time them as related. Each reset may be asserted at any time and
@@ -122,7 +174,7 @@ Port timing
    * - ``scan_*``
      - func
      - core_clk
-     - 0, 40% of the period
+     - 0, 40% of the period (4.8 ns, 4.0 ns in the speed grade)
      - 0, 40% of the period
    * - every port
      - shift
@@ -148,7 +200,7 @@ core_clk flops.
 
    * - chain
      - clock
-     - flops, base
+     - flops, base and speed grade
      - flops, revision
    * - 0
      - parser_clk
@@ -180,4 +232,4 @@ The SRAM macro has a typical view only. Its delays and checks are scaled to the 
 corners by the cell library's own ratio (see the specification, section Memories), and every
 figure that rests on them is an estimate: setup and hold slack on paths to and from the macros,
 the clock latency at their pins, the macros' power, and the static drop, which counts 6 mW a
-macro.
+macro (7.2 mW in the speed grade).

@@ -6,7 +6,8 @@ compressed blocks from the container parser on its north side, decodes them with
 that each work through one contiguous segment of a block, and hands the decoded symbols to the
 output writer on its south side. The model is adaptive order-1: the context of a symbol is the
 previous symbol of the same lane. The block is closed flat on sky130 fd_sc_hd at 83 MHz
-(12.0 ns at ss_100C_1v60) with eight SRAM macros.
+(12.0 ns at ss_100C_1v60) with eight SRAM macros, and as a speed grade of the same RTL at
+100 MHz (section Speed grade).
 
 The ports, packet formats and every behaviour seen at the ports are given in
 :doc:`interface`. This document gives the decoding rules, the units, the timing of a round, the
@@ -298,10 +299,11 @@ timing figure that rests on the macro stays an estimate (see the run record of t
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (12.0 ns) and ``parser_clk`` (13.333 ns) are asynchronous. Only the input FIFO
-crosses between them. The Gray pointers, the stop handshake and the storage-to-read data paths
-are bounded by ``set_max_delay 12.0 -ignore_clock_latency`` with ``set_false_path -hold``. The
-FIFO data is a qualified crossing behind the write pointer's synchronizer.
+``core_clk`` (12.0 ns, 10.0 ns in the speed grade) and ``parser_clk`` (13.333 ns) are
+asynchronous. Only the input FIFO crosses between them. The Gray pointers, the stop handshake
+and the paths from the FIFO's storage are bounded by ``set_max_delay`` of one core_clk period
+with ``-ignore_clock_latency`` and ``set_false_path -hold``. The FIFO data is a qualified
+crossing behind the write pointer's synchronizer.
 
 Each reset asserts asynchronously in its own domain and releases through a two-flop reset
 synchronizer. A reset of one domain never clears a flop of the other domain directly. The FIFO's
@@ -352,6 +354,67 @@ the core_clk flops, and no chain mixes clocks. The clock gates (``sky130_fd_sc_h
 each lane pipeline stage and on the rebuild engine's registers take ``scan_en`` as their test
 enable.
 
+Timing constraints
+------------------
+
+The constraints are written by mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+Both take the core_clk period from ``constraints/period.sdc``: 12.0 ns, or ``CORE_PERIOD`` where
+the level sets it (10.0 ns for the speed grade). Every delay that follows the period (the scan
+ports' 40% in mode func and the max delays of the crossings and resets) is derived from it. The
+stream budgets (5.3 ns and 5.4 ns) are the neighbours' and stay fixed. Both modes source
+``constraints/margins.sdc`` for 5% on-chip variation, the SRAM derate (section Memories) and the
+transition limit.
+
+Every net is held to a transition of 0.5 ns at every corner. The limit is meant for the SRAM
+inputs. 0.5 ns is the ``default_max_transition`` of the macro's view, and its timing tables
+stop at 0.04 ns, so a slower edge at a macro pin is far outside what was characterized. The
+timer takes a transition limit only on the design, ports or clocks, not on pins, so the limit
+binds design-wide. Each switching port-0 input of every macro (address, data, chip select and
+write enable, 43 a macro, 344 in all) is driven by a ``buf_4`` placed at the pin, so that the long
+wires from the lanes and the rebuild bus end in a short one. The write mask is tied and has none.
+Each lane's two clock pins are driven by a repeater between them, and the wire from the tree to
+it has a repeater every 600 um. On the release 1.0 layout the worst SRAM input edge was 1.146 ns
+at ss (``din0[22]`` of lane 2's slot bank), on the layouts of ``fbe060d`` it is at most 0.29 ns.
+The limit and the buffers cost cell area: sign-off counts 230,351 um2 for the base of release 1.0 and 278,407 um2 for it now.
+
+Fourteen exceptions stand in the two files, each with its reason beside it, and none is a
+multicycle path. What each covers was counted by sign-off on the layouts of ``fbe060d``. The
+count is of endpoints, and a ``set_max_delay`` and its ``set_false_path -hold`` cover the same
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception (``set_max_delay`` of one period and ``set_false_path -hold``)
+     - mode func: base, revision, speed grade
+     - mode shift: base, revision, speed grade
+   * - from the reset pins
+     - 6, 6, 8
+     - 295, 310, 295
+   * - to the first stages of the FIFO's synchronizers
+     - 13, 13, 13
+     - 13, 13, 13
+   * - from the FIFO's storage to core_clk
+     - 1,759, 509, 1,759
+     - 1,759, 509, 1,759
+
+In mode func the reset pins reach only the two reset synchronizers (four flops), the
+``test_mode`` bypass muxes, where case analysis ends the path, and the antenna diodes on the
+reset nets. In mode shift ``test_mode`` is high, the synchronizers are bypassed, and the pins
+reach the reset of every flop with one, which the revision has more of. The synchronizer exception covers the five bits of each
+Gray pointer, the stop handshake's two flags and the released core reset.
+
+The storage exception covers every path from a FIFO word, not only the read mux. A word holds
+still for at least two core_clk cycles before it is read, so one period bounds each path from it.
+In the base and the speed grade those paths go through the packet decoder's block start
+(``header_accepted`` of a block header) into the registers and clock gates of every lane, which
+load their segment in the same cycle: 1,759 endpoints, of which 1,224 are in the lanes. The
+revision registers block start once the check words are read, so its storage paths end in the
+packet decoder and the refill window: 509 endpoints. That, with the revision's added reset flops
+and the grade's two antenna diodes on the reset nets, is the whole difference between the levels'
+counts of excepted endpoints (7,690 for the base, 2,720 for the revision, 7,694 for the speed
+grade, each exception counted once for setup and once for hold in both modes).
+
 Floorplan
 ---------
 
@@ -370,9 +433,12 @@ and a combinational cell by its fan-in, which joins a lane only when that lane's
 macros alone read it. The middle 800 um of the strip and the centre column take everything else:
 the input FIFO under the north pins, the packet decoder, refill unit, sequencer and rebuild
 engine, and the take decision that every lane reads. The lower half of the column is held to a
-density of 25% while placing, since every wire between the column and the strip passes its foot.
+density of 25% while placing, since every wire between the column and the strip passes its foot. The rows between the macro row and the north edge, which hold the port-1 ties, are held to 10%
+on both sides of the column, since logic there reaches the rest only over the macros' north ends.
 The fences go again after global placement, so that repair and clock buffers are placed by
-their loads.
+their loads. A buffer stands at each switching SRAM input pin, and each lane's two SRAM clock pins
+are driven by a repeater between them, hung on the tree's branch where the macros are clocked no
+later than the registers that take their read data (section Timing constraints).
 
 Against the placer's own layout, which gathered every lane in the middle of the strip, the
 data-flow placement shortens the outer lanes' macro buses from about 1.5 mm to the width of a
@@ -565,3 +631,132 @@ the throughput table, and a block takes one more output beat. The utilization fi
 requirement for the revision, 46%, is missed as the base's 42.5% is (section Planned size): at
 about 8% more cell area the revision comes near 19% of the same outline, and the miss stays an
 open item of its own.
+
+Speed grade
+-----------
+
+The speed grade is the base at 100 MHz for the same slot in the chip: core_clk at 10.0 ns at
+ss_100C_1v60, hold at ff_n40C_1v95, and everything else as the base. It is the sign-off level
+``mianus_rans_fast`` with limits of its own. The RTL, the testbench, the test cases, the floorplan,
+the pins and the macro placement are the base's, and the layout starts from the base's
+floorplan with its cells taken out, like the revision's. parser_clk, the stream budgets, the
+uncertainties, scan shift at 25 MHz and the layers stay as they are. Each SRAM counts 7.2 mW at
+full load for the static drop, the base's 6 mW scaled with the clock. The lane keeps its
+seven-cycle round, and the workload still gives 0.5126 symbols a cycle, since the bench counts
+cycles.
+
+No unit changed for the grade. The first placed trial at 10.0 ns (the flow of release 1.0,
+with the period set to 10.0 ns) had no endpoint below 0 at placement, where clocks are ideal,
+and after the tree and global routing ten endpoints failed, all in the rebuild engine (WNS
+-0.647 ns, TNS -3.278 ns, from ``u_rebuild.index`` through the slot-word select to
+``u_rebuild.bus_slot_data``). The timing repair on the routed wires closed them, and sign-off's
+slack and electrical checks passed on that layout at 10.0 ns with +0.358 ns. The changes that the grade brought (the 0.5 ns transition
+limit, the SRAM clock repeaters, repeated rounds of repair after routing) serve every level,
+and the base and the revision were closed again with them. The run record of the speed grade
+gives the trials.
+
+Period budget
+~~~~~~~~~~~~~
+
+A lane's round is seven cycles, and each phase has one period, except the two SRAM reads, whose
+data leaves the macro after the falling edge and must reach its register, or the other macro's
+address, by the next rising edge. The table gives the worst path of each phase at ss_100C_1v60
+with the SRAM's delays and setup scaled by 1.95, on the grade's layout of ``fbe060d``. The
+clock columns are the capture clock's arrival less the launch clock's, with the reconvergence
+credit. A negative figure means the capture register is clocked earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase, path
+     - time
+     - clock to output
+     - logic and wire
+     - setup
+     - uncertainty
+     - clocks
+     - slack
+   * - P1, port mux to slot bank address
+     - 10.0
+     - 0.847
+     - 5.533
+     - 0.201
+     - 0.360
+     - -0.372
+     - +2.687
+   * - P2, slot bank data to frequency bank address
+     - 5.0
+     - 0.860
+     - 3.262
+     - 0.201
+     - 0.360
+     - +0.175
+     - +0.494
+   * - P2, slot bank data to candidate
+     - 5.0
+     - 0.843
+     - 2.167
+     - 0.458
+     - 0.360
+     - +0.159
+     - +1.331
+   * - P3, frequency bank data to table word
+     - 5.0
+     - 0.818
+     - 0.707
+     - 0.467
+     - 0.360
+     - +0.040
+     - +2.688
+   * - P4, table word to symbol, frequency and cumulative
+     - 10.0
+     - 0.893
+     - 7.910
+     - 0.442
+     - 0.360
+     - -0.117
+     - +0.278
+   * - P4, table word to count address
+     - 10.0
+     - 0.947
+     - 8.107
+     - 0.201
+     - 0.360
+     - -0.253
+     - +0.132
+   * - P5, frequency to carry-save sum
+     - 10.0
+     - 0.738
+     - 7.401
+     - 0.431
+     - 0.360
+     - -0.183
+     - +0.886
+   * - P6, carry-save sum to x'
+     - 10.0
+     - 0.736
+     - 7.873
+     - 0.425
+     - 0.360
+     - -0.092
+     - +0.513
+   * - P7, lane 0's need bit to lane 1's state
+     - 10.0
+     - 0.754
+     - 6.820
+     - 0.258
+     - 0.360
+     - -0.211
+     - +1.596
+
+The P2 row to the frequency bank's address is the one that sign-off reported. The others come
+from a timing report on the flow's own extraction of the same layout with sign-off's derates,
+which reads up to 0.3 ns worse than sign-off's extraction (+0.132 ns against +0.440 ns on the
+count address). In the half-cycle reads the SRAM's clock to output, 0.84 to 0.86 ns after the
+derate, takes less than a fifth of the 5 ns. The nibble select and the address mux take the
+most, about 2.6 ns of logic, and the buffers at the macro pins about 0.35 ns. The macros' clock
+is built to arrive no later than the lane registers' (section Floorplan), and the clocks column
+shows it within 0.18 ns. In the full-cycle phases the logic runs to 7.4 to 8.1 ns, so the P4
+resolve and count address, the carry-save tree of P5 and the final add of P6 are the phases
+that a faster grade would have to split first. P7's need bits cross from lane to lane, about
+1 mm a lane, and spend 6.8 ns in the chain of repair buffers along that wire.

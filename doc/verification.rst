@@ -164,6 +164,13 @@ The revision's RTL and testbench are the base's with ``eco/rtl.patch`` and ``eco
 applied to a copy in ``build/crc/source`` (``make crc-source``). Its sign-off configuration runs
 the twelve runs above, with coverage and mutants on the patched RTL.
 
+The speed grade runs the base's RTL and its nine runs unchanged. Sign-off gives the bench the
+first clock's period, so every run of ``signoff/mianus_rans_fast.toml`` drives core_clk at
+10.0 ns, and coverage and mutants are counted again there (98.4% of lines, 98.6% of branches,
+30 of 30 and 19 of 20 mutants, the same survivor as the base's). The testbench and the base's
+cases are the locked copies. The throughput figure is the same at both periods, since the bench
+counts cycles.
+
 Own checks
 ----------
 
@@ -193,12 +200,15 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
      - a marked pattern out of every chain after exactly the chain's length, in shift mode
      - a chain's link cut, a scan clock gate swapped for a plain one
    * - ``make clock-report``
-     - insertion delay and skew of each clock at each corner and mode, utilization
-     - a flop's clock cut in the DEF
+     - insertion delay, skew and clock-pin slew of each clock at each corner and mode,
+       utilization, and the slowest edge at the SRAMs' port-0 inputs and clock pins against
+       0.5 ns at every corner
+     - a flop's clock cut in the DEF; the final layout of release 1.0 (``959abc2``), whose SRAM
+       inputs reach 1.146 ns at ss
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband
-   * - ``make handoff``, ``make crc-handoff``
+   * - ``make handoff``, ``make crc-handoff``, ``make fast-handoff``
      - LEF, GDS and Liberty views against the DEF (size, pins, directions, corners); each SDC
        stands alone (no file sourced, no sign-off name, no reference pin) and reads in a plain
        STA session
@@ -209,7 +219,7 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
      - the bench at three and five lanes
      - a flipped expected beat
    * - ``scripts/compare_floorplans.py``
-     - the revision's final layout against the base's: die, core, every pin's layer, edge,
+     - the revision's and the speed grade's final layouts against the base's: die, core, every pin's layer, edge,
        position and shape, every macro's place and orientation, the keep-outs
      - a copy of the revision's final DEF with ``m_axis_tvalid`` moved by one site (exit 1,
        ``pin m_axis_tvalid x: 1735350 against 1735810``)

@@ -178,3 +178,93 @@ stage named, in um2.
      - 0
      - 230,351, 243,931
      - :doc:`make_signoff_clean`
+   * - speed grade, first placed trial at 10.0 ns (flow of release 1.0)
+     - 37fc3a5
+     - global route
+     - -0.647 (rebuild engine)
+     - -3.278
+     - +0.083 (ff)
+     - 0
+     - not routed
+     - about 230,000
+     - :doc:`speed_grade`
+   * - speed grade, same flow to GDS, sign-off slack and electrical only
+     - 37fc3a5
+     - GDS
+     - +0.358
+     - 0
+     - +0.123 (ff)
+     - 0
+     - not run
+     - as routed
+     - :doc:`speed_grade`
+   * - release 1.0 layout rebuilt for the SRAM input check
+     - 959abc2
+     - GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 252,949 with taps
+     - :doc:`sram_input_slew`
+   * - base with the 0.5 ns limit and SRAM pin buffers
+     - e2694d4
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 177% near the north pins (GRT-0116)
+     - not routed
+     - about 300,000
+     - :doc:`speed_grade`
+   * - speed grade, first whole sign-off run
+     - da5147b
+     - sign-off (FAIL, electrical)
+     - +0.387
+     - 0
+     - +0.110 (ff)
+     - 0
+     - 0
+     - 279,780
+     - :doc:`speed_grade`
+   * - speed grade, second whole sign-off run (three ECO rounds)
+     - 514c71d
+     - sign-off
+     - +0.304
+     - 0
+     - +0.110 (ff)
+     - 0
+     - 0
+     - 279,940
+     - :doc:`speed_grade`
+   * - speed grade, third whole sign-off run
+     - fbe060d
+     - sign-off
+     - +0.440
+     - 0
+     - +0.110 (ff)
+     - 1 track within tolerance
+     - 0
+     - 277,635
+     - :doc:`speed_grade`
+   * - base, fourth whole sign-off run
+     - fbe060d
+     - sign-off
+     - +1.494
+     - 0
+     - +0.120 (ff)
+     - 0
+     - 0
+     - 278,407
+     - :doc:`signoff_4`
+   * - revision, second whole sign-off run
+     - 7905ae5
+     - sign-off
+     - +1.037
+     - 0
+     - +0.123 (ff)
+     - 1 track within tolerance
+     - 0
+     - 290,942
+     - :doc:`signoff_4`
