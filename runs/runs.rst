@@ -268,3 +268,13 @@ stage named, in um2.
      - 0
      - 290,942
      - :doc:`signoff_4`
+   * - make signoff from a clean checkout, three levels
+     - 84ee97b
+     - sign-off
+     - +1.494, +1.037, +0.440
+     - 0
+     - +0.120, +0.123, +0.110 (ff)
+     - 0, 1 and 1 within tolerance
+     - 0
+     - 278,407, 290,942, 277,635
+     - :doc:`make_signoff_clean`
