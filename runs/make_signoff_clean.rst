@@ -20,19 +20,19 @@ clone ran ``.ci/run`` with an empty ``HOME`` at the same time: 25 passed, 0 fail
    FLOORPLAN CHECK OPEN: check_floorplan.utilization                    (21.5%)
    SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
    PASS  segments (four-state)
-   Verdict: EQUIVALENT (exit 0)
+   equivalence: proved (make equivalence)
    HANDOFF CHECK PASS
    revision
    FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_crc.utilization    (22.4%)
    SCAN SHIFT PASS: 8 chains, 4312 flops, every pattern out after exactly its chain's length
    PASS  segments (four-state)
-   Verdict: EQUIVALENT (exit 0)
+   equivalence: proved (make equivalence)
    HANDOFF CHECK PASS
    speed grade
    FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_fast.utilization   (21.4%)
    SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
    PASS  segments (four-state)
-   Verdict: EQUIVALENT (exit 0)
+   equivalence: proved (make equivalence)
    HANDOFF CHECK PASS
    FLOORPLAN COMPARISON PASS
    FLOORPLAN COMPARISON PASS

@@ -53,8 +53,8 @@ With the 0.5 ns limit every level had to be routed again, and three faults came 
   pins: one ``clkbuf_8`` drove the whole wire from the tree. A repeater between each lane's two
   clock pins and one every 600 um along the wire brought it to 0.24 ns. The first version of
   this joined the second repeater beside the first instead of behind it, which gave lane 0's
-  clock net two drivers. ``make crc-own-checks`` caught it in equivalence (``REJECTED:
-  candidate-multi-driver ... sram_clock_0 has two sources``), and ``7905ae5`` fixed it.
+  clock net two drivers. ``make crc-own-checks`` caught it: equivalence rejected the netlist
+  because ``sram_clock_0`` had two drivers, and ``7905ae5`` fixed it.
 
 Sign-off runs
 -------------
