@@ -70,7 +70,7 @@ set_false_path -hold -from $resets
 
 # INPUT FIFO CROSSINGS
 set synchronizer_inputs [get_pins {u_input_fifo.*stage1*/D}]
-set storage [get_cells {u_input_fifo.storage*}]
+set storage [get_cells {u_input_fifo.g_entry*.storage*}]
 
 # The Gray pointers, the stop handshake and the released core reset reach the other domain only
 # through the FIFO's two-flop synchronizers, so the first stages are bounded to one core_clk

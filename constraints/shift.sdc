@@ -48,7 +48,7 @@ set_false_path -hold -from $resets
 
 # INPUT FIFO CROSSINGS
 set synchronizer_inputs [get_pins {u_input_fifo.*stage1*/D}]
-set storage [get_cells {u_input_fifo.storage*}]
+set storage [get_cells {u_input_fifo.g_entry*.storage*}]
 
 # The functional paths between the clocks stay bounded as in mode func. No scan chain crosses
 # between the clocks, so no shift path is cut.

@@ -1,5 +1,118 @@
+diff --git a/rtl/crc_unit.sv b/rtl/crc_unit.sv
+new file mode 100644
+index 0000000..617a245
+--- /dev/null
++++ b/rtl/crc_unit.sv
+@@ -0,0 +1,107 @@
++// CRC-32C of each lane's output bytes, checked against the block's check words.
++module crc_unit #(
++  parameter int LANES = 4
++) (
++  input  logic                clock,
++  input  logic                reset_n,
++  input  logic                scan_en,
++
++  // BLOCK
++  input  logic                block_start,
++  input  logic [LANES*32-1:0] check_words,
++  input  logic                stop,
++  input  logic [LANES-1:0]    lane_active,
++  input  logic [LANES-1:0]    short_lanes,
++
++  // LANE BYTES
++  input  logic [LANES-1:0]    push,
++  input  logic [LANES*8-1:0]  push_byte,
++  input  logic [LANES-1:0]    push_last,
++
++  // TRAILER
++  output logic [LANES-1:0]    crc_error
++);
++
++  // Reflected CRC-32C, one byte a step
++  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
++    logic [31:0] value;
++    value = crc ^ {24'd0, data};
++    for (int b = 0; b < 8; b++) begin
++      value = (value >> 1) ^ (value[0] ? 32'h82F6_3B78 : 32'd0);
++    end
++    return value;
++  endfunction
++
++  // BYTE STAGE
++  logic [LANES-1:0] byte_valid;
++  logic [LANES-1:0] byte_last;
++  logic [LANES-1:0] byte_short;                 // lacked a word in this round
++  logic [7:0]       byte_data [LANES];
++  logic             starting;                   // cycle after block start
++
++  always_ff @(posedge clock or negedge reset_n) begin
++    if (!reset_n) begin
++      byte_valid <= '0;
++      byte_last <= '0;
++      byte_short <= '0;
++      starting <= 1'b0;
++    end else begin
++      byte_valid <= push;
++      byte_last <= push & push_last;
++      byte_short <= short_lanes;
++      starting <= block_start;
++    end
++  end
++
++  always_ff @(posedge clock) begin
++    for (int i = 0; i < LANES; i++) begin
++      byte_data[i] <= push_byte[8*i +: 8];
++    end
++  end
++
++  // CRC REGISTERS AND CHECK
++  // The last byte's CRC is compared as it is formed, two cycles after its P7 and so before the earliest
++  // trailer. A lane that lacked a word is cut even on its last symbol. An empty segment's CRC is 0, and its
++  // lane shows empty from the cycle after block start.
++  logic [LANES-1:0] empty_check;
++
++  assign empty_check = {LANES{starting}} & ~lane_active;
++
++  for (genvar i = 0; i < LANES; i++) begin : g_lane
++    logic [31:0] crc;
++    logic [31:0] crc_next;
++    logic [31:0] check;
++    logic        crc_clock;
++
++    clock_gate u_crc_gate (
++      .clock       (clock),
++      .enable      (block_start | byte_valid[i]),
++      .scan_en     (scan_en),
++      .gated_clock (crc_clock)
++    );
++
++    assign crc_next = crc_step(crc, byte_data[i]);
++    assign check = check_words[32*i +: 32];
++
++    always_ff @(posedge crc_clock) begin
++      if (block_start) begin
++        crc <= 32'hFFFF_FFFF;
++      end else begin
++        crc <= crc_next;
++      end
++    end
++
++    always_ff @(posedge clock) begin
++      if (block_start) begin
++        crc_error[i] <= 1'b0;
++      end else if ((stop & lane_active[i]) | byte_short[i]) begin
++        crc_error[i] <= 1'b1;
++      end else if (byte_last[i]) begin
++        crc_error[i] <= crc_next != ~check;
++      end else if (empty_check[i]) begin
++        crc_error[i] <= check != 32'd0;
++      end
++    end
++  end
++
++endmodule
 diff --git a/rtl/lane.sv b/rtl/lane.sv
-index 845b704..f10a038 100644
+index c1d63ff..134e0d0 100644
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
 @@ -17,6 +17,7 @@ module lane #(
@@ -40,10 +153,10 @@ index 845b704..f10a038 100644
    always_ff @(posedge totals_clock) begin
      if (block_start) begin
 diff --git a/rtl/mianus_rans.sv b/rtl/mianus_rans.sv
-index 5d52d9c..a7644b6 100644
+index 014a20d..e349373 100644
 --- a/rtl/mianus_rans.sv
 +++ b/rtl/mianus_rans.sv
-@@ -88,6 +88,7 @@ module mianus_rans #(
+@@ -89,6 +89,7 @@ module mianus_rans #(
    logic [3:0]          alphabet_last;
    logic [3:0]          interval_log2;
    logic [LANES*24-1:0] segment_lengths;
@@ -51,7 +164,7 @@ index 5d52d9c..a7644b6 100644
    logic [127:0]        symbol_map;
  
    packet_decoder #(
-@@ -111,6 +112,7 @@ module mianus_rans #(
+@@ -112,6 +113,7 @@ module mianus_rans #(
      .alphabet_last   (alphabet_last),
      .interval_log2   (interval_log2),
      .segment_lengths (segment_lengths),
@@ -59,7 +172,7 @@ index 5d52d9c..a7644b6 100644
      .symbol_map      (symbol_map)
    );
  
-@@ -121,6 +123,7 @@ module mianus_rans #(
+@@ -122,6 +124,7 @@ module mianus_rans #(
    logic                  window_ready_after;
    logic                  underrun;
    logic [LANE_WIDTH-1:0] underrun_lane;
@@ -67,7 +180,7 @@ index 5d52d9c..a7644b6 100644
  
    refill_unit #(
      .LANES (LANES)
-@@ -140,7 +143,8 @@ module mianus_rans #(
+@@ -141,7 +144,8 @@ module mianus_rans #(
      .window_ready       (window_ready),
      .window_ready_after (window_ready_after),
      .underrun           (underrun),
@@ -77,7 +190,7 @@ index 5d52d9c..a7644b6 100644
    );
  
    // SEQUENCER
-@@ -158,6 +162,8 @@ module mianus_rans #(
+@@ -159,6 +163,8 @@ module mianus_rans #(
    logic                  flush;
    logic [2:0]            flush_code;
    logic [LANE_WIDTH-1:0] flush_lane;
@@ -86,7 +199,7 @@ index 5d52d9c..a7644b6 100644
  
    round_sequencer #(
      .LANES (LANES)
-@@ -185,7 +191,9 @@ module mianus_rans #(
+@@ -186,7 +192,9 @@ module mianus_rans #(
      .packer_room        (packer_room),
      .flush              (flush),
      .flush_code         (flush_code),
@@ -97,7 +210,7 @@ index 5d52d9c..a7644b6 100644
    );
  
    // REBUILD ENGINE
-@@ -229,6 +237,7 @@ module mianus_rans #(
+@@ -230,6 +238,7 @@ module mianus_rans #(
    // LANES
    logic [LANES-1:0]   push;
    logic [LANES*4-1:0] push_symbol;
@@ -105,7 +218,7 @@ index 5d52d9c..a7644b6 100644
  
    for (genvar i = 0; i < LANES; i++) begin : g_lane
      lane #(
-@@ -247,6 +256,7 @@ module mianus_rans #(
+@@ -248,6 +257,7 @@ module mianus_rans #(
        .active                   (lane_active[i]),
        .need                     (lane_need[i]),
        .finishing                (lane_finishing[i]),
@@ -113,7 +226,7 @@ index 5d52d9c..a7644b6 100644
        .rebuild_request          (lane_request[i]),
        .rebuild_context          (request_context[4*i +: 4]),
        .take_mask                (take_mask),
-@@ -267,30 +277,56 @@ module mianus_rans #(
+@@ -268,30 +278,56 @@ module mianus_rans #(
    end
  
    // OUTPUT PACKER
@@ -473,116 +586,3 @@ index 8c4d82a..e24c656 100644
          end
          default: begin
            step <= IDLE;
-diff --git a/rtl/crc_unit.sv b/rtl/crc_unit.sv
-new file mode 100644
-index 0000000..617a245
---- /dev/null
-+++ b/rtl/crc_unit.sv
-@@ -0,0 +1,107 @@
-+// CRC-32C of each lane's output bytes, checked against the block's check words.
-+module crc_unit #(
-+  parameter int LANES = 4
-+) (
-+  input  logic                clock,
-+  input  logic                reset_n,
-+  input  logic                scan_en,
-+
-+  // BLOCK
-+  input  logic                block_start,
-+  input  logic [LANES*32-1:0] check_words,
-+  input  logic                stop,
-+  input  logic [LANES-1:0]    lane_active,
-+  input  logic [LANES-1:0]    short_lanes,
-+
-+  // LANE BYTES
-+  input  logic [LANES-1:0]    push,
-+  input  logic [LANES*8-1:0]  push_byte,
-+  input  logic [LANES-1:0]    push_last,
-+
-+  // TRAILER
-+  output logic [LANES-1:0]    crc_error
-+);
-+
-+  // Reflected CRC-32C, one byte a step
-+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
-+    logic [31:0] value;
-+    value = crc ^ {24'd0, data};
-+    for (int b = 0; b < 8; b++) begin
-+      value = (value >> 1) ^ (value[0] ? 32'h82F6_3B78 : 32'd0);
-+    end
-+    return value;
-+  endfunction
-+
-+  // BYTE STAGE
-+  logic [LANES-1:0] byte_valid;
-+  logic [LANES-1:0] byte_last;
-+  logic [LANES-1:0] byte_short;                 // lacked a word in this round
-+  logic [7:0]       byte_data [LANES];
-+  logic             starting;                   // cycle after block start
-+
-+  always_ff @(posedge clock or negedge reset_n) begin
-+    if (!reset_n) begin
-+      byte_valid <= '0;
-+      byte_last <= '0;
-+      byte_short <= '0;
-+      starting <= 1'b0;
-+    end else begin
-+      byte_valid <= push;
-+      byte_last <= push & push_last;
-+      byte_short <= short_lanes;
-+      starting <= block_start;
-+    end
-+  end
-+
-+  always_ff @(posedge clock) begin
-+    for (int i = 0; i < LANES; i++) begin
-+      byte_data[i] <= push_byte[8*i +: 8];
-+    end
-+  end
-+
-+  // CRC REGISTERS AND CHECK
-+  // The last byte's CRC is compared as it is formed, two cycles after its P7 and so before the earliest
-+  // trailer. A lane that lacked a word is cut even on its last symbol. An empty segment's CRC is 0, and its
-+  // lane shows empty from the cycle after block start.
-+  logic [LANES-1:0] empty_check;
-+
-+  assign empty_check = {LANES{starting}} & ~lane_active;
-+
-+  for (genvar i = 0; i < LANES; i++) begin : g_lane
-+    logic [31:0] crc;
-+    logic [31:0] crc_next;
-+    logic [31:0] check;
-+    logic        crc_clock;
-+
-+    clock_gate u_crc_gate (
-+      .clock       (clock),
-+      .enable      (block_start | byte_valid[i]),
-+      .scan_en     (scan_en),
-+      .gated_clock (crc_clock)
-+    );
-+
-+    assign crc_next = crc_step(crc, byte_data[i]);
-+    assign check = check_words[32*i +: 32];
-+
-+    always_ff @(posedge crc_clock) begin
-+      if (block_start) begin
-+        crc <= 32'hFFFF_FFFF;
-+      end else begin
-+        crc <= crc_next;
-+      end
-+    end
-+
-+    always_ff @(posedge clock) begin
-+      if (block_start) begin
-+        crc_error[i] <= 1'b0;
-+      end else if ((stop & lane_active[i]) | byte_short[i]) begin
-+        crc_error[i] <= 1'b1;
-+      end else if (byte_last[i]) begin
-+        crc_error[i] <= crc_next != ~check;
-+      end else if (empty_check[i]) begin
-+        crc_error[i] <= check != 32'd0;
-+      end
-+    end
-+  end
-+
-+endmodule

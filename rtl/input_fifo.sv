@@ -3,6 +3,7 @@ module input_fifo (
   // WRITE SIDE
   input  logic        write_clock,
   input  logic        write_reset_n,
+  input  logic        scan_en,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -20,7 +21,7 @@ module input_fifo (
 );
 
   // STORAGE
-  logic [33:0] storage [16];                 // {mark, tlast, data}
+  logic [33:0] entries [16];
 
   // WRITE SIDE STATE
   typedef enum logic [1:0] {
@@ -123,10 +124,28 @@ module input_fifo (
   assign full_next = (write_pointer_next - read_pointer_seen) >= 5'd16;
   assign read_side_stopped = !read_running_synced | !core_reset_synced_n;
 
-  always_ff @(posedge write_clock) begin
-    if (write_accept) begin
-      storage[write_pointer[3:0]] <= {packet_start, s_axis_tlast, s_axis_tdata};
+  // ENTRIES
+  // Each entry's flops see a clock edge only when a word is written into it, since otherwise all
+  // 544 storage flops would take every parser_clk edge.
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clock;
+    logic [33:0] storage;                    // {mark, tlast, data}
+
+    assign entry_enable = write_accept & (write_pointer[3:0] == 4'(entry));
+
+    clock_gate u_entry_gate (
+      .clock       (write_clock),
+      .enable      (entry_enable),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage <= {packet_start, s_axis_tlast, s_axis_tdata};
     end
+
+    assign entries[entry] = storage;
   end
 
   always_ff @(posedge write_clock or negedge write_reset_n) begin
@@ -197,7 +216,7 @@ module input_fifo (
   assign read_empty = read_gray == write_gray_synced;
   assign read_valid = read_running & !read_empty;
   assign read_pointer_next = read_pointer + 5'd1;
-  assign head = storage[read_pointer[3:0]];
+  assign head = entries[read_pointer[3:0]];
   assign read_mark = head[33];
   assign read_last = head[32];
   assign read_data = head[31:0];

@@ -374,6 +374,7 @@ module lane #(
   // BANKS
   sram_bank u_slot_bank (
     .clock      (clock),
+    .scan_en    (scan_en),
     .select     (slot_select),
     .write      (slot_write),
     .address    (slot_address),
@@ -383,6 +384,7 @@ module lane #(
 
   sram_bank u_frequency_bank (
     .clock      (clock),
+    .scan_en    (scan_en),
     .select     (frequency_select),
     .write      (frequency_write),
     .address    (frequency_address),

@@ -63,6 +63,7 @@ module mianus_rans #(
   input_fifo u_input_fifo (
     .write_clock   (parser_clk),
     .write_reset_n (parser_reset_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),

@@ -89,7 +89,7 @@ reason = "the released core reset, seen by the FIFO's write side through a two-f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_input_fifo.storage*"]
+from = ["u_input_fifo.g_entry*.storage*"]
 reason = "FIFO words, read on core_clk only at entries that the synchronized write pointer has passed"
 
 [[crossing]]
