@@ -7,13 +7,21 @@ set db [ord::get_db]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
-# SRAM CLOCK PINS
-# The SRAM clock pins are taken off core_clk while the tree is built, so that the builder does not
-# give the macros a branch of their own. They are hung on the register tree afterwards.
+# SRAM CLOCK GATES
+# Each macro's clock comes from a clock gate of its own. The gates are taken off core_clk while the
+# tree is built, so that the builder does not give the macros a branch of their own. They are hung
+# on the register tree afterwards.
 set macros [find_macros]
+set sram_gates {}
 foreach lane {0 1 2 3} {
     foreach bank {slot frequency} {
-        [[dict get $macros $lane $bank] findITerm clk0] disconnect
+        set clock_net [[[dict get $macros $lane $bank] findITerm clk0] getNet]
+        set gate [[$clock_net getFirstOutput] getInst]
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+            error "lane $lane $bank bank: clk0 is driven by [[$gate getMaster] getName], not a clock gate"
+        }
+        [$gate findITerm CLK] disconnect
+        dict set sram_gates $lane $bank $gate
     }
 }
 
@@ -130,8 +138,8 @@ foreach lane {0 1 2 3} {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
 
-    # A second buffer midway between the two clock pins drives them, so that the long wire from the
-    # tree ends in a short one and the macros see an edge within the slew limit.
+    # A second buffer midway between the two clock pins drives both banks' gates, so that the long
+    # wire from the tree ends in a short one and the macros see an edge within the slew limit.
     set repeater [odb::dbInst_create $block [$db findMaster $sram_clock_cell] "sram_clock_repeater_$lane"]
     set pins_x 0
     set pins_y 0
@@ -147,7 +155,7 @@ foreach lane {0 1 2 3} {
     $macro_net setSigType CLOCK
     [$repeater findITerm X] connect $macro_net
     foreach bank {slot frequency} {
-        [[dict get $macros $lane $bank] findITerm clk0] connect $macro_net
+        [[dict get $sram_gates $lane $bank] findITerm CLK] connect $macro_net
     }
     set pin [get_pins "[$frequency getName]/clk0"]
     set spans {}

@@ -53,7 +53,7 @@ foreach {west east} [list [$core xMin] $column_west $column_east [$core xMax]] {
 # again after global placement, so that legalization can put repair and clock buffers by their loads.
 set fences {}
 if {$lane_floorplan eq "dataflow"} {
-    set front_registers {^(candidate|table_word|count_data|count_requested|u_candidate_gate|u_table_gate)\M}
+    set front_registers {^(candidate|table_word|count_data|count_requested|u_candidate_gate|u_table_gate|u_slot_bank|u_frequency_bank)\M}
     set clock_pins {CLK clk0 clk1}
 
     # Gives the owner to each combinational cell in the fan-in of an instance, up to registers,
