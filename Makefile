@@ -221,6 +221,7 @@ own-checks: signoff-files
 	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_DIR)/final.def $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
 	$(MAKE) scan-shift clock-report $(FINAL_CHECKS)
 	$(MAKE) four-state
+	$(MAKE) sram-clock
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/final.v
 
 # The revision's and the speed grade's final layouts keep the base's die, core, pins and macros exactly.

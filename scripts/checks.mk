@@ -14,7 +14,7 @@ CHECK_SPEF_FILES := $(foreach spef,$(CHECK_SPEF),$(lastword $(subst =, ,$(spef))
 # An include must not take over the default goal of the Makefile.
 checks_goal := $(.DEFAULT_GOAL)
 
-.PHONY: scan-shift clock-report four-state endpoint-classes
+.PHONY: scan-shift clock-report four-state sram-clock endpoint-classes
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -25,6 +25,10 @@ clock-report: $(CHECK_DEF) $(CHECK_SPEF_FILES) $(SRAM_LIB) $(SRAM_LEF) scripts/c
 
 four-state:
 	tb/run_bench.sh --four-state $(FOUR_STATE_RUN)
+
+# Each SRAM bank's clock pulses against the cycles that select it, on the RTL at the level's period.
+sram-clock:
+	SRAM_CLOCK_BUILD=$(CHECK_BUILD)/sram_clock scripts/sram_clock_bench.sh $(or $(CORE_PERIOD),12.0)
 
 # SETUP ENDPOINTS BY CLASS
 # The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.

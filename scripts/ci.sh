@@ -25,6 +25,7 @@ step model python3 -m pytest -q -p no:cacheprovider model/
 step function signoff run signoff/mianus_rans.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH PLACEMENT
+step sram-clock make sram-clock
 step place make place
 step placed make check-placed
 step floorplan make check-floorplan
@@ -36,6 +37,7 @@ step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_plac
 step crc-source make crc-source
 step crc-function signoff run signoff/mianus_rans_crc.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/signoff/ci-crc-function
+step crc-sram-clock make crc-sram-clock
 step crc-place make crc-place
 step crc-placed make crc-check-placed
 step crc-floorplan make crc-check-floorplan
@@ -48,6 +50,7 @@ step crc-early signoff run signoff/mianus_rans_crc.toml --early build/crc/flow/8
 # SPEED GRADE
 step fast-function signoff run signoff/mianus_rans_fast.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/signoff/ci-fast-function
+step fast-sram-clock make fast-sram-clock
 step fast-place make fast-place
 step fast-placed make fast-check-placed
 step fast-floorplan make fast-check-floorplan
