@@ -154,8 +154,24 @@ foreach lane {0 1 2 3} {
     set macro_net [odb::dbNet_create $block "sram_clock_pins_$lane"]
     $macro_net setSigType CLOCK
     [$repeater findITerm X] connect $macro_net
+    # Each gate stands just outside its macro's edge at the clock pin, so that the wire that it
+    # drives stays short. Without fences the placer left the revision's gates up to 400 um away.
     foreach bank {slot frequency} {
-        [[dict get $sram_gates $lane $bank] findITerm CLK] connect $macro_net
+        set gate [dict get $sram_gates $lane $bank]
+        [$gate findITerm CLK] connect $macro_net
+        set macro_box [[dict get $macros $lane $bank] getBBox]
+        set pin_box [[[dict get $macros $lane $bank] findITerm clk0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set gap [dbu [expr {$macro_halo + 1.0}]]
+        set edges [list \
+            [expr {$pin_x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $gap - [[$gate getMaster] getWidth]}] $pin_y] \
+            [expr {[$macro_box xMax] - $pin_x}] [list [expr {[$macro_box xMax] + $gap}] $pin_y] \
+            [expr {$pin_y - [$macro_box yMin]}] [list $pin_x [expr {[$macro_box yMin] - $gap - [[$gate getMaster] getHeight]}]] \
+            [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + $gap}]]]
+        set nearest [lindex [lsort -stride 2 -index 0 -integer $edges] 1]
+        $gate setLocation {*}$nearest
+        $gate setPlacementStatus PLACED
     }
     set pin [get_pins "[$frequency getName]/clk0"]
     set spans {}
