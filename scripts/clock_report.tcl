@@ -87,8 +87,15 @@ foreach clock [all_clocks] {
             fail "[get_full_name $pin] has no arrival of $name"
         }
     }
+    # In scan shift each SRAM's clock gate is held closed, so no macro may be clocked there.
+    set shift [expr {$::env(SIGNOFF_MODE) eq "shift"}]
+    foreach instance [dict keys $clocked_macros] {
+        if {$shift} {
+            fail "$instance has an arrival of $name in shift, where its clock gate must be closed"
+        }
+    }
     foreach instance [dict keys $unclocked_macros] {
-        if {![dict exists $clocked_macros $instance]} {
+        if {!$shift && ![dict exists $clocked_macros $instance]} {
             fail "no clock pin of $instance has an arrival of $name"
         }
     }
