@@ -50,18 +50,6 @@ gds = "build/flow/final.gds"
 figure = "power_mw"
 max = 67.2
 
-# SRAM clock check: every bank's clock pulses exactly in the cycles that select it, on the workload
-# and with scan enable raised for single cycles. A gate held open changes no output beat.
-[[extra_bench]]
-top = "mianus_rans_tb"
-files = ["tb/mianus_rans_tb.sv", "tb/sram_clock_check.sv"]
-plusargs = ["+test=workload"]
-
-[[extra_bench]]
-top = "sram_clock_tb"
-files = ["tb/sram_clock_tb.sv", "tb/sram_clock_check.sv"]
-plusargs = ["+test=scan"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

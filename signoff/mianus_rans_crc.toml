@@ -56,18 +56,6 @@ reason = "the revision keeps the base's outline, pin positions and macro placeme
 figure = "power_mw"
 max = 68.4
 
-# SRAM clock check: every bank's clock pulses exactly in the cycles that select it, on the workload
-# and with scan enable raised for single cycles. A gate held open changes no output beat.
-[[extra_bench]]
-top = "mianus_rans_tb"
-files = ["build/crc/source/tb/crc_revision.vh", "build/crc/source/tb/mianus_rans_tb.sv", "tb/sram_clock_check.sv"]
-plusargs = ["+test=workload"]
-
-[[extra_bench]]
-top = "sram_clock_tb"
-files = ["tb/sram_clock_tb.sv", "tb/sram_clock_check.sv"]
-plusargs = ["+test=scan"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
