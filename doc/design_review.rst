@@ -256,3 +256,64 @@ to C6. Each changed the design or its constraints.
      - medium
      - The revision keeps the frozen floorplan but the placer's own placement.
      - run record of the data-flow floorplan; the revision's whole sign-off run
+
+SRAM clock gating
+-----------------
+
+Gating each SRAM's clock to the cycles that select it, and each input FIFO entry's clock to its
+writes, changes the clock structure, so the change was reviewed in the same way before layout by
+a reviewer who had no part in it, from the requirements, the plan and the change alone. The
+cases worked were the half-cycle read paths with the gate's delay in the macro clock, the
+enable's setup at ss and hold at ff, read data after the last pulse, back-to-back selects in P4
+and P5 and during a rebuild, a core reset mid-round, scan shift and capture, and the FIFO entry
+gates on the crossing. Two rows failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first FIFO change wrote one storage array from 16 processes on 16 gated clocks. The RTL
+       reader of the equivalence check then keeps it as a memory with 16 write clocks, so the 544
+       storage flops of the netlist have no register to be proved against, and the storage
+       exceptions and the qualified crossing name flops that the RTL does not have.
+     - high
+     - Each entry is a register of its own inside its generate block
+       (``u_input_fifo.g_entry[N].storage``), read through the 16-way head mux; the exceptions
+       and the crossing name the new flops.
+     - sign-off ``rtl``, ``crossings`` and ``exceptions`` at every level
+   * - G2
+     - The specification said that every clock gate takes ``scan_en`` as its test enable, that a
+       repeater drives the SRAM clock pins, and nothing of the macros in scan.
+     - low
+     - Sections Memories, Clocks, resets and modes, Power and Floorplan describe the gates, what
+       the macros see in shift and capture, and the gates' place.
+     - this specification
+
+The other cases held, with figures from the Liberty views and the release 1.1 reports (estimates
+wherever the SRAM's typical view enters):
+
+- The gate (``sdlclkp_4``) adds 0.35 to 0.41 ns at ss and 0.10 to 0.15 ns at ff. It stands in the
+  launching slot bank's clock and the capturing frequency bank's clock alike, both behind the
+  lane's repeater, so the P2 path from slot data to the frequency bank's address loses only the
+  two gates' derate and edge difference, 0.05 to 0.09 ns against +0.494 ns in the speed grade.
+- Read data into registers carries the gate on the launch side only. The clock tree's search
+  measures the macro's clock behind the gate and moves the lane's SRAM clock up the branch.
+- The enable reaches the gate with at least 1.9 ns to spare at 10.0 ns (ss), and its hold at ff
+  is about +0.2 ns, because the gate's clock is no later than the old macro clock pin's.
+- Every use of ``dout0`` falls in the cycle after its read (candidate in P2, table word in P3,
+  count in P5, the rebuild engine's count one cycle after its read), so data held after the last
+  pulse is never used later than before.
+- P4 and P5 keep the latch open over both edges; the rebuild engine's reads and writes each pulse
+  for their own select.
+- A core reset mid-round either lets a pulse complete with the clock's fall or closes the gate
+  before the edge. The block start rewrites every word of both banks before use.
+- In shift the gate is closed; in capture it follows the scanned select.
+- At full input rate consecutive FIFO entries pulse on consecutive edges. The storage clocks lag
+  the write pointer by the gate's delay, against at least two core_clk cycles behind the
+  synchronizer.

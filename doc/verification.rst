@@ -202,9 +202,19 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
    * - ``make clock-report``
      - insertion delay, skew and clock-pin slew of each clock at each corner and mode,
        utilization, and the slowest edge at the SRAMs' port-0 inputs and clock pins against
-       0.5 ns at every corner
+       0.5 ns at every corner; every macro clocked in func and none in shift
      - a flop's clock cut in the DEF; the final layout of release 1.0 (``959abc2``), whose SRAM
-       inputs reach 1.146 ns at ss
+       inputs reach 1.146 ns at ss; the final layout of release 1.1 (``84ee97b``), whose macros
+       are clocked in shift (``g_lane[0].u_lane.u_frequency_bank.u_macro has an arrival of
+       core_clk in shift``)
+   * - ``make sram-clock``
+     - each SRAM bank's clock pulses exactly in the cycles that select it, on the RTL at the
+       level's period: on the workload in the format's testbench, and in a bench of its own
+       (``tb/sram_clock_tb.sv``) that raises ``scan_en`` for one cycle in 37, where no bank may be
+       clocked. ``tb/sram_clock_check.sv`` is bound into every bank and counts both
+     - a copy of the RTL with every SRAM gate held open (``--gate-open``, 1 pulse against 0
+       selects in the first cycle), and one with ``!scan_en`` left out of the gate's enable (37
+       pulses against 36 selects at the first raised ``scan_en``)
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband
@@ -280,3 +290,24 @@ the patched RTL). Its two survivors are both clock-gate enables held open. One i
 only readers are the P4 registers behind ``u_symbol_gate``, which an inactive lane does not
 load, and a lane becomes active only at a block start, before a P3 that loads it again. It shows
 only through scan, as the other one does, and stays a survivor.
+
+SRAM clock gates
+----------------
+
+A bank's clock gate held open changes no access, because ``csb0`` still follows the select, so
+no output beat shows it. ``make sram-clock`` covers it instead, at every level in CI and in the
+own checks. On the workload each lane's slot bank is selected and clocked in 4,704 of 24,022
+cycles and its frequency bank in 10,896, at both periods. Sign-off's mutant check cannot run this
+check: it simulates a flattened copy of the RTL, in which the bind finds no bank, so the two
+benches are not in the sign-off configurations. Its draw on the base takes two mutants from the
+gates' enables (``!scan_en`` stuck at 1 in a bank's enable, a constant bit of a FIFO entry's
+decode), and sets the first aside by its own rule for scan and RAM pins. The base's draw gave 30
+of 30 and 19 of 20, with lane 2's ``u_symbol_gate`` above as the survivor.
+
+The review of the change ran the nine runs from a state of all ones on the RTL at 12.0 and
+10.0 ns, for release 1.1 and for the change alike. ``test=both_resets`` stops in both on the lane
+assertion ``engine_between_rounds`` before the first reset has acted, since the assertion is
+disabled only while the lane's reset is low (it fails at the first clock edge, 6 ns). This is a weakness of the assertion, not of the
+design, and it is not fixed in this release. Sign-off's gate-level runs from random starts carry
+no assertions and pass.
+
