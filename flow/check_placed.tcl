@@ -35,6 +35,38 @@ proc bounded_pin {name} {
     return [regexp {slack|MET|VIOLATED} $report]
 }
 
+# In shift the SRAMs' clock gates are closed, so a macro's pins and a register that only a macro
+# feeds have nothing to be timed against. The macro's clock pin must then carry no clock.
+proc gated_macro_path {name} {
+    global mode sram_master
+    set pin [get_pins -quiet $name]
+    if {$mode ne "shift" || $pin eq ""} {
+        return 0
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $sram_master} {
+        set macros [list $cell]
+    } else {
+        set macros {}
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            set start_cell [get_cells -of_objects $start]
+            if {[get_property $start_cell ref_name] ne $sram_master} {
+                return 0
+            }
+            lappend macros $start_cell
+        }
+    }
+    if {![llength $macros]} {
+        return 0
+    }
+    foreach macro $macros {
+        if {[llength [get_property [get_pins [get_full_name $macro]/clk0] clocks]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # CONSTRAINTS
 set mode $::env(CHECK_MODE)
 set ::env(SIGNOFF_MODE) $mode
@@ -58,6 +90,7 @@ foreach line [split $setup_output "\n"] {
     }
     if {[string match "unclocked*" $section] && [tied_pin [string trim $line]]} continue
     if {[string match "unconstrained*" $section] && [bounded_pin [string trim $line]]} continue
+    if {[regexp {^(unconstrained|unclocked)} $section] && [gated_macro_path [string trim $line]]} continue
     lappend problems "$mode: timing setup: $section: [string trim $line]"
 }
 
