@@ -278,3 +278,63 @@ stage named, in um2.
      - 0
      - 278,407, 290,942, 277,635
      - :doc:`make_signoff_clean`
+   * - base, first layout with the SRAM and FIFO clock gates (FIFO storage still one array)
+     - working tree before e9a4153
+     - sign-off slack and power
+     - +0.813
+     - 0
+     - +0.083 (ff)
+     - 0
+     - not checked
+     - not measured
+     - :doc:`power_recovery`
+   * - revision, SRAM clock gates where the placer left them
+     - working tree before 150544f
+     - GDS, two SRAM clock pins over the slew limit
+     - +1.074 (flow)
+     - 0
+     - +0.115 (flow, ff)
+     - 0
+     - not checked
+     - not measured
+     - :doc:`power_recovery`
+   * - revision with the base's data-flow fences
+     - e9a4153 with the fences on the revision
+     - global route, failed
+     - +1.961 (flow, after the tree)
+     - 0
+     - +0.100 (flow, ff)
+     - 31 (met2 29, met1 2)
+     - not routed
+     - not measured
+     - :doc:`power_recovery`
+   * - base, fifth whole sign-off run
+     - 150544f
+     - sign-off
+     - +1.416
+     - 0
+     - +0.092 (ff)
+     - 0
+     - 0
+     - 271,956
+     - :doc:`signoff_5`
+   * - revision, third whole sign-off run
+     - 150544f
+     - sign-off
+     - +0.957
+     - 0
+     - +0.089 (ff)
+     - 0
+     - 0
+     - 287,462
+     - :doc:`signoff_5`
+   * - speed grade, fourth whole sign-off run
+     - 150544f
+     - sign-off
+     - +0.342
+     - 0
+     - +0.107 (ff)
+     - 0
+     - 0
+     - 273,406
+     - :doc:`signoff_5`
