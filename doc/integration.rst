@@ -79,19 +79,24 @@ grid add.
      - of it in the SRAMs
      - static drop, worst rail
    * - base, 83 MHz
-     - 79.1 mW
-     - 66.6 mW
-     - 2.19% (39.4 mV)
+     - 64.4 mW
+     - 54.2 mW
+     - 1.76% (31.7 mV)
    * - revision, 83 MHz
-     - 80.4 mW
-     - 66.6 mW
-     - 2.26% (40.7 mV)
+     - 66.4 mW
+     - 54.1 mW
+     - 1.81% (32.6 mV)
    * - speed grade, 100 MHz
-     - 94.5 mW
-     - 79.9 mW
-     - 2.60% (46.8 mV)
+     - 77.5 mW
+     - 65.0 mW
+     - 2.12% (38.1 mV)
 
-The figures are estimates (whole sign-off runs of the layouts of ``fbe060d`` and ``7905ae5``).
+The figures are estimates (whole sign-off runs of the layouts of ``150544f``). Of each SRAM
+figure, 6 mW a macro (7.2 mW in the speed grade) is the full-load budget that sign-off adds. The
+rest is the macros' clock, which is gated to the cycles that select each bank, so a macro draws
+its clock energy only when it is accessed (specification, section Power). A chip-level power
+analysis should take the macros' activity from the same workload rather than a free-running
+clock.
 
 Clocks and resets
 -----------------
@@ -115,9 +120,10 @@ Clocks and resets
 The top level balances its own tree against the block's insertion delay. The table gives the
 mean arrival of core_clk at the block's registers and macros from its pin, the spread over them
 and the slowest edge at a register's clock pin, from ``make clock-report`` on the extracted
-layouts (typical with nominal RC). Mode shift has the same tree and the same figures. The
-macros' clock arrives within the spread, no later than 0.06 ns after the registers that take
-their data.
+layouts of ``150544f`` (typical with nominal RC). In mode shift the SRAMs' clock gates are closed
+and the registers' figures are the same. Each macro's clock arrives within the spread and no
+later than the registers that take its data, up to 0.37 ns (base), 0.41 ns (revision) and
+0.19 ns (speed grade) before the mean arrival at ss.
 
 .. list-table::
    :header-rows: 1
@@ -127,21 +133,22 @@ their data.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - base
-     - 3.136 ns, 0.242 ns, 247 ps
-     - 1.738 ns, 0.118 ns, 153 ps
-     - 1.156 ns, 0.080 ns, 112 ps
+     - 3.525 ns, 0.560 ns, 216 ps
+     - 1.920 ns, 0.289 ns, 136 ps
+     - 1.267 ns, 0.192 ns, 102 ps
    * - revision
-     - 2.639 ns, 0.436 ns, 217 ps
-     - 1.464 ns, 0.234 ns, 136 ps
-     - 0.979 ns, 0.158 ns, 102 ps
+     - 2.837 ns, 0.516 ns, 179 ps
+     - 1.567 ns, 0.303 ns, 112 ps
+     - 1.043 ns, 0.219 ns, 84 ps
    * - speed grade
-     - 3.244 ns, 0.327 ns, 220 ps
-     - 1.788 ns, 0.158 ns, 137 ps
-     - 1.189 ns, 0.106 ns, 102 ps
+     - 3.492 ns, 0.365 ns, 180 ps
+     - 1.916 ns, 0.218 ns, 112 ps
+     - 1.265 ns, 0.154 ns, 83 ps
 
-parser_clk arrives at 1.01 to 1.12 ns at ss, 0.57 to 0.63 ns at tt and 0.39 to 0.43 ns at ff, with
-under 0.06 ns of spread, in all three levels. Sign-off's own extraction reads the base's slowest
-edge at typical as 138 ps against the 153 ps above, and judges it against 150 ps.
+Over registers alone the spread at ss is 0.323 ns (base), 0.166 ns (revision) and 0.323 ns
+(speed grade). parser_clk passes the input FIFO's entry clock gates and arrives at 1.45 to
+1.66 ns at ss, 0.80 to 0.91 ns at tt and 0.53 to 0.61 ns at ff, with under 0.19 ns of spread, in
+all three levels.
 
 The two clocks are asynchronous, and the block synchronizes everything that crosses between
 them. The top level must not time them as related. Each reset may be asserted at any time and
@@ -190,8 +197,12 @@ Test
 ----
 
 Scan shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en`` is the
-clock gates' test enable, and with ``test_mode`` high the reset pins drive the flops' resets
-directly, past the synchronizers. In mode func both must be low. There are eight chains,
+register clock gates' test enable, and with ``test_mode`` high the reset pins drive the flops'
+resets directly, past the synchronizers. The SRAMs' clock gates close while ``scan_en`` is high,
+so no macro is clocked in shift and none is written by a shifted select. In a capture cycle a
+macro is clocked when the scanned state selects it, so the pattern generator must take the
+macros' outputs as unknown and their contents as lost. A core reset and the next block start
+restore them. In mode func both must be low. There are eight chains,
 stitched by location after placement. Chain 0 holds the parser_clk flops and chains 1 to 7 the
 core_clk flops.
 

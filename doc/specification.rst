@@ -268,7 +268,10 @@ Memories
 
 Each lane has two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros behind the ``sram_bank``
 wrapper. Port 0 is used. Port 1 is deselected (``csb1`` high, address and clock low) by tie
-cells.
+cells. Each macro's ``clk0`` comes from a clock gate of its own (``sdlclkp_4`` behind the
+``clock_gate`` wrapper), enabled by the bank's select and closed while ``scan_en`` is high, with
+the gate's test enable tied low. ``csb0`` still follows the select, so a gate held open changes
+no access (section Power).
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +354,19 @@ In mode ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` h
 ``test_mode`` high the reset synchronizers are bypassed, so the reset pins drive the flops'
 resets directly. There are eight scan chains. Chain 0 holds the parser_clk flops, chains 1 to 7
 the core_clk flops, and no chain mixes clocks. The clock gates (``sky130_fd_sc_hd__sdlclkp``) on
-each lane pipeline stage and on the rebuild engine's registers take ``scan_en`` as their test
-enable.
+each lane pipeline stage, on the rebuild engine's registers and on each input FIFO entry take
+``scan_en`` as their test enable, so their registers shift.
+
+The eight SRAM clock gates instead close while ``scan_en`` is high. The test program can rely on
+the following:
+
+- In shift no macro sees a clock edge, so no shifted select reads or writes a bank, and the
+  banks' contents and ``dout0`` hold.
+- In a capture cycle (``scan_en`` low) a bank is clocked when the scanned state selects it, and
+  it is then read or written as in mode func. The banks' contents are therefore undefined after
+  capture, and ``dout0`` must be taken as unknown by the pattern generator.
+- A core reset and the next block start restore the banks, because a block start writes every
+  word of both banks before any round reads them.
 
 Timing constraints
 ------------------
@@ -372,13 +386,15 @@ timer takes a transition limit only on the design, ports or clocks, not on pins,
 binds design-wide. Each switching port-0 input of every macro (address, data, chip select and
 write enable, 43 a macro, 344 in all) is driven by a ``buf_4`` placed at the pin, so that the long
 wires from the lanes and the rebuild bus end in a short one. The write mask is tied and has none.
-Each lane's two clock pins are driven by a repeater between them, and the wire from the tree to
-it has a repeater every 600 um. On the release 1.0 layout the worst SRAM input edge was 1.146 ns
-at ss (``din0[22]`` of lane 2's slot bank), on the layouts of ``fbe060d`` it is at most 0.29 ns.
-The limit and the buffers cost cell area: sign-off counts 230,351 um2 for the base of release 1.0 and 278,407 um2 for it now.
+Each lane's two SRAM clock gates stand at their macros' clock pins and are driven by a repeater
+between the banks, and the wire from the tree to it has a repeater every 600 um. On the release 1.0 layout the worst SRAM input edge was 1.146 ns
+at ss (``din0[22]`` of lane 2's slot bank), on the layouts of ``150544f`` it is at most 0.32 ns.
+The limit and the buffers cost cell area: sign-off counts 230,351 um2 for the base of release
+1.0, 278,407 um2 for release 1.1 and 271,956 um2 now, since the FIFO's entry clock gates took
+the place of its load muxes.
 
 Fourteen exceptions stand in the two files, each with its reason beside it, and none is a
-multicycle path. What each covers was counted by sign-off on the layouts of ``fbe060d``. The
+multicycle path. What each covers was counted by sign-off on the layouts of ``150544f``. The
 count is of endpoints, and a ``set_max_delay`` and its ``set_false_path -hold`` cover the same
 ones.
 
@@ -389,8 +405,8 @@ ones.
      - mode func: base, revision, speed grade
      - mode shift: base, revision, speed grade
    * - from the reset pins
-     - 6, 6, 8
-     - 295, 310, 295
+     - 6, 6, 7
+     - 295, 311, 294
    * - to the first stages of the FIFO's synchronizers
      - 13, 13, 13
      - 13, 13, 13
@@ -411,9 +427,108 @@ In the base and the speed grade those paths go through the packet decoder's bloc
 load their segment in the same cycle: 1,759 endpoints, of which 1,224 are in the lanes. The
 revision registers block start once the check words are read, so its storage paths end in the
 packet decoder and the refill window: 509 endpoints. That, with the revision's added reset flops
-and the grade's two antenna diodes on the reset nets, is the whole difference between the levels'
-counts of excepted endpoints (7,690 for the base, 2,720 for the revision, 7,694 for the speed
-grade, each exception counted once for setup and once for hold in both modes).
+and the antenna diodes that each layout puts on the reset nets, is the whole difference between
+the levels' counts of excepted endpoints (7,690 for the base, 2,722 for the revision, 7,690 for
+the speed grade, each exception counted once for setup and once for hold in both modes).
+
+Power
+-----
+
+Power is sign-off's figure for the workload run of the testbench on the final netlist, with
+extracted parasitics at the typical corner. Sign-off adds the full-load figure of the
+requirements to each macro (6 mW, 7.2 mW in the speed grade), so 48.0 mW of the base and 57.6 mW
+of the speed grade are a fixed budget that the design does not change. The static drop is
+computed with it. The goal of release 1.2 is at most 85% of release 1.1's power at every level:
+67.2 mW for the base (79.05 mW before), 68.4 mW for the revision (80.45 mW) and 80.3 mW for the
+speed grade (94.46 mW).
+
+The rest of the macros' share is the view's own. ``clk0`` carries 13.808 pJ of internal energy on
+each rising and each falling edge, whatever ``csb0`` and ``web0`` are, so each macro costs
+2 x 13.808 pJ a cycle whether it is selected or not: 2.301 mW at 83.3 MHz and 2.762 mW at
+100 MHz. In release 1.1 the eight macros drew 18.6 mW of the base's 31.1 mW above the budget,
+more than all the standard cells together. The next shares were the clock tree (4.4 mW) and the
+input FIFO's 544 storage flops (1.8 mW), which took every parser_clk edge through their load
+muxes. The run record of the power recovery has the table by group for each level.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each bank's clock pulses only in the cycles that select it. A round selects the slot bank once
+(P1) and the frequency bank three times (P2, P4 and P5) in its seven cycles. A block start writes
+all 512 words of both banks, and a rebuild reads and writes the frequency bank and writes the slot
+bank between rounds. On the workload (24,022 cycles) each lane's slot bank is selected in 4,704
+cycles and its frequency bank in 10,896 (``make sram-clock``), 32.5% of the macros' cycles
+together. The macros' clock energy should then fall from 18.41 mW to 5.98 mW, a saving of
+12.4 mW at 12.0 ns and 14.9 mW at 10.0 ns, with the gates' own power and the view's leakage
+(0.14 mW) on top.
+
+Each gate stands at its macro's clock pin, behind the lane's own SRAM clock net (section
+Timing constraints), and not at the root of that net. A lane's two banks have different selects,
+so one gate at the root would have to open for either and clock both macros in four of the
+round's seven cycles, which doubles the macros' share. Two gates at the root would need two long
+wires from the tree. The part left ungated, the lane's SRAM clock buffer and its repeaters, draws
+0.17 mW for all four lanes in the base, which is the most that a gate at the root could still
+save. With a gate at each pin, both banks of a lane see the same gate delay, so the half-cycle
+path from slot data to the frequency bank's address keeps its two clocks matched.
+
+The clock tree hangs each lane's SRAM clock where the frequency bank's clock pin, behind its gate,
+arrives no later than the registers that take its read data. On the base's layout the macros'
+clock pins arrive 3.15 to 3.54 ns after the clock port at ss_100C_1v60 and 1.11 to 1.23 ns at
+ff_n40C_1v95, against 3.39 to 3.71 ns and 1.22 to 1.30 ns for the registers (``make
+clock-report``).
+
+Input FIFO entries
+~~~~~~~~~~~~~~~~~~
+
+Each of the 16 entries of the input FIFO has a clock gate enabled by a write to it. The workload
+writes 1,560 words in about 21,600 parser_clk cycles, so the storage flops see about 7% of the
+edges that they took before, and the parser_clk tree, which fed 577 flops, feeds 16 gates and 33
+flops. The storage is one register for each entry, read through the head mux, so that the
+equivalence check finds each of its flops in the RTL.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - goal
+     - release 1.2
+     - SRAM view's own
+     - FIFO storage flops
+     - clock tree buffers
+   * - base, 12.0 ns
+     - 79.05 mW
+     - 67.2 mW
+     - 64.39 mW (81.5%)
+     - 18.60 to 6.17 mW
+     - 1.81 to 0.20 mW
+     - 4.39 to 3.70 mW
+   * - revision, 12.0 ns
+     - 80.45 mW
+     - 68.4 mW
+     - 66.37 mW (82.5%)
+     - 18.61 to 6.10 mW
+     - 1.82 to 0.20 mW
+     - 4.33 to 4.07 mW
+   * - speed grade, 10.0 ns
+     - 94.46 mW
+     - 80.3 mW
+     - 77.54 mW (82.1%)
+     - 22.30 to 7.37 mW
+     - 1.83 to 0.22 mW
+     - 5.28 to 4.77 mW
+
+The macros' saving matches the estimate within 0.1 mW at each level. The clock tree is now the
+largest share after the macros. Its core_clk part reaches every register of the 3.9 mm strip in
+every cycle, and a gate at the registers does not stop the buffers above it, so only the
+parser_clk part fell, which now ends at the FIFO's 16 gates and 33 flops. The output packer's
+registers (1.7 mW) and the packet decoder's shadow configuration (0.8 mW) are now the largest
+shares of registers. Both load through enables on every edge, and both are left as they are in
+this release, since the format revision's patch rewrites those units. Every figure rests on the
+SRAM's typical view and the sign-off budget, so all are estimates.
 
 Floorplan
 ---------
@@ -425,8 +540,8 @@ other across a channel of 100 um. Between lane pairs the macros stand back to ba
 um of routing. Lanes 0 and 1 lie west of a centre column, lanes 2 and 3 east of it.
 
 The placement follows the data flow. Global placement fences each lane's port-0 front end
-(candidate and table-word registers, nibble select, count register and increment, port mux) into
-its channel, and the rest of the lane's round into the strip under its own two banks, out to the
+(candidate and table-word registers, nibble select, count register and increment, port mux and
+the banks' clock gates) into its channel, and the rest of the lane's round into the strip under its own two banks, out to the
 middle of the back-to-back gaps. The output packer is fenced into 500 x 100 um under the south
 pins. The fences are found by query: a lane's registers and macros by their hierarchical names,
 and a combinational cell by its fan-in, which joins a lane only when that lane's registers and
@@ -436,9 +551,10 @@ engine, and the take decision that every lane reads. The lower half of the colum
 density of 25% while placing, since every wire between the column and the strip passes its foot. The rows between the macro row and the north edge, which hold the port-1 ties, are held to 10%
 on both sides of the column, since logic there reaches the rest only over the macros' north ends.
 The fences go again after global placement, so that repair and clock buffers are placed by
-their loads. A buffer stands at each switching SRAM input pin, and each lane's two SRAM clock pins
-are driven by a repeater between them, hung on the tree's branch where the macros are clocked no
-later than the registers that take their read data (section Timing constraints).
+their loads. A buffer stands at each switching SRAM input pin. Each SRAM's clock gate is placed
+just outside its macro at the clock pin, and each lane's two gates are driven by a repeater
+between them, hung on the tree's branch where the macros are clocked no later than the registers
+that take their read data (section Timing constraints).
 
 Against the placer's own layout, which gathered every lane in the middle of the strip, the
 data-flow placement shortens the outer lanes' macro buses from about 1.5 mm to the width of a
@@ -749,7 +865,11 @@ credit. A negative figure means the capture register is clocked earlier.
      - -0.211
      - +1.596
 
-The P2 row to the frequency bank's address is the one that sign-off reported. The others come
+The table is from the grade's layout of release 1.1. On the layout of ``150544f``, with the SRAM
+clock gates, the grade's worst path is P4's table word to ``frequency`` in lane 0 (+0.342 ns at
+sign-off), and no path into or out of a macro is among the five worst core_clk paths, which end
+at +0.495 ns, so the P2 row to the frequency bank's address has more than that. The P2 row is the
+one that sign-off reported for release 1.1. The others come
 from a timing report on the flow's own extraction of the same layout with sign-off's derates,
 which reads up to 0.3 ns worse than sign-off's extraction (+0.132 ns against +0.440 ns on the
 count address). In the half-cycle reads the SRAM's clock to output, 0.84 to 0.86 ns after the
