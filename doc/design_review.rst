@@ -261,8 +261,8 @@ SRAM clock gating
 -----------------
 
 Gating each SRAM's clock to the cycles that select it, and each input FIFO entry's clock to its
-writes, changes the clock structure, so the change was reviewed in the same way before layout by
-a reviewer who had no part in it, from the requirements, the plan and the change alone. The
+writes, changes the clock structure, so the change was reviewed in the same way before layout,
+from the requirements, the plan and the change alone, apart from its writing. The
 cases worked were the half-cycle read paths with the gate's delay in the macro clock, the
 enable's setup at ss and hold at ff, read data after the last pulse, back-to-back selects in P4
 and P5 and during a rebuild, a core reset mid-round, scan shift and capture, and the FIFO entry
