@@ -6,9 +6,13 @@ proc build_clock_trees {root_cell cells max_skew} {
     clock_tree_synthesis -root_buf $root_cell -buf_list $cells -max_skew $max_skew
 }
 
-# laypnr names OpenSTA's all_fanout get_fanout.
+# laypnr names OpenSTA's all_fanout get_fanout, and all_fanin get_fanin.
 proc fanout_endpoints {pins} {
     get_fanout -from $pins -endpoints_only
+}
+
+proc fanin_startpoints {pins} {
+    get_fanin -to $pins -startpoints_only -flat
 }
 
 # Diodes only, because the default repair also adds repeaters and load gates whose outputs are
