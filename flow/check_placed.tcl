@@ -48,7 +48,7 @@ proc gated_macro_path {name} {
         set macros [list $cell]
     } else {
         set macros {}
-        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        foreach start [fanin_startpoints $pin] {
             set start_cell [get_cells -of_objects $start]
             if {[get_property $start_cell ref_name] ne $sram_master} {
                 return 0

@@ -123,6 +123,10 @@ proc fanout_endpoints {pins} {
     all_fanout -from $pins -endpoints_only -flat
 }
 
+proc fanin_startpoints {pins} {
+    all_fanin -to $pins -startpoints_only -flat
+}
+
 proc repair_antenna_diodes {diode_cell margin} {
     repair_antennas $diode_cell -ratio_margin $margin
 }
