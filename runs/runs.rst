@@ -338,3 +338,13 @@ stage named, in um2.
      - 0
      - 273,406
      - :doc:`signoff_5`
+   * - make signoff from a clean checkout, three levels
+     - 9b10011
+     - sign-off
+     - +1.416, +0.957, +0.342
+     - 0
+     - +0.092, +0.089, +0.107 (ff)
+     - 0, 0 and 0
+     - 0
+     - 271,956, 287,462, 273,406
+     - :doc:`make_signoff_clean`
