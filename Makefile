@@ -112,7 +112,7 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_taps_ties.odb))
 $(eval $(call stage,5_global_place,global_place,$(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_repair_place,repair_place,$(FLOW_DIR)/5_global_place.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_repair_place.odb))
-$(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb flow/spare_cells.tcl scripts/spare_sites.py))
 $(eval $(call stage,trial_route,trial_route,$(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,10_repair_timing,repair_timing,$(FLOW_DIR)/9_clock_tree.odb))
@@ -210,7 +210,7 @@ fast-%: $(BASE_FLOORPLAN)
 
 # SIGN-OFF
 # The own checks run on the final layout, then the sign-off command on every check.
-FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v \
+FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v SPARE_MAP=$(FLOW_DIR)/reports/spares.tsv \
     CHECK_SPEF="slow=$(FLOW_DIR)/reports/slow.spef typical=$(HANDOFF_DIR)/spef/$(LEVEL)_tt_025C_1v80.spef fast=$(FLOW_DIR)/reports/fast.spef"
 
 # Each level other than the base has its own pending rows, and the revision is held to its own
@@ -219,7 +219,7 @@ FLOORPLAN_CHECK_LEVEL = $(if $(filter-out $(TOP),$(LEVEL)),--level $(LEVEL)) $(i
 
 own-checks: signoff-files
 	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW_DIR)/final.def $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
-	$(MAKE) scan-shift clock-report $(FINAL_CHECKS)
+	$(MAKE) scan-shift clock-report check-spares check-spares-bad $(FINAL_CHECKS)
 	$(MAKE) four-state
 	$(MAKE) sram-clock
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/final.v

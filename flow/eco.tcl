@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_clocked_stage 13_detail_route
 
+# The keep-outs over the spares' outputs go before extraction, which takes them for metal of no net.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 file mkdir $flow_dir/reports

@@ -20,6 +20,17 @@ report_clock_skew > $flow_dir/reports/final_skew.txt
 report_clock_skew -hold >> $flow_dir/reports/final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/final_limits.txt
 
+# SPARE MAP
+set spare_map [open $flow_dir/reports/spares.tsv w]
+puts $spare_map "instance\tcell\tfunction\tregion\tx\ty"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_([a-z]+\d?)_\d+_([a-z_0-9]+)_\d+$} [$inst getName] -> region function]} continue
+    set box [$inst getBBox]
+    puts $spare_map [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] $function $region \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+close $spare_map
+
 save_stage 15_fill
 write_def $flow_dir/final.def
 write_verilog -remove_cells $physical_cells $flow_dir/final.v

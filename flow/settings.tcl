@@ -56,6 +56,20 @@ set bus_band_depth 40.0                ;# um of rows under the macro row kept sp
 set bus_band_density 40                ;# highest cell density there, percent
 set north_gap_density 10               ;# highest cell density between the macro row and the north edge, percent
 
+# SPARE CELLS
+# Lane registers that belong to the front end in the channel between the lane's banks
+set front_registers {^(candidate|table_word|count_data|count_requested|u_candidate_gate|u_table_gate|u_slot_bank|u_frequency_bank)\M}
+set spare_reach 190.0                  ;# um, most from a logic cell to a free spare of each function
+set spare_site_reach 135.0             ;# um, the same to a cluster's site, less a cluster's spread into the gaps
+set spare_pin_strip 15.0               ;# um beside each macro's edges kept free of spares
+set spare_cells_per_cluster 500        ;# logic cells for each cluster before the reach adds more
+set spare_mix {
+    inverter sky130_fd_sc_hd__inv_2 2  nand2 sky130_fd_sc_hd__nand2_2 2  nor2 sky130_fd_sc_hd__nor2_2 2
+    and_or sky130_fd_sc_hd__a21o_2 1  xor2 sky130_fd_sc_hd__xor2_2 1  mux2 sky130_fd_sc_hd__mux2_2 1
+    flop sky130_fd_sc_hd__sdfrtp_1 1  buffer sky130_fd_sc_hd__buf_8 1  delay sky130_fd_sc_hd__dlygate4sd3_1 1
+    diode sky130_fd_sc_hd__diode_2 2
+}
+
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4

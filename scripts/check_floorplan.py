@@ -12,6 +12,7 @@ CLOCK_PORTS = {"core_clk", "parser_clk"}
 PENDING_PREFIX = "check_floorplan."
 BUFFERS = r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$"
 INVERTERS = r"sky130_fd_sc_hd__(clk)?(buf)?inv(lp)?_\d+$"
+SPARES = r"spare_"                      # spare cells, which serve metal-only changes alone
 
 
 class Unreadable(Exception):
@@ -185,21 +186,25 @@ def box_of(component, masters):
 
 def check_utilization(design, masters, settings, report):
     core = design["core"]
-    macro_area = cell_area = 0.0
-    for component in design["components"].values():
+    macro_area = cell_area = spare_area = 0.0
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         area = master["width"] * master["height"]
         if master["class"].startswith("BLOCK"):
             macro_area += area
+        elif re.match(SPARES, plain(name)):
+            spare_area += area
         elif not re.search(r"(fill|decap)", component["master"]):
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / (core_area - macro_area)
+    with_spares = (cell_area + spare_area) / (core_area - macro_area)
     target = number(settings, "utilization")
     print(f"     core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cell_area:.0f} um2, "
-          f"macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
+          f"macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}% without spares")
+    print(f"     spares {spare_area:.0f} um2, utilization {100 * with_spares:.1f}% with them")
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {100 * utilization:.1f}% within {100 * UTILIZATION_TOLERANCE:.1f} points of {100 * target:.1f}%")
+                 f"utilization {100 * utilization:.1f}% without spares within {100 * UTILIZATION_TOLERANCE:.1f} points of {100 * target:.1f}%")
     die = design["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     report.check("aspect_ratio", abs(ratio - number(settings, "aspect_ratio")) < 0.01, f"die aspect ratio {ratio:.3f}")
@@ -384,7 +389,9 @@ def scan_chains(design, masters, settings, report):
                     queue.append((pin_net.get((instance, "Y")), not inverted))
         return found
 
-    flops = [name for name in components if is_scan_flop(name)]
+    # Spare flops stay off the chains until a change uses one.
+    spare_flops = [name for name in components if is_scan_flop(name) and re.match(SPARES, plain(name))]
+    flops = [name for name in components if is_scan_flop(name) and name not in spare_flops]
     chains = {}
     for port in sorted(name for name in design["pins"] if name.startswith("scan_in[")):
         index = int(re.search(r"\[(\d+)\]", port)[1])
@@ -417,7 +424,7 @@ def scan_chains(design, masters, settings, report):
     report.check("scan_balance", bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 2, "core_clk chains balanced within two flops")
     stitched = collections.Counter(flop for chain, _ in chains.values() for flop in chain)
     report.check("scan_stitched", set(stitched) == set(flops) and max(stitched.values(), default=1) == 1,
-                 f"each of {len(flops)} scan flops on exactly one chain")
+                 f"each of {len(flops)} scan flops on exactly one chain, {len(spare_flops)} spare flops on none")
     ends = [plain(chain[-1]) for chain, _ in chains.values() if chain and "stage1" in plain(chain[-1])]
     report.check("scan_chain_ends", not ends, f"no chain ends on a synchronizer's first stage{': ' + ', '.join(ends) if ends else ''}")
     split = []

@@ -14,7 +14,7 @@ CHECK_SPEF_FILES := $(foreach spef,$(CHECK_SPEF),$(lastword $(subst =, ,$(spef))
 # An include must not take over the default goal of the Makefile.
 checks_goal := $(.DEFAULT_GOAL)
 
-.PHONY: scan-shift clock-report four-state sram-clock endpoint-classes
+.PHONY: scan-shift clock-report four-state sram-clock check-spares check-spares-bad endpoint-classes
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -29,6 +29,23 @@ four-state:
 # Each SRAM bank's clock pulses against the cycles that select it, on the RTL at the level's period.
 sram-clock:
 	SRAM_CLOCK_BUILD=$(CHECK_BUILD)/sram_clock scripts/sram_clock_bench.sh $(or $(CORE_PERIOD),12.0)
+
+# SPARE CELLS
+# Spares by function and region, and the reach from every logic cell to a free spare of each
+# function. The same check must fail on a copy of the layout without the output packer's spares.
+# The spare map is written with the final layout, and compared with it there.
+SPARE_MAP ?=
+
+check-spares: $(CHECK_DEF) $(SPARE_MAP) scripts/check_spares.py
+	python3 scripts/check_spares.py flow/settings.tcl $< $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(SPARE_MAP),--map $(SPARE_MAP))
+
+check-spares-bad: $(CHECK_DEF) scripts/check_spares.py
+	@mkdir -p $(CHECK_BUILD)/spares
+	grep -v -E '^ +- spare_packer_\S+ sky130_' $< > $(CHECK_BUILD)/spares/without_packer.def
+	status=0; python3 scripts/check_spares.py flow/settings.tcl $(CHECK_BUILD)/spares/without_packer.def $(TECH_LEF) \
+	    $(CELL_LEF) $(SRAM_LEF) > $(CHECK_BUILD)/spares/without_packer.txt || status=$$?; tail -4 $(CHECK_BUILD)/spares/without_packer.txt; \
+	    test $$status -eq 1 || { echo "spare check: a layout without the packer's spares gave exit $$status, not a miss"; exit 1; }
+	@echo "spare check: fails as it must without the packer's spares"
 
 # SETUP ENDPOINTS BY CLASS
 # The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.

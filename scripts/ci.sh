@@ -31,6 +31,8 @@ step placed make check-placed
 step floorplan make check-floorplan
 step equivalence make equivalence
 step scan-shift make scan-shift
+step spares make check-spares
+step spares-bad make check-spares-bad
 step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_place.def -j 8 --out build/signoff/ci-early
 
 # FINAL RTL DROP

@@ -15,7 +15,7 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(LEVEL
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(LEVEL)_$(mode)_$(corner).sdc))
 VIEW_SDCS := $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(CONSTRAINTS))
 HANDOFF_FILES := $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).v \
-    $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+    $(HANDOFF_DIR)/$(LEVEL)_spares.tsv $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 # An include must not take over the default goal of the Makefile.
 handoff_goal := $(.DEFAULT_GOAL)
@@ -29,8 +29,8 @@ $(HANDOFF_DIR)/%: private THREADS := $(HANDOFF_THREADS)
 $(HANDOFF_WORK)/%: private THREADS := $(HANDOFF_THREADS)
 
 # FLOW FILES
-# The fill stage writes the extracted wires of both corners beside final.def.
-$(FLOW_DIR)/reports/slow.spef $(FLOW_DIR)/reports/fast.spef: $(FLOW_DIR)/15_fill.odb
+# The fill stage writes the extracted wires of both corners beside final.def, and the spare map.
+$(FLOW_DIR)/reports/slow.spef $(FLOW_DIR)/reports/fast.spef $(FLOW_DIR)/reports/spares.tsv: $(FLOW_DIR)/15_fill.odb
 	@test -f $@
 
 # COPIES
@@ -43,6 +43,7 @@ endef
 
 $(eval $(call copy,$(HANDOFF_DIR)/$(LEVEL).gds,$(FLOW_DIR)/final.gds))
 $(eval $(call copy,$(HANDOFF_DIR)/$(LEVEL).v,$(FLOW_DIR)/final.v))
+$(eval $(call copy,$(HANDOFF_DIR)/$(LEVEL)_spares.tsv,$(FLOW_DIR)/reports/spares.tsv))
 $(eval $(call copy,$(HANDOFF_DIR)/spef/$(LEVEL)_ss_100C_1v60.spef,$(FLOW_DIR)/reports/slow.spef))
 $(eval $(call copy,$(HANDOFF_DIR)/spef/$(LEVEL)_ff_n40C_1v95.spef,$(FLOW_DIR)/reports/fast.spef))
 
