@@ -46,6 +46,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/metal_eco.mk
 
 .PHONY: crc-source compare-floorplans all synth floorplan place trial cts groute antenna route eco final gds signoff-files picture check-floorplan check-placed ci own-checks signoff clean FORCE
 all: signoff-files picture
@@ -229,12 +230,14 @@ compare-floorplans: signoff-files crc-signoff-files fast-signoff-files
 	python3 scripts/compare_floorplans.py $(FLOW_DIR)/final.def $(CRC_DIR)/flow/final.def
 	python3 scripts/compare_floorplans.py $(FLOW_DIR)/final.def $(FAST_DIR)/flow/final.def
 
-# Every level is judged, also when another fails, and make fails if any does.
+# Every level is judged, also when another fails, and make fails if any does. The metal-only
+# dry runs follow on the levels' final layouts.
 signoff: own-checks handoff crc-own-checks crc-handoff fast-own-checks fast-handoff compare-floorplans
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mianus_rans_fast.toml -j $(THREADS) || status=1; \
+	$(MAKE) metal-eco-runs || status=1; \
 	exit $$status
 
 clean:

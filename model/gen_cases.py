@@ -596,7 +596,8 @@ of the streams and never the beats. The ``reconfigure`` case is the ``clean`` bl
 any configuration, followed by the whole ``clean`` case. The ``parser_reset`` run sends it after a
 configuration packet cut by a parser reset. The model tests fail when the files here differ from
 what the generator writes. The folder ``crc/`` holds the format revision's cases, from the same
-generator.
+generator. The folder ``eco/`` is written by hand and holds the RTL changes that test the
+metal-only ECO stage, one patch each with its purpose on the first line.
 
 .. list-table::
    :header-rows: 1

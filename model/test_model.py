@@ -239,7 +239,8 @@ def test_case_files_current(tmp_path, folder):
     written_folder = tmp_path / folder
     committed_folder = gen_cases.CASES_DIR / folder
     written = sorted(p.name for p in written_folder.iterdir())
-    committed = sorted(p.name for p in committed_folder.iterdir())
+    # eco/ holds the metal-only stage's RTL changes, which the generator does not write
+    committed = sorted(p.name for p in committed_folder.iterdir() if folder or p.name != "eco")
     assert written == committed
     files = [name for name in written if (written_folder / name).is_file()]
     _, mismatch, errors = filecmp.cmpfiles(written_folder, committed_folder, files, shallow=False)

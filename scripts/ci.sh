@@ -33,6 +33,8 @@ step equivalence make equivalence
 step scan-shift make scan-shift
 step spares make check-spares
 step spares-bad make check-spares-bad
+step eco-map make metal-eco-map ECO_CHANGE=tests/cases/eco/lane_round.patch
+step eco-stop make metal-eco-stop ECO_CHANGE=tests/cases/eco/packer_data_invert.patch
 step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_place.def -j 8 --out build/signoff/ci-early
 
 # FINAL RTL DROP

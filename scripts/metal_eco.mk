@@ -1,0 +1,114 @@
+# METAL-ONLY ECO
+# A change of the RTL, a patch in tests/cases/eco/, carried onto the spare cells of the level's
+# released layout with every base layer kept: synthesis of the changed RTL, the patch onto spares,
+# the edit, the routing of the touched nets with every other wire held, the GDS, a proof of the
+# new netlist against the changed RTL, and sign-off's checks one at a time. A change is a test of
+# the stage, and no level or view is made from it. crc-metal-eco and fast-metal-eco run it on the
+# revision and the speed grade.
+ECO_CHANGE ?=
+ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+METAL_DIR = build/metal_eco/$(LEVEL)/$(ECO_NAME)
+METAL_THREADS := 4
+SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
+LEVEL_DESIGN = $(if $(filter mianus_rans_crc,$(LEVEL)),eco/mianus_rans_crc.json,$(if $(filter mianus_rans_fast,$(LEVEL)),mianus_rans_fast.json,design.json))
+METAL_CHECKS := frozen equiv rtl structure placement routing antenna drc lvs corners parasitics slack clocks electrical \
+    constrained sdc
+METAL_ENV = RELEASE_DIR=$(FLOW_DIR) ECO_DIR=$(METAL_DIR)
+
+# An include must not take over the default goal of the Makefile.
+metal_eco_goal := $(.DEFAULT_GOAL)
+
+.PHONY: metal-eco metal-eco-signoff metal-eco-map metal-eco-stop metal-eco-runs
+
+# The level's RTL with the change, synthesized, and the sign-off description of its sources
+define metal_source
+	rm -rf $(1)
+	mkdir -p $(1)/source/rtl $(1)/logs
+	cp $(RTL_FILES) $(1)/source/rtl/
+	patch -s -p1 -d $(1)/source < $(ECO_CHANGE)
+	$(MAKE) synth FLOW_DIR=$(1)/flow THREADS=$(METAL_THREADS) \
+	    RTL_FILES="$$(ls $(1)/source/rtl/*.sv | sort | tr '\n' ' ')" > $(1)/logs/synth.log
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sorted(sys.argv[3:]); \
+	    json.dump(design, open(sys.argv[2], "w"), indent=1)' $(LEVEL_DESIGN) $(1)/design.json $(1)/source/rtl/*.sv
+endef
+
+metal-eco: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/spares.tsv
+	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: give the change as ECO_CHANGE=tests/cases/eco/NAME.patch"; exit 1; }
+	$(call metal_source,$(METAL_DIR))
+	python3 scripts/eco_patch.py --release $(FLOW_DIR) --netlist $(METAL_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) \
+	    --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) --out $(METAL_DIR)/patch 2>&1 | tee $(METAL_DIR)/logs/patch.log
+	$(METAL_ENV) $(ROUTE) -log $(METAL_DIR)/logs/edit.log flow/metal_eco_edit.tcl > /dev/null
+	round=1; while true; do \
+	    $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/route_$$round.log flow/metal_eco_route.tcl > /dev/null \
+	        && $(METAL_ENV) ECO_ROUND=$$round python3 scripts/metal_eco_splice.py \
+	        && $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/repair_$$round.log flow/metal_eco_repair.tcl > /dev/null \
+	        || { tail -n 3 $(METAL_DIR)/logs/route_$$round.log $(METAL_DIR)/logs/repair_$$round.log 2>/dev/null; exit 1; }; \
+	    test -f $(METAL_DIR)/route/round_$$((round + 1)).def || break; \
+	    round=$$((round + 1)); \
+	done
+	cat $(METAL_DIR)/reports/eco_summary.txt
+	klayout -zz -rd def_file=$(METAL_DIR)/final.def -rd gds_file=$(METAL_DIR)/final.gds \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(abspath $(LEFS))" -rd cell_gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    -r flow/stream_gds.py > $(METAL_DIR)/logs/stream_gds.log 2>&1
+	$(MAKE) equivalence FLOW_DIR=$(METAL_DIR)/flow EQUIVALENCE_DIR=$(METAL_DIR)/equivalence THREADS=$(METAL_THREADS) \
+	    EQUIVALENCE_NETLIST=$(METAL_DIR)/final.v RTL_FILES="$$(ls $(METAL_DIR)/source/rtl/*.sv | sort | tr '\n' ' ')"
+
+# Each check in a run of its own, with its own folder. The bench, coverage and mutants judge a
+# design change rather than the stage, and power and IR drop the released layout, so they are left out.
+metal-eco-signoff:
+	@test -f $(METAL_DIR)/final.gds || { echo "metal-eco-signoff: no layout of $(ECO_NAME) at $(LEVEL); run metal-eco first"; exit 1; }
+	rm -rf $(METAL_DIR)/signoff
+	printf '%s\n' $(METAL_CHECKS) | xargs -P $(METAL_THREADS) -I CHECK sh -c 'signoff run signoff/$(LEVEL)_metal_eco.toml \
+	    -D change=$(ECO_NAME) --only CHECK --out $(METAL_DIR)/signoff/CHECK -j 2 > $(METAL_DIR)/logs/signoff_CHECK.log 2>&1; true'
+	for check in $(METAL_CHECKS); do \
+	    grep -E '^(PASS|FAIL|OPEN|N/A) ' $(METAL_DIR)/logs/signoff_$$check.log || echo "FAIL  $$check: no verdict"; \
+	    grep -q -E '^SIGNOFF (PARTIAL|OPEN)' $(METAL_DIR)/logs/signoff_$$check.log || echo "FAIL  $$check: the run gave no partial verdict"; \
+	done | tee $(METAL_DIR)/signoff.txt
+	! grep -q -E '^FAIL' $(METAL_DIR)/signoff.txt
+
+# MAPPING ON THE PLACED LAYOUT
+# The patch and its mapping onto the spares of the placed layout, without the route: the part of
+# the stage that CI runs. metal-eco-stop runs it on a change that needs more spares of one
+# function than its region holds, where it must stop and name the gate and the region.
+METAL_MAP_DIR = $(METAL_DIR)/placed
+
+metal-eco-map: $(FLOW_DIR)/8_detail_place.def $(EQUIVALENCE_DIR)/layout.v
+	@test -n "$(ECO_CHANGE)" || { echo "metal-eco-map: give the change as ECO_CHANGE=tests/cases/eco/NAME.patch"; exit 1; }
+	$(call metal_source,$(METAL_MAP_DIR))
+	python3 scripts/eco_patch.py --release $(FLOW_DIR) --layout $(EQUIVALENCE_DIR)/layout.v $(FLOW_DIR)/8_detail_place.def \
+	    --netlist $(METAL_MAP_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) \
+	    --out $(METAL_MAP_DIR)/patch 2>&1 | tee $(METAL_MAP_DIR)/logs/patch.log
+
+METAL_STOP_STAGE ?= metal-eco-map
+METAL_STOP_LOG = $(if $(filter metal-eco,$(METAL_STOP_STAGE)),$(METAL_DIR),$(METAL_MAP_DIR))/logs/patch.log
+
+metal-eco-stop:
+	status=0; $(MAKE) $(METAL_STOP_STAGE) > /dev/null 2>&1 || status=$$?; tail -n 2 $(METAL_STOP_LOG); \
+	    test $$status -ne 0 && grep -q 'stopped: no free' $(METAL_STOP_LOG) \
+	    || { echo "metal-eco-stop: $(ECO_NAME) did not stop for want of spares (exit $$status)"; exit 1; }
+	@echo "metal-eco-stop: $(ECO_NAME) stops for want of spares, as it must"
+
+# DRY RUNS
+# Every change on the base, the register change on the revision and the lane change on the grade,
+# each through the stage and sign-off's checks, then the change that needs too many spares on the
+# base's routed layout, which must stop. A check that a dry run fails stands in signoff/pending
+# with its figure and cause, where sign-off shows it as open; any other failure fails the target.
+METAL_RUNS := mianus_rans:lane_round mianus_rans:decoder_register mianus_rans:packer_busy \
+    mianus_rans_crc:decoder_register mianus_rans_fast:lane_round
+METAL_STOP_CHANGE := tests/cases/eco/packer_data_invert.patch
+
+metal-eco-runs:
+	@mkdir -p build/metal_eco
+	status=0; \
+	for run in $(METAL_RUNS); do \
+	    level=$${run%%:*}; change=tests/cases/eco/$${run##*:}.patch; \
+	    prefix=$$(case $$level in mianus_rans_crc) echo crc-;; mianus_rans_fast) echo fast-;; esac); \
+	    echo "$$level $$change"; \
+	    $(MAKE) $${prefix}metal-eco ECO_CHANGE=$$change > build/metal_eco/$$level-$${run##*:}.log 2>&1 \
+	        && $(MAKE) $${prefix}metal-eco-signoff ECO_CHANGE=$$change >> build/metal_eco/$$level-$${run##*:}.log 2>&1 \
+	        || { status=1; tail -n 20 build/metal_eco/$$level-$${run##*:}.log; }; \
+	done; \
+	$(MAKE) metal-eco-stop METAL_STOP_STAGE=metal-eco ECO_CHANGE=$(METAL_STOP_CHANGE) || status=1; \
+	exit $$status
+
+.DEFAULT_GOAL := $(metal_eco_goal)
