@@ -60,7 +60,7 @@ set north_gap_density 10               ;# highest cell density between the macro
 # Lane registers that belong to the front end in the channel between the lane's banks
 set front_registers {^(candidate|table_word|count_data|count_requested|u_candidate_gate|u_table_gate|u_slot_bank|u_frequency_bank)\M}
 set spare_reach 190.0                  ;# um, most from a logic cell to a free spare of each function
-set spare_site_reach 135.0             ;# um, the same to a cluster's site, less a cluster's spread into the gaps
+set spare_site_reach 125.0             ;# um, the same to a cluster's site, less a cluster's spread into the gaps (up to 65 um)
 set spare_pin_strip 15.0               ;# um beside each macro's edges kept free of spares
 set spare_cells_per_cluster 500        ;# logic cells for each cluster before the reach adds more
 set spare_mix {
