@@ -11,7 +11,9 @@ from check_floorplan import Unreadable, plain, read_def, read_lef, read_settings
 REGIONS = ["lane0", "lane1", "lane2", "lane3", "channel0", "channel1", "channel2", "channel3",
            "centre", "refill", "rebuild", "packer"]
 SPARE = re.compile(r"^spare_([a-z]+\d?)_(\d+)_([a-z_0-9]+)_(\d+)$")
-NOT_LOGIC = r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|conb|diode|clkbuf|clkinv)"
+# Clock cells are not logic either: the tree step places the SRAMs' clock gates at the macro pins
+# after the spares, and a change to a gate's enable is made at the enable's driver.
+NOT_LOGIC = r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|conb|diode|clkbuf|clkinv|s?dlclkp)"
 OUTPUTS = {"Y", "X", "Q"}
 # Repeaters that the layout's repairs add, named by the flow rather than by synthesis, are not
 # logic: a change taps the net that they drive anywhere along its route.

@@ -158,9 +158,11 @@ if {!$count} {
 }
 puts $out [format "macro_input %d %.4f %s" $count $worst $worst_pin]
 
-# A register that no clock reaches is in none of the lists above.
+# A register that no clock reaches is in none of the lists above. Spare flops have their clock
+# tied until a change uses one.
 set unclocked {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match spare_* [get_full_name $pin]]} continue
     if {![dict exists $reached [get_full_name $pin]] && ![is_macro $pin]} {
         lappend unclocked [get_full_name $pin]
     }

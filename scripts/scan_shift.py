@@ -503,7 +503,9 @@ def main():
                 check_enable(netlist, flop)
             chains.append({"flops": flops, "inversion": inversion, "clock": next(iter(clocks))})
 
-        scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
+        # Spare flops stay off the chains until a change uses one.
+        scan_flops = {name for name, cell in netlist.cells.items()
+                      if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith("spare_")}
         chained = {flop for chain in chains for flop in chain["flops"]}
         if scan_flops - chained:
             left = sorted(scan_flops - chained)
