@@ -6,6 +6,13 @@ set flow_dir $eco_dir
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 file mkdir $eco_dir/reports $eco_dir/route
 
+proc file_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
 proc record_time {step start} {
     set times [open $::eco_dir/reports/eco_times.txt a]
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
@@ -207,9 +214,72 @@ set start [clock milliseconds]
 global_route -verbose -critical_nets_percentage 0 -allow_congestion
 record_time global_route $start
 
+# A pin of a used spare can be shut in by held wires that passed beside it, which the router
+# reports by name in its log only. Then, for each pin of a spare on a touched net that no shape
+# leaves open, the held signal nets with met1 within a pitch of its least covered shape are
+# released and routed too, and the route is run once more.
 set start [clock milliseconds]
-detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -verbose 1
+if {[catch {detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met4 -verbose 1} message]} {
+    if {![string match *DRT-0073* $message]} {
+        error $message
+    }
+    set shut_in {}
+    dict for {name _} $touched {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} continue
+            set least ""
+            foreach geometry [$iterm getGeometries] {
+                set rect [lindex $geometry 1]
+                set x_min [expr {[$rect xMin] - $margin}]
+                set y_min [expr {[$rect yMin] - $margin}]
+                set x_max [expr {[$rect xMax] + $margin}]
+                set y_max [expr {[$rect yMax] + $margin}]
+                set covering {}
+                dict for {held boxes} $held_wiring {
+                    foreach box $boxes {
+                        if {[llength $box] != 5 || [lindex $box 0] ne "met1"} continue
+                        lassign $box layer bx_min by_min bx_max by_max
+                        if {$bx_max > $x_min && $bx_min < $x_max && $by_max > $y_min && $by_min < $y_max} {
+                            lappend covering $held
+                            break
+                        }
+                    }
+                }
+                if {$least eq "" || [llength $covering] < [llength [lindex $least 0]]} {
+                    set least [list $covering]
+                }
+            }
+            set nets [lindex $least 0]
+            if {[llength $nets] && [llength [lmap held $nets { expr {[[$block findNet $held] getSigType] eq "SIGNAL" ? $held : [continue]} }]] == [llength $nets]} {
+                foreach held $nets {
+                    dict set shut_in $held 1
+                }
+            }
+        }
+    }
+    if {![dict size $shut_in]} {
+        error $message
+    }
+    dict for {name _} $shut_in {
+        set net [$block findNet $name]
+        foreach special_wire [$net getSWires] {
+            odb::dbSWire_destroy $special_wire
+        }
+        $net clearSpecial
+        $net setDoNotTouch 1
+        dict unset held_wiring $name
+        dict set touched $name 1
+        lappend released $name
+    }
+    puts "eco route: a spare pin had no access point, [dict size $shut_in] held nets beside spare pins released: [dict keys $shut_in]"
+    set list [open $eco_dir/route/routed_${round}_nets.txt w]
+    puts $list [join [lsort [dict keys $touched]] \n]
+    close $list
+    global_route -verbose -critical_nets_percentage 0 -allow_congestion
+    detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1
+}
 record_time detailed_route $start
 
 set report [open $eco_dir/reports/eco_route_drc.rpt]
