@@ -140,7 +140,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py $(LEFS) $(CELL_G
 check-floorplan: $(FLOW_DIR)/8_detail_place.def
 	python3 scripts/check_floorplan.py flow/settings.tcl $< $(LEFS) $(FLOORPLAN_CHECK_LEVEL)
 
-picture: runs/placement.png runs/congestion.png runs/layout.png
+picture: runs/placement.png runs/congestion.png runs/layout.png runs/spares.png
 
 runs/placement.png: $(FLOW_DIR)/8_detail_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
@@ -148,6 +148,9 @@ runs/placement.png: $(FLOW_DIR)/8_detail_place.def scripts/layout_picture.py
 runs/congestion.png: $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/11_global_route.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) \
 	    --congestion $(FLOW_DIR)/reports/route_congestion.csv
+
+runs/spares.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) --spares
 
 runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF)) --wires

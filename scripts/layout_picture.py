@@ -18,6 +18,7 @@ CELLS_HIGH = numpy.array((150, 230, 120))
 PIN = (255, 200, 60)
 WIRE_COLOURS = {"met1": (70, 110, 220), "met2": (220, 70, 70), "met3": (60, 190, 90), "met4": (230, 200, 60)}
 STRAP = (120, 120, 140)
+SPARE = (240, 80, 220)
 
 
 def read_sizes(paths):
@@ -113,6 +114,7 @@ def main():
     parser.add_argument("--congestion", help="capacity and use of each routing cell, as the global route stages write them")
     parser.add_argument("--wires", action="store_true", help="draw the signal wires of a routed DEF by layer")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells")
     options = parser.parse_args()
 
     sizes = read_sizes(options.lef)
@@ -175,6 +177,14 @@ def main():
         if not options.wires:
             fill(box, MACRO)
         outline(box, MACRO_EDGE)
+
+    if options.spares:
+        text = Path(options.def_file).read_text()
+        scale_def = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)[1])
+        for x, y in re.findall(r"^\s+- spare_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+            column = min(max(int((int(x) / scale_def - die[0]) * scale), 0), options.width - 1)
+            row = min(max(int((die[3] - int(y) / scale_def) * scale), 0), height - 1)
+            image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = SPARE
 
     for x, y in pins:
         column = min(max(int((x - die[0]) * scale), 0), options.width - 1)
