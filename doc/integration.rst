@@ -25,6 +25,8 @@ are the module ``mianus_rans`` with the same ports. ``make handoff``, ``make crc
      - ``spef/LEVEL_CORNER.spef``
    * - constraints, by mode and corner
      - ``sdc/LEVEL_MODE_CORNER.sdc``
+   * - spare map
+     - ``LEVEL_spares.tsv``
 
 Each SDC stands alone. The port delays, which the project's constraints count from the clock's
 mean arrival at the block's registers, are written out as numbers for that corner's clock tree,
@@ -235,6 +237,48 @@ mask in bits 23:16 and an end-state mask in bits 31:24, one bit a lane. :doc:`in
 (section Format revision) gives the beat, its order and what each reset does to it. A block packet
 of the revision carries ``LANES`` check words after its header, so the container parser must send
 the revision's format to the revision.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Each level carries about 55 clusters of spare cells among its logic (section Spare cells of the
+specification). The spare map lists every spare, written by the flow from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - ``spare_REGION_CLUSTER_FUNCTION_K``, the tie cell being ``spare_REGION_CLUSTER_tie_0``
+   * - ``cell``
+     - the kit cell
+   * - ``function``
+     - ``inverter``, ``nand2``, ``nor2``, ``and_or``, ``xor2``, ``mux2``, ``flop``, ``buffer``,
+       ``delay``, ``diode`` or ``tie``
+   * - ``region``
+     - ``lane0`` to ``lane3``, ``channel0`` to ``channel3``, ``centre``, ``refill``, ``rebuild``,
+       ``packer``
+   * - ``x``, ``y``
+     - the cell's centre in um, from the die's lower left corner
+
+A spare is free while its output drives nothing. Its inputs are on the cluster's tie nets
+(``spare_REGION_CLUSTER_low``, and ``_high`` for the flop's reset), and the flop's clock is tied
+low until a change uses it.
+
+A change after tape-out is made as a patch of the RTL and run through the metal-only stage on the
+released layout of its level, for example::
+
+    make metal-eco ECO_CHANGE=tests/cases/eco/decoder_register.patch
+    make metal-eco-signoff ECO_CHANGE=tests/cases/eco/decoder_register.patch
+
+with ``crc-`` or ``fast-`` in front for the revision and the grade. The results go to
+``build/metal_eco/LEVEL/NAME/`` (``final.def``, ``final.gds``, ``final.v``, the SPEF of both
+corners, the patch's mapping and the reports). The stage keeps every cell, fill cell, pin and
+the wiring of every untouched net of the released layout, so only the metal and via masks change.
+It stops when a region has no free spare of a needed function within reach. The tree is not
+rebuilt: a spare flop joins an existing leaf net of core_clk, and a chip-level timing check must
+use the stage's SPEF. The record of the dry runs gives what the test changes left.
 
 Estimates
 ---------

@@ -604,8 +604,8 @@ macros reaches 42.5% at the measured cell area with channels that route.
 LANES stays 4. LANES 5 would come nearer the estimated 36,000 cells, but it needs ten macros,
 and the requirement gives eight.
 
-Utilization is standard-cell area (logic, buffers and taps, no fill or decap) over core area less
-macro area, on the placed database. 42.5% for the base leaves room for the final RTL drop at 46%.
+Utilization is standard-cell area (logic, buffers and taps, no fill, decap or spares) over core
+area less macro area, on the placed database. 42.5% for the base leaves room for the final RTL drop at 46%.
 Input pins lie on the north edge, output pins on the south edge, scan and test pins on the west
 edge. Signals are routed on met1 to met4. Power straps run on met4 (north to south, in the
 channels and the strip) and met5 (east to west). The turned macros have their met4 supply rails
@@ -613,6 +613,183 @@ running east to west at their north and south ends, so a met5 VDD and a met5 VSS
 each pair of rails along the whole row.
 
 The design is flat, one level, so sign-off timing is already flat timing.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late fix can be made in metal alone once the base
+layers are made. They are single kit cells in clusters, not the kit's spare-cell macro, whose
+fixed mix has no flop, XOR or mux and no strong buffer. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+     - what a fix uses it for
+   * - inverter
+     - inv_2
+     - 2
+     - polarity, the commonest patch gate
+   * - nand2, nor2
+     - nand2_2, nor2_2
+     - 2 each
+     - any two-input function with the inverters
+   * - and-or
+     - a21o_2
+     - 1
+     - a term added to an enable or a select
+   * - XOR
+     - xor2_2
+     - 1
+     - CRC and state arithmetic, a flipped bit
+   * - 2:1 mux
+     - mux2_2
+     - 1
+     - a changed choice of data
+   * - flop with reset
+     - sdfrtp_1
+     - 1
+     - a new register (a flag delayed by a cycle)
+   * - buffer
+     - buf_8
+     - 1
+     - a repaired net across a lane (about 1 mm at ss)
+   * - delay
+     - dlygate4sd3_1
+     - 1
+     - hold on a new short path
+   * - diode
+     - diode_2
+     - 2
+     - antennas of new wires, since a metal-only change cannot add a diode
+   * - tie
+     - conb_1
+     - 1
+     - ties the cluster's inputs low and the flop's reset high
+
+The outputs are left open and the spares are fixed. Each cluster takes 133.9 um2 in 15 cells.
+
+The spare flop is a scan flop with its scan enable and scan input tied low, and it is on no chain.
+A flop on a chain would lengthen it for nothing until used, and a fix that uses it can join it to
+a chain in metal. Its clock pin is tied low as well. We tried the flops on the core_clk tree first:
+the builder then balanced 55 more sinks spread over the die, and at the tree stage the lanes' bank
+paths lost 0.5 ns of setup slack (+0.946 against +1.457 ns). A fix that uses a spare flop joins
+its clock pin to the nearest leaf net of the ungated core_clk tree, which costs one sink on one
+leaf buffer.
+
+Placement follows the data flow. After the scan chains are stitched and the logic is legalized,
+the flow owns each combinational cell to the region of the registers and macros that read it
+(each lane's strip, each lane's channel front end, the centre column with the input FIFO and
+packet decoder, the refill unit, the rebuild engine and the output packer with the ``m_axis_*``
+strip). Sites are placed by k-means over the logic cells, one for each 500 cells, so that the
+regions get clusters in proportion to their logic. More sites are then added where a logic cell
+lies farther than 125 um from a site, at the cell that brings the most others within reach. Each
+site is named after the region that owns most of the 50 logic cells nearest to it. The clusters go
+into the gaps with the logic locked, so that no logic cell moves, and they are kept out of the
+bus band under the macro row and out of 15 um strips beside the macros, where the port-0 buses and
+the SRAM input buffers take the tracks. A cluster there in an early trial sent a bus net round it
+and left a slew miss that the post-route rounds could not mend. Until the route is done, met1 is
+kept off the open output pins, so that a metal-only change can reach them without moving a held
+wire.
+
+Repeaters that the layout adds (buffers, inverters and delay cells that synthesis did not place)
+do not count as logic cells here, because a fix taps the net that they drive anywhere along its
+route.
+
+Reach
+~~~~~
+
+A fix that puts a spare gate into a path adds two wires: from the existing driver to the spare,
+and from the spare to the load. At ss_100C_1v60 a small driver (nand2_1) adds 10.1 ns a pF of
+load, and the slowest spare (xor2_2) 13.2 ns a pF. met2 and met3 carry 0.136 and 0.215 fF a um, so
+a route that runs half in each costs 0.176 fF a um, and the two wires of a spare at distance d
+cost (10.1 + 13.2) x 0.176 = 4.1 ps a um of d. The wires' own resistance adds under 1% at these
+lengths. We let a fix spend 0.8 ns of wire, which with the spare gate itself (0.15 to 0.3 ns)
+stays inside the base's setup slack of about 1.2 ns. That gives d = 195 um, and the bound is
+**190 um**: every logic cell must have a free spare of each function within 190 um (Manhattan).
+The flow places sites within 125 um of every logic cell because legalization spreads a cluster by
+up to 65 um. ``make check-spares`` measures the bound on the final layout.
+
+The bound does not cover the design-wide 0.5 ns transition limit. A small driver (x1) reaches it
+with about 40 to 60 um of new wire, which is less than the distance between clusters. The
+metal-only stage repairs such nets with a spare buffer or by taking the signal from a buffer that
+the net already drives, and where neither is near, the miss stands (section Metal-only ECO).
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare area
+     - share of placed cell area
+     - farthest free spare
+     - utilization without / with spares
+   * - base
+     - 56
+     - 840
+     - 7,497 um2
+     - 2.5%
+     - 173 um
+     - 21.1% / 21.6%
+   * - revision
+     - 61
+     - 915
+     - 8,167 um2
+     - 2.6%
+     - 167 um
+     - 22.3% / 22.9%
+   * - speed grade
+     - 58
+     - 870
+     - 7,765 um2
+     - 2.6%
+     - 173 um
+     - 21.1% / 21.7%
+
+The figures are ``make check-spares`` and the floorplan check on the layouts of ``7cb2920``. The
+share is of the placed cell area with taps and spares (302,939 um2 in the base).
+
+Utilization is reported both ways, and the open item on utilization (section Planned size) is
+judged without the spares. No spare is added to move that figure.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make metal-eco ECO_CHANGE=tests/cases/eco/NAME.patch`` (``crc-metal-eco`` and ``fast-metal-eco``
+for the other levels) carries an RTL change onto the spares of a level's released layout:
+
+- The level's RTL with the change is synthesized by the flow's own script.
+- The changed registers, outputs and macro inputs are found by simulating both netlists, the
+  released one and the new one, on 65,536 random patterns from the same register and port values.
+  Synthesis restructures the whole netlist for a one-line change, so gates and nets are matched
+  by value, not by name or structure. The new netlist's cone of each changed endpoint is walked
+  back until it meets a net whose value an existing net already has, and the gates left are the
+  patch. A match by value is no proof, so the stage proves the result against the changed RTL
+  with the equivalence check, and sign-off's equiv and rtl checks judge it again.
+- The patch is decomposed onto the spare functions and each gate is mapped onto the nearest free
+  spare of its function within 190 um of the pins that it joins. Where none is free, the stage
+  stops and names the gate and the region. It never places a cell.
+- The edit rewires pins only: no cell is added, removed, resized or moved, which the edit checks.
+- The touched nets are routed in a scratch session in which every other net is special wiring,
+  so that the router cannot move it, and their wires are spliced into the DEF. The splice fails if
+  any other net's wiring or any cell differs.
+- After extraction, misses on the touched nets are repaired with spares only: a spare diode for
+  an antenna, a spare delay cell for hold, a spare buffer or a buffer of the net for slew, in up to
+  four rounds.
+- The GDS, netlist and SPEF follow, and the new netlist is proved equal to the changed RTL.
+
+Sign-off judges each change through ``signoff/LEVEL_metal_eco.toml`` with ``-D change=NAME``:
+``[frozen]`` keeps the base layers, ports, pins, pin order and outline of the released DEF,
+``files.synth`` is the new synthesis and the design's sources are the changed RTL. ``make
+metal-eco-signoff`` runs each check that bears on the layout and its logic in a run of its own.
+The bench, coverage and mutants judge a design change rather than the stage, and power and IR
+drop judge the released layout, so they are left out.
 
 RTL freeze and outline
 ----------------------

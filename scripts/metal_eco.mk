@@ -91,23 +91,39 @@ metal-eco-stop:
 # DRY RUNS
 # Every change on the base, the register change on the revision and the lane change on the grade,
 # each through the stage and sign-off's checks, then the change that needs too many spares on the
-# base's routed layout, which must stop. A check that a dry run fails stands in signoff/pending
-# with its figure and cause, where sign-off shows it as open; any other failure fails the target.
+# base's routed layout, which must stop. The stages run one after another and their checks side by
+# side. A check that a dry run fails stands in signoff/pending with its figure and cause, where
+# sign-off shows it as open; any other failure fails the target.
 METAL_RUNS := mianus_rans:lane_round mianus_rans:decoder_register mianus_rans:packer_busy \
     mianus_rans_crc:decoder_register mianus_rans_fast:lane_round
 METAL_STOP_CHANGE := tests/cases/eco/packer_data_invert.patch
+METAL_CHECK_JOBS := 8
 
 metal-eco-runs:
 	@mkdir -p build/metal_eco
 	status=0; \
 	for run in $(METAL_RUNS); do \
-	    level=$${run%%:*}; change=tests/cases/eco/$${run##*:}.patch; \
+	    level=$${run%%:*}; change=$${run##*:}; \
 	    prefix=$$(case $$level in mianus_rans_crc) echo crc-;; mianus_rans_fast) echo fast-;; esac); \
-	    echo "$$level $$change"; \
-	    $(MAKE) $${prefix}metal-eco ECO_CHANGE=$$change > build/metal_eco/$$level-$${run##*:}.log 2>&1 \
-	        && $(MAKE) $${prefix}metal-eco-signoff ECO_CHANGE=$$change >> build/metal_eco/$$level-$${run##*:}.log 2>&1 \
-	        || { status=1; tail -n 20 build/metal_eco/$$level-$${run##*:}.log; }; \
+	    echo "metal-eco: $$level $$change"; \
+	    $(MAKE) $${prefix}metal-eco ECO_CHANGE=tests/cases/eco/$$change.patch > build/metal_eco/$$level-$$change.log 2>&1 \
+	        || { status=1; tail -n 20 build/metal_eco/$$level-$$change.log; }; \
 	done; \
+	for run in $(METAL_RUNS); do \
+	    level=$${run%%:*}; change=$${run##*:}; rm -rf build/metal_eco/$$level/$$change/signoff; \
+	    for check in $(METAL_CHECKS); do echo "$$level $$change $$check"; done; \
+	done | xargs -P $(METAL_CHECK_JOBS) -L 1 sh -c 'signoff run signoff/$$0_metal_eco.toml -D change=$$1 --only $$2 \
+	    --out build/metal_eco/$$0/$$1/signoff/$$2 -j 2 > build/metal_eco/$$0/$$1/logs/signoff_$$2.log 2>&1; true'; \
+	for run in $(METAL_RUNS); do \
+	    level=$${run%%:*}; change=$${run##*:}; \
+	    for check in $(METAL_CHECKS); do \
+	        log=build/metal_eco/$$level/$$change/logs/signoff_$$check.log; \
+	        verdict=$$(grep -E '^(PASS|FAIL|OPEN|N/A) ' $$log | head -1 || true); \
+	        grep -q -E '^SIGNOFF (PARTIAL|OPEN)' $$log || verdict="FAIL  $$check: no partial verdict"; \
+	        echo "$$level $$change $${verdict:-FAIL  $$check: no verdict}"; \
+	    done; \
+	done | tee build/metal_eco/runs.txt; \
+	grep -q -E '^\S+ \S+ FAIL' build/metal_eco/runs.txt && status=1; \
 	$(MAKE) metal-eco-stop METAL_STOP_STAGE=metal-eco ECO_CHANGE=$(METAL_STOP_CHANGE) || status=1; \
 	exit $$status
 
