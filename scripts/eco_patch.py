@@ -23,6 +23,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+\d?)_(\d+)_([a-z_0-9]+?)_(\d+)$")
 HELD_LOW = ("scan_en", "test_mode")
 SCAN_OUTPUTS = re.compile(r"^scan_out\b")
 CORE_CLOCK = "core_clk"
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+$")
 TRIALS = 3                      # nearest existing nets tried for each new net
 MERGED_INPUTS = 6               # most inputs of a merged patch function
 REMAPS = 3                      # mappings tried again after a shortage of spares
@@ -802,6 +803,10 @@ def run(args):
     layout_netlist, layout_def = args.layout or (os.path.join(args.release, "final.v"), os.path.join(args.release, "final.def"))
     routed = read_verilog(layout_netlist)
     new = read_verilog(args.netlist)
+
+    # A netlist written from a placed database still holds the taps, which have no function.
+    for name in [name for name, (cell, _) in routed.instances.items() if PHYSICAL.match(cell)]:
+        del routed.instances[name]
     for netlist, label in ((routed, "routed"), (new, "new")):
         unknown = {cell for cell, _ in netlist.instances.values() if cell not in cells}
         if unknown:
