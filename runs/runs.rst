@@ -348,3 +348,53 @@ stage named, in um2.
      - 0
      - 271,956, 287,462, 273,406
      - :doc:`make_signoff_clean`
+   * - spares with the logic legalized again around them (base, scratch)
+     - 583937a (flow before its final settings)
+     - GDS
+     - +0.042 (flow)
+     - 0
+     - +0.093 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`spare_cells`
+   * - spares with flops on the core_clk tree (base, scratch)
+     - 583937a (flow before its final settings)
+     - sign-off slack and electrical
+     - +0.167
+     - 0
+     - +0.064 (ff)
+     - 0
+     - not run
+     - not read
+     - :doc:`spare_cells`
+   * - met1 keep-outs of pin box plus a pitch over spare outputs (base)
+     - 583937a (flow before its final settings)
+     - extraction after detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,149 router markers
+     - not read
+     - :doc:`spare_cells`
+   * - whole sign-off runs with spares, base, revision and grade
+     - 7cb2920
+     - sign-off
+     - +1.394, +1.253, +0.251 (10.0 ns)
+     - 0
+     - +0.092, +0.092, +0.119 (ff)
+     - 0, 0 and 0
+     - 0
+     - 280,341, 297,717, 280,779
+     - :doc:`spare_cells`
+   * - metal-only dry runs: lane, register, packer on the base; register on the revision; lane on the grade
+     - ddc7c01 (stage), layouts of 7cb2920
+     - sign-off checks of the stage
+     - +1.128, +0.601, +0.576; +1.255; +0.241
+     - 0
+     - +0.092; +0.092; +0.119 (ff)
+     - not read
+     - 0 (drc and routing pass; electrical open)
+     - the released area, no cell added
+     - :doc:`metal_eco_dry_runs`
