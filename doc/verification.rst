@@ -220,8 +220,7 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        its function's cell and placed, the spare map agrees with the layout, and every logic
        cell has a free spare of each function within 190 um
      - the final layout without the output packer's spares (``make check-spares-bad``, run in
-       the own checks and CI: ``every region holds a cluster`` and the reach miss, up to 247 um);
-       the grade's layout at a site reach of 135 um (nand2 190.07 um away)
+       the own checks and CI: ``every region holds a cluster`` and the reach miss, up to 247 um)
    * - ``make metal-eco`` (the stage's own checks)
      - the patch simulated again against the new netlist on other patterns, no cell added,
        moved or resized by the edit, every untouched net's wiring and every cell unchanged by the
