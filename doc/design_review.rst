@@ -317,3 +317,79 @@ wherever the SRAM's typical view enters):
 - At full input rate consecutive FIFO entries pulse on consecutive edges. The storage clocks lag
   the write pointer by the gate's delay, against at least two core_clk cycles behind the
   synchronizer.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare cells and the metal-only stage were reviewed in the same way once the three levels had
+been closed with them, from the requirements, the specification's section Spare cells, the
+integration notes, the flow's settings and scripts, and the dry runs' record. The cases worked
+were the reach derivation against the kit's slowest common drivers and the spares' own
+transitions, the speed grade's slack, the functions that a fix needs from the mix, a second
+change in a region, the ties in shift, capture and at power-up, the budget from the Liberty areas,
+and what the reach check counts as logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The 190 um bound takes nand2_1's slope. An a21boi_1 driving xor2_2 buys 127 um with the same
+       0.8 ns and an o21ai_0 88 um. An x1 driver, and the spares' own xor2_2 and nor2_2, reach the
+       0.5 ns transition limit inside the bound, so every dry run missed it.
+     - high
+     - None in this release. The specification says what the bound covers and what it does not,
+       and the misses stand in ``signoff/pending``. Small spares about every 60 um would close it.
+     - run record of the dry runs; ``signoff/pending``
+   * - K2
+     - The speed grade keeps +0.251 ns, so a fix near its worst path has about 24 um of wire, not
+       190 um.
+     - medium
+     - The specification says so. The grade's lane dry run closed at +0.241 ns because its own
+       paths had more slack.
+     - the grade's lane dry run
+   * - K3
+     - The bound holds for the first change only. After the base's register and packer dry runs,
+       the nearest free buffer was 238 and 235 um from some logic cells.
+     - high
+     - None in this release (it would need two spares of each function within reach). The
+       specification says so, and the stage stops rather than exceed the bound.
+     - ``make check-spares`` on a dry run's DEF
+   * - K4
+     - The reach check leaves out the SRAM input buffers, which the flow names as repeaters; the
+       buffer of lane 3's frequency bank ``addr0[8]`` is 286 um from the nearest spare buffer.
+     - medium
+     - None: a change to a macro input is made at the logic that drives its buffer, which the
+       check covers.
+     - ``make check-spares``
+   * - K5
+     - The top-up for reach puts clusters in the channels at about 63 logic cells each, against
+       about 600 in the packer and the lanes' strips, and the revision's CRC unit is counted with
+       the centre column rather than the packer.
+     - medium
+     - None in this release. The k-means sites are in proportion to the logic; the top-up follows
+       the thin cells along the channels. The specification gives both steps.
+     - the spare sites report of each level's flow
+   * - K6
+     - The stage stops on a new flop with a set, on a lane's gated clock or on parser_clk, which
+       the mix could build with an inverter pair or a hold mux.
+     - medium
+     - The specification lists these stops.
+     - ``scripts/eco_patch.py``
+   * - K7
+     - A buf_8 reaches 0.5 ns at about 1 mm of met3 alone, and an x1 driver 173 um away from it
+       gives its input 1.23 ns.
+     - low
+     - The specification quotes about 800 um, and the repair takes a spare buffer only within half
+       the way from the driver.
+     - this specification
+
+The other cases held: a cluster is 133.88 um2 in 15 cells, which gives the budget table; the
+spec's own arithmetic (4.1 ps a um, 195 um) repeats; an XNOR and a three-input AND build from the
+mix; the tied flop is on no chain and drives nothing, so it is safe in shift, capture and at
+power-up; and the stage never places a cell.

@@ -655,7 +655,7 @@ fixed mix has no flop, XOR or mux and no strong buffer. Each cluster holds:
    * - buffer
      - buf_8
      - 1
-     - a repaired net across a lane (about 1 mm at ss)
+     - a repaired net across a lane (about 800 um at ss within 0.5 ns)
    * - delay
      - dlygate4sd3_1
      - 1
@@ -712,10 +712,24 @@ stays inside the base's setup slack of about 1.2 ns. That gives d = 195 um, and 
 The flow places sites within 125 um of every logic cell because legalization spreads a cluster by
 up to 65 um. ``make check-spares`` measures the bound on the final layout.
 
-The bound does not cover the design-wide 0.5 ns transition limit. A small driver (x1) reaches it
-with about 40 to 60 um of new wire, which is less than the distance between clusters. The
-metal-only stage repairs such nets with a spare buffer or by taking the signal from a buffer that
-the net already drives, and where neither is near, the miss stands (section Metal-only ECO).
+The bound is a delay bound for a driver of nand2_1's strength, and it holds for the first change
+only. It does not cover:
+
+- Weaker drivers. An a21boi_1 (22.8 ns a pF) or an o21ai_0 (38.6 ns a pF, 989 of them in the base)
+  with xor2_2 gives 6.3 and 9.1 ps a um, so 0.8 ns buys 127 and 88 um.
+- The design-wide 0.5 ns transition limit. An x1 driver reaches it with about 40 to 60 um of new
+  wire, and the spares' own xor2_2 and nor2_2 with about 120 and 139 um, which is less than the
+  bound and less than the distance between clusters. Every dry run missed it on a few nets.
+- The speed grade near its worst path. The grade keeps +0.251 ns at 10.0 ns, so a fix on a path
+  near that slack has almost no wire to spend. The lane change still closed there (+0.241 ns)
+  because its own paths had more slack.
+- A second change in the same region. After one dry run, the nearest free buffer was up to
+  238 um from some logic cells.
+
+The metal-only stage repairs transition misses with a spare buffer or by taking the signal from a
+buffer that the net already drives, and where neither is near, the miss stands (section
+Metal-only ECO). A bound that covered x1 drivers and the transition limit would need small spares
+(an inverter, a nand2 and a buffer) about every 60 um, which this release does not have.
 
 Budget
 ~~~~~~
@@ -774,7 +788,10 @@ for the other levels) carries an RTL change onto the spares of a level's release
   with the equivalence check, and sign-off's equiv and rtl checks judge it again.
 - The patch is decomposed onto the spare functions and each gate is mapped onto the nearest free
   spare of its function within 190 um of the pins that it joins. Where none is free, the stage
-  stops and names the gate and the region. It never places a cell.
+  stops and names the gate and the region. It never places a cell. It also stops on a new
+  register that is not a flop with at most a reset on the ungated core_clk: a flop with a set, a
+  register on a lane's gated clock or on parser_clk would need a decomposition (an inverter pair
+  round the flop, a hold mux) that the stage does not make.
 - The edit rewires pins only: no cell is added, removed, resized or moved, which the edit checks.
 - The touched nets are routed in a scratch session in which every other net is special wiring,
   so that the router cannot move it, and their wires are spliced into the DEF. The splice fails if
