@@ -803,7 +803,9 @@ for the other levels) carries an RTL change onto the spares of a level's release
 
 Sign-off judges each change through ``signoff/LEVEL_metal_eco.toml`` with ``-D change=NAME``:
 ``[frozen]`` keeps the base layers, ports, pins, pin order and outline of the released DEF,
-``files.synth`` is the new synthesis and the design's sources are the changed RTL. ``make
+``files.synth`` is the new synthesis and the design's sources are the changed RTL. It needs no
+``except``: a used spare flop joins an existing leaf net of the tree, so the tree gains a sink but
+no cell, and ``base_layers`` already holds every cell of the tree in its place. ``make
 metal-eco-signoff`` runs each check that bears on the layout and its logic in a run of its own.
 The bench, coverage and mutants judge a design change rather than the stage, and power and IR
 drop judge the released layout, so they are left out.
