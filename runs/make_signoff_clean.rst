@@ -1,6 +1,68 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.3
+-----------
+
+A fresh clone of commit ``6256ae2``, with its own empty ``build/``, ran ``make signoff`` in
+81 minutes 9 seconds: synthesis to GDS for all three levels with their spare cells, the own checks
+of each (the spare check and its failing case included), each level's hand-off views with its
+spare map, the floorplan comparisons, the whole sign-off run of each level, and then the five
+metal-only dry runs with their sixteen checks each and the stop on too few spares. All three
+levels ended in SIGNOFF PASS with every recorded figure repeated (``record`` 19 of 19 at each
+level), so the power goals held as well. The three final DEFs, and the five dry runs' final DEFs,
+are byte for byte those of the runs in the records of the spare cells and of the dry runs. Each dry
+run passed fifteen checks and left electrical open, as ``signoff/pending`` lists it. ``lock``
+printed N/A, because the clone had no locked folder beside it. ``make signoff`` exited 0. A second
+fresh clone ran ``.ci/run`` with an empty ``HOME`` at the same time: 32 passed, 0 failed, in 10
+minutes 52 seconds.
+
+.. code-block:: text
+
+   base
+   FLOORPLAN CHECK OPEN: check_floorplan.utilization                    (21.1% without spares)
+   SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must without the packer's spares
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: proved (make equivalence)
+   HANDOFF CHECK PASS
+   revision
+   FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_crc.utilization    (22.3% without spares)
+   SCAN SHIFT PASS: 8 chains, 4312 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must without the packer's spares
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: proved (make equivalence)
+   HANDOFF CHECK PASS
+   speed grade
+   FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_fast.utilization   (21.1% without spares)
+   SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must without the packer's spares
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: proved (make equivalence)
+   HANDOFF CHECK PASS
+   FLOORPLAN COMPARISON PASS
+   FLOORPLAN COMPARISON PASS
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans_fast: 30 passed; not applicable: lock, rebuilt, levels, faults
+   dry runs (each: 15 checks PASS)
+   mianus_rans lane_round OPEN  electrical   17 of 19 items passed   setup +1.128 ns
+   mianus_rans decoder_register OPEN  electrical   17 of 19 items passed   setup +0.601 ns
+   mianus_rans packer_busy OPEN  electrical   17 of 19 items passed   setup +0.576 ns
+   mianus_rans_crc decoder_register OPEN  electrical   17 of 19 items passed   setup +1.255 ns
+   mianus_rans_fast lane_round OPEN  electrical   17 of 19 items passed   setup +0.241 ns
+   eco_patch: stopped: no free inverter spare within 190 um of patch gate _17986_/4 at (1783, 15) um in region packer, the nearest is 217 um away
+   metal-eco-stop: packer_data_invert stops for want of spares, as it must
+
 Release 1.2
 -----------
 

@@ -398,3 +398,13 @@ stage named, in um2.
      - 0 (drc and routing pass; electrical open)
      - the released area, no cell added
      - :doc:`metal_eco_dry_runs`
+   * - make signoff from a clean checkout, three levels and the five dry runs
+     - 6256ae2 (release 1.3)
+     - sign-off
+     - +1.394, +1.253, +0.251 (10.0 ns)
+     - 0
+     - +0.092, +0.092, +0.119 (ff)
+     - 0, 0 and 0
+     - 0
+     - 280,341, 297,717, 280,779
+     - :doc:`make_signoff_clean`
