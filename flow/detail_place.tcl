@@ -12,42 +12,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 detailed_placement
 improve_placement
 
-# Spares go into the gaps of the legalized logic, which keeps its places, and stay where they are
-# from here on.
+# SPARE CELLS
 source [file join [file dirname [info script]] spare_cells.tcl]
-set logic_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend logic_cells $inst
-    }
+for {set pass 1} {$pass <= $spare_passes} {incr pass} {
+    if {[add_spares $pass] == 0} break
 }
-
-# Spares keep out of the bus band under the macro row and of the pin strips beside the macros,
-# where the port-0 buses and the SRAM input buffers already fill the tracks. A cluster there sent
-# a bus net round it and left a slew miss that the post-route rounds could not mend.
-set spare_blockages {}
-set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
-set row_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { $box yMin }]]
-set row_top [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box yMax }]]
-set core [$block getCoreArea]
-lappend spare_blockages [odb::dbBlockage_create $block [$core xMin] [expr {$row_bottom - [dbu $bus_band_depth]}] [$core xMax] $row_bottom]
-foreach box $macro_boxes {
-    lappend spare_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $spare_pin_strip]}] $row_bottom [$box xMin] $row_top]
-    lappend spare_blockages [odb::dbBlockage_create $block [$box xMax] $row_bottom [expr {[$box xMax] + [dbu $spare_pin_strip]}] $row_top]
-}
-detailed_placement
-foreach blockage $spare_blockages {
-    odb::dbBlockage_destroy $blockage
-}
-foreach inst $logic_cells {
-    $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
+keep_spares
 check_placement -verbose
 
 # REPORTS

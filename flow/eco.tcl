@@ -2,10 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_clocked_stage 13_detail_route
 
-# The keep-outs over the spares' outputs go before extraction, which takes them for metal of no net.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
+clear_keepouts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
@@ -24,6 +21,7 @@ set round 0
 set tight 1
 while {$tight && $round < $eco_rounds} {
     incr round
+    spare_keepouts
     global_route -start_incremental
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -36,6 +34,7 @@ while {$tight && $round < $eco_rounds} {
     check_placement -verbose
     check_routing eco
 
+    clear_keepouts
     extract_corners
     report_stage eco_$round
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_${round}_limits.txt

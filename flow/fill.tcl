@@ -22,12 +22,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 
 # SPARE MAP
 set spare_map [open $flow_dir/reports/spares.tsv w]
-puts $spare_map "instance\tcell\tfunction\tregion\tx\ty"
+puts $spare_map "instance\tcell\tfunction\tregion\tx\ty\tgroup"
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^spare_([a-z]+\d?)_\d+_([a-z_0-9]+)_\d+$} [$inst getName] -> region function]} continue
+    if {![regexp {^spare_([a-z]+\d?)_(tap)?\d+_([a-z_0-9]+)_\d+$} [$inst getName] -> region tap function]} continue
     set box [$inst getBBox]
-    puts $spare_map [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] $function $region \
-        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    puts $spare_map [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [[$inst getMaster] getName] $function $region \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [expr {$tap eq "" ? "cluster" : "tap"}]]
 }
 close $spare_map
 

@@ -7,23 +7,10 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# SPARE OUTPUTS
-# The open outputs of the spares are kept clear of met1, where the router would otherwise pass over
-# them, so that a metal-only change reaches them without moving a held wire. The keep-outs go
-# again once the route is done.
-set block [ord::get_db_block]
-set met1 [[ord::get_db_tech] findLayer met1]
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-            foreach geometry [$iterm getGeometries] {
-                set rect [lindex $geometry 1]
-                odb::dbObstruction_create $block $met1 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
-            }
-        }
-    }
-}
+# SPARE PINS
+# Kept clear until the post-route rounds are done, so that a metal-only change reaches the spares
+# without moving a held wire.
+spare_keepouts
 
 file mkdir $flow_dir/reports
 # Nets are routed without regard to timing. With the critical tenth of them routed first, the

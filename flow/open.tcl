@@ -45,6 +45,32 @@ proc dbu {um} {
     expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+# Keep-outs over the spares' open outputs on met1, where the router would otherwise pass over them,
+# so that a metal-only change reaches them without moving a held wire. Extraction takes a keep-out
+# for metal of no net, so they go before each extraction. Inputs get none: met2 kept clear over
+# them walled in 172 tie pins at the detailed route.
+proc spare_keepouts {} {
+    set block [ord::get_db_block]
+    set met1 [[ord::get_db_tech] findLayer met1]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                foreach geometry [$iterm getGeometries] {
+                    set rect [lindex $geometry 1]
+                    odb::dbObstruction_create $block $met1 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+                }
+            }
+        }
+    }
+}
+
+proc clear_keepouts {} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # The eight SRAM macros as a dict: lane and bank to instance.
 proc find_macros {} {
     set macros {}

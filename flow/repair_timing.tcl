@@ -12,6 +12,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
+
+# Repair moves and adds logic, so spares are added where a cell has moved out of their reach.
+source [file join [file dirname [info script]] spare_cells.tcl]
+add_spares [expr {$spare_passes + 1}]
+keep_spares
 check_placement -verbose
 
 # REPORTS

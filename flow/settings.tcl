@@ -63,11 +63,21 @@ set spare_reach 190.0                  ;# um, most from a logic cell to a free s
 set spare_site_reach 125.0             ;# um, the same to a cluster's site, less a cluster's spread into the gaps (up to 65 um)
 set spare_pin_strip 15.0               ;# um beside each macro's edges kept free of spares
 set spare_cells_per_cluster 500        ;# logic cells for each cluster before the reach adds more
+set spare_reach_reserve 5.0            ;# um of reach kept for cells that later repairs move
+set spare_passes 3                     ;# passes of sites at placement, each adding groups where the reach is short
 set spare_mix {
     inverter sky130_fd_sc_hd__inv_2 2  nand2 sky130_fd_sc_hd__nand2_2 2  nor2 sky130_fd_sc_hd__nor2_2 2
     and_or sky130_fd_sc_hd__a21o_2 1  xor2 sky130_fd_sc_hd__xor2_2 1  mux2 sky130_fd_sc_hd__mux2_2 1
     flop sky130_fd_sc_hd__sdfrtp_1 1  buffer sky130_fd_sc_hd__buf_8 1  delay sky130_fd_sc_hd__dlygate4sd3_1 1
-    diode sky130_fd_sc_hd__diode_2 2
+    diode sky130_fd_sc_hd__diode_2 2  set_flop sky130_fd_sc_hd__sdfstp_1 1
+}
+# Tap groups of small spares within the reach that a small driver can carry at the transition limit
+set tap_reach 50.0                     ;# um, most from a logic cell to a free small spare of each function
+set tap_site_reach 40.0                ;# um, the same to a group's site, less its spread into the gaps
+set tap_cells_per_group 150            ;# logic cells for each tap group before the reach adds more
+set tap_mix {
+    buffer sky130_fd_sc_hd__buf_2 2  inverter sky130_fd_sc_hd__inv_1 1  nand2 sky130_fd_sc_hd__nand2_1 1
+    nor2 sky130_fd_sc_hd__nor2_1 1
 }
 
 # ROUTING

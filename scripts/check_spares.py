@@ -10,7 +10,7 @@ from check_floorplan import Unreadable, plain, read_def, read_lef, read_settings
 
 REGIONS = ["lane0", "lane1", "lane2", "lane3", "channel0", "channel1", "channel2", "channel3",
            "centre", "refill", "rebuild", "packer"]
-SPARE = re.compile(r"^spare_([a-z]+\d?)_(\d+)_([a-z_0-9]+)_(\d+)$")
+SPARE = re.compile(r"^spare_([a-z]+\d?)_((?:tap)?\d+)_([a-z_0-9]+)_(\d+)$")
 # Clock cells are not logic either: the tree step places the SRAMs' clock gates at the macro pins
 # after the spares, and a change to a gate's enable is made at the enable's driver.
 NOT_LOGIC = r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|conb|diode|clkbuf|clkinv|s?dlclkp)"
@@ -35,12 +35,14 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    reach = number(settings, "spare_reach")
-    mix_text = re.search(r"^set spare_mix \{(.*?)\}", open(args.settings).read(), re.S | re.M)
-    if not mix_text:
-        raise Unreadable("setting spare_mix is missing")
-    words = mix_text[1].split()
-    mix = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
+    reaches = {"cluster": number(settings, "spare_reach"), "tap": number(settings, "tap_reach")}
+    mixes = {}
+    for kind, setting in (("cluster", "spare_mix"), ("tap", "tap_mix")):
+        mix_text = re.search(r"^set " + setting + r" \{(.*?)\}", open(args.settings).read(), re.S | re.M)
+        if not mix_text:
+            raise Unreadable(f"setting {setting} is missing")
+        words = mix_text[1].split()
+        mixes[kind] = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
     masters, sites = read_lef(args.lefs)
     design, _ = read_def(args.def_file, sites)
     components = design["components"]
@@ -66,37 +68,45 @@ def main():
         match = SPARE.match(plain(name))
         if match:
             region, cluster, function, _ = match.groups()
-            spares[name] = (region, function)
-            clusters[(region, int(cluster))][function] += 1
-            if function != "tie" and component["master"] != mix.get(function, ("",))[0]:
+            kind = "tap" if cluster.startswith("tap") else "cluster"
+            spares[name] = (region, function, kind)
+            clusters[(region, cluster)][function] += 1
+            if function != "tie" and component["master"] != mixes[kind].get(function, ("",))[0]:
                 misses.append(f"{plain(name)} is a {component['master']}")
-    table = collections.defaultdict(collections.Counter)
-    for (region, _), counts in clusters.items():
-        table[region].update(counts)
-        table[region]["clusters"] += 1
-    functions = list(mix) + ["tie"]
-    print("     " + f"{'region':10s}" + "".join(f"{column:>9s}" for column in ["clusters"] + functions))
-    for region in REGIONS + sorted(set(table) - set(REGIONS)):
-        print("     " + f"{region:10s}" + "".join(f"{table[region][column]:9d}" for column in ["clusters"] + functions))
-    full = {function: count for function, (_, count) in mix.items()} | {"tie": 1}
-    check(all(dict(counts) == full for counts in clusters.values()),
-          f"each of {len(clusters)} clusters holds " + ", ".join(f"{count} {function}" for function, count in full.items()))
-    check(all(table[region]["clusters"] for region in REGIONS), "every region holds a cluster: " + ", ".join(REGIONS))
+    for kind in mixes:
+        table = collections.defaultdict(collections.Counter)
+        for (region, cluster), counts in clusters.items():
+            if cluster.startswith("tap") == (kind == "tap"):
+                table[region].update(counts)
+                table[region]["groups"] += 1
+        functions = list(mixes[kind]) + ["tie"]
+        print(f"     {kind} groups")
+        print("     " + f"{'region':10s}" + "".join(f"{column[:8]:>9s}" for column in ["groups"] + functions))
+        for region in REGIONS + sorted(set(table) - set(REGIONS)):
+            print("     " + f"{region:10s}" + "".join(f"{table[region][column]:9d}" for column in ["groups"] + functions))
+        full = {function: count for function, (_, count) in mixes[kind].items()} | {"tie": 1}
+        members = [counts for (region, cluster), counts in clusters.items() if cluster.startswith("tap") == (kind == "tap")]
+        check(bool(members) and all(dict(counts) == full for counts in members),
+              f"each of {len(members)} {kind} groups holds " + ", ".join(f"{count} {function}" for function, count in full.items()))
+        if kind == "cluster":
+            check(all(table[region]["groups"] for region in REGIONS), "every region holds a cluster: " + ", ".join(REGIONS))
     check(not [m for m in misses if " is a " in m], "each spare is its function's cell")
-    area = sum(masters[components[name]["master"]]["width"] * masters[components[name]["master"]]["height"] for name in spares)
-    print(f"     {len(spares)} spare cells, {area:.0f} um2")
+    for kind in mixes:
+        names = [name for name, spare in spares.items() if spare[2] == kind]
+        area = sum(masters[components[name]["master"]]["width"] * masters[components[name]["master"]]["height"] for name in names)
+        print(f"     {len(names)} spare cells in {kind} groups, {area:.0f} um2")
 
     # PLACEMENT AND TIES
     check(all(components[name]["placed"] for name in spares), "every spare placed")
     loose = []
-    for name, (region, function) in spares.items():
-        cluster = re.match(r"^(spare_[a-z]+\d?_\d+)_", plain(name))[1]
+    for name, (region, function, _) in spares.items():
+        cluster = re.match(r"^(spare_[a-z]+\d?_(?:tap)?\d+)_", plain(name))[1]
         master = masters[components[name]["master"]]
         for pin, direction in master["pins"].items():
             if direction != "INPUT" or pin in ("VPWR", "VGND", "VPB", "VNB"):
                 continue
             net = plain(pin_net.get((name, pin), ""))
-            if function == "flop" and pin == "CLK":
+            if function in ("flop", "set_flop") and pin == "CLK":
                 continue
             if not net.startswith(cluster + "_"):
                 loose.append(f"{plain(name)}/{pin}")
@@ -116,27 +126,32 @@ def main():
                          and is_logic(name, component["master"])])
     if not len(logic):
         raise Unreadable("no logic cells in the layout")
-    worst = {}
-    for function in mix:
-        places = numpy.array([centre(name) for name, (_, kind) in spares.items() if kind == function and free(name, function)])
-        if not len(places):
-            worst[function] = float("inf")
-            continue
-        distance = numpy.full(len(logic), numpy.inf)
-        for start in range(0, len(places), 64):
-            block = places[start:start + 64]
-            distance = numpy.minimum(distance, numpy.abs(logic[:, None, :] - block[None, :, :]).sum(axis=2).min(axis=1))
-        worst[function] = float(distance.max())
-    print("     farthest free spare from a logic cell, um: " + ", ".join(f"{f} {d:.0f}" for f, d in worst.items()))
-    check(max(worst.values()) <= reach, f"every one of {len(logic)} logic cells within {reach:.0f} um of a free spare of each function")
+    for kind, mix in mixes.items():
+        worst = {}
+        for function in mix:
+            places = numpy.array([centre(name) for name, (_, spare_function, spare_kind) in spares.items()
+                                  if spare_kind == kind and spare_function == function and free(name, function)])
+            if not len(places):
+                worst[function] = float("inf")
+                continue
+            distance = numpy.full(len(logic), numpy.inf)
+            for start in range(0, len(places), 64):
+                block = places[start:start + 64]
+                distance = numpy.minimum(distance, numpy.abs(logic[:, None, :] - block[None, :, :]).sum(axis=2).min(axis=1))
+            worst[function] = float(distance.max())
+        print(f"     farthest free spare of the {kind} groups from a logic cell, um: "
+              + ", ".join(f"{f} {d:.0f}" for f, d in worst.items()))
+        check(max(worst.values()) <= reaches[kind],
+              f"every one of {len(logic)} logic cells within {reaches[kind]:.0f} um of a free {kind} spare of each function")
 
     # SPARE MAP
     if args.map:
         rows = [line.split("\t") for line in open(args.map).read().splitlines()[1:]]
         listed = {row[0]: row for row in rows}
         check(set(listed) == {plain(name) for name in spares}
-              and all(listed[plain(name)][2:4] == [function, region] for name, (region, function) in spares.items()),
-              f"spare map lists the {len(spares)} spares with function and region")
+              and all(listed[plain(name)][2:4] == [function, region] and listed[plain(name)][6] == kind
+                      for name, (region, function, kind) in spares.items()),
+              f"spare map lists the {len(spares)} spares with function, region and group")
 
     print("spare check: " + ("PASS" if not misses else f"{len(misses)} MISS"))
     return 1 if misses else 0
@@ -145,6 +160,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (Unreadable, OSError, KeyError, ValueError) as error:
+    except (Unreadable, OSError, KeyError, ValueError, IndexError) as error:
         print(f"spare check: cannot run: {error}")
         sys.exit(2)

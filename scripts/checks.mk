@@ -32,20 +32,27 @@ sram-clock:
 
 # SPARE CELLS
 # Spares by function and region, and the reach from every logic cell to a free spare of each
-# function. The same check must fail on a copy of the layout without the output packer's spares.
-# The spare map is written with the final layout, and compared with it there.
+# function, for the clusters and for the tap groups. The same check must fail on a copy of the
+# layout without the output packer's spares, and on one with a hole in the tap groups, where
+# lane 1's are taken out. The spare map is written with the final layout, and compared with it there.
 SPARE_MAP ?=
 
 check-spares: $(CHECK_DEF) $(SPARE_MAP) scripts/check_spares.py
 	python3 scripts/check_spares.py flow/settings.tcl $< $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
+define spare_case
+	status=0; grep -v -E '^ +- $(2)\S+ sky130_' $< > $(CHECK_BUILD)/spares/$(1).def; \
+	    python3 scripts/check_spares.py flow/settings.tcl $(CHECK_BUILD)/spares/$(1).def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    > $(CHECK_BUILD)/spares/$(1).txt || status=$$?; grep -E "^MISS" $(CHECK_BUILD)/spares/$(1).txt || true; \
+	    test $$status -eq 1 && grep -q -E '^MISS $(3)' $(CHECK_BUILD)/spares/$(1).txt \
+	    || { echo "spare check: the layout $(1) gave exit $$status without the miss '$(3)'"; exit 1; }
+	@echo "spare check: fails as it must on the layout $(1)"
+endef
+
 check-spares-bad: $(CHECK_DEF) scripts/check_spares.py
 	@mkdir -p $(CHECK_BUILD)/spares
-	grep -v -E '^ +- spare_packer_\S+ sky130_' $< > $(CHECK_BUILD)/spares/without_packer.def
-	status=0; python3 scripts/check_spares.py flow/settings.tcl $(CHECK_BUILD)/spares/without_packer.def $(TECH_LEF) \
-	    $(CELL_LEF) $(SRAM_LEF) > $(CHECK_BUILD)/spares/without_packer.txt || status=$$?; tail -4 $(CHECK_BUILD)/spares/without_packer.txt; \
-	    test $$status -eq 1 || { echo "spare check: a layout without the packer's spares gave exit $$status, not a miss"; exit 1; }
-	@echo "spare check: fails as it must without the packer's spares"
+	$(call spare_case,without_packer,spare_packer_,every region holds a cluster)
+	$(call spare_case,without_lane1_taps,spare_lane1_tap,every one of .* free tap spare)
 
 # SETUP ENDPOINTS BY CLASS
 # The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.
