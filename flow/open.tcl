@@ -53,7 +53,7 @@ proc spare_keepouts {} {
     set block [ord::get_db_block]
     set met1 [[ord::get_db_tech] findLayer met1]
     foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
+        if {![string match spare_* [$inst getName]] || [string match spare_*_tap* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
                 foreach geometry [$iterm getGeometries] {
