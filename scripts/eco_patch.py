@@ -9,29 +9,51 @@ import re
 import sys
 import time
 
-SPARE_CELLS = {
-    "inverter": ("sky130_fd_sc_hd__inv_2", ["A"], "Y"),
-    "nand2": ("sky130_fd_sc_hd__nand2_2", ["A", "B"], "Y"),
-    "nor2": ("sky130_fd_sc_hd__nor2_2", ["A", "B"], "Y"),
-    "and_or": ("sky130_fd_sc_hd__a21o_2", ["A1", "A2", "B1"], "X"),
-    "xor2": ("sky130_fd_sc_hd__xor2_2", ["A", "B"], "X"),
-    "mux2": ("sky130_fd_sc_hd__mux2_2", ["A0", "A1", "S"], "X"),
-    "buffer": ("sky130_fd_sc_hd__buf_8", ["A"], "X"),
-    "flop": ("sky130_fd_sc_hd__sdfrtp_1", ["D", "RESET_B"], "Q"),
+SPARE_PINS = {
+    "inverter": (["A"], "Y"),
+    "nand2": (["A", "B"], "Y"),
+    "nor2": (["A", "B"], "Y"),
+    "and_or": (["A1", "A2", "B1"], "X"),
+    "xor2": (["A", "B"], "X"),
+    "mux2": (["A0", "A1", "S"], "X"),
+    "buffer": (["A"], "X"),
+    "flop": (["D", "RESET_B"], "Q"),
+    "set_flop": (["D", "SET_B"], "Q"),
 }
-SPARE_NAME = re.compile(r"^spare_([a-z]+\d?)_(\d+)_([a-z_0-9]+?)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_([a-z]+\d?)_((?:tap)?\d+)_([a-z_0-9]+?)_(\d+)$")
+FLOPS = ("flop", "set_flop")
 HELD_LOW = ("scan_en", "test_mode")
 SCAN_OUTPUTS = re.compile(r"^scan_out\b")
 CORE_CLOCK = "core_clk"
+WRITE_CLOCK = "parser_clk"
+CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?buf")
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+$")
 TRIALS = 3                      # nearest existing nets tried for each new net
 MERGED_INPUTS = 6               # most inputs of a merged patch function
 REMAPS = 3                      # mappings tried again after a shortage of spares
+REBUILDS = 8                    # weak drivers whose value the patch may build again
+MOVED_LOAD = 0.25               # gates that a load moved onto the patch is taken to cost, for its new wire
 OUTPUTS = ("patch.tcl", "touched_nets.txt", "mapping.tsv", "summary.txt")
+
+# ELECTRICAL
+SLEW_LIMIT = 0.5                # ns, every net at ss
+SLEW_IN = 0.5                   # ns, input transition taken for a driver's limit
+HEADROOM = 0.85                 # share of a driver's limit that a change may load it to
+WIRE_CAP = 0.176e-3             # pF per um of routed wire
+DETOUR = 1.4                    # routed length over the Manhattan tree, 1.25 to 1.5 in the base's SPEF
+PORT_LOAD = 0.020               # pF, the largest set_load of the constraints
+SPARE_INPUT = 0.0045            # pF, a cluster gate's input, for a patch gate not yet placed
 
 
 class Stop(Exception):
     pass
+
+
+class Weak(Stop):
+    def __init__(self, message, net):
+        super().__init__(message)
+        self.net = net
 
 
 class Shortage(Stop):
@@ -50,6 +72,9 @@ class Cell:
         self.clock_pins = set()
         self.state = None       # ff or latch: next_state, clear, preset and the state names
         self.clock_gate = False
+        self.capacitance = {}   # input pin: pF
+        self.transitions = collections.defaultdict(list)   # output pin: (slews, loads, values)
+        self.limits = {}
 
     @property
     def kind(self):
@@ -65,17 +90,28 @@ class Cell:
         return "macro"
 
 
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9.]+(?:[eE][-+]?\d+)?", text)]
+
+
 def read_liberty(path, cells):
     stack = []
     cell = pin = None
     skip_depth = None
+    templates, template, table = {}, None, None
     with open(path) as lines:
         for line in lines:
             group = re.match(r'\s*(\w+)\s*\(([^)]*)\)\s*\{', line)
             opened, closed = line.count("{"), line.count("}")
+            if table is not None:
+                table.append(line)
             if group and skip_depth is None:
                 kind, name = group.group(1), group.group(2).strip().strip('"')
-                if kind == "cell":
+                if kind == "lu_table_template":
+                    template = templates.setdefault(name, {})
+                elif kind in ("rise_transition", "fall_transition") and pin is not None:
+                    table = [name]
+                elif kind == "cell":
                     cell = cells.setdefault(name, Cell(name))
                 elif kind == "test_cell":
                     skip_depth = len(stack)
@@ -89,6 +125,8 @@ def read_liberty(path, cells):
             else:
                 stack.extend(["{"] * opened)
             attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+            if attribute and template is not None:
+                template[attribute.group(1)] = attribute.group(2).strip()
             if attribute and skip_depth is None and cell is not None:
                 key, value = attribute.groups()
                 where = stack[-1] if stack else ""
@@ -100,6 +138,8 @@ def read_liberty(path, cells):
                     cell.functions[pin] = value.strip()
                 elif where in ("pin", "bus") and key == "clock" and value.strip() == "true":
                     cell.clock_pins.add(pin)
+                elif where in ("pin", "bus") and key == "capacitance" and pin is not None:
+                    cell.capacitance[pin] = float(value)
                 elif where in ("ff", "latch") and key in ("next_state", "data_in", "clear", "preset",
                                                          "clocked_on", "enable"):
                     cell.state[key] = value.strip()
@@ -111,7 +151,40 @@ def read_liberty(path, cells):
                     pin = None
                 if kind == "cell":
                     cell = None
+                if kind == "lu_table_template":
+                    template = None
+                if kind in ("rise_transition", "fall_transition") and table is not None:
+                    body = "".join(table[1:])
+                    parts = {key: numbers(found) for key, found in
+                             re.findall(r'(index_1|index_2|values)\s*\(([^)]*)\)', body)}
+                    variables = templates.get(table[0], {})
+                    if "values" in parts and "index_1" in parts and "index_2" in parts:
+                        slews, loads = parts["index_1"], parts["index_2"]
+                        rows = [parts["values"][i * len(loads):(i + 1) * len(loads)] for i in range(len(slews))]
+                        if variables.get("variable_1") == "total_output_net_capacitance":
+                            slews, loads = loads, slews
+                            rows = [list(column) for column in zip(*rows)]
+                        cell.transitions[pin].append((slews, loads, rows))
+                    table = None
     return cells
+
+
+def interpolate(x, xs, ys):
+    if len(xs) == 1:
+        return ys[0]
+    i = max(1, min(len(xs) - 1, next((k for k, v in enumerate(xs) if v >= x), len(xs) - 1)))
+    return ys[i - 1] + (ys[i] - ys[i - 1]) * (x - xs[i - 1]) / (xs[i] - xs[i - 1])
+
+
+# Load in pF at which an output's transition reaches the limit, the least over its arcs
+def drive_limit(cell, pin):
+    if pin not in cell.limits:
+        found = []
+        for slews, loads, rows in cell.transitions.get(pin, []):
+            curve = [interpolate(SLEW_IN, slews, [row[j] for row in rows]) for j in range(len(loads))]
+            found.append(interpolate(SLEW_LIMIT, curve, loads))
+        cell.limits[pin] = min(found) if found else float("inf")
+    return cell.limits[pin]
 
 
 def expression(text):
@@ -345,27 +418,51 @@ def read_places(def_path, sizes):
     return places, pins
 
 
+Spare = collections.namedtuple("Spare", "name cell function region place kind group")
+
+
+def spare_group(name):
+    match = SPARE_NAME.match(name)
+    return f"spare_{match.group(1)}_{match.group(2)}"
+
+
+def spare_kind(name):
+    return "tap" if SPARE_NAME.match(name).group(2).startswith("tap") else "cluster"
+
+
+# A layout that already holds a change has no spare map, so its spares are read from the DEF by name.
 def read_spares(release, places, layout):
     path = os.path.join(release, "reports", "spares.tsv")
     spares = []
     if os.path.exists(path) and not layout:
         with open(path) as lines:
-            header = lines.readline().split("\t")
+            header = [word.strip() for word in lines.readline().split("\t")]
             for line in lines:
-                row = dict(zip([h.strip() for h in header], line.rstrip("\n").split("\t")))
-                spares.append((row["instance"], row["cell"], row["function"], row["region"],
-                               float(row["x"]), float(row["y"])))
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                name = row["instance"]
+                spares.append(Spare(name, row["cell"], row["function"], row["region"],
+                                    (float(row["x"]), float(row["y"])), row.get("group") or spare_kind(name),
+                                    spare_group(name)))
         return spares
     for name, (master, x, y) in places.items():
         match = SPARE_NAME.match(name)
         if match:
-            spares.append((name, master, match.group(3), match.group(1), x, y))
+            spares.append(Spare(name, master, match.group(3), match.group(1), (x, y), spare_kind(name), spare_group(name)))
     return spares
 
 
-def cluster_of(spare):
-    match = SPARE_NAME.match(spare)
-    return f"spare_{match.group(1)}_{match.group(2)}"
+def read_spef(path):
+    names, wires = {}, {}
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("*D_NET"):
+                _, name, total = line.split()[:3]
+                wires[names.get(name, name).replace("\\", "")] = float(total)
+            elif line.startswith("*") and not wires:
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+    return wires
 
 
 # SIMULATION
@@ -494,7 +591,18 @@ def register_id(name):
     return name.split("$")[0]
 
 
-def endpoints(netlist, cells):
+# The net a clock pin's net comes from through clock buffers, and that net's driver
+def clock_source(netlist, net):
+    for _ in range(32):
+        owner = netlist.drivers.get(net, (None,))[0]
+        if owner is None or not CLOCK_BUFFER.match(netlist.instances[owner][0]):
+            return net, owner
+        net = netlist.instances[owner][1]["A"]
+    return net, None
+
+
+def endpoints(netlist, cells, aliases=None):
+    aliases = aliases or {}
     found = {("port", name): name for name, direction in netlist.ports.items()
              if direction == "output" and not SCAN_OUTPUTS.match(name)}
     netlist.owner = {}
@@ -502,7 +610,7 @@ def endpoints(netlist, cells):
         cell = cells[cell_name]
         if cell.kind in ("logic", "passive"):
             continue
-        owner = register_id(name) if cell.kind == "register" else name
+        owner = aliases.get(name, register_id(name)) if cell.kind == "register" else name
         if owner in netlist.owner:
             raise Stop(f"registers {netlist.owner[owner]} and {name} share a name")
         netlist.owner[owner] = name
@@ -734,7 +842,7 @@ def substitute(routed, new, cells, routed_values, new_values, routed_ends, new_e
                 if broken or not fixed:
                     continue
                 spread = fanout(routed, cells, candidate)
-                cost = walker.cost(net, walker.excluded | spread) + inverted
+                cost = walker.cost(net, walker.excluded | spread) + inverted + MOVED_LOAD * (len(routed.loads[candidate]) - 1)
                 if best is None or (cost / fixed, -fixed) < best[0]:
                     best = ((cost / fixed, -fixed), candidate, net, inverted, changes, spread)
         if best is None:
@@ -748,8 +856,89 @@ def substitute(routed, new, cells, routed_values, new_values, routed_ends, new_e
     return substitutions, remaining
 
 
+# The first change's mapping lies in its run folder, which the release may only link to.
+def first_change_flops(release, layout_netlist, routed, new, cells, routed_values, new_values):
+    used = {name: pins for name, (cell_name, pins) in routed.instances.items()
+            if SPARE_NAME.match(name) and cells[cell_name].kind == "register" and routed.loads.get(pins.get("Q"))}
+    aliases = {}
+    folders = [release, os.path.dirname(os.path.realpath(layout_netlist))]
+    path = next((os.path.join(folder, "patch", "mapping.tsv") for folder in folders
+                 if os.path.exists(os.path.join(folder, "patch", "mapping.tsv"))), os.path.join(release, "patch", "mapping.tsv"))
+    if used and os.path.exists(path):
+        with open(path) as lines:
+            header = lines.readline().rstrip("\n").split("\t")
+            for line in lines:
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                if row.get("function") in FLOPS and row.get("spare") in used:
+                    aliases[row["spare"]] = register_id(row["gate"].rsplit("/", 1)[0])
+    known = {register_id(name) for name, (cell_name, _) in routed.instances.items()
+             if cells[cell_name].kind == "register"} | set(aliases.values())
+    candidates = {register_id(name): pins for name, (cell_name, pins) in new.instances.items()
+                  if cells[cell_name].kind == "register" and register_id(name) not in known}
+    for spare, pins in used.items():
+        if spare in aliases:
+            continue
+        found = [register for register, other in candidates.items()
+                 if new_values[other["D"]] == routed_values[pins["D"]] and register not in aliases.values()]
+        if len(found) != 1:
+            raise Stop(f"spare flop {spare} of a first change matches no single register of the new netlist; "
+                       f"its mapping ({path}) names the register")
+        aliases[spare] = found[0]
+    return aliases
+
+
+# A new register joins the ungated core_clk tree, or the tree of a lane's clock gate that the routed
+# netlist holds too, found by instance name or else by the value of its enable.
+def clock_root(register, new, routed, cells, new_values, routed_values):
+    cell_name, pins = new.instances[register]
+    net, owner = clock_source(new, pins.get("CLK"))
+    if owner is not None and CLOCK_GATE.match(new.instances[owner][0]):
+        gate_pins = new.instances[owner][1]
+        source, _ = clock_source(new, gate_pins.get("CLK"))
+        if source == WRITE_CLOCK:
+            raise Stop(f"new register {register} is clocked by clock gate {owner} on {WRITE_CLOCK}, "
+                       f"and no spare lies in the FIFO's write domain")
+        if source != CORE_CLOCK:
+            raise Stop(f"new register {register} is clocked by clock gate {owner}, whose clock is {source}")
+        if owner in routed.instances and CLOCK_GATE.match(routed.instances[owner][0]):
+            match = owner
+        else:
+            enable = new_values[gate_pins["GATE"]]
+            found = sorted(name for name, (other, other_pins) in routed.instances.items()
+                           if CLOCK_GATE.match(other) and routed_values.get(other_pins.get("GATE")) == enable)
+            if not found:
+                raise Stop(f"new register {register} is clocked by clock gate {owner}, which matches no clock "
+                           f"gate of the routed netlist by name or by enable")
+            match = found[0]
+        return routed.instances[match][1]["GCLK"]
+    if owner is None and net == CORE_CLOCK:
+        return CORE_CLOCK
+    if owner is None and net == WRITE_CLOCK:
+        raise Stop(f"new register {register} is clocked by {WRITE_CLOCK}, and no spare lies in the FIFO's write domain")
+    raise Stop(f"new register {register} is clocked by {net}, neither {CORE_CLOCK} nor a lane's gated clock")
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# Manhattan spanning tree of the points, and the length that joins more points to a tree
+def tree_length(points):
+    return attach_length(points[1:], points[:1]) if points else 0.0
+
+
+def attach_length(points, tree):
+    tree, remaining, total = list(tree), list(points), 0.0
+    if not tree:
+        return tree_length(remaining)
+    gaps = [min(distance(p, q) for q in tree) for p in remaining]
+    while remaining:
+        i = min(range(len(remaining)), key=gaps.__getitem__)
+        total += gaps[i]
+        joined = remaining.pop(i)
+        gaps.pop(i)
+        gaps = [min(gap, distance(p, joined)) for gap, p in zip(gaps, remaining)]
+    return total
 
 
 def centroid(points):
@@ -763,6 +952,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--sram-liberty", required=True)
     parser.add_argument("--bound", type=float, required=True, help="um, Manhattan")
+    parser.add_argument("--tap-reach", type=float, default=50.0, help="um, Manhattan, from a driver to its tap buffer")
+    parser.add_argument("--spef", help="wire capacitance of the layout, default: reports/slow.spef of the release")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", help="default: $CELL_LEF and $SRAM_LEF")
     parser.add_argument("--layout", help="netlist and DEF of the layout, default: final.v and final.def of the release",
@@ -773,6 +964,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-substitution", action="store_true", help="the plain backward walk only")
     args = parser.parse_args()
+    args.spef = args.spef or os.path.join(args.release, "reports", "slow.spef")
 
     # A stop must leave no patch of an earlier run behind.
     os.makedirs(args.out, exist_ok=True)
@@ -820,8 +1012,16 @@ def run(args):
     note(f"netlists: routed {len(routed.instances)} cells, new {len(new.instances)} cells, "
          f"{args.patterns} patterns, {time.time() - started:.1f} s")
 
+    # SPARE FLOPS OF A FIRST CHANGE
+    # On a layout that already holds a change, a used spare flop stands for a register of the new
+    # netlist. The first change's mapping names it, or else the new register whose D input agrees.
+    aliases = first_change_flops(args.release, layout_netlist, routed, new, cells, routed_values, new_values)
+    if aliases:
+        routed_values = simulate(routed, cells, words, mask, aliases)
+        note("spare flops of a first change: " + ", ".join(f"{spare} holds {register}" for spare, register in aliases.items()))
+
     # CHANGED ENDPOINTS
-    routed_ends, new_ends = endpoints(routed, cells), endpoints(new, cells)
+    routed_ends, new_ends = endpoints(routed, cells, aliases), endpoints(new, cells)
     changed, new_registers = [], []
     for key, net in sorted(new_ends.items()):
         owner = key[0]
@@ -848,13 +1048,14 @@ def run(args):
         note(f"  changed {key[0]} {key[1]}")
     if len(changed) > 40:
         note(f"  and {len(changed) - 40} more")
+    flop_functions, clock_roots = {}, {}
     for register in new_registers:
         cell_name, pins = new.instances[register]
         cell = cells[cell_name]
-        if pins.get(cell.state.get("clocked_on", "CLK")) != CORE_CLOCK:
-            raise Stop(f"new register {register} is clocked by {pins.get('CLK')}, not by the ungated {CORE_CLOCK}")
-        if cell.state.get("preset") or set(pins) - {"CLK", "D", "RESET_B", "Q"}:
+        if set(pins) - {"CLK", "D", "RESET_B", "SET_B", "Q"} or (cell.state.get("preset") and cell.state.get("clear")):
             raise Stop(f"new register {register} is a {cell_name}, which no spare flop can take")
+        flop_functions[register] = "set_flop" if cell.state.get("preset") else "flop"
+        clock_roots[register] = clock_root(register, new, routed, cells, new_values, routed_values)
 
     # CONE WALK
     classes = collections.defaultdict(list)
@@ -866,23 +1067,26 @@ def run(args):
         walker.walk(new_ends[key])
     plain = len(walker.cone)
     substitutions, remaining = [], changed
-    if not args.no_substitution:
-        substitutions, remaining = substitute(routed, new, cells, routed_values, new_values, routed_ends,
-                                              new_ends, changed, walker, mask)
+
+    def walk_all(registers=True):
+        walker.reset()
         for _, net, _ in substitutions:
             walker.walk(net)
         for key in remaining:
             walker.walk(new_ends[key])
+        for register in new_registers if registers else []:
+            for pin in ("D", "RESET_B", "SET_B"):
+                if pin in new.instances[register][1]:
+                    walker.walk(new.instances[register][1][pin])
+
+    if not args.no_substitution:
+        substitutions, remaining = substitute(routed, new, cells, routed_values, new_values, routed_ends,
+                                              new_ends, changed, walker, mask)
+        walk_all(registers=False)
         if len(walker.cone) > plain:
             walker.excluded = set()
             substitutions, remaining = [], changed
-            walker.reset()
-            for key in changed:
-                walker.walk(new_ends[key])
-    for register in new_registers:
-        for pin in ("D", "RESET_B"):
-            if pin in new.instances[register][1]:
-                walker.walk(new.instances[register][1][pin])
+    walk_all()
     by_cell = collections.Counter(new.instances[new.drivers[net][0]][0].replace("sky130_fd_sc_hd__", "")
                                   for net in walker.cone)
     note(f"backward walk alone: {plain} gates")
@@ -900,33 +1104,75 @@ def run(args):
     def where(owner, pin):
         return port_places[pin] if owner in (None, "port") else places[owner][1:]
 
+    spares, ties = collections.defaultdict(list), {}
+    for spare in read_spares(args.release, places, args.layout):
+        pins = routed.instances.get(spare.name, (None, {}))[1]
+        if spare.function == "tie":
+            ties[spare.group] = {0: pins.get("LO"), 1: pins.get("HI"), "place": spare.place}
+        elif spare.function in SPARE_PINS:
+            output = pins.get(SPARE_PINS[spare.function][1])
+            if output is None or not routed.loads.get(output):
+                spares[spare.function].append(spare)
+    kinds = collections.Counter(spare.kind for group in spares.values() for spare in group)
+    note(f"spares: {sum(kinds.values())} free, {kinds['cluster']} in clusters and {kinds['tap']} in tap groups, "
+         f"{len(ties)} tie cells")
+
+    # LOADS
+    # A net's load after the change is its present wire from the release's SPEF and its pins, and
+    # the wire that joins each new pin to the nearest pin already on the net.
+    wires = read_spef(args.spef) if os.path.exists(args.spef) else {}
+    if not wires:
+        note(f"no SPEF at {args.spef}: present wires are estimated from the pins")
+
+    def pin_load(owner, pin):
+        if owner in (None, "port"):
+            return PORT_LOAD
+        return cells[routed_cell(owner)].capacitance.get(pin.split("[")[0], 0.0)
+
+    def routed_cell(owner):
+        return routed.instances[owner][0]
+
+    def limit_of(driver):
+        owner, pin = driver
+        if owner is None:
+            return float("inf")
+        return HEADROOM * drive_limit(cells[routed_cell(owner)], pin)
+
+    def load_after(net, driver, pins):
+        old = routed.loads.get(net, []) if routed.drivers.get(net) == driver else []
+        added = [key for key in pins if key not in old]
+        tree = [where(*driver)] + [where(*key) for key in old]
+        if old:
+            present = wires.get(net, DETOUR * WIRE_CAP * tree_length(tree)) + sum(pin_load(*key) for key in old)
+        else:
+            present = 0.0
+        return present + sum(pin_load(*key) for key in added) \
+            + DETOUR * WIRE_CAP * attach_length([where(*key) for key in added], tree)
+
     reset_nets = {net for cell, pins in routed.instances.values() if cells[cell].kind == "register"
                   for pin, net in pins.items() if pin in ("RESET_B", "SET_B")}
+    extra = collections.defaultdict(list)
 
-    def member(value, point, resets=False):
+    # Of the existing nets with the value, the nearest whose driver can take the new pin, else the nearest
+    def member(value, point, resets=False, key=None):
         nets = walker.members(value)
         if resets:
             nets = [net for net in nets if net in reset_nets] or nets
-        return min(nets, key=lambda net: distance(where(*routed.drivers[net]), point))
-
-    spares, ties = collections.defaultdict(list), {}
-    for name, cell_name, function, region, x, y in read_spares(args.release, places, args.layout):
-        cluster = cluster_of(name)
-        pins = routed.instances.get(name, (None, {}))[1]
-        if function == "tie":
-            ties[cluster] = {0: pins.get("LO"), 1: pins.get("HI"), "place": (x, y)}
-        elif function in SPARE_CELLS:
-            output = pins.get(SPARE_CELLS[function][2])
-            if output is None or not routed.loads.get(output):
-                spares[function].append((name, region, (x, y)))
-    note(f"spares: {sum(len(group) for group in spares.values())} free in {len(ties)} clusters")
+        nets = sorted(nets, key=lambda net: distance(where(*routed.drivers[net]), point))
+        if key is None:
+            return nets[0]
+        for net in nets:
+            driver = routed.drivers[net]
+            if load_after(net, driver, routed.loads.get(net, []) + extra[net] + [key]) <= limit_of(driver):
+                return net
+        return nets[0]
 
     def realize(costs):
         # MAPPING
         patch = Patch()
         signals = {}
         for register in new_registers:
-            patch.gates.append(["flop", [], register])
+            patch.gates.append([flop_functions[register], [], register])
             signals[new.instances[register][1]["Q"]] = ("gate", len(patch.gates) - 1)
         for net, (kind, value) in walker.boundary.items():
             if kind in ("const", "routed"):
@@ -935,11 +1181,10 @@ def run(args):
                 signals[net] = patch.emit("inverter", [("routed", value)], net)
             elif net != new.instances[value][1]["Q"]:
                 signals[net] = patch.emit("inverter", [signals[new.instances[value][1]["Q"]]], net)
-
         # A gate that feeds one other patch gate alone is merged into it, up to six inputs, so that
         # the decomposition sees the whole function (an XNOR of a NAND, say).
         roots = {net for _, net, _ in substitutions} | {new_ends[key] for key in remaining}
-        roots |= {new.instances[register][1][pin] for register in new_registers for pin in ("D", "RESET_B")
+        roots |= {new.instances[register][1][pin] for register in new_registers for pin in ("D", "RESET_B", "SET_B")
                   if pin in new.instances[register][1]}
         inputs, uses = {}, collections.Counter()
         for net in walker.order:
@@ -975,9 +1220,10 @@ def run(args):
             _, recipe = decomposer.best(table(net, dict(zip(leaves[net], decomposer.variables)), decomposer.full))
             signals[net] = patch.build(recipe, [signals[leaf] for leaf in leaves[net]], new.drivers[net][0])
         for gate in patch.gates:
-            if gate[0] == "flop":
+            if gate[0] in FLOPS:
                 pins = new.instances[gate[2]][1]
-                gate[1] = [signals[pins["D"]], signals[pins["RESET_B"]] if "RESET_B" in pins else ("const", 1)]
+                level = SPARE_PINS[gate[0]][0][1]
+                gate[1] = [signals[pins["D"]], signals[pins[level]] if level in pins else ("const", 1)]
 
         # Sinks are the routed netlist's pins that move onto the patch, with what each takes
         sinks = {}
@@ -1002,6 +1248,7 @@ def run(args):
              + (", ".join(f"{function} {count}" for function, count in counts.most_common()) or "none")
              + f"; {len(sinks)} pins move")
 
+
         # PLACEMENT
         sink_places = {key: where(*key) for key in sinks}
         feeds = collections.defaultdict(set)
@@ -1012,15 +1259,30 @@ def run(args):
                 if source[0] == "gate":
                     feeds[source] |= feeds[("gate", index)]
         fallback = centroid(list(sink_places.values()) or [(0.0, 0.0)])
+        targets = [centroid([sink_places[key] for key in feeds[("gate", index)]] or [fallback])
+                   for index in range(len(patch.gates))]
+        readers = collections.defaultdict(list)
+        for index, (_, inputs, _) in enumerate(patch.gates):
+            for source in inputs:
+                if source[0] == "gate":
+                    readers[source[1]].append(index)
         free = {function: list(group) for function, group in spares.items()}
         chosen, mapping = {}, []
-        for index in sorted(range(len(patch.gates)), key=lambda i: (patch.gates[i][0] != "flop", i)):
+
+        def output_load(index, place):
+            keys = [key for key, signal in sinks.items() if signal == ("gate", index)]
+            points = [sink_places[key] for key in keys]
+            points += [chosen[reader].place if reader in chosen else targets[reader] for reader in readers[index]]
+            return sum(pin_load(*key) for key in keys) + SPARE_INPUT * len(readers[index]) \
+                + DETOUR * WIRE_CAP * tree_length([place] + points)
+
+        for index in sorted(range(len(patch.gates)), key=lambda i: (patch.gates[i][0] not in FLOPS, i)):
             function, inputs, origin = patch.gates[index]
-            target = centroid([sink_places[key] for key in feeds[("gate", index)]] or [fallback])
+            target = targets[index]
             points = [sink_places[key] for key, signal in sinks.items() if signal == ("gate", index)]
             points += [where(*routed.drivers[member(source[1], target)]) for source in inputs if source[0] == "routed"]
-            points += [chosen[source[1]][2] for source in inputs if source[0] == "gate" and source[1] in chosen]
-            points += [chosen[other][2] for other in chosen if ("gate", index) in patch.gates[other][1]]
+            points += [chosen[source[1]].place for source in inputs if source[0] == "gate" and source[1] in chosen]
+            points += [chosen[other].place for other in chosen if ("gate", index) in patch.gates[other][1]]
             point = centroid(points or [target])
 
             # An inverter of an existing net sits by that net's driver, so that the driver, often a
@@ -1028,122 +1290,285 @@ def run(args):
             if function == "inverter" and inputs and inputs[0][0] == "routed":
                 point = where(*routed.drivers[member(inputs[0][1], target)])
             name = f"{origin}/{index}"
-            nearest = min(free.get(function, []), key=lambda spare: distance(spare[2], point), default=None)
-            if nearest is None or distance(nearest[2], point) > args.bound:
+            input_pins, output_pin = SPARE_PINS[function]
+            reach = sorted((spare for spare in free.get(function, []) if distance(spare.place, point) <= args.bound),
+                           key=lambda spare: distance(spare.place, point))
+            if not reach:
+                nearest = min(free.get(function, []), key=lambda spare: distance(spare.place, point), default=None)
                 near = min((spare for group in free.values() for spare in group),
-                           key=lambda spare: distance(spare[2], point), default=(None, "none"))
+                           key=lambda spare: distance(spare.place, point), default=None)
                 raise Shortage(f"no free {function} spare within {args.bound:g} um of patch gate {name} at "
-                               f"({point[0]:.0f}, {point[1]:.0f}) um in region {near[1]}"
-                               + (f", the nearest is {distance(nearest[2], point):.0f} um away" if nearest else ""),
+                               f"({point[0]:.0f}, {point[1]:.0f}) um in region {near.region if near else 'none'}"
+                               + (f", the nearest is {distance(nearest.place, point):.0f} um away" if nearest else ""),
                                function)
-            free[function].remove(nearest)
-            chosen[index] = nearest
-            mapping.append((name, function, nearest[0], distance(nearest[2], point), nearest[1]))
 
-        return patch, sinks, port_gates, chosen, mapping
+            # Of the spares that can drive the gate's estimated load, the one that adds least to the
+            # nets it reads, its input pins counted as wire. A tap gate's smaller pins win near a
+            # weak driver, and a cluster gate takes a load that a tap gate cannot.
+            def added(spare):
+                pins = sum(cells[spare.cell].capacitance.get(pin, 0.0)
+                           for pin, source in zip(input_pins, inputs) if source[0] == "routed")
+                return distance(spare.place, point) + pins / (DETOUR * WIRE_CAP)
 
-    # Mapping and placement run again with a function made dearer where its spares ran short, so
-    # that the decomposition turns to the others.
-    costs = dict(COSTS)
-    for attempt in range(REMAPS + 1):
-        try:
-            patch, sinks, port_gates, chosen, mapping = realize(costs)
-            break
-        except Shortage as shortage:
-            if attempt == REMAPS or not spares:
-                raise
-            note(f"  {shortage}; mapped again")
-            costs[shortage.function] += 3.0
+            fitting = [spare for spare in reach
+                       if output_load(index, spare.place) <= HEADROOM * drive_limit(cells[spare.cell], output_pin)]
+            spare = min(fitting or reach, key=added)
+            free[function].remove(spare)
+            chosen[index] = spare
+            mapping.append((name, function, spare, distance(spare.place, point)))
 
-    # REWIRING
-    sink_places = {key: where(*key) for key in sinks}
-    taken = set(routed.drivers) | set(routed.loads)
-    numbers = (f"eco_{n}" for n in itertools.count(1) if f"eco_{n}" not in taken)
-    outputs = {signal[1]: port for port, signal in port_gates.items()}
-    for index in sorted(chosen):
-        outputs.setdefault(index, next(numbers))
+        return patch, sinks, port_gates, chosen, mapping, free
 
-    def source_net(source, point, cluster=None, resets=False):
-        if source[0] == "routed":
-            return member(source[1], point, resets)
-        if source[0] == "const":
-            if not ties:
-                raise Stop("a pin must be tied, and the layout has no spare tie cell")
-            cluster = cluster or min(ties, key=lambda c: distance(ties[c]["place"], point))
-            return ties[cluster][source[1]]
-        return outputs[source[1]]
+    # A driver too weak for its new pins, with no buffer spare in reach, is left out of the nets
+    # that the walk may take, so that the patch builds its value again from the driver's inputs.
+    def attempt():
+        extra.clear()
+        # Mapping and placement run again with a function made dearer where its spares ran short, so
+        # that the decomposition turns to the others.
+        costs = dict(COSTS)
+        for attempt in range(REMAPS + 1):
+            try:
+                patch, sinks, port_gates, chosen, mapping, free = realize(costs)
+                break
+            except Shortage as shortage:
+                if attempt == REMAPS or not spares or shortage.function not in costs:
+                    raise
+                note(f"  {shortage}; mapped again")
+                costs[shortage.function] += 3.0
 
-    # Spare flops have their clock tied, so a used one joins the nearest leaf net of the ungated
-    # core_clk tree: a net that clocks registers and reaches the port through clock buffers alone.
-    def ungated_leaves():
-        leaves = {}
-        for name, (cell_name, pins) in routed.instances.items():
-            if cells[cell_name].kind != "register" or SPARE_NAME.match(name) or "CLK" not in pins:
+        # REWIRING
+        sink_places = {key: where(*key) for key in sinks}
+        taken = set(routed.drivers) | set(routed.loads)
+        fresh = (f"eco_{n}" for n in itertools.count(1) if f"eco_{n}" not in taken)
+        outputs = {signal[1]: port for port, signal in port_gates.items()}
+        for index in sorted(chosen):
+            outputs.setdefault(index, next(fresh))
+
+        def source_net(source, point, group=None, resets=False, key=None):
+            if source[0] == "routed":
+                net = member(source[1], point, resets, key)
+                if key is not None:
+                    extra[net].append(key)
+                return net
+            if source[0] == "const":
+                if not ties:
+                    raise Stop("a pin must be tied, and the layout has no spare tie cell")
+                group = group if group in ties else min(ties, key=lambda other: distance(ties[other]["place"], point))
+                return ties[group][source[1]]
+            return outputs[source[1]]
+
+        # Spare flops have their clock tied, so a used one joins the nearest leaf net of its tree: a
+        # net that clocks registers and reaches the root (core_clk or a clock gate's output) through
+        # clock buffers alone.
+        def clock_leaves(root):
+            leaves = {}
+            for name, (cell_name, pins) in routed.instances.items():
+                if cells[cell_name].kind != "register" or SPARE_NAME.match(name) or "CLK" not in pins:
+                    continue
+                if clock_source(routed, pins["CLK"])[0] == root and pins["CLK"] != CORE_CLOCK:
+                    leaves[pins["CLK"]] = where(*routed.drivers[pins["CLK"]])
+            if not leaves:
+                raise Stop(f"no leaf net of the {root} clock tree in the routed netlist")
+            return leaves
+
+        edits, cuts = [], []
+        trees = {}
+        for index, spare in sorted(chosen.items()):
+            function, inputs, origin = patch.gates[index]
+            input_pins, output_pin = SPARE_PINS[function]
+            pins = routed.instances[spare.name][1]
+            for pin, source in zip(input_pins, inputs):
+                net = source_net(source, spare.place, spare.group, pin in ("RESET_B", "SET_B"), (spare.name, pin))
+                if pins.get(pin) != net:
+                    edits.append((spare.name, pin, net))
+            if function in FLOPS:
+                root = clock_roots[origin]
+                if root not in trees:
+                    trees[root] = clock_leaves(root)
+                leaves = trees[root]
+                leaf = min(leaves, key=lambda net: distance(leaves[net], spare.place))
+                edits.append((spare.name, "CLK", leaf))
+                note(f"clock: {spare.name} joins leaf net {leaf} of the {root} tree, "
+                     f"{distance(leaves[leaf], spare.place):.0f} um from its driver")
+            edits.append((spare.name, output_pin, outputs[index]))
+        for key, signal in sinks.items():
+            if key[0] != "port":
+                edits.append((key[0], key[1], source_net(signal, sink_places[key], key=key)))
+            elif any(owner != "port" for owner, _ in routed.loads[key[1]]):
+                raise Stop(f"port {key[1]} is read inside the block, so its driver cannot be swapped")
+            else:
+                cuts.append(routed.drivers[key[1]])
+
+        # TAP BUFFERS
+        # A driver that cannot carry its net's new pins and wire within the transition limit keeps a
+        # free buffer spare beside it, which takes the new pins. Tap buffers come first, then a
+        # cluster's buf_8 for a long wire. No cell is added, moved or resized, so the stage stops
+        # where no free buffer in reach can do it.
+        drivers = {outputs[index]: (spare.name, SPARE_PINS[patch.gates[index][0]][1]) for index, spare in chosen.items()}
+        ends = collections.defaultdict(list)
+        for name, pin, net in edits:
+            if (name, pin) not in drivers.values():
+                ends[net].append((name, pin))
+        for port in port_gates:
+            ends[port].append(("port", port))
+        clock_pins = {(name, "CLK") for name, pin, _ in edits if pin == "CLK"}
+
+        def state(net):
+            driver = drivers.get(net, routed.drivers.get(net))
+            kept = routed.loads.get(net, []) if net not in drivers else []
+            return driver, kept, load_after(net, driver, kept + ends[net])
+
+        buffer_nets, buffered = [], []
+        for net in sorted(ends, key=lambda net: (net not in routed.drivers or net in drivers, net)):
+            driver, kept, load = state(net)
+            if driver[0] is None or routed_cell(driver[0]) == "sky130_fd_sc_hd__conb_1" or \
+                    any(key in clock_pins for key in ends[net]) or load <= limit_of(driver):
                 continue
-            net = pins["CLK"]
-            for _ in range(32):
-                owner, _pin = routed.drivers.get(net, (None, None))
-                if owner is None:
-                    break
-                driver_cell, driver_pins = routed.instances[owner]
-                if not re.match(r"sky130_fd_sc_hd__(clk)?buf", driver_cell):
-                    break
-                net = driver_pins["A"]
-            if net == CORE_CLOCK:
-                leaf = pins["CLK"]
-                if leaf != CORE_CLOCK:
-                    leaves[leaf] = where(*routed.drivers[leaf])
-        if not leaves:
-            raise Stop("no leaf net of the ungated core_clk tree in the routed netlist")
-        return leaves
+            moved = [key for key in ends[net] if key[0] != "port"]
+            point = where(*driver)
+            present = load_after(net, driver, kept)
 
-    edits, cuts = [], []
-    clock_leaves = None
-    for index, (name, region, point) in sorted(chosen.items()):
-        function, inputs, _ = patch.gates[index]
-        _, input_pins, output_pin = SPARE_CELLS[function]
-        pins = routed.instances[name][1]
-        for pin, source in zip(input_pins, inputs):
-            net = source_net(source, point, cluster_of(name), pin == "RESET_B")
-            if pins.get(pin) != net:
-                edits.append((name, pin, net))
-        if function == "flop":
-            clock_leaves = clock_leaves or ungated_leaves()
-            leaf = min(clock_leaves, key=lambda net: distance(clock_leaves[net], point))
-            edits.append((name, "CLK", leaf))
-            note(f"clock: {name} joins leaf net {leaf}, {distance(clock_leaves[leaf], point):.0f} um from its driver")
-        edits.append((name, output_pin, outputs[index]))
-    for key, signal in sinks.items():
-        if key[0] != "port":
-            edits.append((key[0], key[1], source_net(signal, sink_places[key])))
-        elif any(owner != "port" for owner, _ in routed.loads[key[1]]):
-            raise Stop(f"port {key[1]} is read inside the block, so its driver cannot be swapped")
-        else:
-            cuts.append(routed.drivers[key[1]])
-    patched = Netlist()
-    patched.ports = routed.ports
-    patched.instances = {name: (cell, dict(pins)) for name, (cell, pins) in routed.instances.items()}
-    touched = set(outputs.values())
-    for name, pin in cuts:
-        touched.add(patched.instances[name][1].pop(pin))
-    for name, pin, net in edits:
-        touched.add(patched.instances[name][1].get(pin))
-        touched.add(net)
-        patched.instances[name][1][pin] = net
-    touched.discard(None)
+            def carried(spare, keys):
+                return sum(pin_load(*key) for key in keys) \
+                    + DETOUR * WIRE_CAP * tree_length([spare.place] + [where(*key) for key in keys])
+
+            # Pins that one buffer cannot carry are split in two along their wider spread, twice at most
+            def serve(keys, origin, taken, depth=2):
+                middle = centroid([where(*key) for key in keys])
+                for spare in sorted((other for other in free.get("buffer", []) if other not in taken),
+                                    key=lambda other: (other.kind != "cluster", distance(other.place, middle))):
+                    if distance(spare.place, origin) <= args.bound and carried(spare, keys) <= limit_of((spare.name, "X")):
+                        return [(spare, keys)]
+                if depth == 0 or len(keys) < 2:
+                    return None
+                axis = 0 if max(where(*key)[0] for key in keys) - min(where(*key)[0] for key in keys) >= \
+                    max(where(*key)[1] for key in keys) - min(where(*key)[1] for key in keys) else 1
+                ordered = sorted(keys, key=lambda key: where(*key)[axis])
+                first = serve(ordered[:len(ordered) // 2], origin, taken, depth - 1)
+                second = first and serve(ordered[len(ordered) // 2:], origin, taken | {spare for spare, _ in first}, depth - 1)
+                return first + second if second else None
+
+            # One buffer beside the driver, or where the new pins want more than a tap buffer gives,
+            # a tap buffer beside the driver that feeds cluster buf_8s nearer the pins.
+            found = None
+            for spare in sorted(free.get("buffer", []), key=lambda spare: (spare.kind != "tap", distance(spare.place, point))):
+                if distance(spare.place, point) > (args.tap_reach if spare.kind == "tap" else args.bound):
+                    continue
+                before = load_after(net, driver, kept + [key for key in ends[net] if key not in moved] + [(spare.name, "A")])
+                if before > limit_of(driver) and present <= limit_of(driver):
+                    continue
+                if carried(spare, moved) <= limit_of((spare.name, "X")):
+                    found = (None, [(spare, moved)], before)
+                    break
+                if spare.kind == "tap":
+                    groups = serve(moved, spare.place, {spare})
+                    if groups and carried(spare, [(other.name, "A") for other, _ in groups]) <= limit_of((spare.name, "X")):
+                        found = (spare, groups, before)
+                        break
+            if found is None:
+                near = min(free.get("buffer", []), key=lambda spare: distance(spare.place, point), default=None)
+                message = (f"net {net}: its driver {routed_cell(driver[0])} {driver[0]} would carry {load * 1e3:.1f} fF "
+                           f"against {limit_of(driver) * 1e3:.1f} fF, and no free buffer spare in reach can take the "
+                           f"new pins; the nearest free buffer spare is "
+                           + (f"{near.name}, {distance(near.place, point):.0f} um away" if near else "none"))
+                if net in drivers or SPARE_NAME.match(driver[0]):
+                    raise Stop(message)
+                raise Weak(message, net)
+            head, groups, before = found
+            moved_pins = set(moved)
+            feed = net
+            described = []
+            if head is not None:
+                free["buffer"].remove(head)
+                feed = next(fresh)
+                edits += [(head.name, "A", net), (head.name, "X", feed)]
+                ends[net] = [key for key in ends[net] if key not in moved_pins] + [(head.name, "A")]
+                ends[feed] = [(spare.name, "A") for spare, _ in groups]
+                drivers[feed] = (head.name, "X")
+                buffer_nets.append(feed)
+                mapping.append((f"buffer:{net}", "buffer", head, distance(head.place, point)))
+                described.append(f"{head.name} ({head.cell.replace('sky130_fd_sc_hd__', '')}, "
+                                 f"{carried(head, ends[feed]) * 1e3:.1f} of {limit_of((head.name, 'X')) * 1e3:.1f} fF)")
+            else:
+                ends[net] = [key for key in ends[net] if key not in moved_pins] + [(groups[0][0].name, "A")]
+            target_of = {}
+            for spare, keys in groups:
+                free["buffer"].remove(spare)
+                tap_net = next(fresh)
+                edits += [(spare.name, "A", feed), (spare.name, "X", tap_net)]
+                ends[tap_net] = keys
+                drivers[tap_net] = (spare.name, "X")
+                buffer_nets.append(tap_net)
+                target_of.update({key: tap_net for key in keys})
+                mapping.append((f"buffer:{net}", "buffer", spare, distance(spare.place, head.place if head else point)))
+                described.append(f"{spare.name} ({spare.cell.replace('sky130_fd_sc_hd__', '')}, {len(keys)} "
+                                 f"pin{'s' if len(keys) != 1 else ''}, {carried(spare, keys) * 1e3:.1f} of "
+                                 f"{limit_of((spare.name, 'X')) * 1e3:.1f} fF)")
+            edits = [(name, pin, target_of[(name, pin)] if (name, pin) in target_of and target == net else target)
+                     for name, pin, target in edits]
+            buffered.append(net)
+            first = head or groups[0][0]
+            note(f"buffer: {len(moved)} pin{'s' if len(moved) != 1 else ''} of {net} from "
+                 f"{routed_cell(driver[0]).replace('sky130_fd_sc_hd__', '')} {driver[0]}, {load * 1e3:.1f} fF against "
+                 f"{limit_of(driver) * 1e3:.1f} fF, move to " + ", then ".join(described)
+                 + f"; the driver keeps {before * 1e3:.1f} fF, its buffer {distance(first.place, point):.0f} um away")
+
+        # Every net that gains pins, with its estimated load against its driver's share of the limit
+        margins = []
+        for net in ends:
+            driver, kept, load = state(net)
+            if driver[0] is not None and not any(key in clock_pins for key in ends[net]) \
+                    and routed_cell(driver[0]) != "sky130_fd_sc_hd__conb_1":
+                margins.append((load / limit_of(driver), net, driver, load))
+        over = [margin for margin in margins if margin[0] > 1.0]
+        if margins:
+            ratio, net, driver, load = max(margins)
+            note(f"loads: {len(margins)} nets gain pins, {len(buffered)} buffered, {len(over)} over "
+                 f"{HEADROOM:.0%} of the driver's limit; the highest is {net} at {load * 1e3:.1f} fF, "
+                 f"{ratio * HEADROOM:.0%} of its {routed_cell(driver[0]).replace('sky130_fd_sc_hd__', '')} limit")
+        for ratio, net, driver, load in sorted(over, reverse=True)[:8]:
+            note(f"  over: {net} from {routed_cell(driver[0])} {driver[0]}, {load * 1e3:.1f} fF "
+                 f"against {limit_of(driver) * 1e3:.1f} fF")
+
+        patched = Netlist()
+        patched.ports = routed.ports
+        patched.instances = {name: (cell, dict(pins)) for name, (cell, pins) in routed.instances.items()}
+        touched = set(outputs.values()) | set(buffer_nets)
+        for name, pin in cuts:
+            touched.add(patched.instances[name][1].pop(pin))
+        for name, pin, net in edits:
+            touched.add(patched.instances[name][1].get(pin))
+            touched.add(net)
+            patched.instances[name][1][pin] = net
+        touched.discard(None)
+        return patch, chosen, mapping, edits, cuts, outputs, port_gates, buffer_nets, touched, patched
+
+    for retry in range(REBUILDS + 1):
+        try:
+            patch, chosen, mapping, edits, cuts, outputs, port_gates, buffer_nets, touched, patched = attempt()
+            break
+        except Weak as weak:
+            if retry == REBUILDS:
+                raise
+            walker.excluded.add(weak.net)
+            try:
+                walk_all()
+            except Stop:
+                raise weak
+            note(f"  {weak}; the patch builds it again from the driver's inputs, "
+                 f"{len(walker.cone)} gates in the new netlist")
 
     # SELF-CHECK
     # The edited routed netlist is simulated again beside the new one, on patterns of another
     # seed, and every endpoint of the new netlist must agree.
-    flops = {chosen[i][0]: register_id(patch.gates[i][2]) for i in chosen if patch.gates[i][0] == "flop"}
+    flops = dict(aliases)
+    flops.update({chosen[i].name: register_id(patch.gates[i][2]) for i in chosen if patch.gates[i][0] in FLOPS})
     check_words = words_for(args.seed + 1, args.patterns)
     patched_values = simulate(patched, cells, check_words, mask, flops)
     check_values = simulate(new, cells, check_words, mask)
-    patched_ends = endpoints(patched, cells)
-    spare_of = {register: spare for spare, register in flops.items()}
+    patched_ends = endpoints(patched, cells, flops)
     failures = [f"{key[0]} {key[1]}" for key, net in sorted(new_ends.items())
-                if (spare_of.get(key[0], key[0]), key[1]) not in patched_ends
-                or check_values[net] != patched_values[patched_ends[(spare_of.get(key[0], key[0]), key[1])]]]
+                if key not in patched_ends or check_values[net] != patched_values[patched_ends[key]]]
     if failures:
         raise Stop(f"self-check: {len(failures)} endpoints of the edited netlist differ from the new netlist: "
                    + ", ".join(failures[:8]))
@@ -1151,12 +1576,12 @@ def run(args):
          f"on {args.patterns} other patterns")
 
     # OUTPUTS
+    created = [outputs[index] for index in sorted(chosen) if outputs[index] not in port_gates] + buffer_nets
     with open(os.path.join(args.out, "patch.tcl"), "w") as tcl:
         tcl.write(PATCH_PROCS)
         tcl.write("\n# NETS\n")
-        for index in sorted(chosen):
-            if outputs[index] not in port_gates:
-                tcl.write(f"odb::dbNet_create $block {outputs[index]}\n")
+        for net in created:
+            tcl.write(f"odb::dbNet_create $block {net}\n")
         tcl.write("\n# PORT DRIVERS\n")
         for name, pin in cuts:
             tcl.write(f"eco_cut $block {{{name}}} {pin}\n")
@@ -1166,15 +1591,19 @@ def run(args):
     with open(os.path.join(args.out, "touched_nets.txt"), "w") as out:
         out.writelines(f"{net}\n" for net in sorted(touched))
     with open(os.path.join(args.out, "mapping.tsv"), "w") as out:
-        out.write("gate\tfunction\tspare\tdistance_um\tregion\n")
-        out.writelines(f"{name}\t{function}\t{spare}\t{span:.1f}\t{region}\n"
-                       for name, function, spare, span, region in mapping)
-    regions = collections.Counter(row[4] for row in mapping)
+        out.write("gate\tfunction\tspare\tdistance_um\tregion\tcell\tgroup\n")
+        out.writelines(f"{name}\t{function}\t{spare.name}\t{span:.1f}\t{spare.region}\t{spare.cell}\t{spare.kind}\n"
+                       for name, function, spare, span in mapping)
+    regions = collections.Counter(row[2].region for row in mapping)
+    groups = collections.Counter((row[2].kind, row[2].cell.replace("sky130_fd_sc_hd__", "")) for row in mapping)
     note("spares used by region: " + (", ".join(f"{r} {c}" for r, c in sorted(regions.items())) or "none"))
+    for kind in ("cluster", "tap"):
+        used = {cell: count for (other, cell), count in sorted(groups.items()) if other == kind}
+        note(f"spares used in {kind} groups: {sum(used.values())}"
+             + "".join(f", {cell} {count}" for cell, count in used.items()))
     note(f"largest distance: {max((row[3] for row in mapping), default=0.0):.1f} um, bound {args.bound:g} um")
-    note(f"edits: {len(edits)} pins moved, {len(cuts)} port drivers cut, "
-         f"{sum(1 for i in chosen if outputs[i] not in port_gates)} nets created, {len(touched)} nets touched, "
-         f"{time.time() - started:.1f} s")
+    note(f"edits: {len(edits)} pins moved, {len(cuts)} port drivers cut, {len(created)} nets created, "
+         f"{len(touched)} nets touched, {time.time() - started:.1f} s")
     with open(os.path.join(args.out, "summary.txt"), "w") as out:
         out.writelines(f"{line}\n" for line in log)
 
