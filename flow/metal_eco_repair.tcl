@@ -49,17 +49,26 @@ proc location {term} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # A spare is free while its output drives nothing, and a diode while it is open or on its
-# cluster's low tie net.
+# group's low tie net.
 proc free_spare {inst function} {
-    if {![regexp {^spare_([a-z0-9]+)_([0-9]+)_} [$inst getName] -> region cluster]} {
+    if {![regexp {^spare_([a-z0-9]+)_((?:tap)?[0-9]+)_} [$inst getName] -> region group]} {
         return 0
     }
     if {$function eq "diode"} {
         set net [[$inst findITerm DIODE] getNet]
-        return [expr {$net eq "NULL" || [$net getName] eq "spare_${region}_${cluster}_low"}]
+        return [expr {$net eq "NULL" || [$net getName] eq "spare_${region}_${group}_low"}]
     }
-    set net [[$inst findITerm X] getNet]
+    set net [[output_term $inst] getNet]
     if {$net eq "NULL"} {
         return 1
     }
@@ -71,12 +80,12 @@ proc free_spare {inst function} {
     return [expr {[llength [$net getBTerms]] == 0}]
 }
 
-# The nearest free spare of a function to a pin, by Manhattan distance and within a reach in um,
-# taken from the pool. Returns the spare and its distance in um, or nothing.
-proc take_spare {function term {reach ""}} {
+# The nearest free spare of a function to a pin, by Manhattan distance and within a reach in um.
+# Returns the spare and its distance in um, or nothing.
+proc nearest_spare {function term {reach ""}} {
     lassign [location $term] x y
     set best ""
-    set best_distance [dbu [expr {$reach eq "" ? $::spare_reach : $reach}]]
+    set best_distance [expr {$reach eq "" ? "Inf" : [dbu $reach]}]
     foreach inst [dict get $::spares $function] {
         lassign [location [lindex [$inst getITerms] 0]] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -88,8 +97,20 @@ proc take_spare {function term {reach ""}} {
     if {$best eq ""} {
         return {}
     }
-    dict set ::spares $function [lsearch -all -inline -not -exact [dict get $::spares $function] $best]
     return [list $best [format %.1f [um $best_distance]]]
+}
+
+# The same, taken from the pool.
+proc take_spare {function term {reach ""}} {
+    set spare [nearest_spare $function $term [expr {$reach eq "" ? $::spare_reach : $reach}]]
+    if {[llength $spare]} {
+        dict set ::spares $function [lsearch -all -inline -not -exact [dict get $::spares $function] [lindex $spare 0]]
+    }
+    return $spare
+}
+
+proc give_back {function inst} {
+    dict lappend ::spares $function $inst
 }
 
 # The net that a pin leaves keeps wire up to the pin, so it is rerouted too.
@@ -109,8 +130,26 @@ proc spare_output {spare} {
         error "net $name exists already"
     }
     set net [odb::dbNet_create $::block $name]
-    move_pin [$spare findITerm X] $net
+    move_pin [output_term $spare] $net
     return $net
+}
+
+# Half the perimeter of the box round points, in um
+proc span {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc distance {a b} {
+    lassign [location $a] a_x a_y
+    lassign [location $b] b_x b_y
+    um [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+
+proc describe {iterm} {
+    set inst [$iterm getInst]
+    return "[$inst getName] ([string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]])"
 }
 
 # READ
@@ -177,10 +216,12 @@ for {set earlier 1} {$earlier <= $round} {incr earlier} {
 }
 set endpoints {}
 set touched_pins {}
+set slews {}
 foreach name [lsort -unique $touched] {
     set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
     foreach pin $pins {
         dict set touched_pins [get_full_name $pin] $name
+        dict set slews [get_full_name $pin] [get_property $pin slew_max]
     }
     if {[llength $pins] > 0} {
         foreach endpoint [fanout_endpoints $pins] {
@@ -207,10 +248,30 @@ foreach name [lsort [dict keys $endpoints]] {
 }
 close $table
 
+# Pins over a limit, and the touched nets whose worst transition is within slew_band of the limit,
+# which a free spare buffer at hand repairs too: sign-off extracts on its own and read up to 0.6%
+# more than the stage on the same pin. A wider band cost rounds, since a net near the limit that
+# a buf_2 took over came out over it.
 set limit_misses {}
 foreach line [split [file_text $eco_dir/reports/final_limits.txt] \n] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && [dict exists $touched_pins $pin]} {
         dict set limit_misses [dict get $touched_pins $pin] $pin
+    }
+}
+set slew_limit [sta::max_slew_check_limit]
+set slew_band 0.02
+set slew_tight [expr {$slew_limit * (1 - $slew_band)}]
+set tight_nets {}
+set worst_slew 0.0
+set worst_slew_pin ""
+dict for {pin_name name} $touched_pins {
+    set slew [dict get $slews $pin_name]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $pin_name
+    }
+    if {$slew > $slew_tight && ![dict exists $limit_misses $name]} {
+        dict set tight_nets $name $pin_name
     }
 }
 record_time reports $start
@@ -218,15 +279,23 @@ record [format "%d rule violations, %d routing faults, %d nets over an antenna r
     $drc_violations $routing_faults [dict size $antenna_pins]]
 record [format "%d touched endpoints, worst setup %.3f ns, worst hold %.3f ns, %d hold misses, %d nets over a limit" \
     [dict size $endpoints] $worst_setup $worst_hold [llength $hold_misses] [dict size $limit_misses]]
+record [format "worst transition on the touched nets %.3f ns at %s (limit %.2f ns), %d nets over %.3f ns" \
+    $worst_slew $worst_slew_pin $slew_limit [expr {[dict size $tight_nets] + [dict size $limit_misses]}] $slew_tight]
 
 # REPAIR WITH SPARES
 # A repair only connects free spares: a diode at a gate over an antenna rule, a delay cell in
-# front of an endpoint that misses hold, and a buf_8 that takes over the loads of a net over a
-# slew or load limit. The nets it changes are routed in the next round, up to eco_rounds rounds.
-set spares {diode {} delay {} buffer {}}
+# front of an endpoint that misses hold, and a tap group's buf_2 or a cluster's buf_8 that takes
+# the far loads of a net over a slew or load limit. The nets it changes are routed in the next
+# round, up to eco_rounds rounds.
+set spares {diode {} delay {} buffer {} tap_buffer {}}
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_[a-z0-9]+_[0-9]+_(diode|delay|buffer)_[0-9]+$} [$inst getName] -> function] &&
-            [free_spare $inst $function]} {
+    if {[regexp {^spare_[a-z0-9]+_[0-9]+_(diode|delay|buffer)_[0-9]+$} [$inst getName] -> function]} {
+    } elseif {[regexp {^spare_[a-z0-9]+_tap[0-9]+_buffer_[0-9]+$} [$inst getName]]} {
+        set function tap_buffer
+    } else {
+        continue
+    }
+    if {[free_spare $inst $function]} {
         dict lappend spares $function $inst
     }
 }
@@ -279,80 +348,252 @@ foreach pin $hold_misses {
 
 # A spare that the change hangs on a net first takes the same signal from a buffer that the net
 # already drives, where that buffer lies no more than retap_slack farther from it than the net's
-# driver: the driver, often a small cell or a flop, then loses the long wire to the buffer. Otherwise a spare buffer takes the loads. It must stand
-# within half the way from the driver to its farthest load, or the driver would still see most of
-# the wire. A net that a spare buffer drives gets no second one.
+# driver: the driver, often a small cell or a flop, then loses the long wire to the buffer. An x1
+# buffer is passed over, since it gave the spare a worse edge than the driver did.
 set retap_slack 20.0
-dict for {name pin} $limit_misses {
-    set net [$block findNet $name]
+
+set tap_buffer_drive 0.0644                  ;# pF at which a buf_2 reaches 0.5 ns at ss with a 0.3 ns input
+set kit_wire 0.176e-3                         ;# pF per um of routed wire, half on met2 and half on met3
+set corner [sta::find_corner slow]
+set headroom [expr {1 - $eco_limit_margin / 100.0}]
+
+proc retap {name driver loads} {
+    set taps {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf)_([2-9]|1[0-9])$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend taps [list $inst $output]
+            }
+        }
+    }
+    set retapped 0
+    foreach iterm $loads {
+        if {![string match spare_* [[$iterm getInst] getName]]} continue
+        set best ""
+        set best_distance [expr {[distance $iterm $driver] + $::retap_slack}]
+        foreach tap $taps {
+            lassign $tap inst output
+            set tap_distance [distance $iterm [$inst findITerm X]]
+            if {$tap_distance < $best_distance} {
+                set best $tap
+                set best_distance $tap_distance
+            }
+        }
+        if {$best ne ""} {
+            lassign $best inst output
+            move_pin $iterm $output
+            record "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes $name from [$inst getName],\
+                [format %.1f $best_distance] um away"
+            set retapped 1
+        }
+    }
+    return $retapped
+}
+
+# The load that a set of pins puts on a driver at a point: their pins, and the wire over their span
+# at the net's own extracted capacitance a um or, where more, at the kit's figure over the longer
+# of 1.4 spans and 0.8 of the summed distances. A new net among held wires took up to twice the
+# old net's capacitance a um of span.
+proc estimate_load {point iterms wire_per_um pin_load} {
+    set points [list [location $point]]
+    set star 0.0
+    foreach iterm $iterms {
+        lappend points [location $iterm]
+        set star [expr {$star + [distance $point $iterm]}]
+    }
+    set span [span $points]
+    expr {max($wire_per_um * $span, $::kit_wire * max(1.4 * $span, 0.8 * $star)) + $pin_load * [llength $iterms]}
+}
+
+proc net_pins {name} {
     set driver ""
     set loads {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$::block findNet $name] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } elseif {[$iterm isInputSignal]} {
             lappend loads $iterm
         }
     }
-    set retapped 0
-    if {$repairing && $driver ne ""} {
-        set taps {}
-        foreach iterm $loads {
-            set inst [$iterm getInst]
-            if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend taps [list $inst $output]
-                }
-            }
-        }
-        lassign [location $driver] driver_x driver_y
-        foreach iterm $loads {
-            if {![string match spare_* [[$iterm getInst] getName]]} continue
-            lassign [location $iterm] x y
-            set best ""
-            set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y) + [dbu $retap_slack]}]
-            foreach tap $taps {
-                lassign $tap inst output
-                lassign [location [$inst findITerm X]] tap_x tap_y
-                set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-                if {$distance < $best_distance} {
-                    set best $tap
-                    set best_distance $distance
-                }
-            }
-            if {$best ne ""} {
-                lassign $best inst output
-                move_pin $iterm $output
-                record "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes $name from [$inst getName], [format %.1f [um $best_distance]] um away"
-                set retapped 1
-            }
-        }
+    list $driver $loads
+}
+
+proc farther_from {point a b} {
+    expr {[distance $point $a] < [distance $point $b] ? 1 : -1}
+}
+
+proc is_spare_buffer {inst} {
+    regexp {^spare_.*_buffer_[0-9]+$} [$inst getName]
+}
+
+# The loads that a buffer at a distance from the driver takes: the spare pins that the change hung
+# on the net and every load beyond the buffer.
+proc far_loads {driver loads buffer_distance} {
+    lmap iterm $loads {
+        expr {[string match spare_* [[$iterm getInst] getName]] || [distance $driver $iterm] > $buffer_distance ? $iterm : [continue]}
     }
-    if {$retapped} continue
-    set spare ""
-    if {$repairing && $driver ne "" && [llength $loads] > 0 &&
-            ![regexp {^spare_.*_buffer_[0-9]+$} [[$driver getInst] getName]]} {
-        lassign [location $driver] x y
-        set farthest 0
-        foreach iterm $loads {
-            lassign [location $iterm] load_x load_y
-            set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
-        }
-        set spare [take_spare buffer $driver [expr {min($spare_reach, [um $farthest] / 2)}]]
+}
+
+# A net over a limit, or near it, gets a spare buffer beside its driver that takes its far loads.
+# The nearest free tap-group buf_2 within tap_reach is taken where the estimate of its load leaves
+# it headroom, and otherwise a cluster's buf_8 within half the way to the farthest load, or the
+# buf_2 after all where no buf_8 is that near or the wire to it would overload the driver. The
+# estimates take the wire at the net's own extracted capacitance a um of span, and the driver's
+# strength from its transition now. A net whose driver is a spare buffer gets no other, except
+# that a buf_2 still over hands on to a buf_8 or shares its loads with a second buf_2. A driver
+# that feeds a repair buffer gets a second one only while it is over the limit. Returns 1 on a
+# repair.
+proc buffer_loads {name} {
+    lassign [net_pins $name] driver loads
+    if {$driver eq "" || ![llength $loads] || !$::repairing} {
+        return 0
     }
-    if {$spare eq ""} {
-        record "unmet: limit at $pin on $name"
-        incr unmet
-        continue
+    if {[retap $name $driver $loads]} {
+        return 1
     }
-    lassign $spare buffer distance
-    set output [spare_output $buffer]
+    set driver_inst [$driver getInst]
+    set buffered [is_spare_buffer $driver_inst]
+    if {$buffered && !([dict exists $::limit_misses $name] && [string match *__buf_2 [[$driver_inst getMaster] getName]])} {
+        return 0
+    }
     foreach iterm $loads {
+        set output [output_term [$iterm getInst]]
+        if {[is_spare_buffer [$iterm getInst]] && [$output getNet] ne "NULL" && [string match *_out [[$output getNet] getName]] &&
+                ![dict exists $::limit_misses $name]} {
+            return 0
+        }
+    }
+
+    # Figures of the round
+    set sta_net [get_nets $name]
+    set wire [$sta_net wire_capacitance $::corner max]
+    set pins [$sta_net pin_capacitance $::corner max]
+    set points [list [location $driver]]
+    foreach iterm $loads {
+        lappend points [location $iterm]
+    }
+    set wire_per_um [expr {[span $points] > 5.0 ? $wire / [span $points] : $::kit_wire}]
+    set pin_load [expr {$pins / [llength $loads]}]
+    set driver_slew [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] slew_max]
+    set driver_drive [expr {($wire + $pins) * $::slew_limit / max($driver_slew, 0.01)}]
+    set farthest 0.0
+    foreach iterm $loads {
+        set farthest [expr {max($farthest, [distance $driver $iterm])}]
+    }
+
+    set choice {}
+    set fallback {}
+    set source [$::block findNet $name]
+    if {!$buffered} {
+        set spare [take_spare tap_buffer $driver $::tap_reach]
+        if {[llength $spare]} {
+            lassign $spare buffer buffer_distance
+            set far [far_loads $driver $loads $buffer_distance]
+            set near [lmap iterm $loads { expr {$iterm in $far ? [continue] : $iterm} }]
+            set input [$buffer findITerm A]
+            if {[estimate_load $driver [concat $near [list $input]] $wire_per_um $pin_load] > $::headroom * $driver_drive} {
+                set far $loads
+            }
+            set load [estimate_load [output_term $buffer] $far $wire_per_um $pin_load]
+            set choice [list tap_buffer $buffer $buffer_distance $far $load]
+            if {$load > $::headroom * $::tap_buffer_drive} {
+                set fallback $choice
+                set choice {}
+            }
+        }
+    }
+    if {![llength $choice]} {
+        set spare [take_spare buffer $driver [expr {min($::spare_reach, $farthest / 2)}]]
+        if {[llength $spare]} {
+            lassign $spare buffer buffer_distance
+            set far [expr {$buffered ? $loads : [far_loads $driver $loads $buffer_distance]}]
+            if {![llength $far]} {
+                set far $loads
+            }
+            set near [lmap iterm $loads { expr {$iterm in $far ? [continue] : $iterm} }]
+            set input [$buffer findITerm A]
+            set choice [list buffer $buffer $buffer_distance $far [estimate_load [output_term $buffer] $far $wire_per_um $pin_load]]
+            if {[llength $fallback] && [estimate_load $driver [concat $near [list $input]] $wire_per_um $pin_load] > $::headroom * $driver_drive} {
+                give_back buffer $buffer
+                set choice $fallback
+            } elseif {[llength $fallback]} {
+                give_back tap_buffer [lindex $fallback 1]
+            }
+        } elseif {$buffered} {
+            set spare [take_spare tap_buffer $driver $::tap_reach]
+            if {[llength $spare]} {
+                lassign $spare buffer buffer_distance
+                set far [lmap iterm $loads {
+                    expr {[distance [output_term $buffer] $iterm] < [distance $driver $iterm] ? $iterm : [continue]}
+                }]
+                if {![llength $far] || [llength $far] == [llength $loads]} {
+                    set far [lrange [lsort -command [list farther_from $driver] $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+                }
+                set choice [list tap_buffer $buffer $buffer_distance $far [estimate_load [output_term $buffer] $far $wire_per_um $pin_load]]
+                set source [[$driver_inst findITerm A] getNet]
+            }
+        } else {
+            set choice $fallback
+        }
+    }
+    if {![llength $choice]} {
+        return 0
+    }
+
+    lassign $choice function buffer buffer_distance far load
+    set output [spare_output $buffer]
+    foreach iterm $far {
         move_pin $iterm $output
     }
-    move_pin [$buffer findITerm A] $net
-    record "[$buffer getName] drives the [llength $loads] loads of $name, $distance um from its driver"
+    move_pin [$buffer findITerm A] $source
+    dict incr ::buffers_taken $function
+    record [format "%s takes %d of the %d loads of %s from %s, %s um away, about %.1f fF on its output" \
+        [$buffer getName] [llength $far] [llength $loads] $name [describe $driver] $buffer_distance [expr {$load * 1000}]]
+    return 1
+}
+
+# The net, its driver and the nearest free buffer spare of either size, for a stop
+proc stop_message {name} {
+    set pin [dict get $::limit_misses $name]
+    set slew [expr {[dict exists $::slews $pin] ? [dict get $::slews $pin] : 0.0}]
+    lassign [net_pins $name] driver loads
+    if {$driver eq ""} {
+        return [format "%s stays over a limit at %s (%.3f ns), and no cell drives it" $name $pin $slew]
+    }
+    set nearest {}
+    foreach function {tap_buffer buffer} {
+        set spare [nearest_spare $function $driver]
+        if {[llength $spare] && (![llength $nearest] || [lindex $spare 1] < [lindex $nearest 1])} {
+            set nearest $spare
+        }
+    }
+    set spare_text "no free buffer spare is left"
+    if {[llength $nearest]} {
+        set spare_text "the nearest free buffer spare is [describe [lindex [[lindex $nearest 0] getITerms] 0]], [lindex $nearest 1] um away"
+    }
+    format "%s stays over a limit at %s (%.3f ns), driven by %s; %s" $name $pin $slew [describe $driver] $spare_text
+}
+
+set buffers_taken {tap_buffer 0 buffer 0}
+set stops {}
+foreach name [lsort [dict keys $limit_misses]] {
+    if {![buffer_loads $name]} {
+        lappend stops [stop_message $name]
+    }
+}
+foreach name [lsort [dict keys $tight_nets]] {
+    buffer_loads $name
+}
+foreach line $stops {
+    record "stopped: $line"
+}
+if {[llength $stops]} {
+    error "metal eco: [llength $stops] touched nets stay over a limit, first [lindex $stops 0]"
+}
+if {[dict get $buffers_taken tap_buffer] + [dict get $buffers_taken buffer]} {
+    record "[dict get $buffers_taken tap_buffer] tap buffers and [dict get $buffers_taken buffer] cluster buffers taken"
 }
 
 # NEXT ROUND
@@ -372,5 +613,19 @@ if {[dict size $changed] > 0} {
 } elseif {[dict size $antenna_pins] > 0} {
     error "[dict size $antenna_pins] touched nets break an antenna rule, see $eco_dir/reports/final_antenna.txt"
 } else {
-    record "done, $unmet misses left"
+    set held {}
+    set taken {}
+    foreach path [glob -nocomplain $eco_dir/route/released_*_nets.txt] {
+        lappend held {*}[net_names $path]
+    }
+    foreach line [split [file_text $eco_dir/reports/eco_summary.txt] \n] {
+        if {[regexp {^round \d+: (spare_\S+) takes \d+ of the} $line -> spare]} {
+            lappend taken $spare
+        }
+    }
+    set tap_buffers [llength [lsearch -all -regexp $taken {_tap[0-9]+_buffer_}]]
+    record [format "done after %d rounds, every touched net within the slew and load limits, %d hold misses left;\
+        %d tap buffers and %d cluster buffers taken by the repairs; %d held nets routed again%s" $round $unmet \
+        $tap_buffers [expr {[llength $taken] - $tap_buffers}] [llength [lsort -unique $held]] \
+        [expr {[llength $held] ? ": [lsort -unique $held]" : ""}]]
 }

@@ -44,7 +44,8 @@ proc special_shapes {net} {
 # Round 1 routes the stage's edited.def. A later round routes the nets that the repair before it
 # changed, in the DEF that the repair wrote.
 if {$round == 1} {
-    file delete $eco_dir/reports/eco_times.txt $eco_dir/reports/eco_summary.txt {*}[glob -nocomplain $eco_dir/route/*]
+    file delete $eco_dir/reports/eco_times.txt $eco_dir/reports/eco_summary.txt $eco_dir/reports/eco_held_nets.txt \
+        {*}[glob -nocomplain $eco_dir/route/*]
     set input $eco_dir/edited.def
     set touched_list $eco_dir/patch/touched_nets.txt
 } else {
@@ -75,94 +76,231 @@ foreach name [split [read $list] \n] {
 close $list
 record_time read $start
 
-# NETS OVER OPEN SPARE PINS
-# Spare outputs and diodes may be open in the release, whose wires then cross them on met1 and
-# can shut them in. For each such pin on a touched net, the held signal nets with met1 within a
-# met1 pitch of its least covered shape are released and routed with the touched nets. Clock
-# nets are never released, so the tree keeps its wires.
+# PIN ACCESS AMONG HELD WIRES
+# The release keeps met1 off open spare outputs and met2 off spare inputs on their tie nets, so a
+# held net is routed again only where its wire lies over a pin of a touched net or over the via
+# that would land on it. Access is judged on the pin's li1 shapes: an mcon whose met1 pad keeps
+# spacing to every held wire, and from it a via1 whose met2 pad does the same or a met1 stub of one
+# pitch to either side. Clock and supply nets are never released, so the tree keeps its wires.
 set start [clock milliseconds]
-set met1 [[ord::get_db_tech] findLayer met1]
-set margin [$met1 getPitch]
-set pin_shapes {}
-dict for {name _} $touched {
-    if {[regexp {^spare_.*_(low|high)$} $name]} continue
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {![string match spare_* [[$iterm getInst] getName]]} continue
-        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "DIODE"} continue
-        foreach geometry [$iterm getGeometries] {
-            set rect [lindex $geometry 1]
-            lappend pin_shapes [list $iterm [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
-                [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+set tech [ord::get_db_tech]
+set met1 [$tech findLayer met1]
+set met2 [$tech findLayer met2]
+set met1_spacing [$met1 getSpacing]
+set met2_spacing [$met2 getSpacing]
+set met1_pitch [$met1 getPitch]
+set met1_half_width [expr {[$met1 getWidth] / 2}]
+set step [dbu 0.02]
+
+# Half sizes of the first via of the kit between two layers, on one of its layers
+proc via_half {bottom top layer} {
+    foreach via [[ord::get_db_tech] getVias] {
+        if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} continue
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer} {
+                return [list [expr {([$box xMax] - [$box xMin]) / 2}] [expr {([$box yMax] - [$box yMin]) / 2}]]
+            }
         }
     }
+    error "the technology has no via from $bottom to $top"
 }
+lassign [via_half li1 met1 mcon] cut_x cut_y
+lassign [via_half li1 met1 met1] pad1_x pad1_y
+lassign [via_half met1 met2 met2] pad2_x pad2_y
+set reach [expr {$met1_pitch + $pad1_x + 2 * max($met1_spacing, $met2_spacing) + max($pad2_x, $pad2_y)}]
 
-# The pin shapes are binned on a 10 um grid, so that each met1 shape meets only those near it.
+# Pins of the touched nets, binned on a 10 um grid, with their li1 shapes
 set bin [dbu 10]
 set bins {}
-set index 0
-foreach pin_shape $pin_shapes {
-    lassign $pin_shape iterm x_min y_min x_max y_max
-    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
-        for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
-            dict lappend bins $x,$y $index
+set pins {}
+dict for {name _} $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set rects {}
+        foreach geometry [$iterm getGeometries] {
+            if {[[lindex $geometry 0] getName] ne "li1"} continue
+            set rect [lindex $geometry 1]
+            lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        if {![llength $rects]} continue
+        set box [[$iterm getInst] getBBox]
+        set pin_name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        dict set pins $pin_name [dict create iterm $iterm rects $rects]
+        for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+            for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+                dict lappend bins $x,$y $pin_name
+            }
         }
     }
-    incr index
 }
 
+# Held met1 and met2 near those pins, vias by their pads
+set via_pads {}
+proc via_pads {via} {
+    if {![dict exists $::via_pads [$via getName]]} {
+        set pads {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in {met1 met2}} {
+                lappend pads [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set ::via_pads [$via getName] $pads
+    }
+    dict get $::via_pads [$via getName]
+}
+set near_shapes {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
-set covering {}
-if {[llength $pin_shapes] > 0} {
-    foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-        $shapes begin [$net getWire]
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL" || ([$via getBottomLayer] ne $met1 && [$via getTopLayer] ne $met1)} continue
-            } elseif {[$shape getTechLayer] ne $met1} {
-                continue
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
             }
-            set near {}
-            for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
-                for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
+            lassign [$shape getViaXY] via_x via_y
+            set boxes [lmap pad [via_pads $via] {
+                lassign $pad layer x_min y_min x_max y_max
+                list $layer [expr {$via_x + $x_min}] [expr {$via_y + $y_min}] [expr {$via_x + $x_max}] [expr {$via_y + $y_max}]
+            }]
+        } elseif {[[$shape getTechLayer] getName] in {met1 met2}} {
+            set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        } else {
+            continue
+        }
+        foreach box $boxes {
+            lassign $box layer x_min y_min x_max y_max
+            set hits {}
+            for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+                for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
                     if {[dict exists $bins $x,$y]} {
-                        lappend near {*}[dict get $bins $x,$y]
+                        lappend hits {*}[dict get $bins $x,$y]
                     }
                 }
             }
-            foreach index [lsort -unique -integer $near] {
-                lassign [lindex $pin_shapes $index] iterm x_min y_min x_max y_max
-                if {[$shape xMax] > $x_min && [$shape xMin] < $x_max && [$shape yMax] > $y_min && [$shape yMin] < $y_max} {
-                    dict set covering $index [$net getName] [$net getSigType]
-                }
+            foreach pin_name [lsort -unique $hits] {
+                dict lappend near_shapes $pin_name [list [$net getName] {*}$box]
             }
         }
     }
 }
 
-set least {}
-set index 0
-foreach pin_shape $pin_shapes {
-    set iterm [lindex $pin_shape 0]
-    set nets [expr {[dict exists $covering $index] ? [dict get $covering $index] : {}}]
-    incr index
-    if {[llength [lsearch -all -exact -not [dict values $nets] SIGNAL]] > 0} continue
-    if {![dict exists $least $iterm] || [dict size $nets] < [llength [dict get $least $iterm]]} {
-        dict set least $iterm [dict keys $nets]
+# Pins of other nets in and beside the cells on met1, which nothing can move
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hits {}
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {[dict exists $bins $x,$y]} {
+                lappend hits {*}[dict get $bins $x,$y]
+            }
+        }
+    }
+    if {![llength $hits]} continue
+    foreach iterm [$inst getITerms] {
+        set fixed {}
+        foreach geometry [$iterm getGeometries] {
+            if {[[lindex $geometry 0] getName] ne "met1"} continue
+            set rect [lindex $geometry 1]
+            lappend fixed [list fixed met1 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        if {![llength $fixed]} continue
+        foreach pin_name [lsort -unique $hits] {
+            if {[[dict get $pins $pin_name iterm] getNet] ne [$iterm getNet]} {
+                dict lappend near_shapes $pin_name {*}$fixed
+            }
+        }
     }
 }
-set released [lsort -unique [concat {*}[dict values $least]]]
-foreach name $released {
+
+# The held nets with a shape on a layer that overlaps a box
+proc covering {near layer x_min y_min x_max y_max} {
+    set nets {}
+    foreach box $near {
+        lassign $box net box_layer box_x_min box_y_min box_x_max box_y_max
+        if {$box_layer eq $layer && $box_x_max > $x_min && $box_x_min < $x_max && $box_y_max > $y_min && $box_y_min < $y_max} {
+            lappend nets $net
+        }
+    }
+    lsort -unique $nets
+}
+
+# The fewest held nets whose wires leave no access point on a pin, or nothing where it has one
+proc pin_blockers {pin_name} {
+    global cut_x cut_y pad1_x pad1_y pad2_x pad2_y met1_spacing met2_spacing met1_pitch met1_half_width step
+    set near [expr {[dict exists $::near_shapes $pin_name] ? [dict get $::near_shapes $pin_name] : {}}]
+    set fewest ""
+    foreach rect [dict get $::pins $pin_name rects] {
+        lassign $rect x_min y_min x_max y_max
+        for {set x [expr {$x_min + $cut_x}]} {$x <= $x_max - $cut_x} {incr x $step} {
+            for {set y [expr {$y_min + $cut_y}]} {$y <= $y_max - $cut_y} {incr y $step} {
+                set grow_x [expr {$pad1_x + $met1_spacing}]
+                set grow_y [expr {$pad1_y + $met1_spacing}]
+                set pad [covering $near met1 [expr {$x - $grow_x}] [expr {$y - $grow_y}] [expr {$x + $grow_x}] [expr {$y + $grow_y}]]
+                set grow_x [expr {$pad2_x + $met2_spacing}]
+                set grow_y [expr {$pad2_y + $met2_spacing}]
+                set landing [covering $near met2 [expr {$x - $grow_x}] [expr {$y - $grow_y}] [expr {$x + $grow_x}] [expr {$y + $grow_y}]]
+                set stub_y [expr {$met1_half_width + $met1_spacing}]
+                set stub_x [expr {$met1_pitch + $met1_spacing}]
+                set left [covering $near met1 [expr {$x - $stub_x}] [expr {$y - $stub_y}] $x [expr {$y + $stub_y}]]
+                set right [covering $near met1 $x [expr {$y - $stub_y}] [expr {$x + $stub_x}] [expr {$y + $stub_y}]]
+                if {"fixed" in $pad} continue
+                set exits [lmap way [list $landing $left $right] { expr {"fixed" in $way ? [continue] : $way} }]
+                if {![llength $exits]} continue
+                set exit [lindex [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $exits] 0]
+                set blockers [lsort -unique [concat $pad $exit]]
+                if {![llength $blockers]} {
+                    return {}
+                }
+                if {$fewest eq "" || [llength $blockers] < [llength $fewest]} {
+                    set fewest $blockers
+                }
+            }
+        }
+    }
+    return $fewest
+}
+
+# Held nets over a pin or its via landing, whatever else is open
+proc pin_covering {pin_name} {
+    global pad1_x pad1_y pad2_x pad2_y met1_spacing met2_spacing
+    set near [expr {[dict exists $::near_shapes $pin_name] ? [dict get $::near_shapes $pin_name] : {}}]
+    set nets {}
+    foreach rect [dict get $::pins $pin_name rects] {
+        lassign $rect x_min y_min x_max y_max
+        lappend nets {*}[covering $near met1 [expr {$x_min - $met1_spacing}] [expr {$y_min - $met1_spacing}] \
+            [expr {$x_max + $met1_spacing}] [expr {$y_max + $met1_spacing}]]
+        lappend nets {*}[covering $near met2 [expr {$x_min - $met2_spacing}] [expr {$y_min - $met2_spacing}] \
+            [expr {$x_max + $met2_spacing}] [expr {$y_max + $met2_spacing}]]
+    }
+    lsort -unique $nets
+}
+
+proc signal_nets {names} {
+    lmap name $names { expr {$name ne "fixed" && [[$::block findNet $name] getSigType] eq "SIGNAL" ? $name : [continue]} }
+}
+
+set released {}
+dict for {pin_name pin} $pins {
+    set iterm [dict get $pin iterm]
+    if {![string match spare_* [[$iterm getInst] getName]] || [regexp {^spare_.*_(low|high)$} [[$iterm getNet] getName]]} continue
+    set blockers [pin_blockers $pin_name]
+    if {[llength $blockers] && [llength [signal_nets $blockers]] == [llength $blockers]} {
+        foreach name $blockers {
+            dict set released $name "over $pin_name"
+        }
+    }
+}
+dict for {name pin_name} $released {
     odb::dbWire_destroy [[$block findNet $name] getWire]
     dict set touched $name 1
 }
 set list [open $eco_dir/route/routed_${round}_nets.txt w]
 puts $list [join [lsort [dict keys $touched]] \n]
 close $list
-puts "eco route: [llength $released] held nets released at [dict size $least] open spare pins: $released"
+puts "eco route: [dict size $released] held nets released over spare pins: [dict keys $released]"
 record_time release $start
 
 # HELD NETS AS SPECIAL WIRING
@@ -214,54 +352,43 @@ set start [clock milliseconds]
 global_route -verbose -critical_nets_percentage 0 -allow_congestion
 record_time global_route $start
 
-# A pin of a used spare can be shut in by held wires that passed beside it, which the router
-# reports by name in its log only. Then, for each pin of a spare on a touched net that no shape
-# leaves open, the held signal nets with met1 within a pitch of its least covered shape are
-# released and routed too, and the route is run once more.
+# The router names a pin that it finds no access to in its log, not in the error it raises, so
+# its output is kept while it runs. The held signal nets over that pin or its via landing are then
+# released and routed too, and the route is run once more. A log that names no pin stands for
+# every spare pin of the touched nets.
 set start [clock milliseconds]
-if {[catch {detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 \
-        -top_routing_layer met4 -verbose 1} message]} {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met4 -verbose 1} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
     if {![string match *DRT-0073* $message]} {
         error $message
     }
-    set shut_in {}
-    dict for {name _} $touched {
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {![string match spare_* [[$iterm getInst] getName]]} continue
-            set least ""
-            foreach geometry [$iterm getGeometries] {
-                set rect [lindex $geometry 1]
-                set x_min [expr {[$rect xMin] - $margin}]
-                set y_min [expr {[$rect yMin] - $margin}]
-                set x_max [expr {[$rect xMax] + $margin}]
-                set y_max [expr {[$rect yMax] + $margin}]
-                set covering {}
-                dict for {held boxes} $held_wiring {
-                    foreach box $boxes {
-                        if {[llength $box] != 5 || [lindex $box 0] ne "met1"} continue
-                        lassign $box layer bx_min by_min bx_max by_max
-                        if {$bx_max > $x_min && $bx_min < $x_max && $by_max > $y_min && $by_min < $y_max} {
-                            lappend covering $held
-                            break
-                        }
-                    }
-                }
-                if {$least eq "" || [llength $covering] < [llength [lindex $least 0]]} {
-                    set least [list $covering]
-                }
+    set named [lsort -unique [lmap {_ pin_name} [regexp -all -inline {No access point for (\S+)} $router_log] {
+        string map {\\ ""} $pin_name
+    }]]
+    if {![llength $named]} {
+        dict for {pin_name pin} $pins {
+            set iterm [dict get $pin iterm]
+            if {[string match spare_* $pin_name] && ![regexp {^spare_.*_(low|high)$} [[$iterm getNet] getName]]} {
+                lappend named $pin_name
             }
-            set nets [lindex $least 0]
-            if {[llength $nets] && [llength [lmap held $nets { expr {[[$block findNet $held] getSigType] eq "SIGNAL" ? $held : [continue]} }]] == [llength $nets]} {
-                foreach held $nets {
-                    dict set shut_in $held 1
-                }
+        }
+    }
+    set shut_in {}
+    foreach pin_name $named {
+        if {![dict exists $pins $pin_name]} continue
+        foreach name [signal_nets [pin_covering $pin_name]] {
+            if {![dict exists $touched $name]} {
+                dict set shut_in $name $pin_name
             }
         }
     }
     if {![dict size $shut_in]} {
         error $message
     }
-    dict for {name _} $shut_in {
+    dict for {name pin_name} $shut_in {
         set net [$block findNet $name]
         foreach special_wire [$net getSWires] {
             odb::dbSWire_destroy $special_wire
@@ -270,9 +397,9 @@ if {[catch {detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -botto
         $net setDoNotTouch 1
         dict unset held_wiring $name
         dict set touched $name 1
-        lappend released $name
+        dict set released $name "over $pin_name"
     }
-    puts "eco route: a spare pin had no access point, [dict size $shut_in] held nets beside spare pins released: [dict keys $shut_in]"
+    puts "eco route: no access point at [join $named {, }], [dict size $shut_in] held nets over them released: [dict keys $shut_in]"
     set list [open $eco_dir/route/routed_${round}_nets.txt w]
     puts $list [join [lsort [dict keys $touched]] \n]
     close $list
@@ -282,12 +409,66 @@ if {[catch {detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -botto
 }
 record_time detailed_route $start
 
-set report [open $eco_dir/reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-    error "the route leaves $violations rule violations, see $eco_dir/reports/eco_route_drc.rpt"
+# VIOLATIONS AMONG THE TOUCHED NETS
+# A tap group's tie net, routed again when a repair takes one of its spares, can leave the router
+# no room among the held wires in a crowded row, where it ends with a short between two touched
+# nets. The held signal nets with a wire near a violation, on its layer or the next, are then
+# released and the route is run again: first those within spacing of it, then within 1 and 2 um.
+set start [clock milliseconds]
+set reaches [list $met1_spacing [dbu 1.0] [dbu 2.0]]
+while {1} {
+    set violations {}
+    foreach {_ x_min y_min x_max y_max layer} [regexp -all -inline \
+            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            [file_text $eco_dir/reports/eco_route_drc.rpt]] {
+        lappend violations [list $layer [dbu $x_min] [dbu $y_min] [dbu $x_max] [dbu $y_max]]
+    }
+    if {![llength $violations]} break
+    set beside {}
+    while {![dict size $beside] && [llength $reaches]} {
+        set reaches [lassign $reaches grow]
+        dict for {name boxes} $held_wiring {
+            if {[[$block findNet $name] getSigType] ne "SIGNAL"} continue
+            foreach box $boxes {
+                if {[llength $box] != 5} continue
+                lassign $box layer box_x_min box_y_min box_x_max box_y_max
+                foreach violation $violations {
+                    lassign $violation violation_layer x_min y_min x_max y_max
+                    if {abs([[$tech findLayer $layer] getRoutingLevel] - [[$tech findLayer $violation_layer] getRoutingLevel]) <= 1 &&
+                            $box_x_max > $x_min - $grow && $box_x_min < $x_max + $grow &&
+                            $box_y_max > $y_min - $grow && $box_y_min < $y_max + $grow} {
+                        dict set beside $name [format "beside a violation at (%.2f, %.2f)" [um $x_min] [um $y_min]]
+                    }
+                }
+                if {[dict exists $beside $name]} break
+            }
+        }
+    }
+    if {![dict size $beside]} break
+    dict for {name place} $beside {
+        set net [$block findNet $name]
+        foreach special_wire [$net getSWires] {
+            odb::dbSWire_destroy $special_wire
+        }
+        $net clearSpecial
+        $net setDoNotTouch 1
+        dict unset held_wiring $name
+        dict set touched $name 1
+        dict set released $name $place
+    }
+    puts "eco route: [llength $violations] violations left, [dict size $beside] held nets within [format %.2f [um $grow]] um\
+        released: [dict keys $beside]"
+    set list [open $eco_dir/route/routed_${round}_nets.txt w]
+    puts $list [join [lsort [dict keys $touched]] \n]
+    close $list
+    global_route -verbose -critical_nets_percentage 0 -allow_congestion
+    detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1
 }
+if {[llength $violations] > 0} {
+    error "the route leaves [llength $violations] rule violations, see $eco_dir/reports/eco_route_drc.rpt"
+}
+record_time violations $start
 
 # HELD WIRING UNCHANGED
 # The held nets' special wiring is compared with what it was before routing and then removed,
@@ -309,3 +490,16 @@ if {[llength $changed] > 0} {
 }
 write_def $eco_dir/route/routed_$round.def
 record_time write $start
+
+# HELD NETS ROUTED AGAIN
+set list [open $eco_dir/route/released_${round}_nets.txt w]
+set held_list [open $eco_dir/reports/eco_held_nets.txt a]
+dict for {name pin_name} $released {
+    puts $list $name
+    puts $held_list [format "round %d  %-40s %s" $round $name $pin_name]
+}
+close $held_list
+close $list
+set summary [open $eco_dir/reports/eco_summary.txt a]
+puts $summary "round $round: [dict size $released] held nets routed again[expr {[dict size $released] ? ": [lsort [dict keys $released]]" : ""}]"
+close $summary

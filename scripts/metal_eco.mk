@@ -6,37 +6,65 @@
 # the stage, and no level or view is made from it. crc-metal-eco and fast-metal-eco run it on the
 # revision and the speed grade.
 ECO_CHANGE ?=
-ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+ECO_AFTER ?=
+ECO_NAME = $(if $(ECO_AFTER),$(ECO_AFTER)_then_)$(basename $(notdir $(ECO_CHANGE)))
 METAL_DIR = build/metal_eco/$(LEVEL)/$(ECO_NAME)
 METAL_THREADS := 4
 SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
+TAP_REACH := $(shell sed -n 's/^set tap_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 LEVEL_DESIGN = $(if $(filter mianus_rans_crc,$(LEVEL)),eco/mianus_rans_crc.json,$(if $(filter mianus_rans_fast,$(LEVEL)),mianus_rans_fast.json,design.json))
 METAL_CHECKS := frozen equiv rtl structure placement routing antenna drc lvs corners parasitics slack clocks electrical \
     constrained sdc
-METAL_ENV = RELEASE_DIR=$(FLOW_DIR) ECO_DIR=$(METAL_DIR)
+# A second change starts from the layout of an earlier dry run of the same level, ECO_AFTER=NAME
+# for build/metal_eco/LEVEL/NAME/, and its folder is NAME_then_CHANGE.
+METAL_AFTER_DIR = $(patsubst %/,%,$(dir $(METAL_DIR)))/$(ECO_AFTER)
+METAL_FROM = $(if $(ECO_AFTER),$(METAL_AFTER_DIR),$(FLOW_DIR))
+METAL_START = $(if $(ECO_AFTER)$(if $(wildcard $(FLOW_DIR)/15_fill.odb),,def),$(METAL_DIR)/start,$(FLOW_DIR))
+METAL_ENV = RELEASE_DIR=$(METAL_START) ECO_DIR=$(METAL_DIR)
 
 # An include must not take over the default goal of the Makefile.
 metal_eco_goal := $(.DEFAULT_GOAL)
 
 .PHONY: metal-eco metal-eco-signoff metal-eco-map metal-eco-stop metal-eco-runs
 
-# The level's RTL with the change, synthesized, and the sign-off description of its sources
+# The level's RTL with the change, synthesized, and the sign-off description of its sources. A
+# second change applies its patch to the RTL of the run that it follows.
 define metal_source
 	rm -rf $(1)
 	mkdir -p $(1)/source/rtl $(1)/logs
-	cp $(RTL_FILES) $(1)/source/rtl/
+	$(if $(ECO_AFTER),cp $(METAL_AFTER_DIR)/source/rtl/*.sv,cp $(RTL_FILES)) $(1)/source/rtl/
 	patch -s -p1 -d $(1)/source < $(ECO_CHANGE)
+	{ $(if $(ECO_AFTER),cat $(METAL_AFTER_DIR)/source/changes.txt 2> /dev/null || echo $(ECO_AFTER);) \
+	    echo $(ECO_CHANGE); } > $(1)/source/changes.txt
 	$(MAKE) synth FLOW_DIR=$(1)/flow THREADS=$(METAL_THREADS) \
 	    RTL_FILES="$$(ls $(1)/source/rtl/*.sv | sort | tr '\n' ' ')" > $(1)/logs/synth.log
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sorted(sys.argv[3:]); \
 	    json.dump(design, open(sys.argv[2], "w"), indent=1)' $(LEVEL_DESIGN) $(1)/design.json $(1)/source/rtl/*.sv
 endef
 
+# The layout that a change starts from, where it is not the level's own database: the release's
+# DEF of a snapshot without one, or the final layout of the run that a second change follows, read
+# into a database for the edit, with the level's spare map beside it.
+define metal_start
+	mkdir -p $(1)/start/reports
+	ln -s $(abspath $(METAL_FROM)/final.def) $(1)/start/final.def
+	ln -s $(abspath $(METAL_FROM)/final.v) $(1)/start/final.v
+	ln -s $(abspath $(METAL_FROM)/reports/slow.spef) $(1)/start/reports/slow.spef
+	ln -s $(abspath $(FLOW_DIR)/reports/spares.tsv) $(1)/start/reports/spares.tsv
+	printf '%s\n' 'read_lef $$::env(TECH_LEF)' 'read_lef $$::env(CELL_LEF)' 'read_lef $$::env(SRAM_LEF)' \
+	    'read_def $(1)/start/final.def' 'write_db $(1)/start/15_fill.odb' > $(1)/start/read_def.tcl
+	$(ROUTE) -log $(1)/logs/start.log $(1)/start/read_def.tcl > /dev/null
+endef
+
 metal-eco: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/spares.tsv
 	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: give the change as ECO_CHANGE=tests/cases/eco/NAME.patch"; exit 1; }
+	@test -z "$(ECO_AFTER)" || test -f $(METAL_AFTER_DIR)/final.gds || \
+	    { echo "metal-eco: no layout of $(ECO_AFTER) at $(LEVEL) to start from; run that change first"; exit 1; }
 	$(call metal_source,$(METAL_DIR))
-	python3 scripts/eco_patch.py --release $(FLOW_DIR) --netlist $(METAL_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) \
-	    --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) --out $(METAL_DIR)/patch 2>&1 | tee $(METAL_DIR)/logs/patch.log
+	$(if $(filter $(METAL_DIR)/start,$(METAL_START)),$(call metal_start,$(METAL_DIR)))
+	python3 scripts/eco_patch.py --release $(METAL_START) --netlist $(METAL_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) \
+	    --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) --tap-reach $(TAP_REACH) --spef $(METAL_START)/reports/slow.spef \
+	    --out $(METAL_DIR)/patch 2>&1 | tee $(METAL_DIR)/logs/patch.log
 	$(METAL_ENV) $(ROUTE) -log $(METAL_DIR)/logs/edit.log flow/metal_eco_edit.tcl > /dev/null
 	round=1; while true; do \
 	    $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/route_$$round.log flow/metal_eco_route.tcl > /dev/null \
@@ -90,12 +118,13 @@ metal-eco-stop:
 
 # DRY RUNS
 # Every change on the base, the register change on the revision and the lane change on the grade,
-# each through the stage and sign-off's checks, then the change that needs too many spares on the
-# base's routed layout, which must stop. The stages run one after another and their checks side by
-# side. A check that a dry run fails stands in signoff/pending with its figure and cause, where
-# sign-off shows it as open; any other failure fails the target.
+# each through the stage and sign-off's checks, then the busy flag as a second change on the base's
+# lane change (a run FIRST+SECOND, in the folder FIRST_then_SECOND), and last the change that
+# needs too many spares on the base's routed layout, which must stop. The stages run one after
+# another and their checks side by side. A check that a dry run fails stands in signoff/pending
+# with its figure and cause, where sign-off shows it as open; any other failure fails the target.
 METAL_RUNS := mianus_rans:lane_round mianus_rans:decoder_register mianus_rans:packer_busy \
-    mianus_rans_crc:decoder_register mianus_rans_fast:lane_round
+    mianus_rans_crc:decoder_register mianus_rans_fast:lane_round mianus_rans:lane_round+packer_busy
 METAL_STOP_CHANGE := tests/cases/eco/packer_data_invert.patch
 METAL_CHECK_JOBS := 8
 
@@ -103,24 +132,27 @@ metal-eco-runs:
 	@mkdir -p build/metal_eco
 	status=0; \
 	for run in $(METAL_RUNS); do \
-	    level=$${run%%:*}; change=$${run##*:}; \
+	    level=$${run%%:*}; change=$${run##*:}; after=; \
+	    case $$change in *+*) after=$${change%%+*}; change=$${change#*+};; esac; \
+	    name=$${after:+$${after}_then_}$$change; \
 	    prefix=$$(case $$level in mianus_rans_crc) echo crc-;; mianus_rans_fast) echo fast-;; esac); \
-	    echo "metal-eco: $$level $$change"; \
-	    $(MAKE) $${prefix}metal-eco ECO_CHANGE=tests/cases/eco/$$change.patch > build/metal_eco/$$level-$$change.log 2>&1 \
-	        || { status=1; tail -n 20 build/metal_eco/$$level-$$change.log; }; \
+	    echo "metal-eco: $$level $$name"; \
+	    $(MAKE) $${prefix}metal-eco ECO_CHANGE=tests/cases/eco/$$change.patch ECO_AFTER=$$after \
+	        > build/metal_eco/$$level-$$name.log 2>&1 \
+	        || { status=1; tail -n 20 build/metal_eco/$$level-$$name.log; }; \
 	done; \
 	for run in $(METAL_RUNS); do \
-	    level=$${run%%:*}; change=$${run##*:}; rm -rf build/metal_eco/$$level/$$change/signoff; \
-	    for check in $(METAL_CHECKS); do echo "$$level $$change $$check"; done; \
+	    level=$${run%%:*}; name=$$(echo $${run##*:} | sed 's/+/_then_/'); rm -rf build/metal_eco/$$level/$$name/signoff; \
+	    for check in $(METAL_CHECKS); do echo "$$level $$name $$check"; done; \
 	done | xargs -P $(METAL_CHECK_JOBS) -L 1 sh -c 'signoff run signoff/$$0_metal_eco.toml -D change=$$1 --only $$2 \
 	    --out build/metal_eco/$$0/$$1/signoff/$$2 -j 2 > build/metal_eco/$$0/$$1/logs/signoff_$$2.log 2>&1; true'; \
 	for run in $(METAL_RUNS); do \
-	    level=$${run%%:*}; change=$${run##*:}; \
+	    level=$${run%%:*}; name=$$(echo $${run##*:} | sed 's/+/_then_/'); \
 	    for check in $(METAL_CHECKS); do \
-	        log=build/metal_eco/$$level/$$change/logs/signoff_$$check.log; \
+	        log=build/metal_eco/$$level/$$name/logs/signoff_$$check.log; \
 	        verdict=$$(grep -E '^(PASS|FAIL|OPEN|N/A) ' $$log | head -1 || true); \
 	        grep -q -E '^SIGNOFF (PARTIAL|OPEN)' $$log || verdict="FAIL  $$check: no partial verdict"; \
-	        echo "$$level $$change $${verdict:-FAIL  $$check: no verdict}"; \
+	        echo "$$level $$name $${verdict:-FAIL  $$check: no verdict}"; \
 	    done; \
 	done | tee build/metal_eco/runs.txt; \
 	grep -q -E '^\S+ \S+ FAIL' build/metal_eco/runs.txt && status=1; \

@@ -50,6 +50,12 @@ def touched_in_round(eco_dir, round_number):
     return set(read_names(os.path.join(eco_dir, "route", f"routed_{round_number}_nets.txt")))
 
 
+def released_in_round(eco_dir, round_number):
+    """The held nets that the scratch route of a round released over spare pins."""
+    path = os.path.join(eco_dir, "route", f"released_{round_number}_nets.txt")
+    return set(read_names(path)) if os.path.exists(path) else set()
+
+
 def fail(failures):
     if failures:
         for failure in failures:
@@ -77,6 +83,7 @@ def main():
         input_path = os.path.join(eco_dir, "route", f"round_{args.round}.def")
     routed_path = os.path.join(eco_dir, "route", f"routed_{args.round}.def")
     touched = touched_in_round(eco_dir, args.round)
+    released = released_in_round(eco_dir, args.round)
     input_text = read(input_path)
     input_head, input_nets, input_tail = split_nets(input_text, input_path)
     routed_head, routed_nets, _ = split_nets(read(routed_path), routed_path)
@@ -90,6 +97,9 @@ def main():
     missing = sorted(touched - set(input_nets))
     if missing:
         failures.append(f"touched nets missing from {input_path}: {' '.join(missing[:10])}")
+    unlisted = sorted(released - touched)
+    if unlisted:
+        failures.append(f"held nets released but not routed: {' '.join(unlisted[:10])}")
     for name, entry in routed_nets.items():
         if name not in input_nets:
             continue
@@ -150,7 +160,8 @@ def main():
     with open(os.path.join(eco_dir, "reports", "eco_times.txt"), "a") as times:
         times.write(f"round {args.round}  {'splice':<16} {seconds:8.1f} s\n")
     wired = sum(1 for name in touched if is_routed(final_nets[name]))
-    print(f"splice: round {args.round}, {wired} of {len(touched)} touched nets wired, "
+    print(f"splice: round {args.round}, {wired} of {len(touched)} touched nets wired "
+          f"({len(released)} of them held nets routed again), "
           f"{len(edited_nets) - len(all_touched & set(edited_nets))} untouched nets as in edited.def, "
           f"all outside NETS as in {reference_path}, {seconds:.1f} s")
 

@@ -3,7 +3,8 @@ include = "signoff/mianus_rans.limits.toml"
 design = "build/metal_eco/mianus_rans/$change/design.json"
 name = "mianus_rans_metal_eco-$change"
 
-# The change that the metal-only stage carried onto the spares: signoff run ... -D change=NAME
+# The change that the metal-only stage carried onto the spares: signoff run ... -D change=NAME,
+# where a second change on top of an earlier one is FIRST_then_SECOND
 [vars]
 change = "lane_round"
 
@@ -51,11 +52,11 @@ synth = "build/metal_eco/mianus_rans/$change/flow/synth/synth.v"
 def = "build/metal_eco/mianus_rans/$change/final.def"
 gds = "build/metal_eco/mianus_rans/$change/final.gds"
 
-# The released layout, whose base layers the change keeps
+# The released layout, whose base layers the change keeps, a second change too
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: every cell, fill cell and pin of the released layout stays, and only the wires of the touched nets are laid again"
+reason = "a metal-only change: every cell, fill cell and pin of the released layout stays, and only the wires of the nets that the change, or a change before it, touched are laid again"
 
 [[mode]]
 name = "func"
