@@ -108,7 +108,7 @@ set antenna_margin 30                  ;# percent below the allowed ratios
 
 # POST-ROUTE ECO
 set eco_setup_margin 0.05              ;# ns, on extracted wires
-set eco_limit_margin 10                ;# percent of slew and load limits kept in hand, since the fill and sign-off add up to 9% of slew
+set eco_limit_margin 12                ;# percent of slew and load limits kept in hand, since the fill and sign-off add up to 11% of slew
 set eco_hold_margin 0.05               ;# ns, on extracted wires at the fast corner
 set eco_rounds 4                       ;# most repair, route and extraction rounds on the routed database
 
