@@ -44,6 +44,7 @@ WIRE_CAP = 0.176e-3             # pF per um of routed wire
 DETOUR = 1.4                    # routed length over the Manhattan tree, 1.25 to 1.5 in the base's SPEF
 PORT_LOAD = 0.020               # pF, the largest set_load of the constraints
 SPARE_INPUT = 0.0045            # pF, a cluster gate's input, for a patch gate not yet placed
+FIT_DETOUR = 40.0               # um farther than the nearest spare that a stronger one may lie
 
 
 class Stop(Exception):
@@ -1310,8 +1311,11 @@ def run(args):
                            for pin, source in zip(input_pins, inputs) if source[0] == "routed")
                 return distance(spare.place, point) + pins / (DETOUR * WIRE_CAP)
 
+            # A stronger spare far off costs the path more than a buffer beside a near one, so only
+            # spares little farther than the nearest are weighed for their drive.
             fitting = [spare for spare in reach
-                       if output_load(index, spare.place) <= HEADROOM * drive_limit(cells[spare.cell], output_pin)]
+                       if distance(spare.place, point) <= distance(reach[0].place, point) + FIT_DETOUR
+                       and output_load(index, spare.place) <= HEADROOM * drive_limit(cells[spare.cell], output_pin)]
             spare = min(fitting or reach, key=added)
             free[function].remove(spare)
             chosen[index] = spare
