@@ -624,6 +624,13 @@ if {[dict size $changed] > 0} {
         }
     }
     set tap_buffers [llength [lsearch -all -regexp $taken {_tap[0-9]+_buffer_}]]
+
+    # The repairs take no account of setup, so a miss on the touched endpoints is only reported
+    # here and left to sign-off's slack check, which reads about 0.2 ns better than this estimate.
+    if {$worst_setup < 0} {
+        record [format "setup miss: worst setup %.3f ns on the touched endpoints, see %s" $worst_setup \
+            $eco_dir/reports/final_touched_endpoints.txt]
+    }
     record [format "done after %d rounds, every touched net within the slew and load limits, %d hold misses left;\
         %d tap buffers and %d cluster buffers taken by the repairs; %d held nets routed again%s" $round $unmet \
         $tap_buffers [expr {[llength $taken] - $tap_buffers}] [llength [lsort -unique $held]] \

@@ -35,6 +35,8 @@ step spares make check-spares
 step spares-bad make check-spares-bad
 step eco-map make metal-eco-map ECO_CHANGE=tests/cases/eco/lane_round.patch
 step eco-stop make metal-eco-stop ECO_CHANGE=tests/cases/eco/packer_data_invert.patch
+step eco-stop-clock make metal-eco-stop ECO_CHANGE=tests/cases/eco/fifo_write_register.patch \
+    METAL_STOP_MESSAGE="no spare lies in the FIFO.s write domain"
 step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_place.def -j 8 --out build/signoff/ci-early
 
 # FINAL RTL DROP

@@ -109,23 +109,28 @@ metal-eco-map: $(FLOW_DIR)/8_detail_place.def $(EQUIVALENCE_DIR)/layout.v
 
 METAL_STOP_STAGE ?= metal-eco-map
 METAL_STOP_LOG = $(if $(filter metal-eco,$(METAL_STOP_STAGE)),$(METAL_DIR),$(METAL_MAP_DIR))/logs/patch.log
+METAL_STOP_MESSAGE ?= stopped: no free
 
 metal-eco-stop:
 	status=0; $(MAKE) $(METAL_STOP_STAGE) > /dev/null 2>&1 || status=$$?; tail -n 2 $(METAL_STOP_LOG); \
-	    test $$status -ne 0 && grep -q 'stopped: no free' $(METAL_STOP_LOG) \
-	    || { echo "metal-eco-stop: $(ECO_NAME) did not stop for want of spares (exit $$status)"; exit 1; }
-	@echo "metal-eco-stop: $(ECO_NAME) stops for want of spares, as it must"
+	    test $$status -ne 0 && grep -q '$(METAL_STOP_MESSAGE)' $(METAL_STOP_LOG) \
+	    || { echo "metal-eco-stop: $(ECO_NAME) did not stop with '$(METAL_STOP_MESSAGE)' (exit $$status)"; exit 1; }
+	@echo "metal-eco-stop: $(ECO_NAME) stops with '$(METAL_STOP_MESSAGE)', as it must"
 
 # DRY RUNS
 # Every change on the base, the register change on the revision and the lane change on the grade,
 # each through the stage and sign-off's checks, then the busy flag as a second change on the base's
-# lane change (a run FIRST+SECOND, in the folder FIRST_then_SECOND), and last the change that
-# needs too many spares on the base's routed layout, which must stop. The stages run one after
+# lane change (a run FIRST+SECOND, in the folder FIRST_then_SECOND), and last the two changes
+# that must stop on the base's routed layout: one needs too many spares, the other a register
+# on parser_clk. The stages run one after
 # another and their checks side by side. A check that a dry run fails stands in signoff/pending
 # with its figure and cause, where sign-off shows it as open; any other failure fails the target.
 METAL_RUNS := mianus_rans:lane_round mianus_rans:decoder_register mianus_rans:packer_busy \
+    mianus_rans:set_register mianus_rans:lane_gated_register \
     mianus_rans_crc:decoder_register mianus_rans_fast:lane_round mianus_rans:lane_round+packer_busy
 METAL_STOP_CHANGE := tests/cases/eco/packer_data_invert.patch
+METAL_CLOCK_STOP_CHANGE := tests/cases/eco/fifo_write_register.patch
+METAL_CLOCK_STOP_MESSAGE := no spare lies in the FIFO.s write domain
 METAL_CHECK_JOBS := 8
 
 metal-eco-runs:
@@ -157,6 +162,7 @@ metal-eco-runs:
 	done | tee build/metal_eco/runs.txt; \
 	grep -q -E '^\S+ \S+ FAIL' build/metal_eco/runs.txt && status=1; \
 	$(MAKE) metal-eco-stop METAL_STOP_STAGE=metal-eco ECO_CHANGE=$(METAL_STOP_CHANGE) || status=1; \
+	$(MAKE) metal-eco-stop METAL_STOP_STAGE=metal-eco ECO_CHANGE=$(METAL_CLOCK_STOP_CHANGE) METAL_STOP_MESSAGE='$(METAL_CLOCK_STOP_MESSAGE)' || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(metal_eco_goal)
