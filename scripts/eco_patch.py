@@ -44,7 +44,6 @@ WIRE_CAP = 0.176e-3             # pF per um of routed wire
 DETOUR = 1.4                    # routed length over the Manhattan tree, 1.25 to 1.5 in the base's SPEF
 PORT_LOAD = 0.020               # pF, the largest set_load of the constraints
 SPARE_INPUT = 0.0045            # pF, a cluster gate's input, for a patch gate not yet placed
-FIT_DETOUR = 40.0               # um farther than the nearest spare that a stronger one may lie
 
 
 class Stop(Exception):
@@ -954,6 +953,8 @@ def main():
     parser.add_argument("--sram-liberty", required=True)
     parser.add_argument("--bound", type=float, required=True, help="um, Manhattan")
     parser.add_argument("--tap-reach", type=float, default=50.0, help="um, Manhattan, from a driver to its tap buffer")
+    parser.add_argument("--fit-detour", type=float, default=40.0,
+                        help="um farther than the nearest spare that a stronger one may lie")
     parser.add_argument("--spef", help="wire capacitance of the layout, default: reports/slow.spef of the release")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", help="default: $CELL_LEF and $SRAM_LEF")
@@ -1314,9 +1315,19 @@ def run(args):
             # A stronger spare far off costs the path more than a buffer beside a near one, so only
             # spares little farther than the nearest are weighed for their drive.
             fitting = [spare for spare in reach
-                       if distance(spare.place, point) <= distance(reach[0].place, point) + FIT_DETOUR
+                       if distance(spare.place, point) <= distance(reach[0].place, point) + args.fit_detour
                        and output_load(index, spare.place) <= HEADROOM * drive_limit(cells[spare.cell], output_pin)]
-            spare = min(fitting or reach, key=added)
+            # A register on a lane's gated clock takes the spare flop nearest the registers of that
+            # gate's tree, whose nets are short and carry no trunk, so that its clock wire is short.
+            key = added
+            if function in FLOPS and clock_roots.get(origin, CORE_CLOCK) != CORE_CLOCK:
+                root = clock_roots[origin]
+                tree = [where(name, "CLK") for name, (cell_name, pins) in routed.instances.items()
+                        if cells[cell_name].kind == "register" and "CLK" in pins and not SPARE_NAME.match(name)
+                        and clock_source(routed, pins["CLK"])[0] == root]
+                if tree:
+                    key = lambda spare: min(distance(spare.place, place) for place in tree)
+            spare = min(fitting or reach, key=key)
             free[function].remove(spare)
             chosen[index] = spare
             mapping.append((name, function, spare, distance(spare.place, point)))
@@ -1364,13 +1375,22 @@ def run(args):
         # Spare flops have their clock tied, so a used one joins the nearest leaf net of its tree: a
         # net that clocks registers and reaches the root (core_clk or a clock gate's output) through
         # clock buffers alone.
+        # A leaf net's places are its driver and its registers, since the new clock wire joins the
+        # net at its nearest pin. Measured from the driver alone, a lane's gated flop took 119 um of
+        # wire onto the top net of its tree, and 34 clock pins went over the slew limit.
         def clock_leaves(root):
             leaves = {}
             for name, (cell_name, pins) in routed.instances.items():
                 if cells[cell_name].kind != "register" or SPARE_NAME.match(name) or "CLK" not in pins:
                     continue
                 if clock_source(routed, pins["CLK"])[0] == root and pins["CLK"] != CORE_CLOCK:
-                    leaves[pins["CLK"]] = where(*routed.drivers[pins["CLK"]])
+                    leaves.setdefault(pins["CLK"], [where(*routed.drivers[pins["CLK"]])]).append(where(name, "CLK"))
+            # A net that also drives clock buffers is a trunk, whose slew every pin below it sees.
+            trunks = {net for net in leaves
+                      if any(owner != "port" and CLOCK_BUFFER.match(routed.instances[owner][0])
+                             for owner, _ in routed.loads.get(net, []))}
+            if trunks and len(trunks) < len(leaves):
+                leaves = {net: places for net, places in leaves.items() if net not in trunks}
             if not leaves:
                 raise Stop(f"no leaf net of the {root} clock tree in the routed netlist")
             return leaves
@@ -1390,10 +1410,11 @@ def run(args):
                 if root not in trees:
                     trees[root] = clock_leaves(root)
                 leaves = trees[root]
-                leaf = min(leaves, key=lambda net: distance(leaves[net], spare.place))
+                reach = {net: min(distance(place, spare.place) for place in places) for net, places in leaves.items()}
+                leaf = min(reach, key=reach.get)
                 edits.append((spare.name, "CLK", leaf))
                 note(f"clock: {spare.name} joins leaf net {leaf} of the {root} tree, "
-                     f"{distance(leaves[leaf], spare.place):.0f} um from its driver")
+                     f"{reach[leaf]:.0f} um from its nearest pin")
             edits.append((spare.name, output_pin, outputs[index]))
         for key, signal in sinks.items():
             if key[0] != "port":

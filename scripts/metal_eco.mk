@@ -10,6 +10,10 @@ ECO_AFTER ?=
 ECO_NAME = $(if $(ECO_AFTER),$(ECO_AFTER)_then_)$(basename $(notdir $(ECO_CHANGE)))
 METAL_DIR = build/metal_eco/$(LEVEL)/$(ECO_NAME)
 METAL_THREADS := 4
+# The patch weighs a stronger spare only within the first detour of the nearest one, which keeps
+# a chain of gates from running between regions. Where the routed change still misses setup, the
+# stage maps again with any spare in reach weighed, which served the packer's change better.
+METAL_FIT_DETOURS := 40 1000
 SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 TAP_REACH := $(shell sed -n 's/^set tap_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 LEVEL_DESIGN = $(if $(filter mianus_rans_crc,$(LEVEL)),eco/mianus_rans_crc.json,$(if $(filter mianus_rans_fast,$(LEVEL)),mianus_rans_fast.json,design.json))
@@ -62,17 +66,21 @@ metal-eco: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/spares.
 	    { echo "metal-eco: no layout of $(ECO_AFTER) at $(LEVEL) to start from; run that change first"; exit 1; }
 	$(call metal_source,$(METAL_DIR))
 	$(if $(filter $(METAL_DIR)/start,$(METAL_START)),$(call metal_start,$(METAL_DIR)))
-	python3 scripts/eco_patch.py --release $(METAL_START) --netlist $(METAL_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) \
-	    --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) --tap-reach $(TAP_REACH) --spef $(METAL_START)/reports/slow.spef \
-	    --out $(METAL_DIR)/patch 2>&1 | tee $(METAL_DIR)/logs/patch.log
-	$(METAL_ENV) $(ROUTE) -log $(METAL_DIR)/logs/edit.log flow/metal_eco_edit.tcl > /dev/null
-	round=1; while true; do \
-	    $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/route_$$round.log flow/metal_eco_route.tcl > /dev/null \
-	        && $(METAL_ENV) ECO_ROUND=$$round python3 scripts/metal_eco_splice.py \
-	        && $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/repair_$$round.log flow/metal_eco_repair.tcl > /dev/null \
-	        || { tail -n 3 $(METAL_DIR)/logs/route_$$round.log $(METAL_DIR)/logs/repair_$$round.log 2>/dev/null; exit 1; }; \
-	    test -f $(METAL_DIR)/route/round_$$((round + 1)).def || break; \
-	    round=$$((round + 1)); \
+	for detour in $(METAL_FIT_DETOURS); do \
+	    python3 scripts/eco_patch.py --release $(METAL_START) --netlist $(METAL_DIR)/flow/synth/synth.v --liberty $(SLOW_LIB) \
+	        --sram-liberty $(SRAM_LIB) --bound $(SPARE_REACH) --tap-reach $(TAP_REACH) --spef $(METAL_START)/reports/slow.spef \
+	        --fit-detour $$detour --out $(METAL_DIR)/patch 2>&1 | tee $(METAL_DIR)/logs/patch.log; \
+	    $(METAL_ENV) $(ROUTE) -log $(METAL_DIR)/logs/edit.log flow/metal_eco_edit.tcl > /dev/null; \
+	    round=1; while true; do \
+	        $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/route_$$round.log flow/metal_eco_route.tcl > /dev/null \
+	            && $(METAL_ENV) ECO_ROUND=$$round python3 scripts/metal_eco_splice.py \
+	            && $(METAL_ENV) ECO_ROUND=$$round $(ROUTE) -log $(METAL_DIR)/logs/repair_$$round.log flow/metal_eco_repair.tcl > /dev/null \
+	            || { tail -n 3 $(METAL_DIR)/logs/route_$$round.log $(METAL_DIR)/logs/repair_$$round.log 2>/dev/null; exit 1; }; \
+	        test -f $(METAL_DIR)/route/round_$$((round + 1)).def || break; \
+	        round=$$((round + 1)); \
+	    done; \
+	    grep -q 'setup miss' $(METAL_DIR)/reports/eco_summary.txt || break; \
+	    echo "metal-eco: setup miss with stronger spares weighed within $$detour um of the nearest"; \
 	done
 	cat $(METAL_DIR)/reports/eco_summary.txt
 	klayout -zz -rd def_file=$(METAL_DIR)/final.def -rd gds_file=$(METAL_DIR)/final.gds \
