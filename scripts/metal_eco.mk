@@ -12,8 +12,10 @@ METAL_DIR = build/metal_eco/$(LEVEL)/$(ECO_NAME)
 METAL_THREADS := 4
 # The patch weighs a stronger spare only within the first detour of the nearest one, which keeps
 # a chain of gates from running between regions. Where the routed change still misses setup, the
-# stage maps again with any spare in reach weighed, which served the packer's change better.
-METAL_FIT_DETOURS := 40 1000
+# stage maps again with any spare in reach weighed, which served the packer's change, and then
+# with the nearest spare always, which served the packer's change after the lane change. The last
+# mapping stands.
+METAL_FIT_DETOURS := 40 1000 0
 SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 TAP_REACH := $(shell sed -n 's/^set tap_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 LEVEL_DESIGN = $(if $(filter mianus_rans_crc,$(LEVEL)),eco/mianus_rans_crc.json,$(if $(filter mianus_rans_fast,$(LEVEL)),mianus_rans_fast.json,design.json))
