@@ -393,3 +393,88 @@ The other cases held: a cluster is 133.88 um2 in 15 cells, which gives the budge
 spec's own arithmetic (4.1 ps a um, 195 um) repeats; an XNOR and a three-input AND build from the
 mix; the tied flop is on no chain and drives nothing, so it is safe in shift, capture and at
 power-up; and the stage never places a cell.
+
+Tap groups and the metal-only stage's repairs
+---------------------------------------------
+
+Release 1.4 adds tap groups of small spares, a set flop in each cluster, buffers at the tap and
+a second change on a changed layout. The plan was reviewed again from the requirements, the
+specification's section Spare cells, the integration notes, the flow's settings and scripts, the
+final layouts and the dry-run layouts. The cases worked were the tap-reach derivation against the
+kit's Liberty tables and the extracted loads, the wire figure on routes that the stage laid, a
+second change in one region, the weakest drivers, the SRAM input buffers, the new flops, the
+held nets, and each of K1 to K7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The base's register change came out at -0.724 ns on the stage's touched endpoints and
+       -0.515 ns at sign-off: its three-gate patch became nine spares in series (three buf_2, one
+       buf_8, five gates), 3.2 ns from ``_17991_/Y``, because a tap gate that could not drive its
+       estimated output was passed over for a cluster gate up to 106 um off. The stage still
+       reported the run as done.
+     - high
+     - A stronger spare is weighed only within 40 um of the nearest one, which gave +0.286 ns at
+       sign-off. The stage's summary now names a setup miss; the repairs still take no account
+       of setup, and sign-off's slack check judges each run.
+     - the base's register dry run
+   * - L2
+     - The tap reach takes 90% of each driver's limit and 1.4 times the Manhattan distance. The
+       stage keeps 15% in hand, and 105 two-pin nets that the stage routed carried 0.260 fF a
+       Manhattan um at the median and 0.371 at the 90th percentile, so a flop's Q reaches about
+       31 um and a nand2_1 37 um on such a route.
+     - medium
+     - None to the reach. The specification says that a tap beyond about 30 um may need the
+       repair's buffer, which the stage takes.
+     - the dry runs' repair rounds
+   * - L3
+     - The reaches hold for a first change only. After one base dry run the nearest free tap
+       inverter, nand2 and nor2 were 56 to 59 um from some logic cells, and 16 of 55 clusters
+       hold the only XOR within 190 um of some cells.
+     - medium
+     - The specification says how many changes a region can take. The second-change dry run
+       shows that a second change can still close where spares are left.
+     - ``make check-spares`` on the dry runs' layouts; the second-change dry run
+   * - L4
+     - Beyond the weakest drivers that the specification named, 2,530 of 19,129 nets driven by
+       logic in the base cannot carry the wire to the nearest free tap buffer at 85% (o22ai_1,
+       a221oi_2, o21ai_1, xnor2_1, o221ai_1, a211oi_1, a21boi_0, nor3_1, and 26 flops' Q).
+     - low
+     - The stage takes another net of the same value or rebuilds the value from the driver's
+       inputs. The specification names the cells.
+     - the lane dry runs (``a21boi_1`` rebuilt)
+   * - L5
+     - K4 stands: 13 SRAM input buffers lie beyond 190 um of a cluster buffer and 107 beyond
+       50 um of a tap buffer, so a change at an address bit there stops.
+     - medium
+     - None in this release. The buffers are repeaters that the flow places at the macro pins,
+       where no spare may go.
+     - ``make check-spares``
+   * - L6
+     - K6 had no test: no test change added a register with a set or one on a gated lane clock.
+       A used spare flop stays off the scan chains, so the changed design is not full scan.
+     - medium
+     - Two test changes (``set_register``, ``lane_gated_register``) run as dry runs, and a
+       register on parser_clk must stop. A used flop left off the chains is listed among the
+       open items.
+     - the dry runs; ``make metal-eco-stop`` in CI
+   * - L7
+     - The revision's register run released 16 held nets that lay near a remaining route
+       violation, none of them at a spare pin, which the specification did not allow for.
+     - low
+     - The specification describes the release as implemented.
+     - the revision's register dry run
+
+The other cases held: the Liberty limits and the 90th-percentile loads repeat the reach table; a
+cluster is 167.66 um2 in 16 cells and a tap group 25.02 um2 in 6 cells, which gives the budget;
+the mix serves the test changes, and the 32-XOR change still stops; the touched nets' transitions
+stayed at or under 0.476 ns; a buf_8 reaches 0.5 ns at about 814 um. K1 is closed for transitions
+(the delay side is L1), K2 stands as written, K3 is L3, K4 is L5, K5 is unchanged, K6 is L6, and
+K7 is closed.

@@ -241,8 +241,10 @@ the revision's format to the revision.
 Spare cells and metal-only changes
 ----------------------------------
 
-Each level carries about 55 clusters of spare cells among its logic (section Spare cells of the
-specification). The spare map lists every spare, written by the flow from the final layout:
+Each level carries about 55 clusters of spare cells and about 360 tap groups of small spares
+among its logic (section Spare cells of the specification). Every logic cell has a free cluster
+spare of each function within 190 um and a free tap spare of each function within 50 um. The
+spare map lists every spare, written by the flow from the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -250,21 +252,24 @@ specification). The spare map lists every spare, written by the flow from the fi
    * - column
      - content
    * - ``instance``
-     - ``spare_REGION_CLUSTER_FUNCTION_K``, the tie cell being ``spare_REGION_CLUSTER_tie_0``
+     - ``spare_REGION_GROUP_FUNCTION_K``, where ``GROUP`` is a number for a cluster and
+       ``tapN`` for a tap group, the tie cell being ``spare_REGION_GROUP_tie_0``
    * - ``cell``
      - the kit cell
    * - ``function``
-     - ``inverter``, ``nand2``, ``nor2``, ``and_or``, ``xor2``, ``mux2``, ``flop``, ``buffer``,
-       ``delay``, ``diode`` or ``tie``
+     - ``inverter``, ``nand2``, ``nor2``, ``and_or``, ``xor2``, ``mux2``, ``flop``, ``set_flop``,
+       ``buffer``, ``delay``, ``diode`` or ``tie``
    * - ``region``
      - ``lane0`` to ``lane3``, ``channel0`` to ``channel3``, ``centre``, ``refill``, ``rebuild``,
        ``packer``
    * - ``x``, ``y``
      - the cell's centre in um, from the die's lower left corner
+   * - ``group``
+     - ``cluster`` or ``tap``
 
-A spare is free while its output drives nothing. Its inputs are on the cluster's tie nets
-(``spare_REGION_CLUSTER_low``, and ``_high`` for the flop's reset), and the flop's clock is tied
-low until a change uses it.
+A spare is free while its output drives nothing. Its inputs are on its group's tie nets
+(``spare_REGION_GROUP_low``, and ``_high`` for the flops' reset and set), and the flops' clocks
+are tied low until a change uses them.
 
 A change after tape-out is made as a patch of the RTL and run through the metal-only stage on the
 released layout of its level, for example::
@@ -272,13 +277,24 @@ released layout of its level, for example::
     make metal-eco ECO_CHANGE=tests/cases/eco/decoder_register.patch
     make metal-eco-signoff ECO_CHANGE=tests/cases/eco/decoder_register.patch
 
-with ``crc-`` or ``fast-`` in front for the revision and the grade. The results go to
-``build/metal_eco/LEVEL/NAME/`` (``final.def``, ``final.gds``, ``final.v``, the SPEF of both
-corners, the patch's mapping and the reports). The stage keeps every cell, fill cell, pin and
-the wiring of every untouched net of the released layout, so only the metal and via masks change.
-It stops when a region has no free spare of a needed function within reach. The tree is not
-rebuilt: a spare flop joins an existing leaf net of core_clk, and a chip-level timing check must
-use the stage's SPEF. The record of the dry runs gives what the test changes left.
+with ``crc-`` or ``fast-`` in front for the revision and the grade, and ``ECO_AFTER=NAME`` for a
+second change on the layout of an earlier one. The results go to ``build/metal_eco/LEVEL/NAME/``
+(``final.def``, ``final.gds``, ``final.v``, the SPEF of both corners, the patch's mapping and the
+reports, among them the held nets that the route had to lay again). The stage:
+
+- synthesizes the changed RTL and finds the patch by simulating both netlists,
+- maps the patch onto free spares, with a tap buffer beside any driver that cannot carry the new
+  wire within the 0.5 ns transition limit,
+- rewires pins only, routes the touched nets with every other wire held, and splices them in,
+- repairs antenna, hold and transition misses with spares in up to four rounds,
+- writes the GDS, netlist and SPEF and proves the netlist against the changed RTL.
+
+The stage keeps every cell, fill cell, pin and the wiring of every untouched net of the released
+layout, so only the metal and via masks change. It stops, naming what it lacks, when a region has
+no free spare of a needed function within reach, when a net stays over a limit with no free
+buffer near its driver, and on a new register on parser_clk. The tree is not rebuilt: a spare
+flop joins an existing leaf net of its clock, and a chip-level timing check must use the stage's
+SPEF. The record of the dry runs gives what the test changes left.
 
 Estimates
 ---------

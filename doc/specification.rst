@@ -618,8 +618,12 @@ Spare cells
 -----------
 
 Every level carries spare cells, so that a late fix can be made in metal alone once the base
-layers are made. They are single kit cells in clusters, not the kit's spare-cell macro, whose
-fixed mix has no flop, XOR or mux and no strong buffer. Each cluster holds:
+layers are made. They are single kit cells, not the kit's spare-cell macro, whose fixed mix has no
+flop, XOR or mux and no strong buffer. They come in two kinds of group: clusters, which hold every
+function that a fix may need, and tap groups, which hold small cells close to every logic cell so
+that a fix can take a signal from a small driver without breaking the 0.5 ns transition limit.
+
+Each cluster holds:
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +656,10 @@ fixed mix has no flop, XOR or mux and no strong buffer. Each cluster holds:
      - sdfrtp_1
      - 1
      - a new register (a flag delayed by a cycle)
+   * - flop with set
+     - sdfstp_1
+     - 1
+     - a new register that comes out of reset at 1
    * - buffer
      - buf_8
      - 1
@@ -667,69 +675,186 @@ fixed mix has no flop, XOR or mux and no strong buffer. Each cluster holds:
    * - tie
      - conb_1
      - 1
-     - ties the cluster's inputs low and the flop's reset high
+     - ties the cluster's inputs low and the flops' reset and set high
 
-The outputs are left open and the spares are fixed. Each cluster takes 133.9 um2 in 15 cells.
+Each tap group holds:
 
-The spare flop is a scan flop with its scan enable and scan input tied low, and it is on no chain.
-A flop on a chain would lengthen it for nothing until used, and a fix that uses it can join it to
-a chain in metal. Its clock pin is tied low as well. We tried the flops on the core_clk tree first:
-the builder then balanced 55 more sinks spread over the die, and at the tree stage the lanes' bank
-paths lost 0.5 ns of setup slack (+0.946 against +1.457 ns). A fix that uses a spare flop joins
-its clock pin to the nearest leaf net of the ungated core_clk tree, which costs one sink on one
-leaf buffer.
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+     - what a fix uses it for
+   * - buffer
+     - buf_2
+     - 2
+     - takes the signal from a small driver and drives the long wire to the patch (64 fF at 0.5 ns)
+   * - inverter
+     - inv_1
+     - 1
+     - a first patch gate beside the driver
+   * - nand2, nor2
+     - nand2_1, nor2_1
+     - 1 each
+     - a first patch gate beside the driver
+   * - tie
+     - conb_1
+     - 1
+     - ties the group's inputs low
+
+The tap group's cells have the smallest input pins of their functions (1.7 to 2.3 fF, against
+4.4 fF for the cluster's inverter, nand2 and nor2 and 6.9 fF for its buf_8), because the driver
+that they load is the one with the least headroom. The buffer comes twice since every tap of a
+long wire takes one. XOR, mux, and-or, flops, delay cells and diodes stay in the clusters: a fix
+needs them once or twice, and their reach is a delay bound, not a transition bound.
+
+The outputs are left open and the spares are fixed. A cluster takes 167.7 um2 in 16 cells and a
+tap group 25.0 um2 in 6 cells.
+
+The spare flops are scan flops with their scan enable and scan input tied low, and they are on no
+chain. A flop on a chain would lengthen it for nothing until used, and a fix that uses one can join
+it to a chain in metal. Their clock pins are tied low as well. We tried the flops on the core_clk
+tree first: the builder then balanced 55 more sinks spread over the die, and at the tree stage the
+lanes' bank paths lost 0.5 ns of setup slack (+0.946 against +1.457 ns). A fix that uses a spare
+flop joins its clock pin to the nearest leaf net of the clock that the new register needs (section
+Metal-only ECO), which costs one sink on one leaf buffer.
+
+Placement
+~~~~~~~~~
 
 Placement follows the data flow. After the scan chains are stitched and the logic is legalized,
 the flow owns each combinational cell to the region of the registers and macros that read it
 (each lane's strip, each lane's channel front end, the centre column with the input FIFO and
 packet decoder, the refill unit, the rebuild engine and the output packer with the ``m_axis_*``
-strip). Sites are placed by k-means over the logic cells, one for each 500 cells, so that the
-regions get clusters in proportion to their logic. More sites are then added where a logic cell
-lies farther than 125 um from a site, at the cell that brings the most others within reach. Each
-site is named after the region that owns most of the 50 logic cells nearest to it. The clusters go
-into the gaps with the logic locked, so that no logic cell moves, and they are kept out of the
-bus band under the macro row and out of 15 um strips beside the macros, where the port-0 buses and
-the SRAM input buffers take the tracks. A cluster there in an early trial sent a bus net round it
-and left a slew miss that the post-route rounds could not mend. Until the route is done, met1 is
-kept off the open output pins, so that a metal-only change can reach them without moving a held
-wire.
+strip). Cluster sites are placed by k-means over the logic cells, one for each 500 cells, so that
+the regions get clusters in proportion to their logic. More sites are then added where a logic
+cell lies farther than 125 um from a site, at the cell that brings the most others within reach.
+Tap sites are placed the same way, one for each 150 cells to start, then wherever a cell lies
+farther than 40 um from one. Each site is named after the region that owns most of the 50 logic
+cells nearest to it.
 
+The groups go into the gaps with the logic locked, so that no logic cell moves. Clusters are kept
+out of the bus band under the macro row and out of 15 um strips beside the macros, where the
+port-0 buses and the SRAM input buffers take the tracks. A cluster there in an early trial sent a
+bus net round it and left a slew miss that the post-route rounds could not mend. Tap groups keep
+out of the pin strips only: the registers and gates at the top of the bus band lie up to 40 um
+above it, and with the band closed to them 54 such cells of the base were still short of a tap
+spare within 45 um after three passes (up to 60 um).
+
+Legalization moves a group away from its site where the gaps are full, so the flow measures the
+reach again with every spare in place and adds groups where a logic cell lacks a free spare of
+some function within the reach less 5 um. A second pass at placement closes the reach in every
+level. Timing repair after the clock tree moves and adds cells (an inverter that repair takes as
+a repeater can move several hundred um), so one more pass follows it, with the same locking.
 Repeaters that the layout adds (buffers, inverters and delay cells that synthesis did not place)
-do not count as logic cells here, because a fix taps the net that they drive anywhere along its
-route.
+and clock cells do not count as logic cells here, because a fix taps the net that they drive
+anywhere along its route.
+
+Until the post-route repair rounds are done, met1 is kept off the clusters' open outputs, so that
+a metal-only change can reach them without moving a held wire. The tap groups get no such
+keep-out: over their outputs too, the keep-outs took so many met1 tracks that the speed grade's
+global route was left 11 tracks over in a column of the rebuild engine, and small squares over
+every output left 309 violations at the detailed route.
 
 Reach
 ~~~~~
 
-A fix that puts a spare gate into a path adds two wires: from the existing driver to the spare,
-and from the spare to the load. At ss_100C_1v60 a small driver (nand2_1) adds 10.1 ns a pF of
-load, and the slowest spare (xor2_2) 13.2 ns a pF. met2 and met3 carry 0.136 and 0.215 fF a um, so
-a route that runs half in each costs 0.176 fF a um, and the two wires of a spare at distance d
-cost (10.1 + 13.2) x 0.176 = 4.1 ps a um of d. The wires' own resistance adds under 1% at these
-lengths. We let a fix spend 0.8 ns of wire, which with the spare gate itself (0.15 to 0.3 ns)
-stays inside the base's setup slack of about 1.2 ns. That gives d = 195 um, and the bound is
-**190 um**: every logic cell must have a free spare of each function within 190 um (Manhattan).
-The flow places sites within 125 um of every logic cell because legalization spreads a cluster by
-up to 65 um. ``make check-spares`` measures the bound on the final layout.
+Two reaches are held on the final layout by ``make check-spares``: every logic cell must have a
+free cluster spare of each function within **190 um** (Manhattan) and a free tap spare of each
+function within **50 um**.
 
-The bound is a delay bound for a driver of nand2_1's strength, and it holds for the first change
-only. It does not cover:
+The cluster reach is a delay bound. A fix that puts a spare gate into a path adds two wires:
+from the existing driver to the spare, and from the spare to the load. At ss_100C_1v60 a small
+driver (nand2_1) adds 10.1 ns a pF of load, and the slowest spare (xor2_2) 13.2 ns a pF. met2 and
+met3 carry 0.136 and 0.215 fF a um, so a route that runs half in each costs 0.176 fF a um, and
+the two wires of a spare at distance d cost (10.1 + 13.2) x 0.176 = 4.1 ps a um of d. The wires'
+own resistance adds under 1% at these lengths. We let a fix spend 0.8 ns of wire, which with the
+spare gate itself (0.15 to 0.3 ns) stays inside the base's setup slack of about 1.2 ns. That gives
+d = 195 um, and the reach is 190 um.
 
-- Weaker drivers. An a21boi_1 (22.8 ns a pF) or an o21ai_0 (38.6 ns a pF, 989 of them in the base)
-  with xor2_2 gives 6.3 and 9.1 ps a um, so 0.8 ns buys 127 and 88 um.
-- The design-wide 0.5 ns transition limit. An x1 driver reaches it with about 40 to 60 um of new
-  wire, and the spares' own xor2_2 and nor2_2 with about 120 and 139 um, which is less than the
-  bound and less than the distance between clusters. Every dry run missed it on a few nets.
-- The speed grade near its worst path. The grade keeps +0.251 ns at 10.0 ns, so a fix on a path
-  near that slack has almost no wire to spend. The lane change still closed there (+0.241 ns)
-  because its own paths had more slack.
-- A second change in the same region. After one dry run, the nearest free buffer was up to
-  238 um from some logic cells.
+The tap reach is a transition bound. A small driver must carry the wire to a tap buffer and stay
+within 0.5 ns at ss, with the 10% of every limit that the release flow keeps in hand. Its own
+load today is the extracted wire of its net and the pins that it drives, taken at the 90th
+percentile over the base's final layout. A new wire costs 0.176 fF a um over a route 1.4 times
+the Manhattan distance, so 0.246 fF a um of reach.
 
-The metal-only stage repairs transition misses with a spare buffer or by taking the signal from a
-buffer that the net already drives, and where neither is near, the miss stands (section
-Metal-only ECO). A bound that covered x1 drivers and the transition limit would need small spares
-(an inverter, a nand2 and a buffer) about every 60 um, which this release does not have.
+.. list-table::
+   :header-rows: 1
+
+   * - driver (count in the base)
+     - load at 0.5 ns, ss
+     - 90% of it
+     - load today (90th percentile)
+     - buf_2 pin
+     - left for wire
+     - reach
+   * - nand2_1 (2,825)
+     - 29.6 fF
+     - 26.6 fF
+     - 11.1 fF
+     - 1.7 fF
+     - 13.8 fF
+     - 56 um
+   * - sdfxtp_1 Q (2,945)
+     - 33.1 fF
+     - 29.8 fF
+     - 16.7 fF
+     - 1.7 fF
+     - 11.4 fF
+     - 46 um
+   * - inv_1 (1,227)
+     - 38.7 fF
+     - 34.8 fF
+     - 20.1 fF
+     - 1.7 fF
+     - 13.0 fF
+     - 53 um
+   * - fa_1 (1,620)
+     - 31.8 fF
+     - 28.6 fF
+     - 9.1 fF
+     - 1.7 fF
+     - 17.8 fF
+     - 72 um
+
+The x1 gates and the flops' Q give 46 to 72 um, so the reach is 50 um. The flow places tap sites
+within 40 um of every logic cell and adds groups where legalization pushed one beyond 45 um.
+
+Neither reach covers:
+
+- The weakest drivers. An o21ai_0 (1,013 in the base) reaches 0.5 ns at 7.5 fF and carries 3.6 fF
+  already, an a21oi_1, a22oi_1, nor2_1 or xor2_1 at 11 to 15 fF with 4 to 9 fF, so they have 1.5
+  to 4 fF left, which is 6 to 16 um of wire. With the stage's 15% in hand, 2,530 of the base's
+  19,129 nets driven by logic cannot reach the nearest free tap buffer; besides those cells they
+  are driven by o22ai_1, a221oi_2, o21ai_1, xnor2_1, o221ai_1, a211oi_1, a21boi_0, nor3_1 and 26
+  flops. A fix that needs such a net takes it from another net with the same value where one
+  exists, or builds the value again with spares from the driver's inputs, or the metal-only stage
+  stops and names the net.
+- Routes that the stage lays among held wires. Over 105 two-pin nets of the dry runs they carried
+  0.260 fF a Manhattan um at the median and 0.371 fF at the 90th percentile, against the 0.246 fF
+  of the derivation, so a flop's Q reaches about 31 um on such a route and a tap beyond that may
+  need the repair's buffer, which the stage takes.
+- The speed grade near its worst path. The grade keeps little slack at 10.0 ns, so a fix on a path
+  near it has almost no wire to spend, whatever the reach.
+
+After one change
+~~~~~~~~~~~~~~~~
+
+We ran ``make check-spares`` on every dry run's layout (run record of the dry runs). The tap
+reach held for the buffers, of which a group has two, after every change but the packer's (60 um),
+and it broke for the inverter, nand2 and nor2, of which a group has one: after one change the
+nearest free one was 51 to 66 um from some logic cell. The cluster reach held after every change
+on the base and the revision, and broke after the grade's lane change, which took the XORs of four
+clusters (XOR 210 um, buffer 191 um).
+
+A region can therefore take one change of this size within both reaches. A second change near the
+first finds its small gates up to about 66 um away and, in the grade's lanes, its XOR up to
+210 um. The stage then takes tap buffers, maps again where setup is missed, and stops where no
+spare is in reach. It closed the packer's change after the lane change at +0.015 ns, against
++0.312 ns on the released layout, but the reaches no longer promise such a result. By count the
+regions hold far more: a change of this size takes 7 to 25 spares over one to four regions, and a
+lane's strip holds about 40 tap groups and 5 to 7 clusters.
 
 Budget
 ~~~~~~
@@ -739,38 +864,127 @@ Budget
 
    * - level
      - clusters
+     - tap groups
      - spare cells
      - spare area
      - share of placed cell area
-     - farthest free spare
+     - farthest free spare (cluster / tap)
      - utilization without / with spares
    * - base
-     - 56
-     - 840
-     - 7,497 um2
-     - 2.5%
-     - 173 um
-     - 21.1% / 21.6%
+     - 55
+     - 356
+     - 3,016
+     - 18,130 um2
+     - 5.8%
+     - 174 / 45 um
+     - 21.0% / 22.3%
    * - revision
-     - 61
-     - 915
-     - 8,167 um2
-     - 2.6%
-     - 167 um
-     - 22.3% / 22.9%
+     - 63
+     - 377
+     - 3,270
+     - 19,997 um2
+     - 6.0%
+     - 155 / 45 um
+     - 22.3% / 23.7%
    * - speed grade
-     - 58
-     - 870
-     - 7,765 um2
-     - 2.6%
-     - 173 um
-     - 21.1% / 21.7%
+     - 59
+     - 362
+     - 3,116
+     - 18,951 um2
+     - 6.0%
+     - 173 / 45 um
+     - 21.3% / 22.6%
 
-The figures are ``make check-spares`` and the floorplan check on the layouts of ``7cb2920``. The
-share is of the placed cell area with taps and spares (302,939 um2 in the base).
+The figures are ``make check-spares`` and the floorplan check on the final layouts of ``f06df50``.
+The share is of the placed cell area with taps and spares (312,386 um2 in the base). The tap
+groups are about half of the spare area. Release 1.3, with clusters alone, spent 7,497 um2 in the
+base.
 
 Utilization is reported both ways, and the open item on utilization (section Planned size) is
 judged without the spares. No spare is added to move that figure.
+
+We compared the flow's own worst setup and hold slack (setup at ss, hold at ff, ns) at the tree
+stage, after routing and on the final layout in three builds of each level: release 1.3 (clusters
+only), the present flow with the tap groups left out (one group in place of about 360, settings
+changed in a scratch copy) and the present flow. The runs without tap groups used the earlier
+10% limit margin, which bears on the final column only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, build
+     - tree
+     - routed
+     - final
+   * - base, release 1.3
+     - +1.477 / +0.101
+     - +1.274 / +0.063
+     - +1.242 / +0.093
+   * - base, no tap groups
+     - +0.997 / +0.102
+     - +0.508 / +0.065
+     - +0.041 / +0.108
+   * - base, tap groups
+     - +1.467 / +0.101
+     - +1.084 / +0.083
+     - +1.042 / +0.100
+   * - revision, release 1.3
+     - +1.210 / +0.100
+     - +1.203 / +0.089
+     - +1.214 / +0.092
+   * - revision, no tap groups
+     - +1.267 / +0.101
+     - +1.141 / +0.086
+     - +1.140 / +0.098
+   * - revision, tap groups
+     - +1.156 / +0.102
+     - +1.137 / +0.087
+     - +1.139 / +0.088
+   * - speed grade, release 1.3
+     - +0.713 / +0.102
+     - -0.121 / +0.070
+     - +0.096 / +0.117
+   * - speed grade, no tap groups
+     - +0.401 / +0.100
+     - -0.134 / +0.081
+     - +0.093 / +0.093
+   * - speed grade, tap groups
+     - +0.461 / +0.104
+     - -0.187 / +0.082
+     - +0.039 / +0.111
+
+The worst paths differ from build to build (the grade's at the tree stage runs from
+``m_axis_tready`` into the packer's queue count, which timing repair rebuilds differently each
+time), and a build without tap groups comes out worse than one with them as often as better, so we
+read the spread as placement noise rather than a cost of the spares. It is not zero, though, and
+sign-off shows it: against release 1.3 the base lost 0.163 ns of setup and the revision 0.076 ns
+and 0.015 ns of hold, while the grade gained 0.037 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at ss, release 1.3
+     - setup at ss, tap groups
+     - hold, release 1.3
+     - hold, tap groups
+   * - base
+     - +1.394 ns
+     - +1.231 ns
+     - +0.092 ns
+     - +0.097 ns
+   * - revision
+     - +1.253 ns
+     - +1.177 ns
+     - +0.092 ns
+     - +0.077 ns
+   * - speed grade
+     - +0.251 ns
+     - +0.288 ns
+     - +0.119 ns
+     - +0.116 ns
+
+The sign-off figures are ``signoff run --only slack,electrical`` on the layouts of ``f06df50``.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -786,28 +1000,58 @@ for the other levels) carries an RTL change onto the spares of a level's release
   back until it meets a net whose value an existing net already has, and the gates left are the
   patch. A match by value is no proof, so the stage proves the result against the changed RTL
   with the equivalence check, and sign-off's equiv and rtl checks judge it again.
-- The patch is decomposed onto the spare functions and each gate is mapped onto the nearest free
-  spare of its function within 190 um of the pins that it joins. Where none is free, the stage
-  stops and names the gate and the region. It never places a cell. It also stops on a new
-  register that is not a flop with at most a reset on the ungated core_clk: a flop with a set, a
-  register on a lane's gated clock or on parser_clk would need a decomposition (an inverter pair
-  round the flop, a hold mux) that the stage does not make.
+- The patch is decomposed onto the spare functions and each gate is mapped onto a free spare of
+  its function within 190 um of the pins that it joins. Among the spares in reach, the one that
+  adds the least load to the nets that it reads and can still drive its own output wins, so a tap
+  spare is taken beside a small driver and a cluster spare where the output is heavy.
+- Every net that gains pins is checked against the transition limit before anything is edited.
+  Its load is the released layout's extracted wire, the pins that it drives and the new wire
+  (0.176 fF a um over 1.4 times the added tree length), and its driver's limit is the load at
+  which the output edge reaches 0.5 ns at ss, with 15% kept in hand. A net over it takes, in this
+  order: another existing net with the same value whose driver has room, a tap buffer within 50 um
+  of the driver that drives the new pins, a tap buffer there followed by cluster buffers nearer the
+  pins, or the value rebuilt with spares from the weak driver's own inputs. Where none serves, the
+  stage stops and names the net, its driver and the nearest free buffer spare.
+- A new register maps onto a spare flop: the reset flop, or the set flop for a register with an
+  asynchronous set. Its clock pin joins the leaf net of its clock with the nearest pin, leaving
+  out nets that also drive clock buffers: the ungated core_clk tree, or the tree behind a lane's
+  clock gate for a register on a gated lane clock, for which the spare flop nearest that tree's
+  registers is taken. A register on
+  parser_clk stops the stage, because no spare lies in the input FIFO's write domain and a spare
+  elsewhere would need a new crossing.
+- Where no free spare of a function lies within reach, the stage stops and names the gate and the
+  region. It never places a cell.
 - The edit rewires pins only: no cell is added, removed, resized or moved, which the edit checks.
 - The touched nets are routed in a scratch session in which every other net is special wiring,
   so that the router cannot move it, and their wires are spliced into the DEF. The splice fails if
-  any other net's wiring or any cell differs.
-- After extraction, misses on the touched nets are repaired with spares only: a spare diode for
-  an antenna, a spare delay cell for hold, a spare buffer or a buffer of the net for slew, in up to
-  four rounds.
+  any other net's wiring or any cell differs. A held net is released for the route only where it
+  leaves a used spare pin no access point, or where a violation of the route stays beside it (a
+  short of a touched net, often by a tap group's tie net, first within the spacing, then within 1
+  and 2 um), and every such net is listed in the run's report.
+- After extraction, misses on the touched nets are repaired with spares only, in up to four
+  rounds: a spare diode for an antenna, a spare delay cell for hold, and for a slew or load miss a
+  tap buffer within 50 um of the driver that takes the far loads (a cluster buf_8 where a buf_2
+  would be over its own limit), or the signal taken from a buffer that the net already drives.
+  The rounds end with every touched net within the limits, or the stage stops and names the net,
+  its driver and the nearest free buffer spare.
+- The repairs take no account of setup. Where the routed change still misses setup on its
+  touched endpoints, the stage maps the patch again and repeats the edit, route and repairs: first
+  a stronger spare is weighed only within 40 um of the nearest one, so that a chain of gates does
+  not run between regions, then every spare in reach is weighed, then the nearest spare is always
+  taken. The last mapping stands, and sign-off's slack check judges it.
 - The GDS, netlist and SPEF follow, and the new netlist is proved equal to the changed RTL.
 
+``ECO_AFTER=FIRST`` runs a second change on the layout of an earlier dry run of the same level,
+in the folder ``FIRST_then_SECOND``: its RTL is the first change's with the second patch applied,
+its spares are those still free there, and its patch estimates read the first run's SPEF.
+
 Sign-off judges each change through ``signoff/LEVEL_metal_eco.toml`` with ``-D change=NAME``:
-``[frozen]`` keeps the base layers, ports, pins, pin order and outline of the released DEF,
-``files.synth`` is the new synthesis and the design's sources are the changed RTL. It needs no
-``except``: a used spare flop joins an existing leaf net of the tree, so the tree gains a sink but
-no cell, and ``base_layers`` already holds every cell of the tree in its place. ``make
-metal-eco-signoff`` runs each check that bears on the layout and its logic in a run of its own.
-The bench, coverage and mutants judge a design change rather than the stage, and power and IR
+``[frozen]`` keeps the base layers, ports, pins, pin order and outline of the released DEF, for a
+second change too, ``files.synth`` is the new synthesis and the design's sources are the changed
+RTL. It needs no ``except``: a used spare flop joins an existing leaf net of the tree, so the tree
+gains a sink but no cell, and ``base_layers`` already holds every cell of the tree in its place.
+``make metal-eco-signoff`` runs each check that bears on the layout and its logic in a run of its
+own. The bench, coverage and mutants judge a design change rather than the stage, and power and IR
 drop judge the released layout, so they are left out.
 
 RTL freeze and outline

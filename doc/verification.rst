@@ -216,11 +216,13 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        selects in the first cycle), and one with ``!scan_en`` left out of the gate's enable (37
        pulses against 36 selects at the first raised ``scan_en``)
    * - ``make check-spares``
-     - every cluster holds the full mix of spares, every region holds a cluster, each spare is
-       its function's cell and placed, the spare map agrees with the layout, and every logic
-       cell has a free spare of each function within 190 um
-     - the final layout without the output packer's spares (``make check-spares-bad``, run in
-       the own checks and CI: ``every region holds a cluster`` and the reach miss, up to 247 um)
+     - every cluster and tap group holds its full mix of spares, every region holds a cluster,
+       each spare is its function's cell and placed, the spare map agrees with the layout, and
+       every logic cell has a free cluster spare of each function within 190 um and a free tap
+       spare of each function within 50 um
+     - two copies of the layout (``make check-spares-bad``, run in the own checks and CI): one
+       without the output packer's spares (``every region holds a cluster`` and both reach misses)
+       and one without lane 1's tap groups (the tap reach alone)
    * - ``make metal-eco`` (the stage's own checks)
      - the patch simulated again against the new netlist on other patterns, no cell added,
        moved or resized by the edit, every untouched net's wiring and every cell unchanged by the
@@ -229,7 +231,9 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
      - a copy of the patch script with one nand2 decomposed as a nor2 (self-check: ``1 endpoints
        ... differ: g_lane[0].u_lane.x_prime[0] D``); an edit that adds and one that moves a cell;
        the packer change that needs 32 XOR gates (``no free inverter spare within 190 um``, run in
-       CI and ``make signoff`` as ``make metal-eco-stop``)
+       CI and ``make signoff`` as ``make metal-eco-stop``). The stops on a net over the transition
+       limit were seen in development runs (a nor2_1 net at 0.796 ns after the rounds, and a
+       spare nor2_1 with 56.9 fF against 13.0 fF before the edit) and are kept as no test case
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband

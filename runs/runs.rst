@@ -408,3 +408,53 @@ stage named, in um2.
      - 0
      - 280,341, 297,717, 280,779
      - :doc:`make_signoff_clean`
+   * - tap groups, met2 kept clear over spare inputs (base)
+     - uncommitted, before fac3b46
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 419 router markers (172 pins walled in)
+     - not read
+     - :doc:`tap_groups`
+   * - tap groups, one pass of sites (base)
+     - uncommitted, before fac3b46
+     - final, ``make check-spares``
+     - +1.087 (flow)
+     - 0
+     - +0.099 (flow)
+     - 2
+     - 0
+     - not read
+     - :doc:`tap_groups`
+   * - tap groups, met1 keep-outs over their outputs (grade)
+     - fac3b46 (flow before its final settings)
+     - global route, stopped
+     - +0.461 (tree, flow)
+     - 0
+     - +0.104 (tree, flow)
+     - 11
+     - not routed
+     - not read
+     - :doc:`tap_groups`
+   * - tap groups, 10% limit margin (grade), sign-off slack and electrical
+     - 58d9889
+     - sign-off, slack and electrical
+     - +0.305 (10.0 ns)
+     - 0
+     - +0.116 (ff)
+     - 1
+     - 1 pin at 0.504 ns
+     - not read
+     - :doc:`tap_groups`
+   * - whole sign-off runs with tap groups, base, revision and grade
+     - f06df50
+     - sign-off
+     - +1.231, +1.177, +0.288 (10.0 ns)
+     - 0
+     - +0.097, +0.077, +0.116 (ff)
+     - 1, 1 and 1
+     - 0
+     - 289,788, 309,552, 294,215
+     - :doc:`tap_groups`
