@@ -1496,6 +1496,11 @@ def run(args):
                            f"against {limit_of(driver) * 1e3:.1f} fF, and no free buffer spare in reach can take the "
                            f"new pins; the nearest free buffer spare is "
                            + (f"{near.name}, {distance(near.place, point):.0f} um away" if near else "none"))
+                # On a placed layout the present wire is a guess from the pins, so the check only
+                # reports; the stage on the routed layout, with its extraction, decides.
+                if not wires:
+                    note(f"load check without extraction: {message}")
+                    continue
                 if net in drivers or SPARE_NAME.match(driver[0]):
                     raise Stop(message)
                 raise Weak(message, net)
