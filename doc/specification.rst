@@ -842,9 +842,9 @@ After one change
 ~~~~~~~~~~~~~~~~
 
 We ran ``make check-spares`` on every dry run's layout (run record of the dry runs). The tap
-reach held for the buffers, of which a group has two, after every change but the packer's (60 um),
-and it broke for the inverter, nand2 and nor2, of which a group has one: after one change the
-nearest free one was 51 to 66 um from some logic cell. The cluster reach held after every change
+reach held for the buffers, of which a group has two, after every change and after two changes
+(44 to 45 um), and it broke for the inverter, nand2 and nor2, of which a group has one: after one
+change the nearest free one was 51 to 66 um from some logic cell. The cluster reach held after every change
 on the base and the revision, and broke after the grade's lane change, which took the XORs of four
 clusters (XOR 210 um, buffer 191 um).
 
@@ -1011,7 +1011,9 @@ for the other levels) carries an RTL change onto the spares of a level's release
   order: another existing net with the same value whose driver has room, a tap buffer within 50 um
   of the driver that drives the new pins, a tap buffer there followed by cluster buffers nearer the
   pins, or the value rebuilt with spares from the weak driver's own inputs. Where none serves, the
-  stage stops and names the net, its driver and the nearest free buffer spare.
+  stage stops and names the net, its driver and the nearest free buffer spare. The mapping on a
+  placed layout (``make metal-eco-map``, run in CI) has no extraction, so there the check only
+  reports.
 - A new register maps onto a spare flop: the reset flop, or the set flop for a register with an
   asynchronous set. Its clock pin joins the leaf net of its clock with the nearest pin, leaving
   out nets that also drive clock buffers: the ungated core_clk tree, or the tree behind a lane's

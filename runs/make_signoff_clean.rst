@@ -1,6 +1,79 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.4
+-----------
+
+A fresh clone of commit ``4f57f12``, with its own empty ``build/``, ran ``make signoff``. In 48
+minutes it built all three levels with their clusters and tap groups, ran the own checks of each
+(the spare check and both of its failing cases included), each level's hand-off views, the
+floorplan comparisons and the whole sign-off run of each level. All three levels ended in SIGNOFF
+PASS with every recorded figure repeated (``record`` 19 of 19 at each level), and the three final
+DEFs are byte for byte those of the recorded runs of ``f06df50``. The eight metal-only dry runs'
+stages then ran in 11 minutes.
+
+The run did not finish on its own. During the dry runs' sign-off checks the disk filled (the
+checks' folders took 30 GB in that checkout, beside older builds on the same disk), and the shell
+that had started the run was restarted, which killed it. We freed space and ran the check phase
+and both stops again in the same checkout, with the recipe's own commands and the stages' outputs
+as they were, in 37 minutes: 127 checks passed, one stood open as ``signoff/pending`` lists it, and both stops stopped with their messages. ``lock`` printed N/A, because the clone had no locked folder beside
+it. A second fresh clone of ``4f57f12`` ran ``.ci/run`` with an empty ``HOME``: 33 passed, 0
+failed, in 12 minutes 13 seconds.
+
+.. code-block:: text
+
+   base
+   FLOORPLAN CHECK OPEN: check_floorplan.utilization                    (21.0% without spares)
+   SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must on the layout without_packer
+   spare check: fails as it must on the layout without_lane1_taps
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: Verdict: EQUIVALENT
+   HANDOFF CHECK PASS
+   revision
+   FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_crc.utilization    (22.3% without spares)
+   SCAN SHIFT PASS: 8 chains, 4312 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must on the layout without_packer
+   spare check: fails as it must on the layout without_lane1_taps
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: Verdict: EQUIVALENT
+   HANDOFF CHECK PASS
+   speed grade
+   FLOORPLAN CHECK OPEN: check_floorplan_mianus_rans_fast.utilization   (21.3% without spares)
+   SCAN SHIFT PASS: 8 chains, 3997 flops, every pattern out after exactly its chain's length
+   spare check: PASS
+   spare check: fails as it must on the layout without_packer
+   spare check: fails as it must on the layout without_lane1_taps
+   PASS  segments (four-state)
+   SRAM CLOCK PASS
+   equivalence: Verdict: EQUIVALENT
+   HANDOFF CHECK PASS
+   FLOORPLAN COMPARISON PASS
+   FLOORPLAN COMPARISON PASS
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mianus_rans_fast: 30 passed; not applicable: lock, rebuilt, levels, faults
+   dry runs (sixteen checks each)
+   mianus_rans lane_round                     16 PASS   setup +1.246 ns
+   mianus_rans decoder_register               16 PASS   setup +0.286 ns
+   mianus_rans packer_busy                    16 PASS   setup +0.312 ns (second mapping)
+   mianus_rans set_register                   16 PASS   setup +1.230 ns
+   mianus_rans lane_gated_register            15 PASS   OPEN  clocks  14 of 16 items passed
+   mianus_rans_crc decoder_register           16 PASS   setup +1.178 ns
+   mianus_rans_fast lane_round                16 PASS   setup +0.288 ns
+   mianus_rans lane_round_then_packer_busy    16 PASS   setup +0.015 ns (third mapping)
+   eco_patch: stopped: no free inverter spare within 190 um of patch gate _26797_/112 at (1872, 37) um in region packer, the nearest is 199 um away
+   metal-eco-stop: packer_data_invert stops with 'stopped: no free', as it must
+   eco_patch: stopped: new register u_input_fifo.last_taken$_SDFF_PP0_ is clocked by parser_clk, and no spare lies in the FIFO's write domain
+   metal-eco-stop: fifo_write_register stops with 'no spare lies in the FIFO.s write domain', as it must
+
 Release 1.3
 -----------
 

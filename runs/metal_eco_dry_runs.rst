@@ -1,6 +1,195 @@
 Metal-only dry runs
 ===================
 
+Release 1.4
+-----------
+
+Seven RTL changes in ``tests/cases/eco/`` test the metal-only stage (specification, section Spare
+cells), now on layouts with tap groups. We ran the release 1.3 changes on the same levels, two new
+registers on the base (``set_register``, a flag that resets to 1, and ``lane_gated_register``, a
+register on each lane's gated prime clock), and the packer change as a second change on the base's
+lane-change layout, each with ``make metal-eco`` and sign-off's sixteen checks, from the clean
+checkout of ``4f57f12`` that ``make signoff`` ran (run record of make signoff from a clean
+checkout). The packer change that needs 32 XOR gates and a register on parser_clk stop the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - patch gates
+     - spares used, cluster / tap
+     - buffers at the patch / by the repairs
+     - mappings
+     - held nets routed again
+     - setup at ss (sign-off)
+     - worst transition on touched nets
+     - checks passed of 16
+   * - lane round, base
+     - 14
+     - 5 / 16
+     - 7 / 1
+     - 1
+     - 5
+     - +1.246 ns
+     - 0.471 ns
+     - 16
+   * - decoder register, base
+     - 7 and a flop
+     - 3 / 8
+     - 4 / 2
+     - 1
+     - 0
+     - +0.286 ns
+     - 0.460 ns
+     - 16
+   * - packer busy, base
+     - 7
+     - 4 / 6
+     - 3 / 1
+     - 2
+     - 0
+     - +0.312 ns
+     - 0.395 ns
+     - 16
+   * - set register, base
+     - 7 and a set flop
+     - 4 / 8
+     - 5 / 1
+     - 1
+     - 1
+     - +1.230 ns
+     - 0.452 ns
+     - 16
+   * - gated-clock register, base
+     - 18 and 4 flops
+     - 10 / 11
+     - 3 / 1
+     - 1
+     - 1
+     - +1.232 ns
+     - 0.452 ns
+     - 15, clocks open
+   * - decoder register, revision
+     - 12 and a flop
+     - 4 / 19
+     - 11 / 0
+     - 1
+     - 8
+     - +1.178 ns
+     - 0.469 ns
+     - 16
+   * - lane round, speed grade
+     - 16
+     - 9 / 15
+     - 8 / 3
+     - 1
+     - 5
+     - +0.288 ns at 10.0 ns
+     - 0.401 ns
+     - 16
+   * - packer busy after lane round, base
+     - 7
+     - 2 / 9
+     - 4 / 0
+     - 3
+     - 0
+     - +0.015 ns
+     - 0.429 ns
+     - 16
+   * - packer data, base
+     - stopped
+     - ``no free inverter spare within 190 um of patch gate _26797_/112 ... in region packer, the
+       nearest is 199 um away``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - register on parser_clk, base
+     - stopped
+     - ``new register u_input_fifo.last_taken ... is clocked by parser_clk, and no spare lies in
+       the FIFO's write domain``
+     -
+     -
+     -
+     -
+     -
+     -
+
+Against release 1.3 on the same changes and levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - pins over 0.5 ns, 1.3 / 1.4
+     - worst transition, 1.3 / 1.4
+     - setup at ss, 1.3 / 1.4
+     - spares used, 1.3 / 1.4
+     - held nets routed again, 1.3 / 1.4
+   * - lane round, base
+     - 9 / 0
+     - 0.747 / 0.471 ns
+     - +1.128 / +1.246 ns
+     - 14 / 21
+     - 2 / 5
+   * - decoder register, base
+     - 15 / 0
+     - 0.650 / 0.460 ns
+     - +0.601 / +0.286 ns
+     - 7 / 11
+     - 2 / 0
+   * - packer busy, base
+     - 16 / 0
+     - 0.651 / 0.395 ns
+     - +0.576 / +0.312 ns
+     - 7 / 10
+     - 1 / 0
+   * - decoder register, revision
+     - 10 / 0
+     - 0.704 / 0.469 ns
+     - +1.255 / +1.178 ns
+     - 12 / 23
+     - 3 / 8
+   * - lane round, speed grade
+     - 12 / 0
+     - 0.715 / 0.401 ns
+     - +0.241 / +0.288 ns at 10.0 ns
+     - 13 / 24
+     - 92 / 5
+
+The transitions are the stage's own extraction; sign-off's electrical check read every pin of
+every dry run within 0.5 ns. The tap buffers did what the spares were placed for: every net whose
+small driver got new wire now has a buf_2 beside the driver, and no repair round ended over a
+limit. The price is setup. A three-gate patch that hops between regions picks up a buffer at each
+hop, and the base's register change first came out at -0.515 ns at sign-off with a nine-spare
+chain, before the patch weighed stronger spares only near the nearest one (+0.286 ns). The packer
+change went the other way (-0.052 ns with that rule, +0.312 ns with every spare weighed), and the
+second change closed only with the nearest spare always taken (-0.230, -0.092 and +0.015 ns for
+the three mappings), so the stage now maps again in that order when the routed change misses
+setup, and the last mapping stands.
+
+The held nets routed again are those beside a violation that the route of a touched net left,
+mostly a tap group's tie net running past the used spare. The grade's lane change no longer
+releases 91 nets round a shut-in pin, because the stage now releases only nets that block a
+pin's access.
+
+The gated-clock register misses the clock slew limit at the typical corner: 151.93 ps against
+150 ps at ``spare_lane3_1_flop_0/CLK`` and the other 33 pins of ``clknet_0__00546_``, the one net
+of lane 3's prime tree, which the spare flop joins 61 um from its nearest pin. Taking the leaf by
+its nearest pin (119 to 61 um), leaving out trunks, and choosing the spare flop by its distance to
+the tree did not change it, since lane 3's cluster flop is the nearest. It stands in
+``signoff/pending``. A spare clock buffer, or a spare flop beside each gated tree, would close it.
+
+After each run, ``make check-spares`` on its layout gives the reaches that a further change would
+see (specification, section After one change): tap inverter, nand2 and nor2 51 to 66 um, tap
+buffers 44 to 45 um after every run, the second change included, and cluster spares within
+190 um except after the grade's lane change (XOR 210 um, buffer 191 um).
+
+Release 1.3
+-----------
+
 Four RTL changes in ``tests/cases/eco/`` test the metal-only stage (specification, section Spare
 cells). We ran each on the base, the register change also on the revision and the lane change also
 on the grade, each from that level's layout of ``7cb2920``, with ``make metal-eco`` and then
@@ -97,7 +286,7 @@ on the grade it leaves +0.241 ns at 10.0 ns, so a metal fix of a gate or two on 
 still closes at both periods.
 
 Cause of the transition misses
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every dry run misses the 0.5 ns transition limit, which the constraints put on every net because
 the timer takes it only on the design (SRAM inputs need it). The patch takes an existing signal
@@ -115,7 +304,7 @@ and a nand2 every 50 um or so) or a timer that takes the transition limit on the
 would close them; neither is in this release.
 
 Other findings
---------------
+~~~~~~~~~~~~~~
 
 - The post-route rounds of the release flow route a few nets over open spare outputs after the
   met1 keep-outs are gone, so each dry run routed one to three held nets again beside a used

@@ -458,3 +458,23 @@ stage named, in um2.
      - 0
      - 289,788, 309,552, 294,215
      - :doc:`tap_groups`
+   * - metal-only dry runs with tap groups: lane, register, packer, set and gated-clock registers on the base; register on the revision; lane on the grade; packer after lane on the base
+     - 4f57f12 (clean checkout), layouts of f06df50
+     - sign-off checks of the stage
+     - +1.246, +0.286, +0.312, +1.230, +1.232; +1.178; +0.288; +0.015
+     - 0
+     - +0.097; +0.077; +0.116 (ff)
+     - not read
+     - 0 (drc and routing pass; the gated-clock run's clock slew open)
+     - the released area, no cell added
+     - :doc:`metal_eco_dry_runs`
+   * - make signoff from a clean checkout, three levels and the eight dry runs
+     - 4f57f12 (release 1.4)
+     - sign-off
+     - +1.231, +1.177, +0.288 (10.0 ns)
+     - 0
+     - +0.097, +0.077, +0.116 (ff)
+     - 1, 1 and 1
+     - 0
+     - 289,788, 309,552, 294,215
+     - :doc:`make_signoff_clean`

@@ -12,13 +12,10 @@ Trials
 ------
 
 - Inputs kept clear too. With met2 kept off every spare input on a tie net, besides met1 off the
-  open outputs, the base's detailed route stopped at 419 violations::
-
-      [WARNING DRT-9911] 172 pins are walled in by obstructions, supply wires or fixed wires:
-      spare_channel3_0_inverter_1/A spare_channel1_0_inverter_0/A ...
-      [WARNING DRT-9910] 419 violations are left after 3 rounds; this layout does not close.
-
-  The input keep-outs went. A change's route releases a held net over a used input instead.
+  open outputs, the base's detailed route stopped at 419 violations after three rounds. The router
+  reported 172 pins walled in by obstructions, the spares' own inputs first
+  (``spare_channel3_0_inverter_1/A``, ``spare_channel1_0_inverter_0/A``), and the extraction that
+  followed refused the layout for 288 nets touching metal of another. The input keep-outs went. A change's route releases a held net over a used input instead.
 - One pass of sites. With sites placed once, ``make check-spares`` on the routed base read::
 
       farthest free spare of the tap groups from a logic cell, um: buffer 108, inverter 114, nand2 111, nor2 114
