@@ -239,16 +239,17 @@ compare-floorplans: signoff-files crc-signoff-files fast-signoff-files
 
 # Every level is judged, also when another fails, and make fails if any does. Each sign-off run
 # is followed by the current density check on its layout, which reads the run's activity and
-# extraction, and the base's by the check's failing cases. The metal-only dry runs follow on the
-# levels' final layouts.
+# extraction, and by the crosstalk check; the base's by both checks' failing cases. The metal-only
+# dry runs follow on the levels' final layouts.
 signoff: own-checks handoff crc-own-checks crc-handoff fast-own-checks fast-handoff compare-floorplans
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
 	$(MAKE) check-current-density check-current-density-bad || status=1; \
+	$(MAKE) check-crosstalk check-crosstalk-bad check-crosstalk-cases || status=1; \
 	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \
-	$(MAKE) crc-check-current-density || status=1; \
+	$(MAKE) crc-check-current-density crc-check-crosstalk || status=1; \
 	signoff run signoff/mianus_rans_fast.toml -j $(THREADS) || status=1; \
-	$(MAKE) fast-check-current-density || status=1; \
+	$(MAKE) fast-check-current-density fast-check-crosstalk || status=1; \
 	$(MAKE) metal-eco-runs || status=1; \
 	exit $$status
 

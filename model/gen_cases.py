@@ -601,6 +601,10 @@ metal-only ECO stage, one patch each with its purpose on the first line. The fol
 ``current_density/`` is written by hand too: a small layout of one VDD and one VSS strap pair and a
 clock net, with the analysis's files for a case within the limits (``within/``) and one over them
 (``over/``), and a configuration whose VSS feed point lies off its strap (``dead_feed.toml``).
+The folder ``crosstalk/`` is written by hand as well: a small layout of a weak driver's data net,
+a reset net and a strong neighbour (``layout.def``), its constraints (``case.sdc``) and the
+description of its parasitics (``nets.toml``), from which ``scripts/crosstalk_cases.py`` writes
+their SPEF.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ CHECK_SPEF_FILES := $(foreach spef,$(CHECK_SPEF),$(lastword $(subst =, ,$(spef))
 checks_goal := $(.DEFAULT_GOAL)
 
 .PHONY: scan-shift clock-report four-state sram-clock check-spares check-spares-bad endpoint-classes \
-    check-current-density check-current-density-bad check-current-density-cases
+    check-current-density check-current-density-bad check-current-density-cases device-tables \
+    check-crosstalk check-crosstalk-bad check-crosstalk-cases
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -127,6 +128,113 @@ check-current-density-cases: scripts/current_density.py
 	    test $$status -eq 1 && grep -q 'VSS: the feed point met5 (11.0, 70.0) takes 0.0000 mA' $(CHECK_BUILD)/density_cases/dead_feed.txt \
 	    || { echo "current density: the case dead_feed gave exit $$status without the dead feed"; exit 1; }
 	@echo "current density: fails as it must on the case dead_feed"
+
+# CROSSTALK
+# Delay and glitch bounds from coupling on a routed layout, as the specification derives them in its
+# section Signal integrity: its own extraction at each sign-off corner with every coupling kept,
+# timing of both modes with each coupling at twice its value late and none early, and the glitch
+# on every quiet net against the noise margin of its receivers, which the kit's device models
+# give. A failing item stands open where signoff/pending lists it under the level's key.
+KIT_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+TYPICAL_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_NOM_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+CROSSTALK_DEF ?= $(FLOW_DIR)/final.def
+CROSSTALK_NETLIST ?= $(FLOW_DIR)/final.v
+CROSSTALK_OUT ?= $(CHECK_BUILD)/crosstalk
+CROSSTALK_OPTIONS ?= --stale
+CROSSTALK_KEY = crosstalk$(if $(filter-out $(TOP),$(LEVEL)),_$(LEVEL))
+NOISE_MARGINS := signoff/devices/noise_margins.tsv
+HOLDING := signoff/devices/holding_resistance.tsv
+DEVICE_CORNERS := --corner ss:100:1.60 --corner ff:-40:1.95
+CROSSTALK_CORNERS = --corner ss_100C_1v60:slow:$(SLOW_LIB):1.60 --corner tt_025C_1v80:typical:$(TYPICAL_LIB):1.80 \
+    --corner ff_n40C_1v95:fast:$(FAST_LIB):1.95 --rules-max $(RC_MAX_RULES) --rules-min $(RC_MIN_RULES)
+# The SRAM's delays are 1.95 times its typical view's at ss (constraints/margins.sdc), and so is the
+# resistance that holds its outputs.
+CROSSTALK_CONDITIONS := --glitch-corner ss_100C_1v60 --glitch-corner ff_n40C_1v95 --macro-scale ss_100C_1v60=1.95 \
+    --threshold 0.0 --ramp-factor 0.8 --port-driver sky130_fd_sc_hd__buf_4/X
+CROSSTALK_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_DEF) $(CHECK_LEFS) --kit-lef $(KIT_TECH_LEF) \
+    $(CROSSTALK_CORNERS) --macro-lib $(KIT_SRAM_LIB) --mode func:constraints/func.sdc --mode shift:constraints/shift.sdc \
+    --var CORE_PERIOD=$(CORE_PERIOD) --margins $(NOISE_MARGINS) --holding $(HOLDING) $(CROSSTALK_WEAKEST) \
+    $(CROSSTALK_CONDITIONS)
+
+# DEVICE TABLES
+# The noise margins of the kit's deepest static stages and the small case's receivers, and the
+# holding resistance of every output pin of the cells that the three levels use, the spares and the
+# small case's, at the glitch corners, from the kit's device models. The resistance is taken at the
+# largest margin's distance from the rail. Every other input takes the weakest margin of the table,
+# as the specification's section Signal integrity assumes. Both tables are committed; the check
+# fails on a driver that they lack, and make device-tables writes them again.
+DEVICE_NETLISTS = build/flow/final.v build/crc/flow/final.v build/fast/flow/final.v
+MARGIN_RECEIVERS := $(addprefix --pair sky130_fd_sc_hd__,inv_1:A nand2_1:A nand3_1:A nand4_1:A nand4_1:D nor2_1:A \
+    nor3_1:A nor4_1:A nor4_1:D a2111oi_0:A1 a2111oi_0:D1 o2111ai_1:A1 o2111ai_1:D1 dfxtp_1:D dfxtp_1:CLK dfrtp_1:D \
+    dfrtp_1:CLK dfrtp_1:RESET_B buf_1:A buf_2:A buf_8:A)
+# A spare's output drives nothing until a metal-only change uses it.
+SPARE_DRIVERS := $(addprefix --pair sky130_fd_sc_hd__,inv_1:Y inv_2:Y nand2_1:Y nand2_2:Y nor2_1:Y nor2_2:Y a21o_2:X \
+    xor2_2:X mux2_2:X sdfrtp_1:Q sdfstp_1:Q buf_2:X buf_8:X dlygate4sd3_1:X dfxtp_1:Q dfrtp_1:Q buf_1:X buf_4:X)
+CROSSTALK_WEAKEST := --assume-weakest '^sky130_fd_sc_hd__'
+
+device-tables: scripts/noise_margin.py scripts/holding_resistance.py
+	mkdir -p signoff/devices build/devices
+	python3 scripts/noise_margin.py $(MARGIN_RECEIVERS) $(DEVICE_CORNERS) --jobs 4 --build build/devices/margin \
+	    --out $(NOISE_MARGINS)
+	python3 scripts/holding_resistance.py $(addprefix --netlist ,$(DEVICE_NETLISTS)) $(SPARE_DRIVERS) $(DEVICE_CORNERS) \
+	    --jobs 4 --build build/devices/holding $$(python3 scripts/crosstalk.py --largest-margins $(NOISE_MARGINS)) \
+	    --out $(HOLDING)
+
+check-crosstalk: $(KIT_SRAM_LIB) $(SRAM_LEF) scripts/crosstalk.py scripts/crosstalk.tcl
+	$(CROSSTALK_COMMAND) --pending signoff/pending --key $(CROSSTALK_KEY) $(CROSSTALK_OPTIONS) --out $(CROSSTALK_OUT)
+
+# The check must fail on a copy of its inputs where 0.4 pF joins an address net of lane 1's
+# frequency bank, on the sign-off run's worst setup path, to the core_clk trunk, and 0.4 pF joins the
+# enable of lane 1's slot bank clock gate to the same trunk. Without the pending list, the first must
+# lead a setup path below the plain check's worst and the second's glitch must go over its margin.
+CROSSTALK_PATH_PIN := g_lane[1].u_lane.u_frequency_bank.u_macro/addr0[2]
+CROSSTALK_STATE_PIN := g_lane[1].u_lane.u_slot_bank.u_clock_gate.u_cell/GATE
+CROSSTALK_AGGRESSOR_PIN := clkbuf_0_core_clk/X
+
+check-crosstalk-bad: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosstalk_cases.py
+	@test -f $(CROSSTALK_OUT)/report.txt || { echo "crosstalk: run check-crosstalk first"; exit 1; }
+	status=0; $(CROSSTALK_COMMAND) --prune --out $(CROSSTALK_OUT)_coupled \
+	    --add-coupling '$(CROSSTALK_PATH_PIN)' $(CROSSTALK_AGGRESSOR_PIN) 400 \
+	    --add-coupling '$(CROSSTALK_STATE_PIN)' $(CROSSTALK_AGGRESSOR_PIN) 400 \
+	    > $(CROSSTALK_OUT)_coupled.txt || status=$$?; tail -n 1 $(CROSSTALK_OUT)_coupled.txt; \
+	    test $$status -eq 1 && python3 scripts/crosstalk_cases.py coupled $(CROSSTALK_OUT)/report.txt $(CROSSTALK_OUT)_coupled.txt \
+	    || { echo "crosstalk: the coupled case gave exit $$status without both misses"; exit 1; }
+	@echo "crosstalk: fails as it must on the coupled case"
+
+# The judgement on a small hand-written layout with its parasitics given: with 1 fF between a weak
+# driver's data net, a reset net and a strong neighbour it must pass, and with 150 fF it must fail
+# on setup and on the reset net's glitch.
+CROSSTALK_CASES := tests/cases/crosstalk
+CROSSTALK_CASE_PAIRS := $(addprefix --pair sky130_fd_sc_hd__,dfxtp_1:D dfxtp_1:CLK dfrtp_1:D dfrtp_1:CLK dfrtp_1:RESET_B \
+    inv_1:A buf_1:A buf_2:A buf_8:A)
+CROSSTALK_CASE_DRIVERS := $(addprefix --pair sky130_fd_sc_hd__,dfxtp_1:Q dfrtp_1:Q inv_1:Y buf_1:X buf_2:X buf_4:X buf_8:X)
+CROSSTALK_CASE_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_CASES)/layout.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+    --kit-lef $(KIT_TECH_LEF) --corner ss_100C_1v60:slow:$(SLOW_LIB):1.60 --corner ff_n40C_1v95:fast:$(FAST_LIB):1.95 \
+    --rules-max $(RC_MAX_RULES) --rules-min $(RC_MIN_RULES) --mode func:$(CROSSTALK_CASES)/case.sdc \
+    --margins $(NOISE_MARGINS) --holding $(HOLDING) $(CROSSTALK_WEAKEST) \
+    $(CROSSTALK_CONDITIONS) --spef max=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef \
+    --spef min=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef
+
+check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosstalk_cases.py
+	rm -rf $(CHECK_BUILD)/crosstalk_cases
+	mkdir -p $(CHECK_BUILD)/crosstalk_cases
+	python3 scripts/crosstalk_cases.py spef $(CROSSTALK_CASES)/nets.toml $(CHECK_BUILD)/crosstalk_cases/parasitics.spef
+	$(CROSSTALK_CASE_COMMAND) --out $(CHECK_BUILD)/crosstalk_cases/within | tail -n 1
+	status=0; $(CROSSTALK_CASE_COMMAND) --out $(CHECK_BUILD)/crosstalk_cases/over \
+	    --add-coupling victim aggressor 150 --add-coupling reset aggressor 150 \
+	    > $(CHECK_BUILD)/crosstalk_cases/over.txt || status=$$?; tail -n 1 $(CHECK_BUILD)/crosstalk_cases/over.txt; \
+	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/over.txt \
+	    && grep -q -E '^OVER .* net reset \(reset' $(CHECK_BUILD)/crosstalk_cases/over.txt \
+	    || { echo "crosstalk: the case over gave exit $$status without both misses"; exit 1; }
+	@echo "crosstalk: fails as it must on the case over"
+	grep -v -E '^(\[\[coupling\]\]|nets = |pf = )' $(CROSSTALK_CASES)/nets.toml > $(CHECK_BUILD)/crosstalk_cases/uncoupled.toml
+	python3 scripts/crosstalk_cases.py spef $(CHECK_BUILD)/crosstalk_cases/uncoupled.toml $(CHECK_BUILD)/crosstalk_cases/uncoupled.spef
+	status=0; $(CROSSTALK_CASE_COMMAND:parasitics.spef=uncoupled.spef) --out $(CHECK_BUILD)/crosstalk_cases/uncoupled \
+	    > $(CHECK_BUILD)/crosstalk_cases/uncoupled.txt || status=$$?; tail -n 2 $(CHECK_BUILD)/crosstalk_cases/uncoupled.txt; \
+	    test $$status -eq 1 && grep -q 'holds no coupling capacitance' $(CHECK_BUILD)/crosstalk_cases/uncoupled.txt \
+	    || { echo "crosstalk: the case uncoupled gave exit $$status without naming the missing coupling"; exit 1; }
+	@echo "crosstalk: fails as it must on the case uncoupled"
 
 # SETUP ENDPOINTS BY CLASS
 # The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.

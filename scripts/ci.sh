@@ -34,6 +34,7 @@ step scan-shift make scan-shift
 step spares make check-spares
 step spares-bad make check-spares-bad
 step current-density-cases make check-current-density-cases
+step crosstalk-cases make check-crosstalk-cases
 step eco-map make metal-eco-map ECO_CHANGE=tests/cases/eco/lane_round.patch
 step eco-stop make metal-eco-stop ECO_CHANGE=tests/cases/eco/packer_data_invert.patch
 step eco-stop-clock make metal-eco-stop ECO_CHANGE=tests/cases/eco/fifo_write_register.patch \

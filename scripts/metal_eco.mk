@@ -158,7 +158,7 @@ METAL_NEW_RATE := 1e8
 
 metal-eco-runs:
 	@mkdir -p build/metal_eco
-	rm -f build/metal_eco/current_density.txt
+	rm -f build/metal_eco/current_density.txt build/metal_eco/crosstalk.txt
 	status=0; \
 	for run in $(METAL_RUNS); do \
 	    level=$${run%%:*}; change=$${run##*:}; after=; \
@@ -196,6 +196,10 @@ metal-eco-runs:
 	        --new-rate $(METAL_NEW_RATE)" > $$folder/logs/current_density.log 2>&1 || status=1; \
 	    echo "$$level $$name $$(grep -h '^CURRENT DENSITY' $$folder/logs/current_density.log || echo 'CURRENT DENSITY FAIL: no verdict')" \
 	        | tee -a build/metal_eco/current_density.txt; \
+	    $(MAKE) $${prefix}check-crosstalk CROSSTALK_DEF=$$folder/final.def CROSSTALK_OUT=$$folder/crosstalk \
+	        CROSSTALK_OPTIONS=--prune > $$folder/logs/crosstalk.log 2>&1 || status=1; \
+	    echo "$$level $$name $$(grep -h '^CROSSTALK' $$folder/logs/crosstalk.log || echo 'CROSSTALK FAIL: no verdict')" \
+	        | tee -a build/metal_eco/crosstalk.txt; \
 	    $(METAL_PRUNE_RUN) $$folder; \
 	done; \
 	$(MAKE) metal-eco-stop METAL_STOP_STAGE=metal-eco ECO_CHANGE=$(METAL_STOP_CHANGE) || status=1; \
