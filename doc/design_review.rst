@@ -577,3 +577,115 @@ apart, no stub comes within 5 um of a macro, and sign-off's DRC and LVS pass on 
 57 crossings left with one cut are all VDD on the north gap's short straps at y 950.30 um and
 carry about 25 nA at the typical corner; the die, pins and feed points do not change. The
 revision's and speed grade's layouts, the dry runs and the analysis's source were not read.
+
+Crosstalk check
+---------------
+
+Release 1.6 adds the crosstalk check. Its first version was read again from the requirements, the
+draft of the specification's section Signal integrity, the check's scripts, its make targets and
+its outputs on the base's routed layout, with probes on the small case layout and ngspice runs of
+a victim and its neighbours. The cases worked were the sides on which each bound takes its
+parasitics, the clock paths and the credit for a shared tree, the extraction rules at each corner,
+the glitch model on long resistive nets, the holding resistance and margins, the state-changing
+classes, and the ways the check could pass or stop on its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Setup was judged with the timer's credit for the tree that launch and capture share, which
+       also gave back the coupling's difference on the shared nets. The two edges are a cycle
+       apart and no timing windows are used, so that credit is not earned: on the base's worst
+       path it was 0.391 ns, of which about 0.30 ns was coupling.
+     - high
+     - Setup is judged without the credit, which also gives up the derates' credit on the shared
+       part; the report gives the credited figure beside it. Hold keeps the credit, since its two
+       edges are one event.
+     - every level's run
+   * - X2
+     - Each corner had one extraction (max rules at ss, nominal at tt, min at ff), so hold at ss
+       and tt was never timed with the least coupling, nor setup at ff and tt with the most, and
+       the glitches at ff took min-rule coupling (108 fF on one net against 123.5 fF with the max
+       rules).
+     - high
+     - The check extracts with the max and the min rules, and every corner takes its late bound
+       from the first and its early bound from the second. The glitches take the max rules'
+       coupling.
+     - every level's run
+   * - X3
+     - With no coupling in the parasitics, the case layout passed with empty lists, as an
+       extraction that lost its coupling would.
+     - high
+     - Parasitics with no coupling, a glitch corner that judges no net and a layout with no
+       state-changing net each fail the check, and the report states the threshold.
+     - the case ``uncoupled`` in ``make check-crosstalk-cases``
+   * - X4
+     - The make target passed an option that the check no longer takes, and the device tables'
+       scripts named the fast corner differently, so the targets could not run.
+     - high
+     - Both tables are keyed by the corner's model section, and the targets were run end to end.
+     - every level's run
+   * - X5
+     - Antenna diodes counted as receivers and stopped the check for want of a margin, and an input
+       that never switches on one side stopped it too.
+     - medium
+     - A diode is no receiver (its capacitance stays in the net), and an input side that never
+       switches sets no limit.
+     - every level's run
+   * - X6
+     - The lumped glitch model was not shown to bound a long resistive net: at ff, 1,335 nets have a
+       wire time constant over half their fastest neighbour's edge, and a far segment with more
+       coupling than the net's average can rise above the lumped peak.
+     - high
+     - The bound is the smaller of a charge bound (a rise on every node at the largest rate of
+       switching charge over capacitance, integrated over the ramps, which no node can pass) and
+       Devgan's bound with each coupling's own wire resistance from the driver. Both hold on the
+       net's RC network whatever its length.
+     - every level's run
+   * - X7
+     - An SRAM output was held by its typical view's drive resistance at ss, where its delays are
+       taken at 1.95 times the view's.
+     - medium
+     - The resistance is scaled by 1.95 at ss. Ports and SRAM pins take the weakest margin as an
+       assumption, stated with its reason.
+     - every level's run
+   * - X8
+     - State-changing pins were matched by name without CLK_N and GATE_N, and the clock flag of a
+       net was taken from one mode only.
+     - low
+     - Both names are matched, and a net is a clock where either mode finds it one.
+     - every level's run
+   * - X9
+     - The report listed three paths where slack was positive, ranked coupled nets without the
+       capture clock's, repeated a net across corners and levels, and a failed run left the last
+       report in place for the failing case to compare against.
+     - low
+     - Ten paths always, the capture clock's nets ranked too, each net once at its worst, and the
+       report is removed when a run starts.
+     - every level's run
+   * - X10
+     - The holding resistance script only printed a chord at a smaller offset above the chord at
+       the margin, on which the glitch bound rests.
+     - low
+     - It fails on one.
+     - ``make device-tables``
+   * - X11
+     - The failing cases have no hold case, no clock branch and none on a port or an SRAM pin.
+     - low
+     - None. The base's and the levels' own runs miss hold on clock branches already.
+     - not covered
+   * - X12
+     - The margin script on every input pin of the three netlists had not finished after an hour,
+       since each flop's and clock gate's deck ran for minutes.
+     - medium
+     - The table holds the kit's deepest static stages (nor4, nand4, a2111oi, o2111ai and smaller)
+       and the small case's flop, reset and buffer inputs, and every other input takes the
+       table's weakest margin, as an assumption stated in the specification. The flops' clock and
+       reset inputs measured sit above that weakest margin.
+     - not covered

@@ -59,7 +59,7 @@ north and the output writer to the south.
 
 Every pin has the same layer, edge and position in all three levels (``scripts/compare_floorplans.py``
 compares the revision's and the grade's final layouts with the base's). Signals inside the block use met1 to met4, so the top level may
-cross it on met5 only where no strap or stub runs. Each crossing of a met4 and a met5 strap carries
+cross it on met5 only where no strap or stub runs, and with no signal (section Signal integrity). Each crossing of a met4 and a met5 strap carries
 a short met5 stub along the met4 strap (up to 6.4 um beyond the strap), and the abstract gives each
 stub's part outside its strap as a met5 obstruction.
 
@@ -272,6 +272,27 @@ Port timing
 The delays count from the mean clock arrival at the block's registers. Drivers are
 ``sky130_fd_sc_hd__buf_4``. Loads are 10 fF on the input stream and 20 fF on the output stream
 and the scan ports.
+
+Signal integrity
+----------------
+
+Sign-off times the block with its coupling grounded. The block's own crosstalk check bounds the
+delay and the glitches that coupling can cause inside the block (Mianus-RANS specification,
+section Signal integrity), and its figures stand in the README. The timing views and the
+block's SPEF carry coupling as sign-off's extraction gives it, grounded below 0.1 fF, and the
+views' delays include no crosstalk bound.
+
+The chip's wiring must keep to these rules for the block's figures to hold:
+
+- No signal of the top level runs over the block. Supply straps and other quiet wires on met5 may
+  cross it where no strap or stub of the block runs.
+- The nets that meet the block's pins are the chip's to check for crosstalk, with the block's port
+  nets as the abstract gives them. The block takes its inputs from a sky130_fd_sc_hd__buf_4 or a
+  stronger driver, and its own edges and holding resistances at the outputs are those of the
+  output buffers in the timing views.
+
+The check does not pass at any level (README, section Status): the open items and their figures
+stand in ``signoff/pending``.
 
 Test
 ----

@@ -767,6 +767,147 @@ strap as a met5 obstruction. In the base, 660 crossings hold four rows and 63 th
 with almost no current. The worst crossing then stands at 68% of its limit in the base and 82% in
 the speed grade.
 
+Signal integrity
+----------------
+
+Sign-off extracts coupling capacitance but times every net with its coupling grounded, so neither
+the delay that a switching neighbour adds to a net nor the glitch that it puts on a quiet one is
+judged there. The block's own check does both (``make check-crosstalk``, with ``crc-`` and
+``fast-`` forms). It runs on the routed layout of every level and of every metal-only dry run,
+and fails on any slack below zero or any glitch over its margin, unless the item stands open in
+``signoff/pending`` under the level's key (``crosstalk``, ``crosstalk_mianus_rans_crc`` or
+``crosstalk_mianus_rans_fast``, items ``setup``, ``hold``, ``glitch_state`` and ``glitch_data``).
+
+Coupling
+~~~~~~~~
+
+The check extracts the final layout itself, twice: with the kit's max rules, which give the most
+coupling, and with its min rules, which give the least. It takes the cut resistances of the kit's
+technology LEF, as sign-off does, and keeps every coupling capacitance (threshold 0 fF).
+Sign-off's extraction grounds each coupling under 0.1 fF, and on the clock nets those small pieces
+add up to a third of the coupling (52 of 78 fF kept on the core_clk root net of the base).
+
+Delay bound
+~~~~~~~~~~~
+
+Each coupling enters the timer as ground capacitance on each of its nets: at twice its max-rule
+value in the late parasitics, which is a neighbour switching against the net, and at zero in the
+early parasitics (min rules), a neighbour switching with it. Under on-chip variation, the timer's
+analysis, a setup check takes the data path and the launch clock late and the capture clock early,
+and a hold check the reverse, so neither clock gains from coupling. The check times both modes at
+all three sign-off corners with the SDC as sign-off reads it (derates and uncertainty included) and
+the SRAM's typical view.
+
+The timer credits back the pessimism on the part of the tree that launch and capture share (clock
+reconvergence pessimism removal). For hold the two edges are one event, and the check takes the
+credit. For setup the edges are a cycle apart, and a shared net's neighbours may switch at one and
+not at the other, so setup is judged without the credit, which also gives up the derates' credit
+on the shared part. The report gives the credited figure too. No timing windows are used: every
+neighbour counts as switching at every moment, also across the asynchronous parser_clk.
+
+Glitch bound
+~~~~~~~~~~~~
+
+A quiet net is held at a rail by its driver while all its neighbours switch at once, in the same
+direction, each with its own edge. Two bounds hold for any net, and the check takes the smaller:
+
+- Charge. While its neighbours ramp, a node gains charge at the rate sum(Cc V / t) over its
+  switching couplings. A voltage that rises on every node at once at the largest such rate over the
+  node's capacitance stays above every node's own, since the wires and the driver only take charge
+  away (the network is an M-matrix system). Integrated over the ramps, that rise bounds the peak.
+  With equal edges it is V times the largest share of a node's capacitance that switches.
+- Current. A coupling Cc whose neighbour ramps over t injects at most Cc V / t, which reaches the
+  rail through at most the holding resistance R plus the wire resistance from the driver to the
+  coupling's node. The sum of those products over the couplings bounds the peak at every node of
+  an RC tree (Devgan's bound), whatever the neighbours' timing.
+
+The capacitance per node and the wire resistance come from the max-rule extraction. A node's
+share leaves out its receivers' pin capacitance, which only lowers it. A neighbour's edge is the
+fastest slew that its driver gives in either mode at the corner, with the early parasitics, over
+0.8 (the kit's cells give slews from 20% to 80%, the SRAM's from 10% to 90%, so the real ramp is
+longer). Tie cells' outputs never switch. A net whose only receivers are antenna diodes is not
+judged. The check runs at ff_n40C_1v95 (1.95 V, fastest edges) and at ss_100C_1v60 (1.60 V,
+weakest drivers).
+
+The holding resistance and the noise margins come from the kit's device models, in two tables
+that ``make device-tables`` writes into ``signoff/devices/`` (``scripts/holding_resistance.py``,
+``scripts/noise_margin.py``, ngspice with the kit's models). For each output pin and held level,
+over every input and stored state that holds it, the output is pulled off its rail by the
+corner's largest margin, at most 0.49 of the supply (0.784 V at ss, 0.956 V at ff), and the chord
+resistance there in the weakest state is taken. A transistor's current grows less than linearly
+with its drain voltage, so that chord bounds the resistance over any glitch within that offset. An input port is held by the SDC's driving cell
+(sky130_fd_sc_hd__buf_4). An SRAM output is held by its view's drive resistance, scaled at ss by
+1.95 as its delays are.
+
+A net's margin is that of its weakest receiver: VIL for a net held low and VDD - VIH for one held
+high, where the receiving input's first stage reaches unity gain in the DC transfer, over every
+state of the cell's other inputs. A side on which an input's first stage never switches sets no
+limit, and no margin counts beyond the holding resistance's offset. The kit's Liberty has no noise
+data. The table holds the kit's deepest static stages (nor4, nand4, a2111oi, o2111ai, and nor,
+nand and inverter inputs of fewer stacked devices) and the small case's flop, reset and buffer
+inputs: 0.633 V low and 0.778 V high at ss, 0.670 V and 0.971 V at ff, at the weakest. Every other
+input takes that weakest margin, on the assumption that no first stage in the kit is weaker than its
+deepest stack, which the flops' clock and reset inputs measured agree with. A port's and an SRAM
+pin's receivers take it too.
+
+A net is state-changing where a glitch on it changes state rather than timing: a clock net, a
+clock gate's enable, an asynchronous reset or set, a scan enable and an SRAM's clock, select or
+write enable, together with the nets that reach such a pin through buffers and inverters. Every
+other net is a data net. Both classes are judged without timing windows, against the same margins.
+
+Pins and the top level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check sees the block alone, so its figures hold where the chip adds no neighbour to the
+block's wires. Outside the block, the parser's and writer's nets beside the met2 pins of the north
+and south edges and the test nets beside the met3 pins of the west edge are the chip's to check,
+with the block's port nets as the abstract and timing views give them. Over the block, a top-level
+wire on met5 would couple to the block's met4 signals, which the check does not count, so the top
+level routes no signal over the block (Mianus-RANS integration notes, section Signal integrity).
+An input port's driver is taken as the SDC's sky130_fd_sc_hd__buf_4.
+
+Results
+~~~~~~~
+
+The check misses every item at every level, on the layouts of release 1.5, which release 1.6
+keeps. Each item stands open in ``signoff/pending`` with its figure, cause and limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, ss, func (with the credit)
+     - hold, ss
+     - state-changing glitch, worst (nets over)
+     - data glitch, worst (nets over)
+   * - base
+     - -0.919 ns, 214 endpoints (-0.302 ns)
+     - -0.655 ns, 148 endpoints
+     - 265.8% (181)
+     - 291.0% (6,736)
+   * - revision
+     - -1.292 ns, 247 endpoints (-0.356 ns)
+     - -0.644 ns, 285 endpoints
+     - 291.0% (204)
+     - 291.0% (6,449)
+   * - speed grade
+     - -2.761 ns, 2,312 endpoints (-1.779 ns)
+     - -0.855 ns, 194 endpoints
+     - 273.2% (179)
+     - 291.0% (6,759)
+
+The timing misses come from the clock nets. About 40% of a clock net's capacitance is coupling,
+mostly to the wires that cross it on the layers above and below, and the bound takes it doubled on
+one clock and absent on the other. With the clock nets' coupling taken at its value, as sign-off
+takes it, the base passes (setup +0.099 ns, hold +0.048 ns) and so does every level's hold, while
+the revision's setup misses by 0.148 ns and the speed grade's by 1.409 ns on the data nets'
+coupling alone. The 20 clock nets that already have the tree's own wide rule (four times the met4
+spacing) carry 41% coupling against 43% for the rest, so spacing does not reach it, and the router
+has no shields. The glitch bound reaches the whole supply on many nets, because coupling is 40% to
+60% of their capacitance and their neighbours' edges are far shorter than their own time
+constants. Without timing windows or a simulation of each net, the bound cannot come down to the
+margins. Four trials on the base (``runs/crosstalk.rst``) closed no item.
+
 Spare cells
 -----------
 

@@ -244,6 +244,19 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        0.1 ns edge (``make check-current-density-bad``, in ``make signoff``); and in CI a small
        hand-written layout with 2 mA through one via4 cut and a 1 pF clock net, and the same with
        a feed point off its strap (``make check-current-density-cases``)
+   * - ``make check-crosstalk`` (``crc-`` and ``fast-``, and on every dry run)
+     - setup and hold in both modes at the three corners with every coupling doubled late and
+       absent early, and every net's glitch bound within its receivers' noise margin
+       (specification, section Signal integrity); both extractions hold coupling, every net of a
+       reported path and every coupled net has parasitics and a driver's edge, each glitch corner
+       judges nets and finds state-changing ones, and the sessions end without a warning
+     - the base's inputs with 0.4 pF added between lane 1's frequency bank address and the core_clk
+       trunk and between lane 1's slot bank gate enable and the trunk: the address net is among
+       the most coupled of a setup path at -4.978 ns, below the plain -0.919 ns, and the enable goes
+       over its margin (``make check-crosstalk-bad``, in
+       ``make signoff``); in CI a small hand-written layout with 150 fF between a weak driver's
+       net, a reset net and a strong neighbour (setup below zero, the reset net over its margin),
+       and the same without coupling (``make check-crosstalk-cases``)
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband

@@ -518,3 +518,53 @@ stage named, in um2.
      - 0
      - 292,268, 309,404, 293,684
      - :doc:`make_signoff_clean`
+   * - crosstalk check on the layouts of eb2c674, base, revision and grade (setup at ss without the shared-clock credit)
+     - 2347381
+     - own check
+     - -0.919, -1.292, -2.761 (10.0 ns)
+     - not read
+     - -0.655, -0.644, -0.855 (ss)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - base, twice the spacing on every clock net (crosstalk trial)
+     - not committed
+     - fill; crosstalk check
+     - +1.226 (flow); -1.026 with the bound
+     - 0
+     - +0.105 (flow); -0.647 with the bound
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
+   * - base, clock on met4 and met5 with twice the spacing (crosstalk trial)
+     - not committed
+     - fill; crosstalk check
+     - +1.316 (flow); -1.136 with the bound
+     - 0
+     - +0.114 (flow); -0.827 with the bound
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
+   * - base, tree of 16x clock buffers with twice the spacing (crosstalk trial)
+     - not committed
+     - fill; crosstalk check
+     - +0.415 (flow); -1.829 with the bound
+     - 0
+     - +0.095 (flow); -0.826 with the bound
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
+   * - base, drivers of state-changing nets at least a 4x buffer's drive (crosstalk trial)
+     - not committed
+     - fill; crosstalk check
+     - +1.241 (flow); -0.928 with the bound
+     - 0
+     - +0.113 (flow); -0.613 with the bound
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`

@@ -187,7 +187,8 @@ check-crosstalk: $(KIT_SRAM_LIB) $(SRAM_LEF) scripts/crosstalk.py scripts/crosst
 # The check must fail on a copy of its inputs where 0.4 pF joins an address net of lane 1's
 # frequency bank, on the sign-off run's worst setup path, to the core_clk trunk, and 0.4 pF joins the
 # enable of lane 1's slot bank clock gate to the same trunk. Without the pending list, the first must
-# lead a setup path below the plain check's worst and the second's glitch must go over its margin.
+# be among the most coupled nets of a setup path below the plain check's worst, and the second's
+# glitch must go over its margin.
 CROSSTALK_PATH_PIN := g_lane[1].u_lane.u_frequency_bank.u_macro/addr0[2]
 CROSSTALK_STATE_PIN := g_lane[1].u_lane.u_slot_bank.u_clock_gate.u_cell/GATE
 CROSSTALK_AGGRESSOR_PIN := clkbuf_0_core_clk/X

@@ -29,8 +29,8 @@ def write_spef(description, path):
 
 
 def judge_coupled(plain, coupled):
-    """The coupled case's report must lead a setup path below the plain worst with the first added
-    coupling's victim, and put the second's victim over its margin."""
+    """The coupled case's report must name the first added coupling's victim among the most coupled
+    nets of a setup path below the plain worst, and put the second's victim over its margin."""
     plain_text = Path(plain).read_text()
     text = Path(coupled).read_text()
     victims = re.findall(r"^crosstalk: \S+ gets \S+ fF between (\S+) and \S+$", text, re.M)
@@ -40,10 +40,10 @@ def judge_coupled(plain, coupled):
         print("crosstalk case: the reports lack the added couplings or a verdict")
         return 1
     path_victim, state_victim = list(dict.fromkeys(victims))
-    led = re.search(rf"^    setup\s+\d+ (\S+) ns .* most coupled: {re.escape(path_victim)} ", text, re.M)
+    led = re.search(rf"^    setup\s+\d+ (\S+) ns .* most coupled: (\S+ \S+ fF, )*{re.escape(path_victim)} ", text, re.M)
     over = re.search(rf"^OVER .* net {re.escape(state_victim)} \(", text, re.M)
     print(f"crosstalk case: setup {plain_worst[1]} ns plain, {worst[1]} ns coupled; "
-          f"{path_victim} leads a path at {led[1] if led else 'none'} ns; {state_victim} "
+          f"{path_victim} is among the most coupled on a path at {led[1] if led else 'none'} ns; {state_victim} "
           f"{'is' if over else 'is not'} over its margin")
     if not (led and float(led[1]) < float(plain_worst[1]) and float(worst[1]) < float(plain_worst[1]) and over):
         return 1
