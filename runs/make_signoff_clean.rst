@@ -1,6 +1,53 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.6
+-----------
+
+A fresh clone of commit ``9694605``, with its own empty ``build/``, ran ``make signoff`` with a
+plain environment and ended with exit 0 after 132 minutes 7 seconds, uninterrupted. The levels,
+their own checks, hand-off views and floorplan comparisons took about 19 minutes, the three whole
+sign-off runs with the current density and crosstalk checks after each and their failing cases
+about 46, and the eight dry runs with their 128 checks, both checks on each and both stops about
+69. The three final DEFs are byte for byte those of the recorded runs of ``eb2c674``, and
+``record`` passed at each level (19 of 19). ``lock`` printed N/A, because the clone had no locked
+folder beside it. A second fresh clone of ``9694605`` ran ``.ci/run`` with an empty ``HOME``
+beside it: 35 passed, 0 failed, in 12 minutes 47 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS mianus_rans: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   CURRENT DENSITY PASS: worst 68.2% (via4, net VSS)
+   CROSSTALK OPEN: setup -0.919 ns, hold -0.655 ns with the delay bound; worst glitch 265.8% of margin on a state-changing net, 291.0% on data (101 s)
+   CROSSTALK FAIL: setup -6.827 ns, hold -3.074 ns with the delay bound; worst glitch 291.0% of margin on a state-changing net, 291.0% on data (99 s)
+   crosstalk case: setup -0.919 ns plain, -6.827 ns coupled; net9525 is among the most coupled on a path at -4.978 ns; _02498_ is over its margin
+   crosstalk: fails as it must on the coupled case
+   CROSSTALK PASS: setup +1.238 ns, hold +0.117 ns with the delay bound; worst glitch 12.8% of margin on a state-changing net, 17.6% on data (1 s)
+   crosstalk: fails as it must on the case over
+   crosstalk: fails as it must on the case uncoupled
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: lock, rebuilt, levels, faults
+   CROSSTALK OPEN: setup -1.292 ns, hold -0.644 ns with the delay bound; worst glitch 291.0% of margin on a state-changing net, 291.0% on data (91 s)
+   SIGNOFF PASS mianus_rans_fast: 30 passed; not applicable: lock, rebuilt, levels, faults
+   mianus_rans lane_round CROSSTALK OPEN: setup -0.920 ns, hold -0.641 ns
+   mianus_rans decoder_register CROSSTALK OPEN: setup -1.948 ns, hold -0.660 ns
+   mianus_rans packer_busy CROSSTALK OPEN: setup -2.273 ns, hold -0.637 ns
+   mianus_rans set_register CROSSTALK OPEN: setup -0.988 ns, hold -0.622 ns
+   mianus_rans lane_gated_register CROSSTALK OPEN: setup -0.920 ns, hold -0.636 ns
+   mianus_rans_crc decoder_register CROSSTALK OPEN: setup -1.292 ns, hold -0.693 ns
+   mianus_rans_fast lane_round CROSSTALK OPEN: setup -2.779 ns, hold -0.919 ns
+   mianus_rans lane_round_then_packer_busy CROSSTALK OPEN: setup -1.621 ns, hold -0.679 ns
+   metal-eco-stop: packer_data_invert stops with 'stopped: no free', as it must
+   metal-eco-stop: fifo_write_register stops with 'no spare lies in the FIFO.s write domain', as it must
+
+The current density check passed at each level and on each dry run with release 1.5's figures
+(68.2%, 65.4% and 83.1%; 65.4% to 83.5% on the dry runs). The crosstalk check stood open on every
+item at each level and each dry run, as ``signoff/pending`` lists it, with the figures of its runs
+in place. Each level's own checks printed the same verdicts as in release 1.5, and all 128 dry-run
+checks passed (``build/metal_eco/runs.txt``).
+
+We sampled the clone's folder once a minute. It peaked at 11.4 GB during the dry runs' checks and
+ended at 8.0 GB. So ``make signoff`` needs about 12 GB of free disk beside the kit and the tools.
+
 Release 1.5
 -----------
 

@@ -568,3 +568,13 @@ stage named, in um2.
      - 0 router violations
      - not read
      - :doc:`crosstalk`
+   * - make signoff from a clean checkout, three levels, the current density and crosstalk checks and the eight dry runs
+     - 9694605 (release 1.6)
+     - sign-off
+     - +1.345, +1.031, +0.088 (10.0 ns); -0.919, -1.292, -2.761 with the delay bound
+     - 0
+     - +0.101, +0.101, +0.094 (ff); -0.655, -0.644, -0.855 (ss) with the delay bound
+     - 1, 0 and 1
+     - 0
+     - 292,268, 309,404, 293,684
+     - :doc:`make_signoff_clean`
