@@ -847,8 +847,10 @@ data. The table holds the kit's deepest static stages (nor4, nand4, a2111oi, o21
 nand and inverter inputs of fewer stacked devices) and the small case's flop, reset and buffer
 inputs: 0.633 V low and 0.778 V high at ss, 0.670 V and 0.971 V at ff, at the weakest. Every other
 input takes that weakest margin, on the assumption that no first stage in the kit is weaker than its
-deepest stack, which the flops' clock and reset inputs measured agree with. A port's and an SRAM
-pin's receivers take it too.
+deepest stack. A port's and an SRAM pin's receivers take it too. A later run over all 710 input
+pins of the three netlists showed the assumption false: or4_1's D (0.628 V low) and clkinv_1's A
+(0.737 V high) at ss, and the same pins at ff (0.653 and 0.942 V), are weaker, so the glitch
+figures below are up to 5% low.
 
 A net is state-changing where a glitch on it changes state rather than timing: a clock net, a
 clock gate's enable, an asynchronous reset or set, a scan enable and an SRAM's clock, select or
