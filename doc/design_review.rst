@@ -689,5 +689,5 @@ classes, and the ways the check could pass or stop on its inputs.
        table's weakest margin, as an assumption stated in the specification. A later full run
        (710 pins, 13 minutes with a faster version of the script) found or4_1's D and clkinv_1's
        A below that margin by up to 41 mV, so the assumption fails and the glitch figures are up
-       to 5% low. Open: the table is to be written from every input pin.
+       to 6% low. Open: the table is to be written from every input pin.
      - not covered

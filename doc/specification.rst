@@ -850,7 +850,7 @@ input takes that weakest margin, on the assumption that no first stage in the ki
 deepest stack. A port's and an SRAM pin's receivers take it too. A later run over all 710 input
 pins of the three netlists showed the assumption false: or4_1's D (0.628 V low) and clkinv_1's A
 (0.737 V high) at ss, and the same pins at ff (0.653 and 0.942 V), are weaker, so the glitch
-figures below are up to 5% low.
+figures below are up to 6% low.
 
 A net is state-changing where a glitch on it changes state rather than timing: a clock net, a
 clock gate's enable, an asynchronous reset or set, a scan enable and an SRAM's clock, select or
