@@ -602,9 +602,9 @@ metal-only ECO stage, one patch each with its purpose on the first line. The fol
 clock net, with the analysis's files for a case within the limits (``within/``) and one over them
 (``over/``), and a configuration whose VSS feed point lies off its strap (``dead_feed.toml``).
 The folder ``crosstalk/`` is written by hand as well: a small layout of a weak driver's data net,
-a reset net and a strong neighbour (``layout.def``), its constraints (``case.sdc``) and the
-description of its parasitics (``nets.toml``), from which ``scripts/crosstalk_cases.py`` writes
-their SPEF.
+a reset net and a strong neighbour (``layout.def``), its constraints (``case.sdc``, and
+``case_apart.sdc`` with the toggle input late in a shorter cycle) and the description of its
+parasitics (``nets.toml``), from which ``scripts/crosstalk_cases.py`` writes their SPEF.
 
 .. list-table::
    :header-rows: 1

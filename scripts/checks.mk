@@ -130,11 +130,12 @@ check-current-density-cases: scripts/current_density.py
 	@echo "current density: fails as it must on the case dead_feed"
 
 # CROSSTALK
-# Delay and glitch bounds from coupling on a routed layout, as the specification derives them in its
-# section Signal integrity: its own extraction at each sign-off corner with every coupling kept,
-# timing of both modes with each coupling at twice its value late and none early, and the glitch
-# on every quiet net against the noise margin of its receivers, which the kit's device models
-# give. A failing item stands open where signoff/pending lists it under the level's key.
+# Delay and glitch analysis of coupling on a routed layout, as the specification derives it in its
+# section Signal integrity: its own extraction with every coupling kept, timing of both modes at the
+# three corners with switch factors from the edges where timing windows overlap, and the glitch on
+# every quiet net, screened by a bound or simulated with its neighbours aligned in their windows,
+# against what its receivers tolerate at its width, from the kit's device models. A failing item
+# stands open where signoff/pending lists it under the level's key.
 KIT_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 TYPICAL_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 RC_NOM_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
@@ -144,6 +145,7 @@ CROSSTALK_OUT ?= $(CHECK_BUILD)/crosstalk
 CROSSTALK_OPTIONS ?= --stale
 CROSSTALK_KEY = crosstalk$(if $(filter-out $(TOP),$(LEVEL)),_$(LEVEL))
 NOISE_MARGINS := signoff/devices/noise_margins.tsv
+NOISE_IMMUNITY ?= signoff/devices/noise_immunity.tsv
 HOLDING := signoff/devices/holding_resistance.tsv
 DEVICE_CORNERS := --corner ss:100:1.60 --corner ff:-40:1.95
 CROSSTALK_CORNERS = --corner ss_100C_1v60:slow:$(SLOW_LIB):1.60 --corner tt_025C_1v80:typical:$(TYPICAL_LIB):1.80 \
@@ -151,34 +153,60 @@ CROSSTALK_CORNERS = --corner ss_100C_1v60:slow:$(SLOW_LIB):1.60 --corner tt_025C
 # The SRAM's delays are 1.95 times its typical view's at ss (constraints/margins.sdc), and so is the
 # resistance that holds its outputs.
 CROSSTALK_CONDITIONS := --glitch-corner ss_100C_1v60 --glitch-corner ff_n40C_1v95 --macro-scale ss_100C_1v60=1.95 \
-    --threshold 0.0 --ramp-factor 0.8 --port-driver sky130_fd_sc_hd__buf_4/X
+    --threshold 0.0 --ramp-factor 0.8 --victim-ramp-factor 0.6 --port-driver sky130_fd_sc_hd__buf_4/X
+# Windows are on core_clk's cycle. The input stream's ports and everything that parser_clk's registers
+# reach get none. Each window is widened by the setup uncertainty, and setup is given back the
+# tree's share of the derates in constraints/margins.sdc. The SRAMs launch read data on the falling
+# edge, so both edges of their clock nets count.
+CROSSTALK_WINDOWS := --clock core_clk --foreign-port 's_axis_*' --window-margin 0.36 --derate 0.95:1.05 \
+    --macro-clock-pin clk0 --macro-clock-pin clk1
 CROSSTALK_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_DEF) $(CHECK_LEFS) --kit-lef $(KIT_TECH_LEF) \
     $(CROSSTALK_CORNERS) --macro-lib $(KIT_SRAM_LIB) --mode func:constraints/func.sdc --mode shift:constraints/shift.sdc \
-    --var CORE_PERIOD=$(CORE_PERIOD) --margins $(NOISE_MARGINS) --holding $(HOLDING) $(CROSSTALK_WEAKEST) \
-    $(CROSSTALK_CONDITIONS)
+    --var CORE_PERIOD=$(CORE_PERIOD) --margins $(NOISE_MARGINS) --immunity $(NOISE_IMMUNITY) --holding $(HOLDING) \
+    $(CROSSTALK_CONDITIONS) $(CROSSTALK_WINDOWS)
+
+# COMPARISON WITH A FULL SIMULATION
+# The worst simulated glitch of each class on the base, three nets near their limit and the most
+# coupled data net of each of the five worst setup paths, each simulated in ngspice with every
+# coupled neighbour's wires and the drivers at transistor level. The check's figure must be at or
+# above the simulation's on every one.
+crosstalk-compare: scripts/crosstalk_compare.py scripts/crosstalk_validation.py
+	@test -f $(CROSSTALK_OUT)/report.txt || { echo "crosstalk: run check-crosstalk first"; exit 1; }
+	python3 scripts/crosstalk_compare.py stages --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
+	    --stages $(CROSSTALK_OUT)/stages.txt
+	$(CROSSTALK_COMMAND) --reuse --stage-list $(CROSSTALK_OUT)/stages.txt --stages-only --out $(CROSSTALK_OUT)
+	python3 scripts/crosstalk_compare.py rows --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
+	    --stages $(CROSSTALK_OUT)/stages.txt --rows $(CROSSTALK_OUT)/compare_rows.tsv \
+	    $(filter --clock% --foreign-port% --window-margin% --macro-clock-pin% clk% core_clk 's_axis_*' 0.36,$(CROSSTALK_WINDOWS))
+	python3 scripts/crosstalk_validation.py --nets $(CROSSTALK_OUT)/compare_rows.tsv --out $(CROSSTALK_OUT)/compare/validation.tsv \
+	    --spef $(CROSSTALK_OUT)/max/extracted.spef --netlist $(CROSSTALK_NETLIST) --timing $(CROSSTALK_OUT) \
+	    --holding $(HOLDING) --sram-lib $(KIT_SRAM_LIB) --build $(CHECK_BUILD)/crosstalk_validation --jobs 4
 
 # DEVICE TABLES
-# The noise margins of the kit's deepest static stages and the small case's receivers, and the
-# holding resistance of every output pin of the cells that the three levels use, the spares and the
-# small case's, at the glitch corners, from the kit's device models. The resistance is taken at the
-# largest margin's distance from the rail. Every other input takes the weakest margin of the table,
-# as the specification's section Signal integrity assumes. Both tables are committed; the check
-# fails on a driver that they lack, and make device-tables writes them again.
+# The noise margins and the noise immunity of every input pin that the three levels connect, with
+# the SRAM's pins taken from its own netlist, and the small case's receivers; the holding resistance
+# of every output pin of the cells that the three levels use, the spares and the small case's. All
+# come from the kit's device models at the glitch corners. The resistance is taken at the largest
+# margin's distance from the rail. The tables are committed; the check fails on a pin that they lack,
+# and make device-tables writes them again.
 DEVICE_NETLISTS = build/flow/final.v build/crc/flow/final.v build/fast/flow/final.v
+DEVICE_BUILD ?= $(CHECK_BUILD)/devices
+SRAM_SPICE := $(SRAM_KIT)/spice/$(SRAM).spice
 MARGIN_RECEIVERS := $(addprefix --pair sky130_fd_sc_hd__,inv_1:A nand2_1:A nand3_1:A nand4_1:A nand4_1:D nor2_1:A \
     nor3_1:A nor4_1:A nor4_1:D a2111oi_0:A1 a2111oi_0:D1 o2111ai_1:A1 o2111ai_1:D1 dfxtp_1:D dfxtp_1:CLK dfrtp_1:D \
     dfrtp_1:CLK dfrtp_1:RESET_B buf_1:A buf_2:A buf_8:A)
 # A spare's output drives nothing until a metal-only change uses it.
 SPARE_DRIVERS := $(addprefix --pair sky130_fd_sc_hd__,inv_1:Y inv_2:Y nand2_1:Y nand2_2:Y nor2_1:Y nor2_2:Y a21o_2:X \
     xor2_2:X mux2_2:X sdfrtp_1:Q sdfstp_1:Q buf_2:X buf_8:X dlygate4sd3_1:X dfxtp_1:Q dfrtp_1:Q buf_1:X buf_4:X)
-CROSSTALK_WEAKEST := --assume-weakest '^sky130_fd_sc_hd__'
 
-device-tables: scripts/noise_margin.py scripts/holding_resistance.py
-	mkdir -p signoff/devices build/devices
-	python3 scripts/noise_margin.py $(MARGIN_RECEIVERS) $(DEVICE_CORNERS) --jobs 4 --build build/devices/margin \
-	    --out $(NOISE_MARGINS)
+device-tables: scripts/noise_margin.py scripts/noise_immunity.py scripts/holding_resistance.py
+	mkdir -p signoff/devices $(DEVICE_BUILD)
+	python3 scripts/noise_margin.py $(addprefix --netlist ,$(DEVICE_NETLISTS)) --macro $(SRAM_SPICE) \
+	    $(MARGIN_RECEIVERS) $(DEVICE_CORNERS) --jobs 4 --build $(DEVICE_BUILD)/margin --out $(NOISE_MARGINS)
+	python3 scripts/noise_immunity.py --margins $(NOISE_MARGINS) --macro $(SRAM_SPICE) $(DEVICE_CORNERS) \
+	    --jobs 4 --build $(DEVICE_BUILD)/immunity --out $(NOISE_IMMUNITY)
 	python3 scripts/holding_resistance.py $(addprefix --netlist ,$(DEVICE_NETLISTS)) $(SPARE_DRIVERS) $(DEVICE_CORNERS) \
-	    --jobs 4 --build build/devices/holding $$(python3 scripts/crosstalk.py --largest-margins $(NOISE_MARGINS)) \
+	    --jobs 4 --build $(DEVICE_BUILD)/holding $$(python3 scripts/crosstalk.py --largest-margins $(NOISE_MARGINS)) \
 	    --out $(HOLDING)
 
 check-crosstalk: $(KIT_SRAM_LIB) $(SRAM_LEF) scripts/crosstalk.py scripts/crosstalk.tcl
@@ -213,9 +241,20 @@ CROSSTALK_CASE_DRIVERS := $(addprefix --pair sky130_fd_sc_hd__,dfxtp_1:Q dfrtp_1
 CROSSTALK_CASE_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_CASES)/layout.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
     --kit-lef $(KIT_TECH_LEF) --corner ss_100C_1v60:slow:$(SLOW_LIB):1.60 --corner ff_n40C_1v95:fast:$(FAST_LIB):1.95 \
     --rules-max $(RC_MAX_RULES) --rules-min $(RC_MIN_RULES) --mode func:$(CROSSTALK_CASES)/case.sdc \
-    --margins $(NOISE_MARGINS) --holding $(HOLDING) $(CROSSTALK_WEAKEST) \
-    $(CROSSTALK_CONDITIONS) --spef max=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef \
-    --spef min=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef
+    --margins $(NOISE_MARGINS) --immunity $(NOISE_IMMUNITY) --holding $(HOLDING) \
+    $(CROSSTALK_CONDITIONS) --clock clk --window-margin 0.05 --derate 0.95:1.05 \
+    --spef max=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef --spef min=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef
+
+# The case floating leaves the reset pin without a wire to its driver, so the simulation of the
+# reset net's glitch must stop the check.
+# The case over must miss setup on the victim, whose aggressor switches within its window, and put
+# a simulated glitch on the reset net over the height that the reset pin tolerates at its width.
+# The toggle input's net switches late in the cycle (case_apart.sdc), so a coupling of it to the
+# victim counts once only; the same input taken as another clock's gets no window and counts in full.
+# The aggressor's buf_8 edge is several times faster than the weak victim's, so its switch factor is
+# near three: the coupling below passes setup at a fixed factor of two and must miss with the edges.
+CROSSTALK_APART_FF := 17
+CROSSTALK_FASTER_FF := 60
 
 check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosstalk_cases.py
 	rm -rf $(CHECK_BUILD)/crosstalk_cases
@@ -226,7 +265,7 @@ check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosst
 	    --add-coupling victim aggressor 150 --add-coupling reset aggressor 150 \
 	    > $(CHECK_BUILD)/crosstalk_cases/over.txt || status=$$?; tail -n 1 $(CHECK_BUILD)/crosstalk_cases/over.txt; \
 	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/over.txt \
-	    && grep -q -E '^OVER .* net reset \(reset' $(CHECK_BUILD)/crosstalk_cases/over.txt \
+	    && grep -q -E '^OVER .* ns wide against .*\(simulated\)  net reset \(reset' $(CHECK_BUILD)/crosstalk_cases/over.txt \
 	    || { echo "crosstalk: the case over gave exit $$status without both misses"; exit 1; }
 	@echo "crosstalk: fails as it must on the case over"
 	grep -v -E '^(\[\[coupling\]\]|nets = |pf = )' $(CROSSTALK_CASES)/nets.toml > $(CHECK_BUILD)/crosstalk_cases/uncoupled.toml
@@ -236,6 +275,33 @@ check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosst
 	    test $$status -eq 1 && grep -q 'holds no coupling capacitance' $(CHECK_BUILD)/crosstalk_cases/uncoupled.txt \
 	    || { echo "crosstalk: the case uncoupled gave exit $$status without naming the missing coupling"; exit 1; }
 	@echo "crosstalk: fails as it must on the case uncoupled"
+	status=0; $(CROSSTALK_CASE_COMMAND:case.sdc=case_apart.sdc) --out $(CHECK_BUILD)/crosstalk_cases/apart \
+	    --add-coupling victim toggle_in $(CROSSTALK_APART_FF) > $(CHECK_BUILD)/crosstalk_cases/apart.txt || status=$$?; \
+	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/apart.txt; grep -q -E '^PASS setup' $(CHECK_BUILD)/crosstalk_cases/apart.txt \
+	    || { echo "crosstalk: the case apart does not pass setup with the toggle input outside the victim's window"; exit 1; }
+	status=0; $(CROSSTALK_CASE_COMMAND:case.sdc=case_apart.sdc) --out $(CHECK_BUILD)/crosstalk_cases/foreign \
+	    --add-coupling victim toggle_in $(CROSSTALK_APART_FF) --foreign-port toggle_in \
+	    > $(CHECK_BUILD)/crosstalk_cases/foreign.txt || status=$$?; tail -n 1 $(CHECK_BUILD)/crosstalk_cases/foreign.txt; \
+	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/foreign.txt \
+	    || { echo "crosstalk: the case foreign gave exit $$status without a setup miss"; exit 1; }
+	@echo "crosstalk: fails as it must on the case foreign"
+	status=0; $(CROSSTALK_CASE_COMMAND) --out $(CHECK_BUILD)/crosstalk_cases/twice --fixed-factor 2 \
+	    --add-coupling victim aggressor $(CROSSTALK_FASTER_FF) > $(CHECK_BUILD)/crosstalk_cases/twice.txt || status=$$?; \
+	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/twice.txt; grep -q -E '^PASS setup' $(CHECK_BUILD)/crosstalk_cases/twice.txt \
+	    || { echo "crosstalk: the case faster does not pass setup at a fixed factor of two"; exit 1; }
+	status=0; $(CROSSTALK_CASE_COMMAND) --out $(CHECK_BUILD)/crosstalk_cases/faster \
+	    --add-coupling victim aggressor $(CROSSTALK_FASTER_FF) > $(CHECK_BUILD)/crosstalk_cases/faster.txt || status=$$?; \
+	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/faster.txt; \
+	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/faster.txt \
+	    || { echo "crosstalk: the case faster gave exit $$status without a setup miss"; exit 1; }
+	@echo "crosstalk: fails as it must on the case faster"
+	grep -v 'reset:2 capture:RESET_B' $(CHECK_BUILD)/crosstalk_cases/parasitics.spef > $(CHECK_BUILD)/crosstalk_cases/floating.spef
+	status=0; $(CROSSTALK_CASE_COMMAND:parasitics.spef=floating.spef) --out $(CHECK_BUILD)/crosstalk_cases/floating \
+	    --add-coupling reset aggressor 150 > $(CHECK_BUILD)/crosstalk_cases/floating.txt || status=$$?; \
+	    tail -n 2 $(CHECK_BUILD)/crosstalk_cases/floating.txt; \
+	    test $$status -eq 1 && grep -q 'so it floats' $(CHECK_BUILD)/crosstalk_cases/floating.txt \
+	    || { echo "crosstalk: the case floating gave exit $$status without naming the floating receiver"; exit 1; }
+	@echo "crosstalk: fails as it must on the case floating"
 
 # SETUP ENDPOINTS BY CLASS
 # The endpoints of a stage from placement to global routing below CLASS_SLACK, by kind of path.

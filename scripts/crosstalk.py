@@ -3,17 +3,23 @@ import argparse
 import csv
 import heapq
 import math
+import multiprocessing
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
+
+import numpy
 from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 from current_density import read_technology  # noqa: E402
+from glitch_simulation import SimulationError, responses  # noqa: E402
+from crosstalk_windows import Windows, WindowError, foreign_nets, widened, windowed_sum, reaches_macro_clock, read_windows, worst_alignment  # noqa: E402
 
 SCRIPT = Path(__file__).with_suffix(".tcl")
 SESSION_SECONDS = 1800
@@ -121,6 +127,21 @@ def read_spef(path):
     return header, sections, nets
 
 
+def port_names(layout):
+    """The names of a DEF's pins."""
+    names = set()
+    with open(layout) as text:
+        inside = False
+        for line in text:
+            if line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    return names
+
+
 def pin_nets(layout, pins):
     """The nets of instance pins (INSTANCE/PIN) in a DEF."""
     wanted = {tuple(pin.rsplit("/", 1)) for pin in pins}
@@ -184,31 +205,58 @@ def anchor(body):
     raise Unreadable("a net with an added coupling has no capacitance to put it beside")
 
 
-def write_spef(path, header, sections, nets, factor, plain=frozenset()):
-    """The parasitics with every coupling capacitance grounded at factor times its value, or at its
-    value on the plain nets."""
+def write_spef(path, header, sections, nets, factor):
+    """The parasitics with every coupling capacitance grounded on each side at the factor that
+    factor(net, other) gives it, as (late, early) pairs picked by index. A node whose capacitance
+    would fall below zero is written at zero, and the capacitance so dropped is returned."""
+    dropped = 0.0
     with open(path, "w") as spef:
         spef.writelines(header)
         for key, name, body in sections:
             net = nets[name]
-            net_factor = 1.0 if name in plain else factor
-            total = net["ground"] + net_factor * sum(net["coupling"].values())
-            spef.write(f"*D_NET {key} {total:.6g}\n")
-            count = 0
+            node_total = defaultdict(float)
+            order = []
+            for node, capacitance in net["node_ground"].items():
+                node_total[node] += capacitance
+                order.append(node)
+            for node, other, capacitance in net["node_coupling"]:
+                if node not in node_total:
+                    order.append(node)
+                node_total[node] += factor(name, other) * capacitance
+            for node in order:
+                if node_total[node] < 0.0:
+                    dropped -= node_total[node]
+                    node_total[node] = 0.0
+            spef.write(f"*D_NET {key} {sum(node_total.values()):.6g}\n")
+            capacitances_written = False
             for part, words, line in body:
-                if part == "*CAP" and words and words[0].isdigit():
-                    count = max(count, int(words[0]))
-                if part == "*RES" and words == ["*RES"] and net.get("added") and net_factor:
-                    spef.write(f"{count + 1} {anchor(body)} {net_factor * net['added']:.6g}\n")
-                if part == "*CAP" and len(words) == 4 and words[0].isdigit():
-                    if net_factor:
-                        spef.write(f"{words[0]} {words[1]} {net_factor * float(words[3]):.6g}\n")
-                else:
-                    spef.write(line)
+                if part == "*CAP":
+                    if not capacitances_written:
+                        spef.write("*CAP\n")
+                        for index, node in enumerate(dict.fromkeys(order), 1):
+                            spef.write(f"{index} {node} {node_total[node]:.6g}\n")
+                        capacitances_written = True
+                    continue
+                spef.write(line)
             spef.write("*END\n\n")
+    return dropped
 
 
 # SESSIONS
+FORKED = {}
+
+
+def forked_call(item):
+    return FORKED["function"](item)
+
+
+def in_processes(function, items):
+    """The function on each item in forked processes, which share the caller's data as it stands."""
+    FORKED["function"] = function
+    with multiprocessing.get_context("fork").Pool(len(items)) as pool:
+        return pool.map(forked_call, items)
+
+
 def run_session(env, log, timeout=SESSION_SECONDS):
     try:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", env["CROSSTALK_THREADS"], "-exit",
@@ -299,7 +347,7 @@ def classify(rows):
             pin = load.rsplit(":", 1)[0].rsplit("/", 1)[-1]
             if pin in STATE_PINS and not load.startswith("port:"):
                 kind.setdefault(row["net"], STATE_PINS[pin])
-        if row["clock"] == "1":
+        if row["clocks"] != "-":
             kind[row["net"]] = "clock"
     driven = {row["net"]: row for row in rows}
     changed = True
@@ -317,14 +365,13 @@ def classify(rows):
 
 
 def bound(volts, net, aggressors, hold_kohm, reach):
-    """Bound on the peak of a quiet net's glitch while every switching neighbour ramps at once, each
-    over its own edge. Two bounds hold on the net's RC network, and the smaller is taken.
+    """Bound on the peak of a quiet net's glitch, whatever the timing of its switching neighbours.
+    Two bounds hold on the net's RC network, and the smaller is taken.
 
-    Charge: node n gains charge at the rate sum(Cc V / t) over its switching couplings while their
-    ramps last, and a node voltage that rises everywhere at the largest such rate over capacitance
-    stays above every node's, since the wires and the driver only take charge away. Integrated over
-    the ramps, that rise is the bound; with equal edges it is V times the largest share of a node's
-    capacitance that switches.
+    Charge: a neighbour's edge puts at most Cc V on a node of capacitance C, which raises no node
+    above V times the largest share Cc / C that it has at any node, since the wires and the driver
+    only take charge away. Later edges add to what is left, so the bound is the sum over the
+    neighbours, each share at most one.
 
     Current: the current that each coupling injects, at most Cc V / t, reaches the rail through at
     most the holding resistance and the wire from the driver to its node (Devgan's bound)."""
@@ -333,106 +380,268 @@ def bound(volts, net, aggressors, hold_kohm, reach):
         node_total[node] += capacitance
     for node, other, capacitance in net["node_coupling"]:
         node_total[node] += capacitance
-    injected = defaultdict(list)
+    shares = defaultdict(lambda: defaultdict(float))
     devgan = 0.0
     for node, other, capacitance in net["node_coupling"]:
         if other not in aggressors:
             continue
-        ramp = max(aggressors[other], 1e-6)
-        injected[node].append((ramp, capacitance / node_total[node] / ramp))
+        shares[other][node] += capacitance / node_total[node] if node_total[node] > 0 else 1.0
         wire = reach.get(node, net["resistance"]) / 1000.0
-        devgan += volts * (hold_kohm + wire) * capacitance / ramp
-    rise = 0.0
-    start = 0.0
-    for end in sorted({ramp for items in injected.values() for ramp, rate in items}):
-        rate = max(sum(rate for ramp, rate in items if ramp >= end) for items in injected.values())
-        rise += (end - start) * rate
-        start = end
-    return min(volts * rise, devgan, volts)
+        devgan += volts * (hold_kohm + wire) * capacitance / max(aggressors[other], 1e-6)
+    charge = volts * sum(min(1.0, max(by_node.values())) for by_node in shares.values())
+    return min(charge, devgan)
 
 
-def judge_glitch(corner, volts, rows, nets, margins, holding, assumed, ramp_factor, macro_scale):
-    process = section(corner)
-    driven = {row["net"]: row for row in rows}
-    kind = classify(rows)
-    results = []
+def read_immunity(path):
+    """Height (V) of a rectangular pulse that each input pin tolerates, by held level and pulse
+    width (ns), widths ascending; None where no height up to the supply fails."""
+    curves = defaultdict(list)
+    for row in read_table(path):
+        try:
+            height = None if row["height_v"] == "none" else float(row["height_v"])
+            curves[(row["cell"], row["pin"], section(row["corner"]), row["held"])].append((float(row["width_ns"]), height))
+        except (KeyError, ValueError):
+            raise Unreadable(f"{path}: unparsed row {row}")
+    return {key: sorted(values) for key, values in curves.items()}
+
+
+def tolerated(curve, width_ns, margin):
+    """The height tolerated at a pulse width: the table's value at the smallest width at or above
+    it, since the tolerated height falls with width, and never above the DC margin beyond the
+    table's widest pulse."""
+    if curve is None:
+        return margin
+    for width, height in curve:
+        if width >= width_ns:
+            return math.inf if height is None else height
+    height = curve[-1][1]
+    return margin if height is None else min(height, margin)
+
+
+def receivers_of(row, margins, immunity, assumed, process, held):
+    """Each receiving pin of a net with its DC margin on the held side and its immunity curve."""
+    found = []
+    for load in row["loads"].split(","):
+        if not load or DIODE.search(load):
+            continue
+        if load.startswith("port:"):
+            found.append((load, load[5:], "port", None, assumed["margin_low" if held == "low" else "margin_high"], None))
+            continue
+        load_pin, load_cell = load.rsplit(":", 1)
+        instance, pin = load_pin.rsplit("/", 1)
+        pair = margins.get((load_cell, pin, process))
+        if pair is None:
+            if not assumed["weakest"].search(load_cell):
+                raise Unreadable(f"no noise margin for {load_cell}/{pin} at {process}")
+            pair = (assumed["margin_low"], assumed["margin_high"])
+        curve = immunity.get((load_cell, pin, process, held))
+        # Parasitics without a name map name the instances themselves.
+        if assumed["indices"] and instance not in assumed["indices"]:
+            raise Unreadable(f"instance {instance} is not in the parasitics' name map")
+        found.append((load_pin, f"{assumed['indices'].get(instance, instance)}:{pin}", load_cell, pin,
+                      pair[0 if held == "low" else 1], curve))
+    return found
+
+
+def victim_nets(rows, nets, holding, assumed, macro_scale, process, volts):
+    """The nets judged for glitches, each with its driver's holding resistances and offset."""
+    judged = []
     unjudged = 0
     for row in rows:
         name = row["net"]
         if name in SUPPLIES:
             continue
-        # Antenna diodes receive nothing; their capacitance is in the ground term.
         loads = [load for load in row["loads"].split(",") if load and not DIODE.search(load)]
         if not loads:
             unjudged += 1
             continue
         if row["driver"] == "-":
-            raise Unreadable(f"net {name} at {corner} has loads but not one driver")
-
-        # The kit's cells, and the driving cell of an input port, hold by the resistance that
-        # the device models give; an SRAM's outputs by its view's drive resistance, scaled as
-        # its delays are away from the typical corner.
-        cell, pin = (assumed["port_driver"] if row["cell"] == "port"
-                     else (row["cell"], row["driver"].rsplit("/", 1)[-1]))
+            raise Unreadable(f"net {name} has loads but not one driver")
+        # The kit's cells, and the driving cell of an input port, hold by the resistance that the
+        # device models give; an SRAM's outputs by its view's drive resistance, scaled as its delays
+        # are away from the typical corner.
+        cell, pin = (assumed["port_driver"] if row["cell"] == "port" else (row["cell"], row["driver"].rsplit("/", 1)[-1]))
         if cell.startswith("sky130_fd_sc_hd__"):
             found = holding.get((cell, pin, process))
             if found is None:
-                raise Unreadable(f"no holding resistance for {cell}/{pin} at {corner}")
+                raise Unreadable(f"no holding resistance for {cell}/{pin} at {process}")
             low, high, offset = found
         else:
             try:
-                low, high = (float(row["r_fall_kohm"]) * macro_scale, float(row["r_rise_kohm"]) * macro_scale)
+                low, high = float(row["r_fall_kohm"]) * macro_scale, float(row["r_rise_kohm"]) * macro_scale
             except ValueError:
-                raise Unreadable(f"net {name} at {corner}: no holding resistance for {row['cell']}")
+                raise Unreadable(f"net {name}: no holding resistance for {row['cell']}")
             offset = volts
         if name not in nets:
             raise Unreadable(f"net {name} has no parasitics")
-        net = nets[name]
+        judged.append((row, low, high, offset))
+    return judged, unjudged
 
+
+def held_open(window, tail, period):
+    if window is None or window[1] + tail - window[0] >= period:
+        return None
+    return (window[0], window[1] + tail)
+
+
+def leading(net, aggressors, count):
+    """The neighbours with the most coupling, which are simulated."""
+    return set(sorted(aggressors, key=lambda other: -net["coupling"][other])[:count])
+
+
+def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holding, assumed, macro_scale, simulate,
+                   batch=150, strongest=6):
+    """Every quiet net at a corner: a bound with every neighbour at its fastest edge at once, and for
+    the nets that the bound does not clear, each neighbour's simulated response aligned within its
+    window for the highest peak at each receiver, in each mode, judged at the glitch's width."""
+    process = section(corner)
+    first = windows[modes[0]]
+    rows = list(first.rows.values())
+    kind = classify(rows)
+    judged, unjudged = victim_nets(rows, nets, holding, assumed, macro_scale, process, volts)
+    results = []
+    pending = []
+    screened = simulated = 0
+    for row, low, high, offset in judged:
+        name = row["net"]
+        net = nets[name]
         aggressors = {}
         for other in net["coupling"]:
-            source = driven.get(other)
-            if source is None:
+            if other not in first.rows:
                 raise Unreadable(f"net {other}, coupled to {name}, is not in the timer's nets")
-            if source["driver"] == "-" or TIE.match(source["cell"]) or other in SUPPLIES:
-                continue
-            if source["slew_ns"] in ("-", ""):
-                raise Unreadable(f"net {other}, coupled to {name}, has no edge at {corner}")
-            aggressors[other] = float(source["slew_ns"]) / ramp_factor
+            if first.switching(other):
+                aggressors[other] = first.fastest[other]
         if not aggressors:
             continue
-
-        low_margin = high_margin = math.inf
-        for load in loads:
-            if load.startswith("port:"):
-                pair = (assumed["margin_low"], assumed["margin_high"])
-            else:
-                load_pin, load_cell = load.rsplit(":", 1)
-                pair = margins.get((load_cell, load_pin.rsplit("/", 1)[-1], process))
-                if pair is None:
-                    if load_cell.startswith("sky130_fd_sc_hd__") and not assumed["weakest"].search(load_cell):
-                        raise Unreadable(f"no noise margin for {load_cell}/{load_pin.rsplit('/', 1)[-1]} at {corner}")
-                    pair = (assumed["margin_low"], assumed["margin_high"])
-            low_margin = min(low_margin, pair[0])
-            high_margin = min(high_margin, pair[1])
-        # The holding resistance bounds a glitch up to its offset from the rail only.
-        low_margin, high_margin = (value if math.isinf(value) else min(value, offset) for value in (low_margin, high_margin))
-
         reach = distances(net)
-        coupling = sum(net["coupling"][other] for other in aggressors)
-        strongest = sorted(((net["coupling"][other], other) for other in aggressors), reverse=True)[:3]
-        for level, resistance, margin in (("low", low, low_margin), ("high", high, high_margin)):
-            if resistance is None or not math.isfinite(margin):
+        levels = []
+        for held, resistance in (("low", low), ("high", high)):
+            if resistance is None:
                 continue
-            value = bound(volts, net, aggressors, resistance, reach)
-            results.append({
-                "net": name, "class": kind.get(name, "data"), "corner": corner, "held": level, "peak_v": value,
-                "margin_v": margin, "ratio": value / margin, "driver": row["cell"], "hold_kohm": resistance,
-                "coupling_ff": coupling * 1e3, "total_ff": (net["ground"] + sum(net["coupling"].values())) * 1e3,
-                "ramp_ns": min(aggressors.values()), "aggressors": strongest,
-            })
-    return results, unjudged, kind
+            receivers = receivers_of(row, margins, immunity, assumed, process, held)
+            floor = min(min([margin, *(height for width, height in (curve or []) if height is not None)])
+                        for load, node, cell, pin, margin, curve in receivers)
+            limit = min(floor, offset)
+            peak = bound(volts, net, aggressors, resistance, reach)
+            screened += 1
+            # Devgan's bound adds up over the neighbours, so in each mode it needs only those that
+            # can switch at one moment. A response outlasts its neighbour's edge, so each window is
+            # held open for ten times the largest time constant that the net can have.
+            if peak > limit:
+                tail = 10 * (resistance + max(reach.values(), default=net["resistance"]) / 1000.0) * (
+                    net["ground"] + sum(net["coupling"].values()))
+                currents = defaultdict(float)
+                for node, other, capacitance in net["node_coupling"]:
+                    if other in aggressors:
+                        wire = reach.get(node, net["resistance"]) / 1000.0
+                        currents[other] += volts * (resistance + wire) * capacitance / max(aggressors[other], 1e-6)
+                edge = "rise" if held == "low" else "fall"
+                windowed = max(windowed_sum(windows[mode].period, currents,
+                                            {other: held_open(windows[mode].aggressor[other][edge], tail,
+                                                              windows[mode].period) for other in currents})
+                               for mode in modes)
+                peak = min(peak, windowed)
+            if peak <= limit:
+                results.append(record(name, kind, corner, "bound", held, "every receiver", peak, None, limit, row,
+                                      resistance, net, aggressors))
+            else:
+                levels.append((held, resistance, receivers))
+        if levels:
+            pending.append((row, offset, net, aggressors, levels))
 
+    # Simulation in batches, so that the responses of a few hundred nets are held at a time
+    for begin in range(0, len(pending), batch):
+        chunk = pending[begin:begin + batch]
+        jobs = []
+        for row, offset, net, aggressors, levels in chunk:
+            ground = defaultdict(float, net["node_ground"])
+            couplings = []
+            simulated_set = leading(net, aggressors, strongest)
+            for node, other, capacitance in net["node_coupling"]:
+                if other in simulated_set:
+                    couplings.append((node, other, capacitance * 1e-12))
+                else:
+                    ground[node] += capacitance
+            receivers = {load: node for held, resistance, found in levels for load, node, *rest in found
+                         if not load.startswith("port:")}
+            receivers.update({load: node for held, resistance, found in levels for load, node, *rest in found
+                              if load.startswith("port:")})
+            jobs.append({"key": f"{row['net']}@{corner}", "resistors": net["resistors"],
+                         "ground": {node: value * 1e-12 for node, value in ground.items()}, "couplings": couplings,
+                         "driver": net["drivers"][0], "hold": {held: resistance * 1e3 for held, resistance, found in levels},
+                         "ramps": {other: aggressors[other] * 1e-9 for other in simulated_set}, "receivers": receivers})
+        clock = time.time()
+        responses = simulate(jobs)
+        simulated_seconds = time.time() - clock
+        clock = time.time()
+        for (row, offset, net, aggressors, levels), job in zip(chunk, jobs):
+            simulated += 1
+            by_held = responses.get(job["key"])
+            if by_held is None:
+                raise Unreadable(f"no simulated response for {job['key']}")
+            simulated_set = leading(net, aggressors, strongest)
+            reach = distances(net)
+            for held, resistance, found in levels:
+                edge = "rise" if held == "low" else "fall"
+                # The weaker neighbours are not simulated. Each adds its own bound at every moment,
+                # and the charge that it injects times the resistance to the rail as its area.
+                rest = {other: aggressors[other] for other in aggressors if other not in simulated_set}
+                rest_peak = bound(volts, net, rest, resistance, reach) if rest else 0.0
+                wire = max(reach.values(), default=net["resistance"]) / 1000.0
+                rest_area = sum(volts * net["coupling"][other] * (resistance + wire) * 1e-9 for other in rest)
+                # No alignment takes a node past the bound of every neighbour.
+                ceiling = bound(volts, net, aggressors, resistance, reach)
+                for mode in modes:
+                    mode_windows = windows[mode]
+                    period = mode_windows.period * 1e-9
+                    for load, node, cell, pin, margin, curve in found:
+                        waves = {}
+                        areas = {}
+                        dt = None
+                        for other in simulated_set:
+                            answer = by_held[held].get(other)
+                            if answer is None or load not in answer["receivers"]:
+                                raise Unreadable(f"no response of {row['net']} at {load} to {other} at {corner}")
+                            dt = answer["dt"]
+                            waves[other] = answer["receivers"][load]
+                            areas[other] = answer["area"][load]
+                        spans = {}
+                        for other in simulated_set:
+                            window = mode_windows.aggressor[other][edge]
+                            spans[other] = None if window is None else (window[0] * 1e-9, window[1] * 1e-9)
+                        # With every neighbour at its peak at once the glitch is at its highest, and
+                        # the widest pulse sets the lowest tolerated height.
+                        aligned = sum(float(wave.max()) for wave in waves.values()) + rest_peak
+                        if aligned <= min(tolerated(curve, math.inf, margin), offset):
+                            peak, reaching = aligned, list(waves)
+                        else:
+                            peak, reaching, moment = worst_alignment(period, dt, waves, spans)
+                            peak += rest_peak
+                        peak = min(peak, ceiling)
+                        area = sum(areas[other] for other in reaching) + rest_area
+                        reaching = reaching + [other for other in aggressors if other not in simulated_set]
+                        width_ns = area / peak * 1e9 if peak > 0 else 0.0
+                        limit = min(tolerated(curve, width_ns, margin), offset)
+                        item = record(row["net"], kind, corner, "simulated", held, load, peak, width_ns, limit, row,
+                                      resistance, net, {other: aggressors[other] for other in reaching})
+                        item["mode"] = mode
+                        item["alignment"] = {other: spans.get(other) for other in reaching}
+                        results.append(item)
+        print(f"crosstalk: {corner}, {begin + len(chunk)} of {len(pending)} nets simulated ({simulated_seconds:.0f} s) "
+              f"and aligned ({time.time() - clock:.0f} s)", flush=True)
+    return results, unjudged, kind, screened, simulated
+
+
+def record(name, kind, corner, method, held, receiver, peak, width_ns, limit, row, resistance, net, aggressors):
+    strongest = sorted(((net["coupling"][other], other) for other in aggressors), reverse=True)[:3]
+    return {
+        "net": name, "class": kind.get(name, "data"), "corner": corner, "mode": "every", "method": method, "held": held,
+        "receiver": receiver, "peak_v": peak, "width_ns": width_ns, "limit_v": limit,
+        "ratio": peak / limit if limit > 0 else math.inf, "driver": row["cell"], "hold_kohm": resistance,
+        "coupling_ff": sum(net["coupling"][other] for other in aggressors) * 1e3,
+        "total_ff": (net["ground"] + sum(net["coupling"].values())) * 1e3,
+        "ramp_ns": min(aggressors.values()), "aggressors": strongest,
+    }
 
 # PENDING ROWS
 def read_pending(path, prefix):
@@ -448,19 +657,49 @@ def read_pending(path, prefix):
 # REPORT
 def describe(item):
     aggressors = ", ".join(f"{other} {capacitance * 1e3:.1f} fF" for capacitance, other in item["aggressors"])
-    return (f"{item['ratio'] * 100:6.1f}%  {item['peak_v']:.3f} V against {item['margin_v']:.3f} V held {item['held']} "
-            f"at {item['corner']}  net {item['net']} ({item['class']}, {item['driver']} {item['hold_kohm']:.2f} kohm, "
-            f"{item['coupling_ff']:.1f} fF switching of {item['total_ff']:.1f} fF, fastest edge "
-            f"{item['ramp_ns']:.3f} ns)  aggressors {aggressors}")
+    width = f", {item['width_ns']:.3f} ns wide" if item["width_ns"] is not None else ""
+    return (f"{item['ratio'] * 100:6.1f}%  {item['peak_v']:.3f} V{width} against {item['limit_v']:.3f} V held {item['held']} "
+            f"at {item['corner']} {item['mode']} ({item['method']})  net {item['net']} ({item['class']}, {item['driver']} "
+            f"{item['hold_kohm']:.2f} kohm, {item['coupling_ff']:.1f} fF switching of {item['total_ff']:.1f} fF, fastest "
+            f"edge {item['ramp_ns']:.3f} ns, receiver {item['receiver']})  aggressors {aggressors}")
 
 
 def worst_by_net(items):
-    """Each net once, at its worst corner and level, worst first."""
+    """Each net once, at its worst corner, mode, level and receiver, worst first."""
     worst = {}
     for item in items:
         if item["net"] not in worst or item["ratio"] > worst[item["net"]]["ratio"]:
             worst[item["net"]] = item
     return sorted(worst.values(), key=lambda item: -item["ratio"])
+
+
+def setup_figures(path, period, credit_per_ns, per_endpoint):
+    """Setup slack of every endpoint below zero without credit, each path given back the derates'
+    share of the tree that launch and capture share. An endpoint with all its listed paths taken
+    keeps the last one's slack without credit, which bounds the paths not listed."""
+    by_endpoint = defaultdict(list)
+    if not Path(path).is_file():
+        raise Unreadable(f"{path} is missing")
+    with open(path) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    for row in rows:
+        slack = float(row["slack_ns"])
+        credit = 0.0
+        if row["common"] != "-":
+            arrivals = [float(row[key]) % (period / 2) for key in ("common_early_rise", "common_early_fall")
+                        if row[key] != "-"]
+            if not arrivals:
+                raise Unreadable(f"{path}: no arrival at the shared pin {row['common']}")
+            credit = credit_per_ns * min(arrivals)
+        by_endpoint[row["endpoint"]].append((slack + credit, slack, int(row["rank"]), row))
+    endpoints = {}
+    for endpoint, listed in by_endpoint.items():
+        worst = min(listed, key=lambda item: item[0])
+        value = worst[0]
+        if len(listed) >= per_endpoint:
+            value = min(value, max(item[1] for item in listed))
+        endpoints[endpoint] = (value, worst[3])
+    return endpoints
 
 
 def main():
@@ -471,21 +710,34 @@ def main():
             print(f"crosstalk: {error}", file=sys.stderr)
             return 1
         return 0
-    parser = argparse.ArgumentParser(description="Delay and glitch bounds from coupling on a routed layout")
+    parser = argparse.ArgumentParser(description="Crosstalk delay and glitch analysis of a routed layout")
     parser.add_argument("--def", dest="layout", required=True, help="routed layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--kit-lef", required=True, help="the kit's technology LEF, for cut resistances")
     parser.add_argument("--corner", action="append", required=True,
                         help="NAME:ROLE:LIBERTY:VOLTS, a sign-off corner with its cell library and supply")
-    parser.add_argument("--rules-max", required=True, help="extraction rules of the largest coupling, for the late bound")
-    parser.add_argument("--rules-min", required=True, help="extraction rules of the least, for the early bound")
+    parser.add_argument("--rules-max", required=True, help="extraction rules of the largest coupling, for the late side")
+    parser.add_argument("--rules-min", required=True, help="extraction rules of the least, for the early side")
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--macro-scale", action="append", default=[],
                         help="CORNER=FACTOR on a macro's drive resistance away from its typical view")
+    parser.add_argument("--macro-clock-pin", action="append", default=[], help="macro pins clocked on both edges")
     parser.add_argument("--mode", action="append", required=True, help="NAME:SDC")
     parser.add_argument("--var", action="append", default=[], help="NAME=VALUE for the SDC")
+    parser.add_argument("--clock", required=True, help="the clock whose cycle the windows are on")
+    parser.add_argument("--foreign-port", action="append", default=[],
+                        help="input ports timed on another clock (glob), whose fan-out gets no window")
+    parser.add_argument("--window-margin", type=float, required=True,
+                        help="ns added on both sides of every window, at least the clock uncertainty")
+    parser.add_argument("--derate", required=True, help="EARLY:LATE timing derates of the clock tree")
+    parser.add_argument("--paths-per-endpoint", type=int, default=5)
+    parser.add_argument("--rounds", type=int, default=6, help="timing rounds at most")
+    parser.add_argument("--victim-ramp-factor", type=float, default=0.6,
+                        help="slew over full-swing edge time for a victim; the smallest of the libraries' spans")
+    parser.add_argument("--window-start", choices=("plain", "bound"), default="plain")
     parser.add_argument("--glitch-corner", action="append", required=True, help="corner names judged for glitches")
     parser.add_argument("--margins", required=True, help="noise margins of the cells' input pins")
+    parser.add_argument("--immunity", required=True, help="pulse heights that the cells' input pins tolerate")
     parser.add_argument("--holding", required=True, help="holding resistance of the cells' output pins")
     parser.add_argument("--assume-weakest", default="^$",
                         help="cells whose inputs take the weakest margin of the table where it lacks them")
@@ -497,15 +749,18 @@ def main():
     parser.add_argument("--add-coupling", action="append", default=[], nargs=3, metavar=("NET", "NET", "FF"),
                         help="a coupling capacitance added between two nets, each named or given by an "
                         "instance pin (INSTANCE/PIN), for the failing cases")
-    parser.add_argument("--plain-nets", help="nets whose coupling is grounded at its value, to find a cause; never "
-                        "for a verdict")
+    parser.add_argument("--fixed-factor", type=float,
+                        help="one late switch factor on every coupling without windows, for the failing cases")
     parser.add_argument("--pending", help="the pending list, whose rows under --key are open items")
     parser.add_argument("--key", default="crosstalk", help="the key of this check at this level in the pending list")
     parser.add_argument("--stale", action="store_true", help="a pending row whose item passes is a miss")
     parser.add_argument("--prune", action="store_true", help="keeps no parasitics once judged")
-    parser.add_argument("--reuse", action="store_true", help="judge the sessions' tables of an earlier run again")
+    parser.add_argument("--reuse", action="store_true", help="reuse the extraction of an earlier run")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulation-jobs", type=int, default=8)
+    parser.add_argument("--stage-list", help="NET DRIVER RECEIVER lines whose stage delays are reported")
+    parser.add_argument("--stages-only", action="store_true", help="stop once the stage delays are written")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -520,7 +775,7 @@ def main():
         return 1
 
     try:
-        for path in [args.layout, args.margins, args.holding, *args.lef, args.kit_lef, *args.macro_lib,
+        for path in [args.layout, args.margins, args.immunity, args.holding, *args.lef, args.kit_lef, *args.macro_lib,
                      args.rules_max, args.rules_min]:
             if not Path(path).is_file():
                 raise Unreadable(f"{path} is missing")
@@ -533,6 +788,8 @@ def main():
         modes = dict(text.split(":", 1) for text in args.mode)
         given = dict(text.split("=", 1) for text in args.spef)
         scales = {name: float(value) for name, value in (text.split("=", 1) for text in args.macro_scale)}
+        early_derate, late_derate = (float(value) for value in args.derate.split(":"))
+        credit_per_ns = (late_derate - early_derate) / early_derate
         for name in args.glitch_corner:
             if name not in corners:
                 raise Unreadable(f"glitch corner {name} is not a corner")
@@ -540,22 +797,23 @@ def main():
         resistances = " ".join(f"{name} {data['resistance']}" for name, data in technology.items()
                                if "resistance" in data and data.get("type") == "CUT")
         base = dict(os.environ, CROSSTALK_LEFS=" ".join(args.lef), CROSSTALK_DEF=args.layout,
-                    CROSSTALK_THREADS=str(args.threads), CROSSTALK_PORT_DRIVER=args.port_driver)
+                    CROSSTALK_THREADS=str(args.threads), CROSSTALK_PORT_DRIVER=args.port_driver,
+                    CROSSTALK_PATHS_PER_ENDPOINT=str(args.paths_per_endpoint))
         base.update(dict(text.split("=", 1) for text in args.var))
 
         # Extraction with the rules of the most and the least coupling, or the parasitics given
         rules = {"max": args.rules_max, "min": args.rules_min}
 
-        def extract(bound_name):
-            folder = out / bound_name
+        def extract(side):
+            folder = out / side
             folder.mkdir(exist_ok=True)
-            if bound_name in given:
-                if not Path(given[bound_name]).is_file():
-                    raise Unreadable(f"{given[bound_name]} is missing")
-                return given[bound_name]
-            if args.reuse:
+            if side in given:
+                if not Path(given[side]).is_file():
+                    raise Unreadable(f"{given[side]} is missing")
+                return given[side]
+            if args.reuse and (folder / "extracted.spef").is_file():
                 return str(folder / "extracted.spef")
-            env = dict(base, CROSSTALK_STEP="extract", CROSSTALK_OUT=str(folder), CROSSTALK_RULES=rules[bound_name],
+            env = dict(base, CROSSTALK_STEP="extract", CROSSTALK_OUT=str(folder), CROSSTALK_RULES=rules[side],
                        CROSSTALK_THRESHOLD=str(args.threshold), CROSSTALK_RESISTANCES=resistances)
             run_session(env, folder / "extract.log")
             return str(folder / "extracted.spef")
@@ -563,141 +821,288 @@ def main():
         with ThreadPoolExecutor(2) as pool:
             extracted = dict(zip(rules, pool.map(extract, rules)))
 
-        # The late bound carries each coupling at twice its value, the early bound none.
-        plain = frozenset(Path(args.plain_nets).read_text().split()) if args.plain_nets else frozenset()
         parasitics = {}
-        for bound_name, factor in (("max", 2.0), ("min", 0.0)):
-            header, sections, nets = read_spef(extracted[bound_name])
+        spef_parts = {}
+        for side in rules:
+            header, sections, nets = read_spef(extracted[side])
             couplings = sum(len(net["coupling"]) for net in nets.values()) // 2
             if couplings == 0:
-                raise Unreadable(f"{extracted[bound_name]} holds no coupling capacitance")
+                raise Unreadable(f"{extracted[side]} holds no coupling capacitance")
             named = pin_nets(args.layout, [net for first, second, femto in args.add_coupling
                                            for net in (first, second) if "/" in net]) if args.add_coupling else {}
             for first, second, femto in args.add_coupling:
                 first, second = named.get(first, first), named.get(second, second)
-                print(f"crosstalk: {bound_name} gets {femto} fF between {first} and {second}", flush=True)
+                print(f"crosstalk: {side} gets {femto} fF between {first} and {second}", flush=True)
                 for one, other in ((first, second), (second, first)):
                     if one not in nets:
                         raise Unreadable(f"no net {one} to couple")
                     nets[one]["coupling"][other] += float(femto) * 1e-3
-                    nets[one]["added"] = nets[one].get("added", 0.0) + float(femto) * 1e-3
                     node = anchor([item for key, name, body in sections if name == one for item in body])
                     nets[one]["node_coupling"].append((node, other, float(femto) * 1e-3))
-            if not args.reuse:
-                write_spef(out / bound_name / f"{bound_name}.spef", header, sections, nets, factor, plain)
-            parasitics[bound_name] = nets
-            print(f"crosstalk: {bound_name} parasitics of {len(nets)} nets, {couplings} couplings at or above "
+            parasitics[side] = nets
+            spef_parts[side] = (header, sections, nets)
+            print(f"crosstalk: {side} parasitics of {len(nets)} nets, {couplings} couplings at or above "
                   f"{args.threshold} fF", flush=True)
 
-        # Timing of each mode at each corner
-        def timing(job):
+        # Windows, from parasitics that bound every coupling: three times its value late, and minus
+        # once early, as no switch factor lies outside them.
+        # The first windows come from the coupling at its value, and grow round by round with the
+        # deltas that they admit until they stop growing. With --window-start bound they come instead
+        # from three times each coupling late and minus once early, as no switch factor lies outside
+        # these, and narrow round by round.
+        start_late, start_early = (3.0, -1.0) if args.window_start == "bound" else (1.0, 1.0)
+
+        def bounding(net, other):
+            return 1.0 if other in SUPPLIES else start_late
+
+        def bounding_early(net, other):
+            return 1.0 if other in SUPPLIES else start_early
+
+        jobs = [(mode, corner) for corner in corners for mode in modes]
+        reused = args.reuse and all((out / corner / mode / "windows.tsv").is_file() for mode, corner in jobs)
+        (out / "window").mkdir(exist_ok=True)
+        if not reused:
+            write_spef(out / "window" / "max.spef", *spef_parts["max"], bounding)
+            dropped = write_spef(out / "window" / "min.spef", *spef_parts["min"], bounding_early)
+            print(f"crosstalk: window parasitics written, {dropped * 1e3:.1f} fF of early capacitance below zero "
+                  "set to zero", flush=True)
+
+        def session(job, step, late, early):
             mode, corner = job
             folder = out / corner / mode
             folder.mkdir(parents=True, exist_ok=True)
-            if args.reuse:
-                return job
-            nets_table = str(folder / "nets.tsv") if corner in args.glitch_corner else ""
-            env = dict(base, CROSSTALK_STEP="time", CROSSTALK_OUT=str(folder), CROSSTALK_SDC=modes[mode],
+            env = dict(base, CROSSTALK_STEP=step, CROSSTALK_OUT=str(folder), CROSSTALK_SDC=modes[mode],
                        CROSSTALK_LIBS=" ".join([corners[corner]["library"], *args.macro_lib]),
-                       CROSSTALK_MIN_SPEF=str(out / "min" / "min.spef"), CROSSTALK_MAX_SPEF=str(out / "max" / "max.spef"),
-                       CROSSTALK_NETS=nets_table, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner,
-                       SIGNOFF_ROLE=corners[corner]["role"])
-            run_session(env, folder / "time.log")
+                       CROSSTALK_MIN_SPEF=str(early), CROSSTALK_MAX_SPEF=str(late), SIGNOFF_MODE=mode,
+                       SIGNOFF_CORNER=corner, SIGNOFF_ROLE=corners[corner]["role"])
+            run_session(env, folder / f"{step}.log")
             return job
 
-        jobs = [(mode, corner) for corner in corners for mode in modes]
         with ThreadPoolExecutor(args.jobs) as pool:
-            list(pool.map(timing, jobs))
+            list(pool.map(lambda job: job if reused else session(job, "window", out / "window" / "max.spef", out / "window" / "min.spef"),
+                          jobs))
+        for name in ("max.spef", "min.spef"):
+            (out / "window" / name).unlink(missing_ok=True)
 
-        # The bounds' parasitics are made again from the extraction when needed.
-        for bound_name in rules:
-            (out / bound_name / f"{bound_name}.spef").unlink(missing_ok=True)
-            if args.prune and bound_name not in given:
-                (out / bound_name / "extracted.spef").unlink(missing_ok=True)
-    except Unreadable as error:
+        nets_max = spef_parts["max"][2]
+        ports = port_names(args.layout)
+        port_spread = {name: net["resistance"] * (net["ground"] + sum(net["coupling"].values())) * 1e-3
+                       for name, net in nets_max.items() if name in ports}
+
+        def load_windows(name, earlier=None):
+            found = {}
+            for mode, corner in jobs:
+                periods, rows = read_windows(out / corner / mode / name)
+                if earlier is not None:
+                    rows = widened(rows, earlier[(mode, corner)].rows)
+                foreign = foreign_nets(rows, args.clock, args.foreign_port)
+                macro_clocked = reaches_macro_clock(rows, set(args.macro_clock_pin))
+                found[(mode, corner)] = Windows(rows, periods, args.clock, args.window_margin, args.ramp_factor,
+                                                foreign, macro_clocked, args.victim_ramp_factor, port_spread)
+            return found
+
+        # Switch factors from each mode and corner's windows and edges
+        def write_factored(job):
+            mode, corner = job
+            found = windows[job]
+            cache = {}
+
+            def pair(net, other):
+                key = (net, other)
+                if key not in cache:
+                    if args.fixed_factor is not None:
+                        cache[key] = (1.0, 1.0) if other in SUPPLIES else (args.fixed_factor, 0.0)
+                    elif net not in found.rows:
+                        raise Unreadable(f"net {net} has parasitics but is not in the timer's nets")
+                    else:
+                        cache[key] = found.factors(net, other)
+                return cache[key]
+
+            folder = out / corner / mode
+            write_spef(folder / "late.spef", *spef_parts["max"], lambda net, other: pair(net, other)[0])
+            write_spef(folder / "early.spef", *spef_parts["min"], lambda net, other: pair(net, other)[1])
+            nets = spef_parts["max"][2]
+            raised = [(net, other) for (net, other), (late, early) in cache.items() if late > 1.0]
+            return (len(cache), len(raised), max((late for late, early in cache.values()), default=1.0),
+                    sum(1 for late, early in cache.values() if early < 1.0),
+                    sum(nets[net]["coupling"][other] for net, other in raised))
+
+        # Windows narrow round by round: each round's factors come from windows that hold every
+        # switching time, so its timing bounds the delays and its windows hold them again.
+        windows = load_windows("windows.tsv")
+        previous = None
+        timed = args.reuse and all((out / corner / mode / "factors.txt").is_file() for mode, corner in jobs)
+        if timed:
+            factor_counts = {job: tuple(float(value) for value in (out / job[1] / job[0] / "factors.txt").read_text().split())
+                             for job in jobs}
+            windows = load_windows("windows_next.tsv")
+        for round_number in range(1, 0 if timed else args.rounds + 1):
+            factor_counts = dict(zip(jobs, in_processes(write_factored, jobs)))
+            with ThreadPoolExecutor(args.jobs) as pool:
+                list(pool.map(lambda job: session(job, "time", out / job[1] / job[0] / "late.spef",
+                                                  out / job[1] / job[0] / "early.spef"), jobs))
+            raised = sum(counts[4] for counts in factor_counts.values())
+            print(f"crosstalk: round {round_number}, {raised * 1e3:.0f} fF of coupling raised late over the modes "
+                  "and corners", flush=True)
+            for job, counts in factor_counts.items():
+                (out / job[1] / job[0] / "factors.txt").write_text(" ".join(str(value) for value in counts) + "\n")
+            if args.window_start == "bound":
+                windows = load_windows("windows_next.tsv")
+                if previous is not None and raised > 0.98 * previous:
+                    break
+            else:
+                windows = load_windows("windows_next.tsv", windows)
+                if previous is not None and raised < 1.005 * previous:
+                    break
+            previous = raised
+            if round_number == args.rounds and args.window_start != "bound":
+                raise Unreadable(f"the windows still grow after {args.rounds} rounds")
+        # Stage delays for the comparison with a full simulation: the final round's parasitics and
+        # the coupling at its value, at the first corner and mode.
+        if args.stage_list:
+            job = jobs[0]
+            folder = out / job[1] / job[0]
+            write_factored(job)
+            plain = out / "window" / "plain.spef"
+            write_spef(plain, *spef_parts["max"], lambda net, other: 1.0)
+            for label, late_file in (("coupled", folder / "late.spef"), ("plain", plain)):
+                stage_folder = out / "stages" / label
+                stage_folder.mkdir(parents=True, exist_ok=True)
+                env = dict(base, CROSSTALK_STEP="stages", CROSSTALK_OUT=str(stage_folder), CROSSTALK_SDC=modes[job[0]],
+                           CROSSTALK_LIBS=" ".join([corners[job[1]]["library"], *args.macro_lib]),
+                           CROSSTALK_MIN_SPEF=str(folder / "early.spef"), CROSSTALK_MAX_SPEF=str(late_file),
+                           CROSSTALK_STAGE_LIST=str(Path(args.stage_list).resolve()), SIGNOFF_MODE=job[0],
+                           SIGNOFF_CORNER=job[1], SIGNOFF_ROLE=corners[job[1]]["role"])
+                run_session(env, stage_folder / "stages.log")
+            plain.unlink()
+            if args.stages_only:
+                print("crosstalk: stage delays written")
+                return 0
+        for mode, corner in jobs:
+            for name in ("late.spef", "early.spef"):
+                (out / corner / mode / name).unlink(missing_ok=True)
+        if args.prune:
+            for side in rules:
+                if side not in given:
+                    (out / side / "extracted.spef").unlink(missing_ok=True)
+    except (Unreadable, WindowError) as error:
         return cannot(error)
 
-    lines = [f"Coupling kept at or above {args.threshold} fF; late bound at twice each coupling ({args.rules_max}), "
-             f"early bound without it ({args.rules_min}).", ""]
+    method = (f"one late switch factor of {args.fixed_factor} on every coupling and none early, without windows"
+              if args.fixed_factor is not None else
+              "switch factors from the edges where windows overlap, 1 elsewhere; setup given back the derates' "
+              "share of the shared tree")
+    lines = [f"Coupling kept at or above {args.threshold} fF, late side from {args.rules_max}, early side from "
+             f"{args.rules_min}; {method}.", ""]
 
-    # Timing with the delay bound
-    lines.append("TIMING WITH COUPLING AT TWICE ITS VALUE (LATE) AND NONE (EARLY)")
+    # Timing
+    lines.append("TIMING WITH COUPLING")
     late = parasitics["max"]
     summaries = []
     try:
         for mode, corner in jobs:
             folder = out / corner / mode
+            found = windows[(mode, corner)]
+            count, raised, highest, lowered, raised_pf = factor_counts[(mode, corner)]
+            count, raised, lowered = int(count), int(raised), int(lowered)
             parsed = {}
             for text in (folder / "timing.txt").read_text().splitlines():
-                match = re.match(r"^(setup|hold) worst (-?[0-9.]+) ns, (\d+) endpoints below zero$", text)
-                credit = re.match(r"^setup with shared-clock credit (-?[0-9.]+) ns$", text)
-                if credit:
-                    parsed["credit"] = float(credit[1])
-                elif match:
-                    parsed[match[1]] = (float(match[2]), int(match[3]))
+                plain = re.match(r"^setup worst (-?[0-9.]+) ns without credit$", text)
+                hold = re.match(r"^hold worst (-?[0-9.]+) ns, (\d+) endpoints below zero$", text)
+                if plain:
+                    parsed["plain"] = float(plain[1])
+                elif hold:
+                    parsed["hold"] = (float(hold[1]), int(hold[2]))
                 else:
                     raise Unreadable(f"{folder / 'timing.txt'}: unparsed line {text!r}")
-            if set(parsed) != {"setup", "hold", "credit"}:
-                raise Unreadable(f"{folder / 'timing.txt'} lacks setup, hold or the credited setup")
-            for check in ("setup", "hold"):
-                worst, below = parsed[check]
-                summaries.append((check, worst, below))
-                lines.append(f"{check:5s} {mode:5s} {corner:13s} worst {worst:+.3f} ns, {below} endpoints below zero"
-                             + (f" ({parsed['credit']:+.3f} ns with the shared-clock credit)" if check == "setup" else ""))
-            for row in read_table(folder / "paths.tsv"):
+            if set(parsed) != {"plain", "hold"}:
+                raise Unreadable(f"{folder / 'timing.txt'} lacks setup or hold")
+            endpoints = setup_figures(folder / "setup_paths.tsv", found.period, credit_per_ns, args.paths_per_endpoint)
+            # Endpoints at or above zero without credit are not listed, and the credit cannot take
+            # them below it.
+            if endpoints:
+                worst_end, (worst, worst_row) = min(endpoints.items(), key=lambda item: item[1][0])
+                worst = min(worst, max(parsed["plain"], 0.0))
+                below = sum(1 for value, row in endpoints.values() if value < 0.0)
+            elif parsed["plain"] >= 0.0:
+                worst, below, worst_row = parsed["plain"], 0, None
+            else:
+                raise Unreadable(f"{folder / 'setup_paths.tsv'} lists no path although setup is "
+                                 f"{parsed['plain']:+.3f} ns without credit")
+            summaries.append(("setup", worst, below))
+            summaries.append(("hold", *parsed["hold"]))
+            lines.append(f"setup {mode:5s} {corner:13s} worst {worst:+.3f} ns, {below} endpoints below zero "
+                         f"({parsed['plain']:+.3f} ns without any credit)")
+            lines.append(f"hold  {mode:5s} {corner:13s} worst {parsed['hold'][0]:+.3f} ns, {parsed['hold'][1]} endpoints "
+                         "below zero")
+            lines.append(f"      {raised} of {count} coupling sides switch within the victim's window late ({raised_pf * 1e3:.0f} "
+                         f"fF, factor up to {highest:.2f}), {lowered} early")
+            ranked = sorted(endpoints.items(), key=lambda item: item[1][0])[:5]
+            rows = [(f"setup {rank:>2d}", value, row) for rank, (endpoint, (value, row)) in enumerate(ranked, 1)]
+            rows += [(f"hold  {row['rank']:>2s}", float(row["slack_ns"]), row)
+                     for row in read_table(folder / "hold_paths.tsv")[:5]]
+            for label, value, row in rows:
                 weights = []
                 for column in ("data_nets", "capture_nets"):
                     for net in row[column].split(","):
                         if net and net not in late:
-                            raise Unreadable(f"net {net} of a {row['check']} path has no parasitics")
+                            raise Unreadable(f"net {net} of a path has no parasitics")
                         if net:
                             weights.append((sum(late[net]["coupling"].values()), net))
                 top = ", ".join(f"{net} {coupling * 1e3:.1f} fF" for coupling, net in sorted(set(weights), reverse=True)[:3])
-                lines.append(f"    {row['check']} {row['rank']:>2s} {float(row['slack_ns']):+.3f} ns  "
-                             f"{row['startpoint']} -> {row['endpoint']}  most coupled: {top}")
+                end = row.get("endpoint", "")
+                lines.append(f"    {label} {value:+.3f} ns  {row['startpoint']} -> {end}  most coupled: {top}")
     except Unreadable as error:
         return cannot(error)
 
-    # Glitches, with the coupling of the late bound's extraction at every glitch corner
+    print("\n".join(lines), flush=True)
+    # Glitches at every glitch corner, each mode's windows aligning the neighbours
     try:
         margins = read_margins(args.margins)
+        immunity = read_immunity(args.immunity)
         holding = read_holding(args.holding)
         results = []
         unjudged = {}
         kinds = {}
+        counts = {}
+        indices = {}
+        for line in spef_parts["max"][0]:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+                indices[words[1].replace("\\", "")] = words[0]
         for corner in args.glitch_corner:
-            merged = {}
-            for mode in modes:
-                for row in read_table(out / corner / mode / "nets.tsv"):
-                    known = merged.get(row["net"])
-                    if known is None:
-                        merged[row["net"]] = dict(row)
-                        continue
-                    if row["clock"] == "1":
-                        known["clock"] = "1"
-                    if row["slew_ns"] not in ("-", "") and (known["slew_ns"] in ("-", "")
-                                                              or float(row["slew_ns"]) < float(known["slew_ns"])):
-                        known["slew_ns"] = row["slew_ns"]
-            rows = list(merged.values())
             volts = corners[corner]["volts"]
-            # Ports and SRAM pins take the weakest margin of the kit's cells at the corner.
             known = [pair for key, pair in margins.items() if key[2] == section(corner)]
             if not known:
                 raise Unreadable(f"no noise margins at {corner}")
-            assumed = {"margin_low": min(pair[0] for pair in known), "margin_high": min(pair[1] for pair in known),
+            assumed = {"indices": indices, "margin_low": min(pair[0] for pair in known),
+                       "margin_high": min(pair[1] for pair in known),
                        "port_driver": tuple(args.port_driver.split("/")), "weakest": re.compile(args.assume_weakest)}
-            found, unjudged[corner], kinds[corner] = judge_glitch(
-                corner, volts, rows, late, margins, holding, assumed, args.ramp_factor, scales.get(corner, 1.0))
+            build = out / corner / "glitch"
+            build.mkdir(parents=True, exist_ok=True)
+
+            def simulate(jobs_, volts=volts, build=build):
+                answer = responses(jobs_, volts, str(build), jobs=args.simulation_jobs)
+                shutil.rmtree(build)
+                build.mkdir()
+                return answer
+
+            found, unjudged[corner], kinds[corner], screened, simulated = judge_glitches(
+                corner, volts, list(modes), {mode: windows[(mode, corner)] for mode in modes}, late, margins, immunity,
+                holding, assumed, scales.get(corner, 1.0), simulate)
             if not found:
                 raise Unreadable(f"no net judged for glitches at {corner}")
             if not any(kind != "data" for kind in kinds[corner].values()):
                 raise Unreadable(f"no state-changing net found at {corner}")
+            counts[corner] = (screened, simulated)
             results.extend(found)
-    except (Unreadable, ValueError) as error:
+    except (Unreadable, ValueError, SimulationError) as error:
         return cannot(error)
 
     lines.append("")
-    lines.append("GLITCHES, EVERY COUPLED NET SWITCHING AT ONCE, NO TIMING WINDOWS")
+    lines.append("GLITCHES, NEIGHBOURS ALIGNED WITHIN THEIR WINDOWS")
+    for corner, (screened, simulated) in counts.items():
+        lines.append(f"{corner}: {screened} net sides screened by the bound, {simulated} nets simulated")
     for label in sorted({item["class"] for item in results}):
         items = worst_by_net(item for item in results if item["class"] == label)
         lines.append(f"{label}: {len(items)} nets, worst {describe(items[0])}")
@@ -709,21 +1114,23 @@ def main():
     lines.extend(f"    {describe(item)}" for item in data[:10])
     for corner, count in unjudged.items():
         lines.append(f"{corner}: {count} nets without a receiver are not judged")
-
-    # Every net over its margin is in glitches.tsv, the worst twenty of each kind here.
     over_state = [item for item in state if item["ratio"] > 1.0]
     over_data = [item for item in data if item["ratio"] > 1.0]
     for label, items in (("state-changing", over_state), ("data", over_data)):
         if items:
-            lines.append(f"{len(items)} {label} nets over their margin, the worst:")
+            lines.append(f"{len(items)} {label} nets over their limit, the worst:")
             lines.extend(f"OVER {describe(item)}" for item in items[:20])
 
+    columns = ("net", "class", "corner", "mode", "method", "held", "receiver", "peak_v", "width_ns", "limit_v", "ratio",
+               "driver", "hold_kohm", "coupling_ff", "total_ff", "ramp_ns")
     with open(out / "glitches.tsv", "w") as table:
-        table.write("net\tclass\tcorner\theld\tpeak_v\tmargin_v\tratio\tdriver\thold_kohm\tcoupling_ff\ttotal_ff\tramp_ns\n")
+        table.write("\t".join(columns) + "\taligned\n")
         for item in sorted(results, key=lambda item: -item["ratio"]):
-            table.write("\t".join(str(item[key]) if not isinstance(item[key], float) else f"{item[key]:.5g}"
-                                  for key in ("net", "class", "corner", "held", "peak_v", "margin_v", "ratio", "driver",
-                                              "hold_kohm", "coupling_ff", "total_ff", "ramp_ns")) + "\n")
+            values = ["-" if item[key] is None else f"{item[key]:.5g}" if isinstance(item[key], float) else str(item[key])
+                      for key in columns]
+            aligned = ",".join(f"{other}@{'any' if span is None else f'{span[0] * 1e9:.3f}:{span[1] * 1e9:.3f}'}"
+                               for other, span in item.get("alignment", {}).items())
+            table.write("\t".join(values) + f"\t{aligned or '-'}\n")
 
     # Items and the pending list
     worst_setup = min(worst for check, worst, below in summaries if check == "setup")
@@ -733,11 +1140,11 @@ def main():
     worst_state = state[0]["ratio"] if state else 0.0
     worst_data = data[0]["ratio"] if data else 0.0
     items = {
-        "setup": (worst_setup >= 0 and not below_setup, f"setup with the delay bound, worst {worst_setup:+.3f} ns"),
-        "hold": (worst_hold >= 0 and not below_hold, f"hold with the delay bound, worst {worst_hold:+.3f} ns"),
-        "glitch_state": (not over_state, f"glitches on state-changing nets, worst {worst_state * 100:.1f}% of margin, "
-                         f"{len(over_state)} nets over"),
-        "glitch_data": (not over_data, f"glitches on data nets, worst {worst_data * 100:.1f}% of margin, "
+        "setup": (worst_setup >= 0 and not below_setup, f"setup with coupling, worst {worst_setup:+.3f} ns"),
+        "hold": (worst_hold >= 0 and not below_hold, f"hold with coupling, worst {worst_hold:+.3f} ns"),
+        "glitch_state": (not over_state, f"glitches on state-changing nets, worst {worst_state * 100:.1f}% of the "
+                         f"tolerated height, {len(over_state)} nets over"),
+        "glitch_data": (not over_data, f"glitches on data nets, worst {worst_data * 100:.1f}% of the tolerated height, "
                         f"{len(over_data)} nets over"),
     }
     pending = read_pending(args.pending, args.key) if args.pending else {}
@@ -762,9 +1169,9 @@ def main():
     opened = any(not ok for ok, what in items.values())
     verdict = "FAIL" if misses else "OPEN" if opened else "PASS"
     lines.append("")
-    lines.append(f"CROSSTALK {verdict}: setup {worst_setup:+.3f} ns, hold {worst_hold:+.3f} ns with the delay bound; "
-                 f"worst glitch {worst_state * 100:.1f}% of margin on a state-changing net, {worst_data * 100:.1f}% on data "
-                 f"({time.time() - started:.0f} s)")
+    lines.append(f"CROSSTALK {verdict}: setup {worst_setup:+.3f} ns, hold {worst_hold:+.3f} ns with coupling; worst glitch "
+                 f"{worst_state * 100:.1f}% of the tolerated height on a state-changing net, {worst_data * 100:.1f}% on "
+                 f"data ({time.time() - started:.0f} s)")
     report = "\n".join(lines) + "\n"
     (out / "report.txt").write_text(report)
     print(report, end="")
