@@ -365,31 +365,35 @@ def classify(rows):
 
 
 def bound(volts, net, aggressors, hold_kohm, reach):
-    """Bound on the peak of a quiet net's glitch, whatever the timing of its switching neighbours.
-    Two bounds hold on the net's RC network, and the smaller is taken.
+    """Bound on the peak of a quiet net's glitch, whatever the timing of its switching neighbours:
+    the sum over the neighbours of the smaller of two bounds on each one's own response.
 
     Charge: a neighbour's edge puts at most Cc V on a node of capacitance C, which raises no node
     above V times the largest share Cc / C that it has at any node, since the wires and the driver
-    only take charge away. Later edges add to what is left, so the bound is the sum over the
-    neighbours, each share at most one.
+    only take charge away.
 
     Current: the current that each coupling injects, at most Cc V / t, reaches the rail through at
     most the holding resistance and the wire from the driver to its node (Devgan's bound)."""
+    return sum(single_bounds(volts, net, aggressors, hold_kohm, reach).values())
+
+
+def single_bounds(volts, net, aggressors, hold_kohm, reach):
+    """Each neighbour's own bound, the smaller of its charge and current bounds. Every response is
+    positive, so their sum bounds the glitch at any alignment."""
     node_total = defaultdict(float)
     for node, capacitance in net["node_ground"].items():
         node_total[node] += capacitance
     for node, other, capacitance in net["node_coupling"]:
         node_total[node] += capacitance
     shares = defaultdict(lambda: defaultdict(float))
-    devgan = 0.0
+    devgan = defaultdict(float)
     for node, other, capacitance in net["node_coupling"]:
         if other not in aggressors:
             continue
         shares[other][node] += capacitance / node_total[node] if node_total[node] > 0 else 1.0
         wire = reach.get(node, net["resistance"]) / 1000.0
-        devgan += volts * (hold_kohm + wire) * capacitance / max(aggressors[other], 1e-6)
-    charge = volts * sum(min(1.0, max(by_node.values())) for by_node in shares.values())
-    return min(charge, devgan)
+        devgan[other] += volts * (hold_kohm + wire) * capacitance / max(aggressors[other], 1e-6)
+    return {other: min(volts * min(1.0, max(shares[other].values())), devgan[other]) for other in shares}
 
 
 def read_immunity(path):
@@ -524,17 +528,13 @@ def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holdi
             limit = min(floor, offset)
             peak = bound(volts, net, aggressors, resistance, reach)
             screened += 1
-            # Devgan's bound adds up over the neighbours, so in each mode it needs only those that
-            # can switch at one moment. A response outlasts its neighbour's edge, so each window is
-            # held open for ten times the largest time constant that the net can have.
+            # The neighbours' own bounds add up, so in each mode only those that can switch at one
+            # moment count. A response outlasts its neighbour's edge, so each window is held open
+            # for ten times the largest time constant that the net can have.
             if peak > limit:
                 tail = 10 * (resistance + max(reach.values(), default=net["resistance"]) / 1000.0) * (
                     net["ground"] + sum(net["coupling"].values()))
-                currents = defaultdict(float)
-                for node, other, capacitance in net["node_coupling"]:
-                    if other in aggressors:
-                        wire = reach.get(node, net["resistance"]) / 1000.0
-                        currents[other] += volts * (resistance + wire) * capacitance / max(aggressors[other], 1e-6)
+                currents = single_bounds(volts, net, aggressors, resistance, reach)
                 edge = "rise" if held == "low" else "fall"
                 windowed = max(windowed_sum(windows[mode].period, currents,
                                             {other: held_open(windows[mode].aggressor[other][edge], tail,
