@@ -682,12 +682,108 @@ classes, and the ways the check could pass or stop on its inputs.
      - not covered
    * - X12
      - The margin script on every input pin of the three netlists had not finished after an hour,
-       since each flop's and clock gate's deck ran for minutes.
+       since each flop's and clock gate's deck ran for minutes. The table held the kit's deepest
+       static stages and the small case's inputs, every other input took its weakest margin, and a
+       later full run found or4_1's D and clkinv_1's A below that margin by up to 41 mV.
      - medium
-     - The table holds the kit's deepest static stages (nor4, nand4, a2111oi, o2111ai and smaller)
-       and the small case's flop, reset and buffer inputs, and every other input takes the
-       table's weakest margin, as an assumption stated in the specification. A later full run
-       (710 pins, 13 minutes with a faster version of the script) found or4_1's D and clkinv_1's
-       A below that margin by up to 41 mV, so the assumption fails and the glitch figures are up
-       to 6% low. Open: the table is to be written from every input pin.
-     - not covered
+     - The margin script runs every connected input pin of the three netlists and the SRAM's
+       pins from the macro's own netlist (778 pins), and the check stops on a receiver that the
+       table lacks. The weakest margins are now or4_1's D low (0.628 V) and the SRAM's clk0 high
+       (0.607 V) at ss.
+     - ``make device-tables``; every level's run
+
+Crosstalk analysis
+------------------
+
+Release 1.7 replaces the check's fixed factor of two and its glitch bound with switch factors from
+the edges, timing windows, a credit for the derates on the shared tree and simulated glitches
+judged at their width. The new version was read again from the requirements, the specification's
+section Signal integrity, the check's scripts and make targets, its outputs on the base and the
+small cases, with probes in ngspice and over the base's tables. The cases worked were the path
+lists behind the setup credit, the glitch bounds under neighbours that do not switch at once, the
+rounds of windows, the parser_clk domain, the nets skipped, the slew spans, the ports, the clock
+edges kept and the failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The timer sorts its path list by slack across endpoints, so an endpoint's paths are not
+       adjacent and the rank counted per endpoint restarts. 1,446 base endpoints had all five
+       paths listed but a highest rank of 1 to 3, so the rule that the fifth path's slack bounds
+       the unlisted ones never applied (worst -2.236 instead of -2.269 ns, 1,464 instead of 1,529
+       endpoints below zero).
+     - high
+     - The bound applies wherever an endpoint has five paths listed, however they are ordered.
+     - every level's run
+   * - Y2
+     - The charge bound took every neighbour as switching at once, yet it screened nets and capped
+       simulated peaks for any timing. A two-node victim (2 kohm wire, 20 kohm holding, 5 fF
+       ground and 5 fF coupling at each node, 10 ps edges) reached 0.994 V in ngspice with its
+       neighbours apart, against a bound of 0.800 V.
+     - high
+     - The charge bound is the sum over the neighbours of V times each one's largest share of a
+       node's capacitance, at most V each, which later edges can only add to. Devgan's bound
+       already held for any timing.
+     - every level's run
+   * - Y3
+     - The rounds of windows stopped when the coupling that takes a factor grew by less than 2%,
+       so up to 3.4 pF of it per mode and corner on the base was never timed with its factor.
+     - medium
+     - The rounds stop below 0.5% growth, and at most six run. What grows in the last round is
+       not timed again, which the specification states.
+     - every level's run (three to four rounds)
+   * - Y4
+     - The pattern for registers matched the delay cells (dlygate4sd1_1), so parser_clk's fan-out
+       stopped at a hold buffer and three base nets after it got core_clk windows from parser_clk
+       arrivals.
+     - high
+     - Registers are the flops, latches and clock gates only.
+     - every level's run
+   * - Y5
+     - Tie cells' nets were skipped without a count, among them 134 state-changing ones on the
+       base (SRAM clk1 and selects, scan enables, resets).
+     - medium
+     - Every tie net is judged at its one held level with the tie cell's holding resistance.
+     - every level's run
+   * - Y6
+     - Every slew was taken over 0.8 of the swing, but the cells' slews span 20% to 80%. A cell
+       victim beside an SRAM output (10% to 90%) got a ratio of edges 25% low, so its factor was
+       too low.
+     - medium
+     - A victim's edge is its slew over 0.6 and a neighbour's over 0.8, the longest and the
+       shortest reading.
+     - every level's run
+   * - Y7
+     - A port's own arrival and slew are not in the timer's pin table, so a port net's window
+       missed the wire delay to the port.
+     - low
+     - A port net's window is widened on both sides by its wire resistance times its capacitance.
+     - every level's run
+   * - Y8
+     - A register clock net kept only the edges whose arrival lies within the first half cycle.
+       With a latency over half the period the net would have had no edge left, and every
+       coupling on it would have taken the factor 1 without a message.
+     - low
+     - The check stops on a clock net left without an edge.
+     - not triggered at any level
+   * - Y9
+     - The make section's header, its duplicated conditions and the pending rows still described
+       the factor of two, and the specification claimed the charge bound for any timing.
+     - low
+     - Rewritten with the method.
+     - this release's documents
+   * - Y10
+     - The cases showed no simulation that stops the check, no neighbour outside the victim's
+       window, no foreign neighbour and no factor above two.
+     - medium
+     - Cases apart, foreign, faster and floating, each seen to fail or pass as it must (the
+       cases of two clocks in one layout, the SRAM's falling edge, a hold miss, the path list
+       behind the credit and windows that never stop growing have none).
+     - ``make check-crosstalk-cases``, in CI

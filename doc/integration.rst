@@ -276,11 +276,12 @@ and the scan ports.
 Signal integrity
 ----------------
 
-Sign-off times the block with its coupling grounded. The block's own crosstalk check bounds the
-delay and the glitches that coupling can cause inside the block (Mianus-RANS specification,
-section Signal integrity), and its figures stand in the README. The timing views and the
-block's SPEF carry coupling as sign-off's extraction gives it, grounded below 0.1 fF, and the
-views' delays include no crosstalk bound.
+Sign-off times the block with its coupling grounded. The block's own crosstalk check analyses the
+delay and the glitches that coupling can cause inside the block, with switch factors from the
+edges, timing windows on the core_clk cycle and simulated glitches (Mianus-RANS specification,
+section Signal integrity), and its figures stand in the README. The timing views and the block's
+SPEF carry coupling as sign-off's extraction gives it, grounded below 0.1 fF, and the views'
+delays include no crosstalk delta and no window.
 
 The chip's wiring must keep to these rules for the block's figures to hold:
 
@@ -290,6 +291,10 @@ The chip's wiring must keep to these rules for the block's figures to hold:
   nets as the abstract gives them. The block takes its inputs from a sky130_fd_sc_hd__buf_4 or a
   stronger driver, and its own edges and holding resistances at the outputs are those of the
   output buffers in the timing views.
+- The check takes the input stream's ports (``s_axis_*``) as switching at any moment against
+  core_clk, and every other input at the window that its input delay gives. A chip that drives an
+  input outside its SDC window must say so, since the block's figures assume it.
+- An output port's receiver is taken at the weakest margin of the device tables.
 
 The check does not pass at any level (README, section Status): the open items and their figures
 stand in ``signoff/pending``.

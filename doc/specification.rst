@@ -774,9 +774,10 @@ Sign-off extracts coupling capacitance but times every net with its coupling gro
 the delay that a switching neighbour adds to a net nor the glitch that it puts on a quiet one is
 judged there. The block's own check does both (``make check-crosstalk``, with ``crc-`` and
 ``fast-`` forms). It runs on the routed layout of every level and of every metal-only dry run,
-and fails on any slack below zero or any glitch over its margin, unless the item stands open in
-``signoff/pending`` under the level's key (``crosstalk``, ``crosstalk_mianus_rans_crc`` or
-``crosstalk_mianus_rans_fast``, items ``setup``, ``hold``, ``glitch_state`` and ``glitch_data``).
+and fails on any slack below zero or any glitch over the height that its receiver tolerates,
+unless the item stands open in ``signoff/pending`` under the level's key (``crosstalk``,
+``crosstalk_mianus_rans_crc`` or ``crosstalk_mianus_rans_fast``, items ``setup``, ``hold``,
+``glitch_state`` and ``glitch_data``).
 
 Coupling
 ~~~~~~~~
@@ -787,75 +788,154 @@ technology LEF, as sign-off does, and keeps every coupling capacitance (threshol
 Sign-off's extraction grounds each coupling under 0.1 fF, and on the clock nets those small pieces
 add up to a third of the coupling (52 of 78 fF kept on the core_clk root net of the base).
 
-Delay bound
-~~~~~~~~~~~
+Switch factors
+~~~~~~~~~~~~~~
 
-Each coupling enters the timer as ground capacitance on each of its nets: at twice its max-rule
-value in the late parasitics, which is a neighbour switching against the net, and at zero in the
-early parasitics (min rules), a neighbour switching with it. Under on-chip variation, the timer's
-analysis, a setup check takes the data path and the launch clock late and the capture clock early,
-and a hold check the reverse, so neither clock gains from coupling. The check times both modes at
-all three sign-off corners with the SDC as sign-off reads it (derates and uncertainty included) and
-the SRAM's typical view.
+Each coupling enters the timer as ground capacitance on each of its two nets, scaled by a switch
+factor that is worked out separately for each side, mode and corner. The late parasitics (max
+rules) take the factor of a neighbour switching against the net, the early ones (min rules) that of
+a neighbour switching with it.
 
-The timer credits back the pessimism on the part of the tree that launch and capture share (clock
-reconvergence pessimism removal). For hold the two edges are one event, and the check takes the
-credit. For setup the edges are a cycle apart, and a shared net's neighbours may switch at one and
-not at the other, so setup is judged without the credit, which also gives up the derates' credit
-on the shared part. The report gives the credited figure too. No timing windows are used: every
-neighbour counts as switching at every moment, also across the asynchronous parser_clk.
+A victim edge of full-swing time tv reaches its 50% point after moving V/2. A coupling Cc then
+carries the charge Cc (V/2 + dVa), where dVa is how far the neighbour moved in that time. A quiet
+neighbour gives Cc V/2, the factor 1. A neighbour of edge ta switching the other way moves at most
+V tv / (2 ta) within the victim's first half, and at most V, so the late factor is
+1 + min(2, tv / ta). Switching the same way, it is 1 - min(2, tv / ta). The factor reaches 3 and
+-1 where the neighbour is much faster, and stays near 1 where it is much slower. Kahng, Muddu and
+Sarto ("On switch factor based analysis of coupled RC interconnects", DAC 2000) give factors above
+two for a faster neighbour, approaching three, so a fixed factor of two is no bound. The check takes tv as the slowest slew on any pin of the victim over 0.6 and ta as the
+fastest at the neighbour's driver over 0.8. The cells give slews from 20% to 80% and the SRAM from
+10% to 90%, so tv is the longest reading of the victim's edge and ta the shortest of the
+neighbour's. A node whose early capacitance would fall below zero is taken at zero. A neighbour
+that never switches (a supply, a tie cell's output, a net without a driver) keeps the factor 1.
 
-Glitch bound
-~~~~~~~~~~~~
+Timing windows
+~~~~~~~~~~~~~~
 
-A quiet net is held at a rail by its driver while all its neighbours switch at once, in the same
-direction, each with its own edge. Two bounds hold for any net, and the check takes the smaller:
+A coupling takes its switch factor only where the neighbour can switch while the victim does. The
+windows come from the timer of the same run: each net's earliest and latest arrival of each edge
+over all its pins, at the mode and corner, with the SDC's derates and the clock tree as built.
 
-- Charge. While its neighbours ramp, a node gains charge at the rate sum(Cc V / t) over its
-  switching couplings. A voltage that rises on every node at once at the largest such rate over the
-  node's capacitance stays above every node's own, since the wires and the driver only take charge
-  away (the network is an M-matrix system). Integrated over the ramps, that rise bounds the peak.
-  With equal edges it is V times the largest share of a node's capacitance that switches.
+- An arrival is the middle of an edge, so each window is widened by half the net's slowest edge.
+  A neighbour's window is widened further by the setup uncertainty (0.36 ns), since the edge that
+  launched it may move against the victim's. A port's own arrival is not in the timer's pin
+  table, so a port net's window is widened by its wire resistance times its capacitance too.
+- The windows repeat every core_clk cycle and are compared on that cycle. A window as long as the
+  cycle covers all of it.
+- A register's clock net matters at the edges that the rising source edge makes, which arrive
+  within the first half cycle (the check stops on a clock net left without one). A net with an
+  SRAM clock pin below it matters at both, because the SRAM launches its read data on the falling
+  edge.
+- A net that the timer gives no arrival, a parser_clk net, and every net that parser_clk's
+  registers or the input stream's ports reach through logic up to the next flop, latch or clock
+  gate get no window: they may switch at any moment against a core_clk net.
+- The first windows come from the coupling at its value. Each round then takes its factors from
+  the windows so far, times the layout again and widens each window to the new arrivals, never
+  narrowing it. The rounds stop when the coupling that takes a factor grows by less than 0.5%
+  between two rounds, and the check stops if that takes more than six. What the last round adds
+  is not timed again. This is the usual fixed-point iteration of window-based analysis, and like
+  it, it rests on starting from the windows without coupling.
+
+A neighbour whose window does not overlap the victim's keeps the factor 1 on both sides, so its
+coupling counts at its value, as sign-off counts it.
+
+Setup and hold
+~~~~~~~~~~~~~~
+
+Under on-chip variation, the timer's analysis, a setup check takes the data path and the launch
+clock late and the capture clock early, and a hold check the reverse. The check times both modes
+at all three sign-off corners with the SDC as sign-off reads it and the SRAM's typical view.
+
+Launch and capture share the tree down to their last common pin. For hold the two edges are one
+event, and the timer's own credit for the shared part (clock reconvergence pessimism removal)
+stands. For setup the edges are a cycle apart, and a shared net's neighbours may switch at one and
+not at the other, so the coupling's share of the credit is not given. The derates' share is. With
+the same nominal delay d on both edges of a shared stage, the launch takes at most 1.05 d and the
+capture at least 0.95 d, while the timer takes 1.05 d_late and 0.95 d_early with each edge's own
+coupling. The check therefore times setup without the credit and gives each path back
+(1.05 - 0.95) / 0.95 times the early arrival at its last common pin (constraints/margins.sdc sets
+the derates). An endpoint whose five worst paths are all listed keeps the fifth one's slack
+without credit, which bounds the paths not listed.
+
+Glitches
+~~~~~~~~
+
+A quiet net is held at a rail by its driver while its neighbours switch. Every neighbour's own
+response is positive, so the glitch at any alignment is at most the sum of their peaks. The check
+screens every net with that sum, taking for each neighbour the smaller of two bounds on its peak:
+
+- Charge. A neighbour's edge puts at most Cc V on a node of capacitance C, which raises no node
+  above V times the neighbour's largest share Cc / C at any node, since the wires and the driver
+  only take charge away (the network is an M-matrix system).
 - Current. A coupling Cc whose neighbour ramps over t injects at most Cc V / t, which reaches the
   rail through at most the holding resistance R plus the wire resistance from the driver to the
-  coupling's node. The sum of those products over the couplings bounds the peak at every node of
-  an RC tree (Devgan's bound), whatever the neighbours' timing.
+  coupling's node, which bounds its response at every node of an RC tree (Devgan's bound).
 
-The capacitance per node and the wire resistance come from the max-rule extraction. A node's
-share leaves out its receivers' pin capacitance, which only lowers it. A neighbour's edge is the
-fastest slew that its driver gives in either mode at the corner, with the early parasitics, over
-0.8 (the kit's cells give slews from 20% to 80%, the SRAM's from 10% to 90%, so the real ramp is
-longer). Tie cells' outputs never switch. A net whose only receivers are antenna diodes is not
-judged. The check runs at ff_n40C_1v95 (1.95 V, fastest edges) and at ss_100C_1v60 (1.60 V,
-weakest drivers).
+In each mode the screen also takes the sum over only the neighbours that can switch at one moment,
+each window held open for ten times the largest time constant that the net can have (its holding
+resistance and all its wire resistance, times all its capacitance). That rests on a single-pole
+reading of the tail, which has fallen to e^-10 of its start by then.
 
-The holding resistance and the noise margins come from the kit's device models, in two tables
-that ``make device-tables`` writes into ``signoff/devices/`` (``scripts/holding_resistance.py``,
-``scripts/noise_margin.py``, ngspice with the kit's models). For each output pin and held level,
-over every input and stored state that holds it, the output is pulled off its rail by the
-corner's largest margin, at most 0.49 of the supply (0.784 V at ss, 0.956 V at ff), and the chord
-resistance there in the weakest state is taken. A transistor's current grows less than linearly
-with its drain voltage, so that chord bounds the resistance over any glitch within that offset. An input port is held by the SDC's driving cell
-(sky130_fd_sc_hd__buf_4). An SRAM output is held by its view's drive resistance, scaled at ss by
-1.95 as its delays are.
+A net that the screen does not clear is simulated in ngspice (``scripts/glitch_simulation.py``): the
+victim's extracted RC network with its holding resistance to the rail, and each of its six most
+coupled neighbours alone as a ramp at its own edge (a tie cell's net at its one held level). The
+network is linear, so the glitch for any timing of the neighbours is the sum of their responses,
+each shifted to its moment. The check shifts each response anywhere within its neighbour's window of
+that edge (rising for a net held low, falling for one held high) and takes, at each receiver, the
+highest sum over the cycle. The weaker neighbours add their own bounds at every moment, and the
+whole never exceeds the screen's sum. That sum can pass the supply, where the linear network no
+longer holds, so a figure far over 100% reads as over and no more. A neighbour without a window may
+switch at any moment. State-changing nets get no relief of their own: their glitch counts at any
+moment of the cycle, and only their neighbours' windows are used. A data net's glitch counts too,
+since the check does not show which register samples it.
 
-A net's margin is that of its weakest receiver: VIL for a net held low and VDD - VIH for one held
-high, where the receiving input's first stage reaches unity gain in the DC transfer, over every
-state of the cell's other inputs. A side on which an input's first stage never switches sets no
-limit, and no margin counts beyond the holding resistance's offset. The kit's Liberty has no noise
-data. The table holds the kit's deepest static stages (nor4, nand4, a2111oi, o2111ai, and nor,
-nand and inverter inputs of fewer stacked devices) and the small case's flop, reset and buffer
-inputs: 0.633 V low and 0.778 V high at ss, 0.670 V and 0.971 V at ff, at the weakest. Every other
-input takes that weakest margin, on the assumption that no first stage in the kit is weaker than its
-deepest stack. A port's and an SRAM pin's receivers take it too. A later run over all 710 input
-pins of the three netlists showed the assumption false: or4_1's D (0.628 V low) and clkinv_1's A
-(0.737 V high) at ss, and the same pins at ff (0.653 and 0.942 V), are weaker, so the glitch
-figures below are up to 6% low.
+A glitch of peak h and area A is judged as the rectangle of height h and width A / h, which is the
+most damaging pulse of that peak and area for a receiver that acts as a first-order low-pass filter.
+The limit is the height that the receiving pin tolerates for a rectangle of the next tabulated width
+at or above A / h, never above the holding resistance's offset from the rail and, beyond the widest
+pulse tabulated, never above the pin's DC margin.
+
+The check runs at ff_n40C_1v95 (1.95 V, fastest edges) and at ss_100C_1v60 (1.60 V, weakest
+drivers), in both modes, each with its own windows. A neighbour's edge is the fastest slew that its
+driver gives in the mode at the corner, with the early parasitics, over 0.8. A net whose only
+receivers are antenna diodes is not judged. The receivers' pin capacitance is left out of the
+network, which only raises the glitch.
+
+Device tables
+~~~~~~~~~~~~~
+
+The kit's Liberty has no noise data, so ``make device-tables`` writes three tables into
+``signoff/devices/`` from the kit's SPICE netlists and device models in ngspice, for every input
+and output pin of the three netlists and of the small cases' cells (``signoff/devices/README.rst``
+gives the weakest entries).
+
+- Holding resistance (``scripts/holding_resistance.py``). For each output pin and held level, over
+  every input and stored state that holds it, the output is pulled off its rail by the corner's
+  largest margin, at most 0.49 of the supply, and the chord resistance there in the weakest state is
+  taken. A transistor's current grows less than linearly with its drain voltage, so that chord
+  bounds the resistance over any glitch within that offset. An input port is held by the SDC's
+  driving cell (sky130_fd_sc_hd__buf_4), an SRAM output by its view's drive resistance, scaled at
+  ss by 1.95 as its delays are.
+- DC margin (``scripts/noise_margin.py``): VIL for a pin held low and VDD - VIH for one held high,
+  where the pin's first stage reaches unity gain in the DC transfer, over every state of the cell's
+  other inputs.
+- Immunity (``scripts/noise_immunity.py``): the lowest height at which a rectangular pulse of each
+  width from 10 ps to 5 ns, from the held level, moves a first-stage net of the pin by more than
+  the weakest DC margin of the table, or flips a sequential cell's state.
 
 A net is state-changing where a glitch on it changes state rather than timing: a clock net, a
 clock gate's enable, an asynchronous reset or set, a scan enable and an SRAM's clock, select or
 write enable, together with the nets that reach such a pin through buffers and inverters. Every
-other net is a data net. Both classes are judged without timing windows, against the same margins.
+other net is a data net.
+
+Comparison with a full simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/crosstalk_validation.py`` simulates chosen nets of the base in ngspice with every
+coupled neighbour's own RC network and all the drivers at transistor level from the kit's netlists,
+the neighbours switching within the check's windows at the alignment that gives the highest peak
+or the longest delay. The check's figure must be at or above the simulation's on every compared
+net (``runs/crosstalk.rst``).
 
 Pins and the top level
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -871,44 +951,40 @@ An input port's driver is taken as the SDC's sky130_fd_sc_hd__buf_4.
 Results
 ~~~~~~~
 
-The check misses every item at every level, on the layouts of release 1.5, which release 1.6
-keeps. Each item stands open in ``signoff/pending`` with its figure, cause and limit.
+The check misses every item at every level, on the layouts of release 1.5, which release 1.7
+keeps. Each item stands open in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - setup, ss, func (with the credit)
-     - hold, ss
+     - setup, ss, func (endpoints below zero)
+     - hold, ss, func / ff, func
      - state-changing glitch, worst (nets over)
      - data glitch, worst (nets over)
    * - base
-     - -0.919 ns, 214 endpoints (-0.302 ns)
-     - -0.655 ns, 148 endpoints
-     - 265.8% (181)
-     - 291.0% (6,736)
+     - -2.478 ns (1,745)
+     - -1.452 / -0.529 ns
+     - 358.3% (159)
+     - 948.9% (5,034)
    * - revision
-     - -1.292 ns, 247 endpoints (-0.356 ns)
-     - -0.644 ns, 285 endpoints
-     - 291.0% (204)
-     - 291.0% (6,449)
+     - -2.997 ns (688)
+     - -1.393 / -0.544 ns
+     - 504.6% (170)
+     - 806.8% (4,478)
    * - speed grade
-     - -2.761 ns, 2,312 endpoints (-1.779 ns)
-     - -0.855 ns, 194 endpoints
-     - 273.2% (179)
-     - 291.0% (6,759)
+     - -4.938 ns (3,092)
+     - -2.201 / -0.825 ns
+     - 384.8% (153)
+     - 987.5% (5,192)
 
-The timing misses come from the clock nets. About 40% of a clock net's capacitance is coupling,
-mostly to the wires that cross it on the layers above and below, and the bound takes it doubled on
-one clock and absent on the other. With the clock nets' coupling taken at its value, as sign-off
-takes it, the base passes (setup +0.099 ns, hold +0.048 ns) and so does every level's hold, while
-the revision's setup misses by 0.148 ns and the speed grade's by 1.409 ns on the data nets'
-coupling alone. The 20 clock nets that already have the tree's own wide rule (four times the met4
-spacing) carry 41% coupling against 43% for the rest, so spacing does not reach it, and the router
-has no shields. The glitch bound reaches the whole supply on many nets, because coupling is 40% to
-60% of their capacitance and their neighbours' edges are far shorter than their own time
-constants. Without timing windows or a simulation of each net, the bound cannot come down to the
-margins. Four trials on the base (``runs/crosstalk.rst``) closed no item.
+Setup in shift passes at every level (+1.399, +2.429 and +0.798 ns at ss). The timing misses come
+from the clock tree. About 40% of a clock net's capacitance is coupling, mostly to the wires that
+cross it on the layers above and below, and the tree's edges are several times slower than its
+neighbours', so the factor is near 3 late and -1 early on most of that coupling. The windows relieve
+little, since 98% of the coupling sides on the base switch within their victims' windows. The
+glitch figures rest on the six most coupled neighbours of each net and bounds for the rest
+(``runs/crosstalk.rst``).
 
 Spare cells
 -----------

@@ -245,18 +245,23 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        hand-written layout with 2 mA through one via4 cut and a 1 pF clock net, and the same with
        a feed point off its strap (``make check-current-density-cases``)
    * - ``make check-crosstalk`` (``crc-`` and ``fast-``, and on every dry run)
-     - setup and hold in both modes at the three corners with every coupling doubled late and
-       absent early, and every net's glitch bound within its receivers' noise margin
-       (specification, section Signal integrity); both extractions hold coupling, every net of a
-       reported path and every coupled net has parasitics and a driver's edge, each glitch corner
-       judges nets and finds state-changing ones, and the sessions end without a warning
+     - setup and hold in both modes at the three corners with switch factors from the edges where
+       timing windows overlap, setup given back the derates' share of the shared tree, and every
+       net's glitch, screened by a bound or simulated with its neighbours aligned in their windows,
+       within what its receivers tolerate at its width (specification, section Signal integrity);
+       both extractions hold coupling, every coupled net is in the timer's table, every receiver is
+       in the device tables, the windows stop growing within four rounds, every simulation
+       converges, each glitch corner judges nets and finds state-changing ones, and the sessions
+       end without a warning
      - the base's inputs with 0.4 pF added between lane 1's frequency bank address and the core_clk
        trunk and between lane 1's slot bank gate enable and the trunk: the address net is among
-       the most coupled of a setup path at -4.978 ns, below the plain -0.919 ns, and the enable goes
-       over its margin (``make check-crosstalk-bad``, in
-       ``make signoff``); in CI a small hand-written layout with 150 fF between a weak driver's
-       net, a reset net and a strong neighbour (setup below zero, the reset net over its margin),
-       and the same without coupling (``make check-crosstalk-cases``)
+       the most coupled of a setup path below the plain worst, and the enable goes over its limit
+       (``make check-crosstalk-bad``, in ``make signoff``); in CI a small hand-written layout
+       (``make check-crosstalk-cases``) with 150 fF between a weak driver's net, a reset net and a
+       strong neighbour in the same window (setup below zero, a simulated glitch on the reset pin
+       too wide for it to filter), the same without coupling, a neighbour outside the victim's
+       window that passes and the same neighbour taken as another clock's that misses, and a
+       neighbour whose fast edge takes setup below zero where a fixed factor of two passes
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband

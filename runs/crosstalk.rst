@@ -1,15 +1,152 @@
 Crosstalk
 =========
 
-Sign-off times every net with its coupling grounded, so release 1.6 adds a check of the block's own
-(``make check-crosstalk``) and runs it on every level and every metal-only dry run. It extracts the
-layout with the kit's max and min rules and every coupling kept, times both modes at the three
-corners with each coupling doubled on the late side and absent on the early side, and bounds every
-net's glitch with all its neighbours switching at once, against the noise margins of its
-receivers (specification, section Signal integrity). The layouts are release 1.5's.
+Sign-off times every net with its coupling grounded, so the block has a crosstalk check of its own
+(``make check-crosstalk``), which runs on every level and every metal-only dry run. Release 1.7
+replaces release 1.6's fixed bound with an analysis: switch factors from the edges of victim and
+neighbour, timing windows from the timer on the core_clk cycle, grown in rounds until they stop
+growing, a credit on setup for the derates' share of the shared tree, and glitches screened by a
+bound and simulated in ngspice with each neighbour aligned within its window, judged at their
+width against the immunity of each receiving pin (specification, section Signal integrity). The
+layouts are release 1.5's. The figures below come from the check at release 1.7 on those layouts.
 
 Result
 ------
+
+The check still misses every item at every level. On the base it reads::
+
+    setup func  ss_100C_1v60  worst -2.478 ns, 1745 endpoints below zero (-2.558 ns without any credit)
+    hold  func  ss_100C_1v60  worst -1.452 ns, 993 endpoints below zero
+          685630 of 701618 coupling sides switch within the victim's window late (170653 fF, factor up to 3.00), 686667 early
+        setup  1 -2.478 ns  u_sequencer.phase[7]$_DFFE_PP0P_/Q -> u_input_fifo.read_pointer[3]$_DFFE_PP_/D
+                 most coupled: clknet_0_core_clk 77.7 fF, clknet_2_1_0_core_clk 62.6 fF, net11571 59.5 fF
+    ss_100C_1v60: 56190 net sides screened by the bound, 5692 nets simulated
+    ff_n40C_1v95: 56190 net sides screened by the bound, 8226 nets simulated
+    OPEN glitches on state-changing nets, worst 358.3% of the tolerated height, 159 nets over
+    OPEN glitches on data nets, worst 948.9% of the tolerated height, 5034 nets over
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, ss, func (endpoints below zero)
+     - setup, ss, shift
+     - hold, ss, func / ff, func
+     - state-changing glitch, worst (nets over)
+     - data glitch, worst (nets over)
+   * - base, release 1.6 bound
+     - -0.919 ns (214)
+     - +2.360 ns
+     - -0.655 ns / not read
+     - 265.8% of the DC margin (181)
+     - 291.0% (6,736)
+   * - base, release 1.7 analysis
+     - -2.478 ns (1,745)
+     - +1.399 ns
+     - -1.452 / -0.529 ns
+     - 358.3% of the tolerated height (159)
+     - 948.9% (5,034)
+   * - revision, release 1.6 bound
+     - -1.292 ns (247)
+     - +3.570 ns
+     - -0.644 ns / not read
+     - 291.0% (204)
+     - 291.0% (6,449)
+   * - revision, release 1.7 analysis
+     - -2.997 ns (688)
+     - +2.429 ns
+     - -1.393 / -0.544 ns
+     - 504.6% (170)
+     - 806.8% (4,478)
+   * - speed grade, release 1.6 bound
+     - -2.761 ns (2,312)
+     - +1.795 ns
+     - -0.855 ns / not read
+     - 273.2% (179)
+     - 291.0% (6,759)
+   * - speed grade, release 1.7 analysis
+     - -4.938 ns (3,092)
+     - +0.798 ns
+     - -2.201 / -0.825 ns
+     - 384.8% (153)
+     - 987.5% (5,192)
+
+The analysis reads worse than the fixed bound for setup and hold, for two reasons that the bound
+had wrong in the other direction:
+
+- The factor of two was not a bound. The tree's nets have slow edges (a slew of 0.56 ns on the
+  base's root net under coupling) and their neighbours fast ones (down to about 10 ps), so the ratio of
+  edges puts the late factor at three and the early one at minus one on most of the tree's
+  coupling, where release 1.6 took two and zero.
+- The windows relieve almost nothing. A data net's window spans 5.0 ns of the 12 ns cycle at the
+  median, every window is widened by the setup uncertainty and half an edge, and the trunk's
+  windows hold both clock edges, since the SRAMs launch on the falling one. Of 701,618 coupling
+  sides on the base at ss in func, 685,630 switch within their victim's window. The three rounds
+  grew the coupling that takes a factor from 989.5 to 1,022.0 pF over the six modes and corners.
+
+On the base the tree's late arrival grew by 0.86 ns at the median under the analysis and its early
+arrival fell by 0.75 ns, against the timing of the coupling at its value. The derates' credit on
+the shared tree gave back 0.080 ns on the worst path. Hold misses on the input ports' paths
+(scan_in, m_axis_tready), which share no tree with their capture clock.
+
+The glitch figures are over 100% where a sum of bounds passes the supply. The check simulates each
+net's six most coupled neighbours and bounds the rest, and the linear network has no clamp, so a
+figure far over 100% reads as over and no more. The simulation relieved about half of the nets
+that the screen failed.
+
+Comparison with a full simulation
+---------------------------------
+
+The comparison (``make crosstalk-compare``) is recorded with the release's records.
+
+Failing cases
+-------------
+
+The base with 0.4 pF between lane 1's frequency bank address (net9525) and the core_clk trunk, and
+between lane 1's slot bank gate enable (_02498_) and the trunk, fails as it must::
+
+    crosstalk case: setup -2.478 ns plain, -13.104 ns coupled; net9525 is among the most coupled on a path at -8.804 ns; _02498_ is over its margin
+
+The small cases (``make check-crosstalk-cases``, in CI, 19 s) read::
+
+    within    CROSSTALK PASS: setup +1.238 ns, hold +0.117 ns with coupling
+    over      CROSSTALK FAIL: setup -7.771 ns; OVER 167.6%  1.314 V, 2.647 ns wide against 0.784 V ... net reset (simulated)
+    uncoupled crosstalk: .../uncoupled.spef holds no coupling capacitance
+    apart     CROSSTALK PASS: setup +0.188 ns (6 fF of coupling raised, the toggle input outside the victim's window)
+    foreign   CROSSTALK FAIL: setup -0.003 ns (74 fF raised with the toggle input taken as another clock's)
+    twice     PASS setup with coupling, worst +0.271 ns (a fixed factor of two)
+    faster    CROSSTALK FAIL: setup -0.472 ns (the buf_8 neighbour's edge gives a factor near three)
+    floating  crosstalk: victim reset@ss_100C_1v60: node capture:RESET_B has no resistive path to the driver reset_driver:X, so it floats
+
+The foreign case misses by 3 ps only, since a larger coupling slows the weak victim until its own
+window reaches the toggle input's.
+
+Fixes
+-----
+
+No change of the layout was tried under the new analysis, so every item stays open with its
+figure in ``signoff/pending``. The cause on the timing side is the tree: 40% of each clock net's
+capacitance is coupling, mostly to the wires crossing it on the layers above and below, and its
+edges are slow against its neighbours'. Release 1.6's trials showed that spacing does not reach
+that coupling, and shields on the same layer would not either. A fix would have to move the data
+wires that cross the tree or make the tree's edges as fast as its neighbours', and neither was
+attempted here. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
+guard band of about 5 ns at 10 ns on this reading, so none was set.
+
+What was not done
+-----------------
+
+- The rounds stop when the coupling that takes a factor grows by less than 0.5%, and what the
+  last round adds is not timed again. The windows start from the timing without coupling, the
+  usual practice, which is not a proof that they hold every switching time.
+- Only six neighbours of a net are simulated. The rest add their bounds.
+- A data net's glitch counts wherever it reaches, without a check of the sampling window.
+- The check takes 11 to 13 minutes a layout on this machine, so ``make signoff`` with eight dry
+  runs takes over four hours, beyond the three hours aimed at. No ``make signoff`` from a clean
+  checkout ran for this release.
+
+Release 1.6 bound
+~~~~~~~~~~~~~~~~~
 
 The check misses every item at every level. On the base it reads::
 
@@ -71,8 +208,8 @@ net's capacitance that switches, 40% to 60% on the worst nets, and many nets rea
 supply. The margins are 0.670 V (low) and 0.956 V (high, capped by the holding resistance's
 offset) at ff, 0.633 and 0.778 V at ss, from the kit's deepest stages.
 
-Trials
-------
+Trials under the bound
+~~~~~~~~~~~~~~~~~~~~~~
 
 Four trials ran on the base, each from the clock tree stage or the start of the routed stage on
 a copy of the flow, and were judged by the check with the same margins. None closed an item, so
@@ -94,7 +231,8 @@ met setup and hold, and the router left no violation.
      - -1.026 / -0.647 ns
      - 262.4% (179)
      - 6,927
-   * - the same with the clock routed on met4 and met5
+   * - the same with the clock routed on met4 and met5 (outside the requirement of signals on met1
+       to met4, so it could not have been adopted)
      - -1.136 / -0.827 ns
      - 291.0% (174)
      - 6,792
@@ -112,8 +250,8 @@ The spacing rule took the clock nets' coupling from 5.26 to 4.77 pF, and replace
 wider rule on its upper levels. The stronger tree was longer and slower. The sized drivers brought
 20 state-changing nets under their margins and left the rest at the charge bound.
 
-What was not done
------------------
+Not done in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
 
 No timing windows are used, and no net is simulated as a whole, so the glitch figures are bounds
 and not estimates. The margins of inputs other than the kit's deepest stages and the small case's

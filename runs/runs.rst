@@ -538,7 +538,7 @@ stage named, in um2.
      - 0 router violations
      - not read
      - :doc:`crosstalk`
-   * - base, clock on met4 and met5 with twice the spacing (crosstalk trial)
+   * - base, clock on met4 and met5 with twice the spacing (crosstalk trial; met5 for a clock lies outside the requirement of signals on met1 to met4, so the trial could never have been adopted)
      - not committed
      - fill; crosstalk check
      - +1.316 (flow); -1.136 with the bound
@@ -578,3 +578,13 @@ stage named, in um2.
      - 0
      - 292,268, 309,404, 293,684
      - :doc:`make_signoff_clean`
+   * - crosstalk analysis on the layouts of eb2c674, base, revision and grade (switch factors in timing windows, setup with the derates' credit)
+     - release 1.7
+     - own check
+     - -2.478, -2.997, -4.938 (10.0 ns)
+     - not read
+     - -1.452, -1.393, -2.201 (ss); -0.529, -0.544, -0.825 (ff)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`

@@ -766,7 +766,8 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "report.txt").unlink(missing_ok=True)
+    if not args.stages_only:
+        (out / "report.txt").unlink(missing_ok=True)
     started = time.time()
 
     def cannot(error):

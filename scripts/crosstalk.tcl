@@ -177,7 +177,7 @@ if {$::env(CROSSTALK_STEP) eq "stages"} {
         puts $report "STAGE $driver $receiver"
         close $report
         report_checks -path_delay max -through [get_pins $driver] -through [get_pins $receiver] -format full \
-            -fields {slew cap} -digits 4 >> $out_dir/stages.txt
+            -fields {input_pins slew cap} -digits 4 >> $out_dir/stages.txt
         set report [open $out_dir/stages.txt a]
     }
     close $report

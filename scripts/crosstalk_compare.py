@@ -104,7 +104,26 @@ def input_slews(path):
 
 
 # ROWS
-def glitch_rows(check, count_near):
+def independent(victim, aggressors, by_net, nets, count=12):
+    """The most coupled aggressors that the full simulation can switch on their own: coupled by more
+    than nothing, and each driven by an instance that drives neither the victim nor an aggressor
+    before it. The others stay quiet in the simulation, held by their drivers."""
+    def instance(net):
+        driver = by_net.get(net, {}).get("driver", "-")
+        return driver.rsplit("/", 1)[0] if driver not in ("-", "port") else f"port:{net}"
+    taken = {instance(victim)}
+    kept = []
+    for other in sorted(aggressors, key=lambda name: -nets[victim]["coupling"].get(name, 0.0)):
+        if len(kept) == count:
+            break
+        if nets[victim]["coupling"].get(other, 0.0) <= 0.0 or instance(other) in taken:
+            continue
+        taken.add(instance(other))
+        kept.append(other)
+    return kept
+
+
+def glitch_rows(check, count_near, nets, by_net):
     """The worst simulated glitch of each class at any receiver, and some nets near their limit."""
     rows = [row for row in table(Path(check) / "glitches.tsv") if row["method"] == "simulated"]
     if not rows:
@@ -129,7 +148,8 @@ def glitch_rows(check, count_near):
         figures = defaultdict(float)
         for other in same:
             figures[other["receiver"]] = max(figures[other["receiver"]], float(other["peak_v"]))
-        aggressors = ",".join(f"{name.split('@')[0]}@0:1" for name in row["aligned"].split(",") if name != "-")
+        listed = [name.split("@")[0] for name in row["aligned"].split(",") if name != "-"]
+        aggressors = ",".join(f"{name}@0:1" for name in independent(row["net"], listed, by_net, nets))
         out.append({"kind": "glitch", "net": row["net"], "corner": row["corner"], "held_or_direction": row["held"],
                     "input_slew_ns": "-", "aggressors": aggressors,
                     "check": ",".join(f"{pin}={value:.4f}" for pin, value in figures.items()),
@@ -137,12 +157,11 @@ def glitch_rows(check, count_near):
     return out
 
 
-def delay_rows(check, stages_file, args):
+def delay_rows(check, stages_file, args, nets):
     periods, rows, by_net = timer_rows(check)
     foreign = foreign_nets(rows, args.clock, args.foreign_port)
     windows = Windows(rows, periods, args.clock, args.window_margin, args.ramp_factor, foreign,
                       reaches_macro_clock(rows, set(args.macro_clock_pin)))
-    header, sections, nets = read_spef(args.spef)
     coupled = stage_delays(Path(check) / "stages" / "coupled" / "stages.txt")
     plain = stage_delays(Path(check) / "stages" / "plain" / "stages.txt")
     slews = input_slews(Path(check) / "stages" / "plain" / "stages.txt")
@@ -153,7 +172,8 @@ def delay_rows(check, stages_file, args):
         if key not in coupled or key not in plain or key not in slews:
             raise Failure(f"no stage delay of {driver} to {receiver}")
         delta = (coupled[key][0] - plain[key][0]) / LATE_DERATE
-        raised = [other for other in nets[net]["coupling"] if windows.factors(net, other)[0] > 1.0]
+        raised = independent(net, [other for other in nets[net]["coupling"] if windows.factors(net, other)[0] > 1.0],
+                             by_net, nets)
         out.append({"kind": "delay", "net": net, "corner": CORNER, "held_or_direction": coupled[key][1],
                     "input_slew_ns": f"{slews[key][1]:.4f}", "input": slews[key][0],
                     "aggressors": ",".join(f"{other}@-0.5:1.0" for other in raised),
@@ -185,7 +205,9 @@ def main():
             return 0
         if not args.rows:
             raise Failure("the rows step needs --rows")
-        rows = glitch_rows(args.check, args.near) + delay_rows(args.check, args.stages, args)
+        header, sections, nets = read_spef(args.spef)
+        periods, timer, by_net = timer_rows(args.check)
+        rows = glitch_rows(args.check, args.near, nets, by_net) + delay_rows(args.check, args.stages, args, nets)
         columns = ("kind", "net", "corner", "held_or_direction", "input_slew_ns", "input", "aggressors", "check")
         with open(args.rows, "w") as text:
             text.write("\t".join(columns) + "\n")
