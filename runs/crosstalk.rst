@@ -97,7 +97,102 @@ that the screen failed.
 Comparison with a full simulation
 ---------------------------------
 
-The comparison (``make crosstalk-compare``) is recorded with the release's records.
+``make crosstalk-compare`` picked from the base's run the worst simulated glitch of each class,
+three data nets near their limit, and the most coupled data net of each of the five worst setup
+paths, and simulated each in ngspice with every coupled neighbour's own wires, the victim's and the
+switching neighbours' drivers at transistor level from the kit's netlists, and the quiet neighbours
+held by their holding resistance. Twelve neighbours switch in each simulation, the most coupled
+that can switch on their own, free to move over 1 ns (glitches) or 1.5 ns around the victim's edge
+(delays), and the search keeps the worst timing. The check takes every neighbour, so the
+simulation is a lower reading of the same net. The check's figure was at or above the
+simulation's at every one of the 32 receivers that it gives a figure for (the delay rows' other
+nine receivers lie off the path; 424 simulations, 28 minutes)::
+
+    validation: 15 rows, 424 simulations, 0 failed, 0 receivers below the simulation (1704 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (class, corner, level held or edge)
+     - worst receiver
+     - check
+     - simulation
+   * - clknet_6_20__f_core_clk (clock, ff, held high)
+     - clkbuf_leaf_82_core_clk/A
+     - 2.629 V
+     - 0.299 V
+   * - _06563_ (clock gate enable, ff, high)
+     - load_slew13129/A
+     - 3.425 V
+     - 0.237 V
+   * - net10980 (reset, ff, high)
+     - load_slew10496/A
+     - 2.557 V
+     - 0.192 V
+   * - net6748 (scan enable, ff, high)
+     - rebuffer6928/A
+     - 2.740 V
+     - 0.180 V
+   * - net9265 (SRAM select, ff, high)
+     - sram_input9575/A
+     - 1.552 V
+     - 0.309 V
+   * - _01796_ (SRAM write, ff, high)
+     - sram_input9533/A
+     - 2.353 V
+     - 0.429 V
+   * - net10198 (data, worst, ff, high)
+     - sram_input9706/A
+     - 9.072 V
+     - 0.343 V
+   * - net11225 (data, near its limit, ff, low)
+     - _17781_/CIN
+     - 0.958 V
+     - 0.071 V
+   * - g_lane[0].u_lane.table_word[18] (data, near its limit, ss, high)
+     - rebuffer1394/A
+     - 0.785 V
+     - 0.172 V
+   * - net10027 (data, near its limit, ss, low)
+     - _27175_/A2
+     - 0.784 V
+     - 0.175 V
+   * - net11571 (worst setup path, ss, rising)
+     - rebuffer8927/A
+     - +0.149 ns
+     - +0.037 ns
+   * - net776 (second path, ss, rising)
+     - rebuffer11290/A
+     - +0.135 ns
+     - +0.058 ns
+   * - net3053 (third path, ss, falling)
+     - _15975_/A
+     - +0.117 ns
+     - +0.031 ns
+   * - net9149 (fourth path, ss, rising)
+     - rebuffer1132/A
+     - +0.233 ns
+     - +0.071 ns
+   * - net8927 (fifth path, ss, falling)
+     - _15990_/CIN
+     - +0.185 ns
+     - +0.028 ns
+
+A delay figure is the coupling's share of the stage (the timer's stage delay with the factors less
+the same with the coupling at its value, over the late derate), against the simulated delay with
+the neighbours switching against the victim less the same with them quiet. The check reads the
+glitches 4.5 to 26 times the simulation and the delays 2.3 to 6.6 times. The glitch excess comes
+mostly from the bounds on the weaker neighbours, and the delay excess from the factor near three,
+which the full simulation does not reach with neighbours of finite edges.
+
+What the tree costs
+-------------------
+
+A run with every clock net's coupling kept at its value (``--plain-nets``, timing only, which is
+never a verdict) shows how much any change to the tree alone could give back. The base's setup at
+ss in func came to -0.802 ns (94 endpoints below zero, against 1,745) and hold to +0.244 ns. So a
+tree free of coupling would close hold, and setup would still miss by 0.8 ns on the data nets'
+coupling alone.
 
 Failing cases
 -------------
@@ -125,12 +220,13 @@ Fixes
 -----
 
 No change of the layout was tried under the new analysis, so every item stays open with its
-figure in ``signoff/pending``. The cause on the timing side is the tree: 40% of each clock net's
+figure in ``signoff/pending``, without the three attempts that would close the question. The cause on the timing side is the tree: 40% of each clock net's
 capacitance is coupling, mostly to the wires crossing it on the layers above and below, and its
 edges are slow against its neighbours'. Release 1.6's trials showed that spacing does not reach
 that coupling, and shields on the same layer would not either. A fix would have to move the data
 wires that cross the tree or make the tree's edges as fast as its neighbours', and neither was
-attempted here. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
+attempted here. The run with the tree's coupling at its value bounds what such a change can give:
+hold would pass, and setup would still miss by 0.802 ns. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
 guard band of about 5 ns at 10 ns on this reading, so none was set.
 
 What was not done

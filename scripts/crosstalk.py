@@ -759,6 +759,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulation-jobs", type=int, default=8)
+    parser.add_argument("--plain-nets", help="nets whose couplings keep the factor 1, to find a cause; the verdict is "
+                        "then no pass")
+    parser.add_argument("--timing-only", action="store_true", help="stop after the timing, to find a cause")
     parser.add_argument("--stage-list", help="NET DRIVER RECEIVER lines whose stage delays are reported")
     parser.add_argument("--stages-only", action="store_true", help="stop once the stage delays are written")
     parser.add_argument("--out", required=True)
@@ -902,6 +905,9 @@ def main():
                                                 foreign, macro_clocked, args.victim_ramp_factor, port_spread)
             return found
 
+        # A cause is looked for by taking some nets' coupling at its value, never in a verdict.
+        plain_nets = frozenset(Path(args.plain_nets).read_text().split()) if args.plain_nets else frozenset()
+
         # Switch factors from each mode and corner's windows and edges
         def write_factored(job):
             mode, corner = job
@@ -911,7 +917,9 @@ def main():
             def pair(net, other):
                 key = (net, other)
                 if key not in cache:
-                    if args.fixed_factor is not None:
+                    if net in plain_nets or other in plain_nets:
+                        cache[key] = (1.0, 1.0)
+                    elif args.fixed_factor is not None:
                         cache[key] = (1.0, 1.0) if other in SUPPLIES else (args.fixed_factor, 0.0)
                     elif net not in found.rows:
                         raise Unreadable(f"net {net} has parasitics but is not in the timer's nets")
@@ -1057,6 +1065,11 @@ def main():
         return cannot(error)
 
     print("\n".join(lines), flush=True)
+    if args.timing_only or args.plain_nets:
+        (out / "report.txt").write_text("\n".join(lines) + "\n")
+        print("CROSSTALK FAIL: timing only, to find a cause, which is never a verdict")
+        return 1
+
     # Glitches at every glitch corner, each mode's windows aligning the neighbours
     try:
         margins = read_margins(args.margins)
