@@ -71,6 +71,9 @@ The check still misses every item at every level. On the base it reads::
      - 384.8% (153)
      - 987.5% (5,192)
 
+The eight metal-only dry runs read alike, from -2.478 to -4.986 ns for setup (`Metal-only dry
+runs <metal_eco_dry_runs.rst>`_).
+
 The analysis reads worse than the fixed bound for setup and hold, for two reasons that the bound
 had wrong in the other direction:
 

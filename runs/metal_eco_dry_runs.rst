@@ -1,6 +1,67 @@
 Metal-only dry runs
 ===================
 
+Release 1.7
+-----------
+
+The crosstalk analysis of release 1.7 ran on the routed layout of each of the eight dry runs of
+release 1.5, two at a time on this machine (``--prune``, 11 to 15 minutes each). Every run ended
+with a verdict, and every item stands open under its level's rows in ``signoff/pending``. No run
+could not be judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - setup, ss, func
+     - hold, ss, func
+     - state-changing glitch, worst (nets over)
+     - data glitch, worst (nets over)
+   * - lane round, base
+     - -2.481 ns
+     - -1.580 ns
+     - 358.3% (159)
+     - 949.0% (5,052)
+   * - register, base
+     - -4.241 ns
+     - -1.556 ns
+     - 371.3% (162)
+     - 948.9% (5,045)
+   * - packer, base
+     - -4.614 ns
+     - -1.449 ns
+     - 374.8% (160)
+     - 948.9% (5,044)
+   * - set register, base
+     - -2.730 ns
+     - -1.551 ns
+     - 360.8% (160)
+     - 948.9% (5,043)
+   * - gated-clock register, base
+     - -2.478 ns
+     - -1.550 ns
+     - 358.3% (159)
+     - 949.0% (5,047)
+   * - register, revision
+     - -2.998 ns
+     - -1.374 ns
+     - 504.6% (170)
+     - 806.8% (4,481)
+   * - lane round, speed grade
+     - -4.986 ns
+     - -2.207 ns
+     - 388.2% (152)
+     - 987.7% (5,219)
+   * - packer after lane round, base
+     - -3.829 ns
+     - -1.590 ns
+     - 358.9% (159)
+     - 949.0% (5,062)
+
+The register and packer changes read worse for setup than their release layouts (-2.478 ns on
+the base), since their new wires to spares are long and cross the tree. The glitch figures
+follow the release layouts'.
+
 Release 1.5
 -----------
 

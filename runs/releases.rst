@@ -8,7 +8,7 @@ checkout of every one of them up to release 1.6 (`make signoff from a clean chec
 Release 1.7
 -----------
 
-The release turns the crosstalk check into an analysis (specification, section Signal
+Commit ``ca1d560`` turns the crosstalk check into an analysis (specification, section Signal
 integrity):
 
 - Switch factors from the edges of victim and neighbour, 1 + tv/ta late and 1 - tv/ta early
@@ -27,7 +27,9 @@ integrity):
 The layouts, the SDC and every other check are release 1.5's. The analysis misses every item at
 every level, by more than the bound did, and no layout change was tried under it (`Crosstalk
 <crosstalk.rst>`_). The check takes 11 to 13 minutes a layout, so ``make signoff`` with eight dry
-runs would take over four hours, and none from a clean checkout has run for this release.
+runs would take over four hours, and none from a clean checkout has run for this release. CI
+passed 35 of 35 in 14 minutes 48 seconds on a fresh clone of ``ca1d560`` with an empty ``HOME``,
+ngspice installed.
 
 Release 1.6
 -----------

@@ -579,11 +579,41 @@ stage named, in um2.
      - 292,268, 309,404, 293,684
      - :doc:`make_signoff_clean`
    * - crosstalk analysis on the layouts of eb2c674, base, revision and grade (switch factors in timing windows, setup with the derates' credit)
-     - release 1.7
+     - ca1d560 (release 1.7)
      - own check
      - -2.478, -2.997, -4.938 (10.0 ns)
      - not read
      - -1.452, -1.393, -2.201 (ss); -0.529, -0.544, -0.825 (ff)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - crosstalk analysis on the eight metal-only dry runs of release 1.5
+     - release 1.7
+     - own check
+     - -2.481 to -4.986 (grade, 10.0 ns)
+     - not read
+     - -1.374 to -2.207 (ss)
+     - not read
+     - not read
+     - not read
+     - :doc:`metal_eco_dry_runs`
+   * - base with the tree's coupling at its value (cause probe, timing only)
+     - release 1.7
+     - own check
+     - -0.802
+     - not read
+     - +0.244 (ss)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - comparison of the base's crosstalk figures with a full simulation of 15 nets
+     - release 1.7
+     - ngspice
+     - check at or above the simulation at 32 of 32 receivers
+     - not read
+     - not read
      - not read
      - not read
      - not read
