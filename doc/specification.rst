@@ -983,8 +983,10 @@ from the clock tree. About 40% of a clock net's capacitance is coupling, mostly 
 cross it on the layers above and below, and the tree's edges are several times slower than its
 neighbours', so the factor is near 3 late and -1 early on most of that coupling. The windows relieve
 little, since 98% of the coupling sides on the base switch within their victims' windows. The
-glitch figures rest on the six most coupled neighbours of each net and bounds for the rest
-(``runs/crosstalk.rst``).
+glitch figures rest on the six most coupled neighbours of each net and bounds for the rest. Three
+trials on the base (twice the clock spacing, a tree of 8x and 16x buffers, a 2.0 ns guard band in
+the flow's repairs) closed nothing, and with the tree's coupling at its value setup would still
+miss by 0.802 ns (``runs/crosstalk.rst``).
 
 Spare cells
 -----------

@@ -222,14 +222,54 @@ window reaches the toggle input's.
 Fixes
 -----
 
-No change of the layout was tried under the new analysis, so every item stays open with its
-figure in ``signoff/pending``, without the three attempts that would close the question. The cause on the timing side is the tree: 40% of each clock net's
+Three trials ran on the base under the new analysis, each the whole flow on a copy with one change,
+judged by the check. None closed an item, so none was kept, and every item stays open with its
+figure in ``signoff/pending``. The flow's own timing met setup and hold in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - flow's setup / hold
+     - setup, ss, func (endpoints)
+     - hold, ss / ff
+     - glitches over, state-changing / data
+   * - release 1.5's layout
+     - +1.345 / +0.101 ns
+     - -2.478 ns (1,745)
+     - -1.452 / -0.529 ns
+     - 159 / 5,034
+   * - twice the spacing on every clock net (``create_ndr``, ``assign_ndr -all_clocks`` before
+       global routing), against the tree's coupling
+     - +1.240 / +0.104 ns
+     - -2.828 ns (1,907)
+     - -1.553 / -0.562 ns
+     - 158 / 5,277
+   * - a tree of 8x and 16x buffers only, for faster edges on the tree
+     - +0.940 / +0.109 ns
+     - -3.608 ns (2,127)
+     - -2.057 / -0.733 ns
+     - not judged (the repair used o22a_4, which the device tables lack)
+   * - a guard band of 2.0 ns on setup in the flow's repairs (``setup_margin``,
+       ``eco_setup_margin``), for the data paths' coupling
+     - +1.351 / +0.110 ns
+     - -2.616 ns (1,729)
+     - -1.474 / -0.560 ns
+     - not judged (o211a_4 lacks from the tables)
+
+The spacing rule replaced the tree's own wider rule on its upper levels and did not lower the
+coupling that takes a factor (1,024.5 against 1,022.0 pF over the modes and corners). The stronger
+tree was longer and its late arrivals later. The guard band made the repair resize 11,722 cells
+and insert 1,901 buffers, but the worst paths are limited by the SRAM address inputs, so the flow's
+worst slack stayed at +1.351 ns and the coupled one moved little.
+
+The cause on the timing side is the tree: 40% of each clock net's
 capacitance is coupling, mostly to the wires crossing it on the layers above and below, and its
 edges are slow against its neighbours'. Release 1.6's trials showed that spacing does not reach
 that coupling, and shields on the same layer would not either. A fix would have to move the data
-wires that cross the tree or make the tree's edges as fast as its neighbours', and neither was
-attempted here. The run with the tree's coupling at its value bounds what such a change can give:
-hold would pass, and setup would still miss by 0.802 ns. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
+wires that cross the tree or make the tree's edges as fast as its neighbours'. The run with the
+tree's coupling at its value bounds what a change to the tree alone can give: hold would pass, and
+setup would still miss by 0.802 ns. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
 guard band of about 5 ns at 10 ns on this reading, so none was set.
 
 What was not done

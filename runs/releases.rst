@@ -25,7 +25,7 @@ integrity):
   comparison with a full transistor-level simulation (``make crosstalk-compare``).
 
 The layouts, the SDC and every other check are release 1.5's. The analysis misses every item at
-every level, by more than the bound did, and no layout change was tried under it (`Crosstalk
+every level, by more than the bound did, and three trials on the base closed nothing (`Crosstalk
 <crosstalk.rst>`_). The check takes 11 to 13 minutes a layout, so ``make signoff`` with eight dry
 runs would take over four hours, and none from a clean checkout has run for this release. CI
 passed 35 of 35 in 14 minutes 48 seconds on a fresh clone of ``ca1d560`` with an empty ``HOME``,

@@ -598,6 +598,36 @@ stage named, in um2.
      - not read
      - not read
      - :doc:`metal_eco_dry_runs`
+   * - base, twice the spacing on every clock net (crosstalk trial under the analysis)
+     - not committed
+     - fill; crosstalk check
+     - +1.240 (flow); -2.828 with the analysis
+     - 0
+     - +0.104 (flow); -1.553 with the analysis (ss)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
+   * - base, tree of 8x and 16x clock buffers only (crosstalk trial under the analysis)
+     - not committed
+     - fill; crosstalk timing
+     - +0.940 (flow); -3.608 with the analysis
+     - 0
+     - +0.109 (flow); -2.057 with the analysis (ss)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
+   * - base, 2.0 ns setup guard band in the flow's repairs (crosstalk trial under the analysis)
+     - not committed
+     - fill; crosstalk timing
+     - +1.351 (flow); -2.616 with the analysis
+     - 0
+     - +0.110 (flow); -1.474 with the analysis (ss)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`crosstalk`
    * - base with the tree's coupling at its value (cause probe, timing only)
      - release 1.7
      - own check
