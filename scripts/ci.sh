@@ -23,6 +23,8 @@ mkdir -p build/ci
 # FUNCTION
 step model python3 -m pytest -q -p no:cacheprovider model/
 step function signoff run signoff/mianus_rans.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+step bench-probes make bench-probes
+step bench-probes-bad make bench-probes-bad
 
 # FLOW THROUGH PLACEMENT
 step sram-clock make sram-clock

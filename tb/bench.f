@@ -1,1 +1,2 @@
 tb/mianus_rans_tb.sv
++define+BENCH_PROBES
