@@ -180,27 +180,33 @@ CROSSTALK_CONDITIONS := --glitch-corner ss_100C_1v60 --glitch-corner ff_n40C_1v9
 # edge, so both edges of their clock nets count.
 CROSSTALK_WINDOWS := --clock core_clk --foreign-port 's_axis_*' --window-margin 0.36 --derate 0.95:1.05 \
     --macro-clock-pin clk0 --macro-clock-pin clk1
+# Six timing sessions of two threads each, and twelve solver processes.
+CROSSTALK_THREADS := --jobs 6 --threads 2 --simulation-jobs 12
 CROSSTALK_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_DEF) $(CHECK_LEFS) --kit-lef $(KIT_TECH_LEF) \
     $(CROSSTALK_CORNERS) --macro-lib $(KIT_SRAM_LIB) --mode func:constraints/func.sdc --mode shift:constraints/shift.sdc \
     --var CORE_PERIOD=$(CORE_PERIOD) --margins $(NOISE_MARGINS) --immunity $(NOISE_IMMUNITY) --holding $(HOLDING) \
-    $(CROSSTALK_CONDITIONS) $(CROSSTALK_WINDOWS)
+    $(CROSSTALK_CONDITIONS) $(CROSSTALK_WINDOWS) $(CROSSTALK_THREADS)
 
 # COMPARISON WITH A FULL SIMULATION
-# The worst simulated glitch of each class on the base, three nets near their limit and the most
-# coupled data net of each of the five worst setup paths, each simulated in ngspice with every
-# coupled neighbour's wires and the drivers at transistor level. The check's figure must be at or
-# above the simulation's on every one.
+# The worst glitch of each class and twenty nets drawn from each class, and the three worst setup
+# and hold paths of the check's final timing at ss in mode func, whole and stage by stage with the
+# launch and capture branches of the tree, each simulated in ngspice with every coupled neighbour's
+# wires and every switching neighbour's driver at transistor level. The check's figure must be at
+# or above the simulation's on every one.
+COMPARE_OUT ?= $(CROSSTALK_OUT)/compare
+COMPARE_JOBS ?= 8
+COMPARE_WINDOWS = $(filter --clock% --foreign-port% --window-margin% --macro-clock-pin% clk% core_clk 's_axis_*' 0.36,$(CROSSTALK_WINDOWS))
 crosstalk-compare: scripts/crosstalk_compare.py scripts/crosstalk_validation.py
 	@test -f $(CROSSTALK_OUT)/report.txt || { echo "crosstalk: run check-crosstalk first"; exit 1; }
-	python3 scripts/crosstalk_compare.py stages --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
-	    --stages $(CROSSTALK_OUT)/stages.txt
-	$(CROSSTALK_COMMAND) --reuse --stage-list $(CROSSTALK_OUT)/stages.txt --stages-only --out $(CROSSTALK_OUT)
-	python3 scripts/crosstalk_compare.py rows --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
-	    --stages $(CROSSTALK_OUT)/stages.txt --rows $(CROSSTALK_OUT)/compare_rows.tsv \
-	    $(filter --clock% --foreign-port% --window-margin% --macro-clock-pin% clk% core_clk 's_axis_*' 0.36,$(CROSSTALK_WINDOWS))
-	python3 scripts/crosstalk_validation.py --nets $(CROSSTALK_OUT)/compare_rows.tsv --out $(CROSSTALK_OUT)/compare/validation.tsv \
-	    --spef $(CROSSTALK_OUT)/max/extracted.spef --netlist $(CROSSTALK_NETLIST) --timing $(CROSSTALK_OUT) \
-	    --holding $(HOLDING) --sram-lib $(KIT_SRAM_LIB) --build $(CHECK_BUILD)/crosstalk_validation --jobs 4
+	mkdir -p $(COMPARE_OUT)
+	python3 scripts/crosstalk_compare.py glitches --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
+	    --out $(COMPARE_OUT)/glitch_rows.tsv $(COMPARE_WINDOWS)
+	python3 scripts/crosstalk_compare.py paths --check $(CROSSTALK_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef \
+	    --paths $(CROSSTALK_OUT)/ss_100C_1v60/func --delays $(CROSSTALK_OUT)/ss_100C_1v60/delays.tsv \
+	    --out $(COMPARE_OUT)/stages.tsv $(COMPARE_WINDOWS)
+	python3 scripts/crosstalk_validation.py --glitches $(COMPARE_OUT)/glitch_rows.tsv --stages $(COMPARE_OUT)/stages.tsv \
+	    --out $(COMPARE_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef --netlist $(CROSSTALK_NETLIST) --timing $(CROSSTALK_OUT) \
+	    --holding $(HOLDING) --sram-lib $(KIT_SRAM_LIB) --build $(CHECK_BUILD)/crosstalk_validation --jobs $(COMPARE_JOBS)
 
 # DEVICE TABLES
 # The noise margins and the noise immunity of every input pin that the three levels connect, with
@@ -265,16 +271,21 @@ CROSSTALK_CASE_COMMAND = python3 scripts/crosstalk.py --def $(CROSSTALK_CASES)/l
     $(CROSSTALK_CONDITIONS) --clock clk --window-margin 0.05 --derate 0.95:1.05 \
     --spef max=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef --spef min=$(CHECK_BUILD)/crosstalk_cases/parasitics.spef
 
-# The case floating leaves the reset pin without a wire to its driver, so the simulation of the
-# reset net's glitch must stop the check.
+# The case floating leaves the reset pin without a wire to its driver, so the solver must refuse the
+# reset net's network and stop the check.
 # The case over must miss setup on the victim, whose aggressor switches within its window, and put
 # a simulated glitch on the reset net over the height that the reset pin tolerates at its width.
-# The toggle input's net switches late in the cycle (case_apart.sdc), so a coupling of it to the
-# victim counts once only; the same input taken as another clock's gets no window and counts in full.
+# The toggle input's net switches late in the cycle (case_apart.sdc), outside the victim's window,
+# so its switch factor stays 1 and setup passes with the factors. The victim's slow edge still runs
+# when it switches, so the waveform change must take setup below zero: the factors are no bound.
+# The same input taken as another clock's gets no window at all.
 # The aggressor's buf_8 edge is several times faster than the weak victim's, so its switch factor is
 # near three: the coupling below passes setup at a fixed factor of two and must miss with the edges.
+# With the toggle input's late windows, 20 fF from that neighbour takes the path below zero with the
+# switch factors, and the waveform change on the victim (0.48 ns) must keep it there.
 CROSSTALK_APART_FF := 17
 CROSSTALK_FASTER_FF := 60
+CROSSTALK_WAVEFORM_FF := 20
 
 check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosstalk_cases.py
 	rm -rf $(CHECK_BUILD)/crosstalk_cases
@@ -297,8 +308,11 @@ check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosst
 	@echo "crosstalk: fails as it must on the case uncoupled"
 	status=0; $(CROSSTALK_CASE_COMMAND:case.sdc=case_apart.sdc) --out $(CHECK_BUILD)/crosstalk_cases/apart \
 	    --add-coupling victim toggle_in $(CROSSTALK_APART_FF) > $(CHECK_BUILD)/crosstalk_cases/apart.txt || status=$$?; \
-	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/apart.txt; grep -q -E '^PASS setup' $(CHECK_BUILD)/crosstalk_cases/apart.txt \
-	    || { echo "crosstalk: the case apart does not pass setup with the toggle input outside the victim's window"; exit 1; }
+	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/apart.txt; \
+	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/apart.txt \
+	    && grep -q -E 'switch factors alone: setup \+' $(CHECK_BUILD)/crosstalk_cases/apart.txt \
+	    || { echo "crosstalk: the case apart gave exit $$status without a setup miss after the factors passed"; exit 1; }
+	@echo "crosstalk: fails as it must on the case apart"
 	status=0; $(CROSSTALK_CASE_COMMAND:case.sdc=case_apart.sdc) --out $(CHECK_BUILD)/crosstalk_cases/foreign \
 	    --add-coupling victim toggle_in $(CROSSTALK_APART_FF) --foreign-port toggle_in \
 	    > $(CHECK_BUILD)/crosstalk_cases/foreign.txt || status=$$?; tail -n 1 $(CHECK_BUILD)/crosstalk_cases/foreign.txt; \
@@ -315,6 +329,14 @@ check-crosstalk-cases: scripts/crosstalk.py scripts/crosstalk.tcl scripts/crosst
 	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/faster.txt \
 	    || { echo "crosstalk: the case faster gave exit $$status without a setup miss"; exit 1; }
 	@echo "crosstalk: fails as it must on the case faster"
+	status=0; $(CROSSTALK_CASE_COMMAND:case.sdc=case_apart.sdc) --out $(CHECK_BUILD)/crosstalk_cases/waveform \
+	    --add-coupling victim aggressor $(CROSSTALK_WAVEFORM_FF) > $(CHECK_BUILD)/crosstalk_cases/waveform.txt || status=$$?; \
+	    tail -n 1 $(CHECK_BUILD)/crosstalk_cases/waveform.txt; \
+	    test $$status -eq 1 && grep -q -E '^MISS setup' $(CHECK_BUILD)/crosstalk_cases/waveform.txt \
+	    && grep -q -E 'switch factors alone: setup -' $(CHECK_BUILD)/crosstalk_cases/waveform.txt \
+	    && grep -q -E 'waveform changes on [1-9][0-9]* nets' $(CHECK_BUILD)/crosstalk_cases/waveform.txt \
+	    || { echo "crosstalk: the case waveform gave exit $$status without a setup miss after waveform changes"; exit 1; }
+	@echo "crosstalk: fails as it must on the case waveform"
 	grep -v 'reset:2 capture:RESET_B' $(CHECK_BUILD)/crosstalk_cases/parasitics.spef > $(CHECK_BUILD)/crosstalk_cases/floating.spef
 	status=0; $(CROSSTALK_CASE_COMMAND:parasitics.spef=floating.spef) --out $(CHECK_BUILD)/crosstalk_cases/floating \
 	    --add-coupling reset aggressor 150 > $(CHECK_BUILD)/crosstalk_cases/floating.txt || status=$$?; \

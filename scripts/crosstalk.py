@@ -18,7 +18,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 from current_density import read_technology  # noqa: E402
-from glitch_simulation import SimulationError, responses  # noqa: E402
+from glitch_simulation import SimulationError  # noqa: E402
+from coupled_network import delay_changes, glitch_waves  # noqa: E402
+from crosstalk_delay import DelayError, change_lines, engine_nets, fastest_rows, jobs_for, network, path_nets  # noqa: E402
 from crosstalk_windows import Windows, WindowError, foreign_nets, widened, windowed_sum, reaches_macro_clock, read_windows, worst_alignment  # noqa: E402
 
 SCRIPT = Path(__file__).with_suffix(".tcl")
@@ -100,7 +102,7 @@ def read_spef(path):
     nets = {}
     for key, name, body in sections:
         net = {"ground": 0.0, "coupling": defaultdict(float), "resistance": 0.0, "drivers": [], "resistors": [],
-               "node_ground": defaultdict(float), "node_coupling": []}
+               "node_ground": defaultdict(float), "node_coupling": [], "coupling_nodes": []}
         for part, words, line in body:
             if part == "*CONN" and len(words) >= 3 and words[0] in ("*I", "*P"):
                 if (words[0], words[2]) in (("*I", "O"), ("*P", "I")):
@@ -120,6 +122,7 @@ def read_spef(path):
                     raise Unreadable(f"{path}: coupling {line.strip()!r} does not join net {name} to another")
                 net["coupling"][names.get(second, second)] += float(words[3])
                 net["node_coupling"].append((words[1], names.get(second, second), float(words[3])))
+                net["coupling_nodes"].append((words[1], names.get(second, second), words[2], float(words[3])))
             elif part == "*RES":
                 net["resistance"] += float(words[3])
                 net["resistors"].append((words[1], words[2], float(words[3])))
@@ -488,16 +491,12 @@ def held_open(window, tail, period):
     return (window[0], window[1] + tail)
 
 
-def leading(net, aggressors, count):
-    """The neighbours with the most coupling, which are simulated."""
-    return set(sorted(aggressors, key=lambda other: -net["coupling"][other])[:count])
-
-
 def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holding, assumed, macro_scale, simulate,
-                   batch=150, strongest=6):
+                   batch=600):
     """Every quiet net at a corner: a bound with every neighbour at its fastest edge at once, and for
-    the nets that the bound does not clear, each neighbour's simulated response aligned within its
-    window for the highest peak at each receiver, in each mode, judged at the glitch's width."""
+    the nets that the bound does not clear, every neighbour's response on the net's network aligned
+    within its window for the highest peak at each receiver, in each mode, judged at the glitch's
+    width."""
     process = section(corner)
     first = windows[modes[0]]
     rows = list(first.rows.values())
@@ -552,26 +551,9 @@ def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holdi
     # Simulation in batches, so that the responses of a few hundred nets are held at a time
     for begin in range(0, len(pending), batch):
         chunk = pending[begin:begin + batch]
-        jobs = []
-        for row, offset, net, aggressors, levels in chunk:
-            ground = defaultdict(float, net["node_ground"])
-            couplings = []
-            simulated_set = leading(net, aggressors, strongest)
-            for node, other, capacitance in net["node_coupling"]:
-                if other in simulated_set:
-                    couplings.append((node, other, capacitance * 1e-12))
-                else:
-                    ground[node] += capacitance
-            receivers = {load: node for held, resistance, found in levels for load, node, *rest in found
-                         if not load.startswith("port:")}
-            receivers.update({load: node for held, resistance, found in levels for load, node, *rest in found
-                              if load.startswith("port:")})
-            jobs.append({"key": f"{row['net']}@{corner}", "resistors": net["resistors"],
-                         "ground": {node: value * 1e-12 for node, value in ground.items()}, "couplings": couplings,
-                         "driver": net["drivers"][0], "hold": {held: resistance * 1e3 for held, resistance, found in levels},
-                         "ramps": {other: aggressors[other] * 1e-9 for other in simulated_set}, "receivers": receivers})
+        jobs = [{"key": f"{row['net']}@{corner}"} for row, offset, net, aggressors, levels in chunk]
         clock = time.time()
-        responses = simulate(jobs)
+        responses = simulate(chunk)
         simulated_seconds = time.time() - clock
         clock = time.time()
         for (row, offset, net, aggressors, levels), job in zip(chunk, jobs):
@@ -579,16 +561,10 @@ def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holdi
             by_held = responses.get(job["key"])
             if by_held is None:
                 raise Unreadable(f"no simulated response for {job['key']}")
-            simulated_set = leading(net, aggressors, strongest)
+            simulated_set = set(aggressors)
             reach = distances(net)
             for held, resistance, found in levels:
                 edge = "rise" if held == "low" else "fall"
-                # The weaker neighbours are not simulated. Each adds its own bound at every moment,
-                # and the charge that it injects times the resistance to the rail as its area.
-                rest = {other: aggressors[other] for other in aggressors if other not in simulated_set}
-                rest_peak = bound(volts, net, rest, resistance, reach) if rest else 0.0
-                wire = max(reach.values(), default=net["resistance"]) / 1000.0
-                rest_area = sum(volts * net["coupling"][other] * (resistance + wire) * 1e-9 for other in rest)
                 # No alignment takes a node past the bound of every neighbour.
                 ceiling = bound(volts, net, aggressors, resistance, reach)
                 for mode in modes:
@@ -611,15 +587,13 @@ def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holdi
                             spans[other] = None if window is None else (window[0] * 1e-9, window[1] * 1e-9)
                         # With every neighbour at its peak at once the glitch is at its highest, and
                         # the widest pulse sets the lowest tolerated height.
-                        aligned = sum(float(wave.max()) for wave in waves.values()) + rest_peak
+                        aligned = sum(float(wave.max()) for wave in waves.values())
                         if aligned <= min(tolerated(curve, math.inf, margin), offset):
                             peak, reaching = aligned, list(waves)
                         else:
                             peak, reaching, moment = worst_alignment(period, dt, waves, spans)
-                            peak += rest_peak
                         peak = min(peak, ceiling)
-                        area = sum(areas[other] for other in reaching) + rest_area
-                        reaching = reaching + [other for other in aggressors if other not in simulated_set]
+                        area = sum(areas[other] for other in reaching)
                         width_ns = area / peak * 1e9 if peak > 0 else 0.0
                         limit = min(tolerated(curve, width_ns, margin), offset)
                         item = record(row["net"], kind, corner, "simulated", held, load, peak, width_ns, limit, row,
@@ -671,6 +645,29 @@ def worst_by_net(items):
         if item["net"] not in worst or item["ratio"] > worst[item["net"]]["ratio"]:
             worst[item["net"]] = item
     return sorted(worst.values(), key=lambda item: -item["ratio"])
+
+
+def spef_indices(header):
+    """The parasitics' name map, from names to indices."""
+    indices = {}
+    for line in header:
+        words = line.split()
+        if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+            indices[words[1].replace("\\", "")] = words[0]
+    return indices
+
+
+def worst_paths(folder, period, credit_per_ns, per_endpoint):
+    """Each check's listed paths as (slack, nets): setup by endpoint with the derates' credit, hold
+    as the timer lists them."""
+    found = {"setup": [], "hold": []}
+    if (folder / "setup_paths.tsv").is_file():
+        for endpoint, (value, row) in setup_figures(folder / "setup_paths.tsv", period, credit_per_ns,
+                                                    per_endpoint).items():
+            found["setup"].append((value, row["data_nets"].split(",") + row["capture_nets"].split(",")))
+    for row in read_table(folder / "hold_paths.tsv"):
+        found["hold"].append((float(row["slack_ns"]), row["data_nets"].split(",") + row["capture_nets"].split(",")))
+    return found
 
 
 def setup_figures(path, period, credit_per_ns, per_endpoint):
@@ -731,6 +728,9 @@ def main():
                         help="ns added on both sides of every window, at least the clock uncertainty")
     parser.add_argument("--derate", required=True, help="EARLY:LATE timing derates of the clock tree")
     parser.add_argument("--paths-per-endpoint", type=int, default=5)
+    parser.add_argument("--waveform-paths", type=int, default=50,
+                        help="worst paths of each check below zero whose nets get waveform changes in each round")
+    parser.add_argument("--waveform-rounds", type=int, default=8)
     parser.add_argument("--rounds", type=int, default=6, help="timing rounds at most")
     parser.add_argument("--victim-ramp-factor", type=float, default=0.6,
                         help="slew over full-swing edge time for a victim; the smallest of the libraries' spans")
@@ -802,7 +802,8 @@ def main():
                                if "resistance" in data and data.get("type") == "CUT")
         base = dict(os.environ, CROSSTALK_LEFS=" ".join(args.lef), CROSSTALK_DEF=args.layout,
                     CROSSTALK_THREADS=str(args.threads), CROSSTALK_PORT_DRIVER=args.port_driver,
-                    CROSSTALK_PATHS_PER_ENDPOINT=str(args.paths_per_endpoint))
+                    CROSSTALK_PATHS_PER_ENDPOINT=str(args.paths_per_endpoint),
+                    CROSSTALK_HOLD_PATHS=str(max(args.waveform_paths, 10)))
         base.update(dict(text.split("=", 1) for text in args.var))
 
         # Extraction with the rules of the most and the least coupling, or the parasitics given
@@ -834,6 +835,7 @@ def main():
                 raise Unreadable(f"{extracted[side]} holds no coupling capacitance")
             named = pin_nets(args.layout, [net for first, second, femto in args.add_coupling
                                            for net in (first, second) if "/" in net]) if args.add_coupling else {}
+            nodes = {}
             for first, second, femto in args.add_coupling:
                 first, second = named.get(first, first), named.get(second, second)
                 print(f"crosstalk: {side} gets {femto} fF between {first} and {second}", flush=True)
@@ -843,6 +845,11 @@ def main():
                     nets[one]["coupling"][other] += float(femto) * 1e-3
                     node = anchor([item for key, name, body in sections if name == one for item in body])
                     nets[one]["node_coupling"].append((node, other, float(femto) * 1e-3))
+                    nodes[one] = node
+            for first, second, femto in args.add_coupling:
+                first, second = named.get(first, first), named.get(second, second)
+                for one, other in ((first, second), (second, first)):
+                    nets[one]["coupling_nodes"].append((nodes[one], other, nodes[other], float(femto) * 1e-3))
             parasitics[side] = nets
             spef_parts[side] = (header, sections, nets)
             print(f"crosstalk: {side} parasitics of {len(nets)} nets, {couplings} couplings at or above "
@@ -871,11 +878,11 @@ def main():
             print(f"crosstalk: window parasitics written, {dropped * 1e3:.1f} fF of early capacitance below zero "
                   "set to zero", flush=True)
 
-        def session(job, step, late, early):
+        def session(job, step, late, early, extra=None):
             mode, corner = job
             folder = out / corner / mode
             folder.mkdir(parents=True, exist_ok=True)
-            env = dict(base, CROSSTALK_STEP=step, CROSSTALK_OUT=str(folder), CROSSTALK_SDC=modes[mode],
+            env = dict(base, **(extra or {}), CROSSTALK_STEP=step, CROSSTALK_OUT=str(folder), CROSSTALK_SDC=modes[mode],
                        CROSSTALK_LIBS=" ".join([corners[corner]["library"], *args.macro_lib]),
                        CROSSTALK_MIN_SPEF=str(early), CROSSTALK_MAX_SPEF=str(late), SIGNOFF_MODE=mode,
                        SIGNOFF_CORNER=corner, SIGNOFF_ROLE=corners[corner]["role"])
@@ -917,7 +924,9 @@ def main():
             def pair(net, other):
                 key = (net, other)
                 if key not in cache:
-                    if net in plain_nets or other in plain_nets:
+                    if net in changed.get(job, ()):
+                        cache[key] = (1.0, 1.0)
+                    elif net in plain_nets or other in plain_nets:
                         cache[key] = (1.0, 1.0)
                     elif args.fixed_factor is not None:
                         cache[key] = (1.0, 1.0) if other in SUPPLIES else (args.fixed_factor, 0.0)
@@ -945,7 +954,11 @@ def main():
             factor_counts = {job: tuple(float(value) for value in (out / job[1] / job[0] / "factors.txt").read_text().split())
                              for job in jobs}
             windows = load_windows("windows_next.tsv")
-        for round_number in range(1, 0 if timed else args.rounds + 1):
+        changed = {}
+        settled = False
+        # Once the windows stop growing, the timing is done once more with factors from the final
+        # windows, and the verdict is taken from that round.
+        for round_number in range(1, 0 if timed else args.rounds + 2):
             factor_counts = dict(zip(jobs, in_processes(write_factored, jobs)))
             with ThreadPoolExecutor(args.jobs) as pool:
                 list(pool.map(lambda job: session(job, "time", out / job[1] / job[0] / "late.spef",
@@ -961,11 +974,163 @@ def main():
                     break
             else:
                 windows = load_windows("windows_next.tsv", windows)
-                if previous is not None and raised < 1.005 * previous:
+                if settled:
+                    growth = raised / previous - 1.0 if previous else 0.0
+                    print(f"crosstalk: verdict timed with the final windows, which raised {growth * 100:.2f}% more "
+                          "coupling than the round before", flush=True)
                     break
+                if previous is not None and raised < 1.005 * previous:
+                    settled = True
             previous = raised
-            if round_number == args.rounds and args.window_start != "bound":
+            if round_number == args.rounds and not settled and args.window_start != "bound":
                 raise Unreadable(f"the windows still grow after {args.rounds} rounds")
+        final_growth = (raised / previous - 1.0) if not timed and previous else 0.0
+
+        # Waveform changes on the worst paths. Each round takes the nets of the worst paths of
+        # every check below zero that have no change yet, grounds their coupling at its value,
+        # gives their net arcs the changes that the waveforms bound, and times again, until the
+        # worst path of each check has a change on every net or passes.
+        wave_summary = {}
+        if args.fixed_factor is None and not plain_nets and args.waveform_paths > 0:
+            indices = spef_indices(spef_parts["max"][0])
+            # The victims' own edges come from the timing with the coupling at its value.
+            plain_rows = {job: {row["net"]: row for row in read_windows(out / job[1] / job[0] / "windows.tsv")[1]}
+                          for job in jobs}
+            changed.update({job: set() for job in jobs})
+            for mode, corner in jobs:
+                shutil.copy(out / corner / mode / "timing.txt", out / corner / mode / "timing_screen.txt")
+            lines = {job: {} for job in jobs}
+            tables = {job: {} for job in jobs}
+            # A victim's late edge is the slowest that the latest timing gives its driver: first the
+            # timing with the coupling at its value, then each round's. A changed net whose driver
+            # has slowed since is taken again, so the rounds end on a fixed point of the edges.
+            latest = dict(plain_rows)
+            used = {job: {} for job in jobs}
+            coupled_nets = {name for name, net in parasitics["max"].items()
+                            if name not in SUPPLIES and net["drivers"] and net["resistors"]
+                            and any(other not in SUPPLIES and farads > 0 for other, farads in net["coupling"].items())
+                            and any(load for load in plain_rows[jobs[0]].get(name, {}).get("loads", "").split(","))}
+
+            def slews(row):
+                return tuple(float(row[key]) if row.get(key, "-") not in ("-", "") else 0.0
+                             for key in ("slow_rise_ns", "slow_fall_ns"))
+
+            for wave_round in range(1, args.waveform_rounds + 2):
+                wanted = {}
+                for job in jobs:
+                    mode, corner = job
+                    folder = out / corner / mode
+                    stale = {net for net, before in used[job].items()
+                             if any(now > 1.01 * old + 0.001 for now, old in zip(slews(latest[job][net]), before))}
+                    checks = worst_paths(folder, windows[job].period, credit_per_ns, args.paths_per_endpoint)
+                    chosen = {check: path_nets(paths, args.waveform_paths) for check, paths in checks.items()}
+                    settled = all(not paths or all(net in changed[job] for net in paths[0][1])
+                                  for paths in chosen.values())
+                    # Where no path is below zero any more, every coupled net still on its factors
+                    # is taken, since the factors bound no waveform change.
+                    passing = not any(chosen.values())
+                    rest = (coupled_nets - changed[job]) if passing else set()
+                    if settled and not stale and not rest:
+                        continue
+                    fresh = rest if passing else set() if settled else {
+                        net for paths in chosen.values() for slack, nets in paths for net in nets} - changed[job]
+                    wanted[job] = sorted(fresh | stale)
+                if not wanted:
+                    break
+                if wave_round > args.waveform_rounds:
+                    raise Unreadable(f"the worst paths still take nets without a waveform change, or changed nets' "
+                                     f"edges still slow down, after {args.waveform_rounds} rounds")
+                # Every mode and corner goes to the engine at once, one call for each side. The early
+                # side takes the victim's fastest edge with the coupling at its value, slower than
+                # any that the final timing can give it. Every mode at a corner shares the
+                # neighbours, each at its fastest edge over the modes.
+                found = {}
+                neighbour_rows = {corner: fastest_rows([windows[(mode, corner)].rows for mode in modes])
+                                  for corner in corners}
+                for side, rules_side in (("late", "max"), ("early", "min")):
+                    networks, victims = {}, []
+                    for job, names in wanted.items():
+                        mode, corner = job
+                        victim_rows = latest[job] if side == "late" else plain_rows[job]
+                        more_networks, more_victims = jobs_for(names, windows[job], victim_rows, side,
+                                                               parasitics[rules_side], indices,
+                                                               corners[corner]["volts"], scales.get(corner, 1.0),
+                                                               f"{mode}:{corner}:", neighbour_rows[corner], f"{corner}:")
+                        networks.update(more_networks)
+                        victims.extend(more_victims)
+                    clock = time.time()
+                    found[side] = delay_changes(engine_nets(networks), victims, jobs=args.simulation_jobs)
+                    print(f"crosstalk: waveform round {wave_round}, {side} changes of {len(victims)} victim edges "
+                          f"({time.time() - clock:.0f} s)", flush=True)
+                for job, names in wanted.items():
+                    mode, corner = job
+                    prefix = f"{mode}:{corner}:"
+                    mine = {side: {key[len(prefix):]: value for key, value in results.items() if key.startswith(prefix)}
+                            for side, results in found.items()}
+                    again = sum(1 for name in names if name in changed[job])
+                    for name in names:
+                        lines[job][name] = []
+                        tables[job][name] = []
+                        used[job][name] = slews(latest[job][name])
+                    for side in ("late", "early"):
+                        for key, by_receiver in mine[side].items():
+                            name = key.split("|")[0]
+                            lines[job][name].extend(change_lines({key: by_receiver}, windows[job].rows, side,
+                                                                 windows[job].period, early_derate))
+                    for key, by_receiver in mine["late"].items():
+                        name, edge = key.split("|")
+                        for receiver, late_figures in by_receiver.items():
+                            early_figures = mine["early"].get(key, {}).get(receiver)
+                            for side, figures in (("late", late_figures), ("early", early_figures)):
+                                if figures is None:
+                                    raise Unreadable(f"net {name}: no {side} change at {receiver}")
+                                tables[job][name].append((name, edge, side, receiver, figures["quiet_delay"] * 1e9,
+                                                          figures["quiet_slew"] * 1e9, figures[f"{side}_delay"] * 1e9,
+                                                          figures[f"{side}_slew"] * 1e9))
+                    changed[job].update(names)
+                    (out / corner / mode / "changes.txt").write_text(
+                        "".join(line + "\n" for net_lines in lines[job].values() for line in net_lines))
+                    print(f"crosstalk: waveform round {wave_round}, {corner} {mode}: {len(names) - again} more nets and "
+                          f"{again} again for slower edges, {len(changed[job])} in all", flush=True)
+                in_processes(write_factored, list(wanted))
+                with ThreadPoolExecutor(args.jobs) as pool:
+                    list(pool.map(lambda job: session(job, "time", out / job[1] / job[0] / "late.spef",
+                                                      out / job[1] / job[0] / "early.spef",
+                                                      {"CROSSTALK_CHANGES": str(out / job[1] / job[0] / "changes.txt"),
+                                                       "CROSSTALK_WINDOWS_NAME": "windows_wave.tsv",
+                                                       "CROSSTALK_HOLD_PATHS": str(args.waveform_paths)}), wanted))
+                for job in wanted:
+                    latest[job] = {row["net"]: row for row in read_windows(out / job[1] / job[0] / "windows_wave.tsv")[1]}
+            for job in jobs:
+                # The neighbours of changed nets were aligned in the factors' windows, which must
+                # still hold every changed net's own arrivals.
+                outside, excess = 0, 0.0
+                wave_table = out / job[1] / job[0] / "windows_wave.tsv"
+                if changed[job] and wave_table.is_file():
+                    periods, rows = read_windows(wave_table)
+                    known = windows[job].rows
+                    for row in rows:
+                        if row["net"] not in changed[job]:
+                            continue
+                        beyond = 0.0
+                        for edge in ("rise", "fall"):
+                            early, late = row[f"early_{edge}"], row[f"late_{edge}"]
+                            was_early, was_late = known[row["net"]][f"early_{edge}"], known[row["net"]][f"late_{edge}"]
+                            if "-" in (early, late, was_early, was_late):
+                                continue
+                            beyond = max(beyond, float(was_early) - float(early), float(late) - float(was_late))
+                        if beyond > 0.0005:
+                            outside += 1
+                            excess = max(excess, beyond)
+                wave_summary[job] = (len(changed[job]), sum(len(net_lines) for net_lines in lines[job].values()),
+                                     wave_round - 1, outside, excess)
+            for corner in corners:
+                with open(out / corner / "delays.tsv", "w") as table:
+                    table.write("net\tedge\tside\treceiver\tquiet_delay_ns\tquiet_slew_ns\tchange_ns\tslew_change_ns\tmode\n")
+                    for mode in modes:
+                        for row in (row for net_rows in tables[(mode, corner)].values() for row in net_rows):
+                            table.write("\t".join([*row[:4], *(f"{value:.5f}" for value in row[4:]), mode]) + "\n")
+
         # Stage delays for the comparison with a full simulation: the final round's parasitics and
         # the coupling at its value, at the first corner and mode.
         if args.stage_list:
@@ -994,15 +1159,17 @@ def main():
             for side in rules:
                 if side not in given:
                     (out / side / "extracted.spef").unlink(missing_ok=True)
-    except (Unreadable, WindowError) as error:
+    except (Unreadable, WindowError, DelayError, SimulationError) as error:
         return cannot(error)
 
     method = (f"one late switch factor of {args.fixed_factor} on every coupling and none early, without windows"
               if args.fixed_factor is not None else
-              "switch factors from the edges where windows overlap, 1 elsewhere; setup given back the derates' "
-              "share of the shared tree")
+              "switch factors from the edges where windows overlap, 1 elsewhere, and on the nets of the worst paths "
+              "delay and slew changes from waveforms instead; setup given back the derates' share of the shared tree")
     lines = [f"Coupling kept at or above {args.threshold} fF, late side from {args.rules_max}, early side from "
-             f"{args.rules_min}; {method}.", ""]
+             f"{args.rules_min}; {method}.",
+             f"The verdict's timing used the final windows, whose own timing raised {final_growth * 100:.2f}% more "
+             "coupling than the round before.", ""]
 
     # Timing
     lines.append("TIMING WITH COUPLING")
@@ -1046,6 +1213,14 @@ def main():
                          "below zero")
             lines.append(f"      {raised} of {count} coupling sides switch within the victim's window late ({raised_pf * 1e3:.0f} "
                          f"fF, factor up to {highest:.2f}), {lowered} early")
+            if (mode, corner) in wave_summary:
+                screen = (folder / "timing_screen.txt").read_text().split()
+                lines.append(f"      switch factors alone: setup {float(screen[2]):+.3f} ns without credit, hold "
+                             f"{float(screen[8]):+.3f} ns")
+                changed_nets, arcs, wave_rounds, outside, excess = wave_summary[(mode, corner)]
+                lines.append(f"      waveform changes on {changed_nets} nets of the worst paths ({arcs} net arcs) in "
+                             f"{wave_rounds} rounds, factors on the rest; {outside} changed nets switch outside the "
+                             f"windows that aligned their neighbours (by up to {excess:.3f} ns)")
             ranked = sorted(endpoints.items(), key=lambda item: item[1][0])[:5]
             rows = [(f"setup {rank:>2d}", value, row) for rank, (endpoint, (value, row)) in enumerate(ranked, 1)]
             rows += [(f"hold  {row['rank']:>2s}", float(row["slack_ns"]), row)
@@ -1079,11 +1254,7 @@ def main():
         unjudged = {}
         kinds = {}
         counts = {}
-        indices = {}
-        for line in spef_parts["max"][0]:
-            words = line.split()
-            if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
-                indices[words[1].replace("\\", "")] = words[0]
+        indices = spef_indices(spef_parts["max"][0])
         for corner in args.glitch_corner:
             volts = corners[corner]["volts"]
             known = [pair for key, pair in margins.items() if key[2] == section(corner)]
@@ -1092,14 +1263,35 @@ def main():
             assumed = {"indices": indices, "margin_low": min(pair[0] for pair in known),
                        "margin_high": min(pair[1] for pair in known),
                        "port_driver": tuple(args.port_driver.split("/")), "weakest": re.compile(args.assume_weakest)}
-            build = out / corner / "glitch"
-            build.mkdir(parents=True, exist_ok=True)
 
-            def simulate(jobs_, volts=volts, build=build):
-                answer = responses(jobs_, volts, str(build), jobs=args.simulation_jobs)
-                shutil.rmtree(build)
-                build.mkdir()
-                return answer
+            fastest = fastest_rows([windows[(mode, corner)].rows for mode in modes])
+
+            def simulate(chunk, volts=volts, corner=corner, rows=fastest):
+                # Each neighbour's own edge, the fastest that the timer gives its driver, reaches
+                # the victim through its own wires; the victim is held by its holding resistance.
+                scale = scales.get(corner, 1.0)
+                networks = {}
+                victims = []
+                for row, offset, net, aggressors, levels in chunk:
+                    name = row["net"]
+                    spec = network(name, net, row, indices, "early", scale)
+                    hold = {held: resistance * 1e3 for held, resistance, found in levels}
+                    spec["driver"] = dict(spec["driver"], fit="none",
+                                          resistance={"rise": hold.get("low", hold.get("high")),
+                                                      "fall": hold.get("high", hold.get("low"))})
+                    networks[f"{name}@quiet"] = spec
+                    for other in aggressors:
+                        if other not in networks:
+                            networks[other] = network(other, late[other], rows[other], indices, "aggressor", scale)
+                    for held, resistance, found in levels:
+                        victims.append({"key": f"{name}@{corner}|{held}", "net": f"{name}@quiet", "held": held,
+                                        "volts": volts, "receivers": {load: node for load, node, *rest in found},
+                                        "neighbours": sorted(aggressors)})
+                result = {}
+                for key, by_other in glitch_waves(engine_nets(networks), victims, jobs=args.simulation_jobs).items():
+                    base, held = key.rsplit("|", 1)
+                    result.setdefault(base, {})[held] = by_other
+                return result
 
             found, unjudged[corner], kinds[corner], screened, simulated = judge_glitches(
                 corner, volts, list(modes), {mode: windows[(mode, corner)] for mode in modes}, late, margins, immunity,
@@ -1153,9 +1345,16 @@ def main():
     below_hold = any(below for check, worst, below in summaries if check == "hold")
     worst_state = state[0]["ratio"] if state else 0.0
     worst_data = data[0]["ratio"] if data else 0.0
+    # The switch factors bound no waveform change, so timing passes only where no coupled net is
+    # left on them.
+    unproven = (0 if args.fixed_factor is not None else
+                max((len(coupled_nets - changed.get(job, set())) for job in jobs), default=0) if changed else len(late))
+    proof = f"; {unproven} coupled nets keep switch factors, which bound no waveform change" if unproven else ""
     items = {
-        "setup": (worst_setup >= 0 and not below_setup, f"setup with coupling, worst {worst_setup:+.3f} ns"),
-        "hold": (worst_hold >= 0 and not below_hold, f"hold with coupling, worst {worst_hold:+.3f} ns"),
+        "setup": (worst_setup >= 0 and not below_setup and not unproven,
+                  f"setup with coupling, worst {worst_setup:+.3f} ns{proof if worst_setup >= 0 else ''}"),
+        "hold": (worst_hold >= 0 and not below_hold and not unproven,
+                 f"hold with coupling, worst {worst_hold:+.3f} ns{proof if worst_hold >= 0 else ''}"),
         "glitch_state": (not over_state, f"glitches on state-changing nets, worst {worst_state * 100:.1f}% of the "
                          f"tolerated height, {len(over_state)} nets over"),
         "glitch_data": (not over_data, f"glitches on data nets, worst {worst_data * 100:.1f}% of the tolerated height, "

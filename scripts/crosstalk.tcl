@@ -65,7 +65,7 @@ proc write_windows {path} {
     }
     set table [open $path w]
     puts $table "# periods [join $periods " "]"
-    puts $table "net\tdriver\tcell\tr_rise_kohm\tr_fall_kohm\tpin_cap_pf\tclocks\tearly_rise\tlate_rise\tearly_fall\tlate_fall\tslowest_ns\tfast_rise_ns\tfast_fall_ns\tloads"
+    puts $table "net\tdriver\tcell\tr_rise_kohm\tr_fall_kohm\tpin_cap_pf\tclocks\tearly_rise\tlate_rise\tearly_fall\tlate_fall\tslowest_ns\tfast_rise_ns\tfast_fall_ns\tslow_rise_ns\tslow_fall_ns\tloads\tload_caps_pf"
     foreach net [get_nets *] {
         set name [get_full_name $net]
         set drivers {}
@@ -78,7 +78,10 @@ proc write_windows {path} {
         set slowest 0.0
         set fast(rise) -
         set fast(fall) -
+        set slow(rise) -
+        set slow(fall) -
         set load_pins {}
+        set load_caps {}
         foreach pin [get_pins -quiet -of_objects $net] {
             set lib_pin [$pin liberty_port]
             if {$lib_pin eq "NULL"} { set lib_pin "" }
@@ -88,9 +91,12 @@ proc write_windows {path} {
             } else {
                 lappend loads "[get_full_name $pin]:$cell"
                 lappend load_pins $pin
+                set capacitance 0.0
                 if {$lib_pin ne ""} {
-                    set pin_cap [expr {$pin_cap + [get_property $lib_pin capacitance]}]
+                    set capacitance [get_property $lib_pin capacitance]
+                    set pin_cap [expr {$pin_cap + $capacitance}]
                 }
+                lappend load_caps [format %.6f $capacitance]
             }
             foreach edge {rise fall} {
                 set late_arrival [get_property $pin arrival_max_$edge]
@@ -108,6 +114,9 @@ proc write_windows {path} {
                 lappend drivers [list {} port $port_driver]
             } else {
                 lappend loads "port:$name"
+                set port [get_ports $name]
+                set farads [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+                lappend load_caps [format %.6f [expr {$farads * 1e12}]]
             }
         }
         set driver_name -
@@ -121,6 +130,7 @@ proc write_windows {path} {
                 set starts [list $pin]
                 foreach edge {rise fall} {
                     set fast($edge) [value [get_property $pin slew_min_$edge]]
+                    set slow($edge) [value [get_property $pin slew_max_$edge]]
                 }
             } else {
                 set driver_name port
@@ -130,6 +140,10 @@ proc write_windows {path} {
                         set slew [get_property $load slew_min_$edge]
                         if {$fast($edge) eq "-" || $slew < $fast($edge)} {
                             set fast($edge) [value $slew]
+                        }
+                        set slew [get_property $load slew_max_$edge]
+                        if {$slow($edge) eq "-" || $slew > $slow($edge)} {
+                            set slow($edge) [value $slew]
                         }
                     }
                 }
@@ -153,7 +167,7 @@ proc write_windows {path} {
         }
         puts $table [join [list $name $driver_name $cell $r_rise $r_fall $pin_cap $clocks \
             [value $early(rise)] [value $late(rise)] [value $early(fall)] [value $late(fall)] [value $slowest] \
-            $fast(rise) $fast(fall) [join $loads ,]] \t]
+            $fast(rise) $fast(fall) $slow(rise) $slow(fall) [join $loads ,] [join $load_caps ,]] \t]
     }
     close $table
 }
@@ -196,6 +210,43 @@ proc path_nets {path} {
         }
     }
     return [lsort -unique $nets]
+}
+
+# WAVEFORM CHANGES
+# Each listed net arc gets the timer's own delay and slew plus the change that the waveforms give.
+# Every value is read before the first is set, since a setting starts a new delay calculation.
+proc arc_end {name} {
+    if {[string match port:* $name]} {
+        return [get_ports [string range $name 5 end]]
+    }
+    return [get_pins $name]
+}
+
+if {[info exists ::env(CROSSTALK_CHANGES)]} {
+    set changes {}
+    set lines [open $::env(CROSSTALK_CHANGES)]
+    while {[gets $lines line] >= 0} {
+        lassign $line driver load edge side delay slew
+        set from [arc_end $driver]
+        set to [arc_end $load]
+        set arcs [get_timing_edges -from $from -to $to]
+        if {[llength $arcs] != 1} {
+            fail "no single net arc from $driver to $load"
+        }
+        set now [get_property $arcs delay_${side}_$edge]
+        set now_slew [get_property $to slew_${side}_$edge]
+        if {$now eq "" || $now_slew eq ""} {
+            fail "no $side $edge delay from $driver to $load"
+        }
+        lappend changes [list $from $to $edge $side [expr {$now + $delay}] [expr {max(0.0, $now_slew + $slew)}]]
+    }
+    close $lines
+    foreach change $changes {
+        lassign $change from to edge side delay slew
+        set_assigned_delay -net -$edge -$side -from $from -to $to $delay
+        set_assigned_transition -$edge -$side $slew $to
+    }
+    puts "crosstalk: [llength $changes] net arcs changed"
 }
 
 # SETUP
@@ -257,7 +308,8 @@ foreach item $listed {
     puts $paths [join [list $endpoint $rank $slack $startpoint $common_name $early_rise $early_fall $data $capture] \t]
 }
 close $paths
-report_checks -path_delay max -format full_clock_expanded -fields {cap slew net} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pin net} -digits 5 > $out_dir/setup.rpt
 
 # HOLD
 # Judged with the credit: both edges are one event.
@@ -273,7 +325,11 @@ puts $summary [format "hold worst %.4f ns, %d endpoints below zero" [expr {$wors
 set holds [open $out_dir/hold_paths.tsv w]
 puts $holds "rank\tslack_ns\tstartpoint\tendpoint\tdata_nets\tcapture_nets"
 set rank 0
-foreach end [sta::find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+set hold_count 10
+if {[info exists ::env(CROSSTALK_HOLD_PATHS)]} {
+    set hold_count $::env(CROSSTALK_HOLD_PATHS)
+}
+foreach end [sta::find_timing_paths -path_delay min -group_path_count $hold_count -endpoint_path_count 1 -sort_by_slack] {
     incr rank
     set capture {}
     set target [$end target_clk_path]
@@ -285,6 +341,11 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 10 -endpoi
 }
 close $holds
 close $summary
-report_checks -path_delay min -format full_clock_expanded -fields {cap slew net} -digits 3 > $out_dir/hold.rpt
-write_windows $out_dir/windows_next.tsv
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pin net} -digits 5 > $out_dir/hold.rpt
+set windows_name windows_next.tsv
+if {[info exists ::env(CROSSTALK_WINDOWS_NAME)]} {
+    set windows_name $::env(CROSSTALK_WINDOWS_NAME)
+}
+write_windows $out_dir/$windows_name
 puts "crosstalk: timed"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import random
 import re
 import sys
 from collections import defaultdict
@@ -8,12 +9,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 from crosstalk import read_spef  # noqa: E402
-from crosstalk_windows import Windows, foreign_nets, reaches_macro_clock, read_windows  # noqa: E402
+from crosstalk_windows import OPPOSITE, Windows, foreign_nets, reaches_macro_clock, read_windows  # noqa: E402
 
 CORNER = "ss_100C_1v60"
 MODE = "func"
-LATE_DERATE = 1.05
-CLASSES = ("clock", "clock gate enable", "reset", "scan enable", "SRAM clock", "SRAM select", "SRAM write", "data")
+SEED = 1729
+STATE = ("clock", "clock gate enable", "reset", "scan enable", "SRAM clock", "SRAM select", "SRAM write")
 
 
 class Failure(Exception):
@@ -27,194 +28,222 @@ def table(path):
         return list(csv.DictReader(text, delimiter="\t"))
 
 
-def timer_rows(check):
-    periods, rows = read_windows(Path(check) / CORNER / MODE / "windows_next.tsv")
-    return periods, rows, {row["net"]: row for row in rows}
+# WINDOWS
+def windows_of(check, corner, mode, args, nets):
+    """The check's windows at a corner in a mode, from its last round's table."""
+    periods, rows = read_windows(Path(check) / corner / mode / "windows_next.tsv")
+    ports = {row["net"] for row in rows if row["driver"] == "port" or "port:" in row["loads"]}
+    spread = {name: net["resistance"] * (net["ground"] + sum(net["coupling"].values())) * 1e-3
+              for name, net in nets.items() if name in ports}
+    foreign = foreign_nets(rows, args.clock, args.foreign_port)
+    return Windows(rows, periods, args.clock, args.window_margin, args.ramp_factor, foreign,
+                   reaches_macro_clock(rows, set(args.macro_clock_pin)), args.victim_ramp_factor, spread), foreign
 
 
-# STAGES
-def pick_stages(check, spef, count):
-    """The most coupled data net of each of the worst setup paths, with its driver and the
-    receiver that the path goes through."""
-    periods, rows, by_net = timer_rows(check)
-    header, sections, nets = read_spef(spef)
-    driven_by = {row["driver"].rsplit("/", 1)[0]: row["net"] for row in rows if row["driver"] not in ("-", "port")}
-    paths = sorted(table(Path(check) / CORNER / MODE / "setup_paths.tsv"), key=lambda row: float(row["slack_ns"]))
-    stages = []
-    seen = set()
-    for path in paths:
-        if path["endpoint"] in seen:
+def neighbour_windows(windows, foreign, victim, edge, nets):
+    """Every neighbour that can switch, with its window for the edge, or any moment."""
+    items = []
+    for other in sorted(nets[victim]["coupling"], key=lambda name: -nets[victim]["coupling"][name]):
+        if nets[victim]["coupling"][other] <= 0 or not windows.switching(other):
             continue
-        seen.add(path["endpoint"])
-        data = [net for net in path["data_nets"].split(",") if net in nets and by_net.get(net, {}).get("clocks") == "-"]
-        for net in sorted(data, key=lambda name: -sum(nets[name]["coupling"].values())):
-            row = by_net[net]
-            if row["driver"] in ("-", "port") or net in {stage[0] for stage in stages}:
-                continue
-            receivers = [load.rsplit(":", 1)[0] for load in row["loads"].split(",") if load and not load.startswith("port:")
-                         and (driven_by.get(load.rsplit(":", 1)[0].rsplit("/", 1)[0]) in data
-                              or load.rsplit(":", 1)[0] == path["endpoint"])]
-            if receivers:
-                stages.append((net, row["driver"], receivers[0]))
+        window = None if victim in foreign else windows.aggressor[other][edge]
+        items.append(f"{other}@any" if window is None else f"{other}@{window[0]:.4f}:{window[1]:.4f}")
+    return ",".join(items)
+
+
+# GLITCHES
+def glitch_rows(args, nets):
+    """The worst simulated glitch of the state-changing nets and of the data nets, and a number of
+    each drawn at random, each at the corner, mode and level of its worst ratio."""
+    rows = [row for row in table(Path(args.check) / "glitches.tsv") if row["method"] == "simulated"]
+    if not rows:
+        raise Failure(f"{args.check}/glitches.tsv holds no simulated glitch")
+    worst = {}
+    for row in rows:
+        if row["net"] not in worst or float(row["ratio"]) > float(worst[row["net"]]["ratio"]):
+            worst[row["net"]] = row
+    picked = []
+    draw = random.Random(SEED)
+    for group in ("state-changing", "data"):
+        members = sorted((row for row in worst.values() if (row["class"] in STATE) == (group == "state-changing")),
+                         key=lambda row: (-float(row["ratio"]), row["net"]))
+        if not members:
+            continue
+        rest = members[1:]
+        picked += [(group, "worst", members[0])]
+        picked += [(group, "drawn", row) for row in draw.sample(rest, min(args.drawn, len(rest)))]
+    out = []
+    cache = {}
+    for group, reason, row in picked:
+        key = (row["corner"], row["mode"])
+        if key not in cache:
+            cache[key] = windows_of(args.check, row["corner"], row["mode"], args, nets)
+        windows, foreign = cache[key]
+        figures = {}
+        for other in rows:
+            if (other["net"], other["corner"], other["mode"], other["held"]) == (row["net"], row["corner"], row["mode"],
+                                                                               row["held"]):
+                known = figures.get(other["receiver"])
+                if known is None or float(other["peak_v"]) > known[0]:
+                    figures[other["receiver"]] = (float(other["peak_v"]), float(other["width_ns"]))
+        edge = "rise" if row["held"] == "low" else "fall"
+        out.append({"net": row["net"], "class": f"{row['class']} ({reason})", "corner": row["corner"],
+                    "mode": row["mode"], "held": row["held"], "period": f"{windows.period:g}",
+                    "windows": neighbour_windows(windows, foreign, row["net"], edge, nets),
+                    "check": ",".join(f"{pin}={peak:.4f}:{width:.4f}" for pin, (peak, width) in sorted(figures.items()))})
+    return out
+
+
+# PATHS
+POINT = re.compile(r"^\s*(?:(-?\d+\.\d+)\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
+NET = re.compile(r"^\s+(\S+)\s+\(net\)\s*$")
+
+
+def report_paths(path):
+    """Each path of a full report with clocks expanded: its slack and the pins of its launch side
+    (clock, then data) and its capture clock, each with edge, time (ns) and slew (ns)."""
+    paths = []
+    for block in re.split(r"^Startpoint: ", Path(path).read_text(), flags=re.M)[1:]:
+        head, _, rest = block.partition("data arrival time")
+        capture, _, tail = rest.partition("data required time")
+        slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack", tail, re.M)
+        kind = "setup" if re.search(r"^Path Type: max", block, re.M) else "hold"
+        launch = points(head)
+        if launch:
+            paths.append({"startpoint": block.split()[0], "endpoint": launch[-1]["pin"], "kind": kind,
+                          "slack": float(slack.group(1)) if slack else None, "launch": launch,
+                          "capture": points(capture)})
+    return paths
+
+
+def points(text):
+    found = []
+    for line in text.splitlines():
+        match = POINT.match(line)
+        if match:
+            cap, slew, delay, moment, edge, pin, cell = match.groups()
+            found.append({"pin": pin, "cell": cell, "edge": "rise" if edge == "^" else "fall", "time": float(moment),
+                          "slew": float(slew), "output": cap is not None, "net": None})
+            continue
+        match = NET.match(line)
+        if match and found:
+            found[-1]["net"] = match.group(1)
+    return found
+
+
+def stages_of(points_list, startpoint):
+    """Driver to receiver pairs along a side of a path: a port or output pin, the next pin on its
+    net, and the driver's input pin before it."""
+    stages = []
+    net = None
+    for index, point in enumerate(points_list):
+        if point["net"] is not None:
+            net = point["net"]
+            if index + 1 >= len(points_list):
                 break
-        if len(stages) == count:
-            break
-    if len(stages) < count:
-        raise Failure(f"only {len(stages)} stages found on the worst setup paths")
+            receiver = points_list[index + 1]
+            before = points_list[index - 1] if index > 0 else None
+            instance = point["pin"].rsplit("/", 1)[0] if "/" in point["pin"] else None
+            entry = before if (before and instance and before["pin"].rsplit("/", 1)[0] == instance
+                               and point["cell"].startswith("sky130_fd_sc_hd__")) else None
+            stages.append({"net": net, "driver": point["pin"] if point["cell"] != "in" else "port",
+                           "cell": point["cell"], "input": entry["pin"].rsplit("/", 1)[1] if entry else "-",
+                           "input_edge": entry["edge"] if entry else "-", "edge": point["edge"],
+                           "arrival_in": entry["time"] if entry else point["time"],
+                           "slew_in": entry["slew"] if entry else point["slew"], "receiver": receiver["pin"],
+                           "arrival_out": receiver["time"], "slew_out": receiver["slew"],
+                           "launch": instance is not None and startpoint.startswith(instance)})
     return stages
 
 
-def stage_delays(path):
-    """Each reported stage's delay: the driver's increment and the receiver's, from a full report."""
-    text = Path(path).read_text()
-    delays = {}
-    for block in re.split(r"^STAGE ", text, flags=re.M)[1:]:
-        head, body = block.split("\n", 1)
-        driver, receiver = head.split()
-        increments = {}
-        edges = {}
-        for line in body.splitlines():
-            found = re.match(r"^\s*(?:\S+\s+)*?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\(", line)
-            if found and found.group(4) in (driver, receiver) and found.group(4) not in increments:
-                increments[found.group(4)] = float(found.group(1))
-                edges[found.group(4)] = "rise" if found.group(3) == "^" else "fall"
-            if "data arrival time" in line:
-                break
-        if set(increments) != {driver, receiver}:
-            raise Failure(f"{path}: the report of {driver} to {receiver} lacks one of them")
-        delays[(driver, receiver)] = (increments[driver] + increments[receiver], edges[driver])
-    return delays
+def path_stages(args, nets):
+    windows, foreign = windows_of(args.check, CORNER, MODE, args, nets)
+    checks = read_delays(args.delays) if args.delays else {}
+    rows = []
+    number = 0
+    for kind in ("setup", "hold"):
+        found = [path for path in report_paths(Path(args.paths) / f"{kind}.rpt") if path["slack"] is not None]
+        chosen, seen = [], set()
+        for path in sorted(found, key=lambda path: path["slack"]):
+            if path["endpoint"] not in seen:
+                seen.add(path["endpoint"])
+                chosen.append(path)
+        for path in chosen[:args.count]:
+            number += 1
+            name = f"{kind}{number if kind == 'setup' else number - args.count}"
+            launch_side, capture_side = ("late", "early") if kind == "setup" else ("early", "late")
+            for chain, side, items in (("launch", launch_side, path["launch"]), ("capture", capture_side, path["capture"])):
+                branch = "launch" if chain == "launch" else "capture"
+                for index, stage in enumerate(stages_of(items, path["startpoint"]), 1):
+                    if chain == "launch" and stage["launch"]:
+                        branch = "data"
+                    if stage["net"] not in nets:
+                        raise Failure(f"net {stage['net']} of path {name} has no parasitics")
+                    edge = stage["edge"] if side == "early" else OPPOSITE[stage["edge"]]
+                    figure = checks.get((stage["net"], stage["edge"], side, stage["receiver"]), ("-", "-"))
+                    rows.append({"path": name, "check": kind, "slack_ns": f"{path['slack']:.4f}", "chain": chain,
+                                 "branch": branch, "index": str(index), "corner": CORNER, "period": f"{windows.period:g}",
+                                 "net": stage["net"], "driver": stage["driver"], "input": stage["input"],
+                                 "input_edge": stage["input_edge"], "edge": stage["edge"], "side": side,
+                                 "receiver": stage["receiver"], "arrival_in": f"{stage['arrival_in']:.5f}",
+                                 "slew_in": f"{stage['slew_in']:.5f}", "arrival_out": f"{stage['arrival_out']:.5f}",
+                                 "slew_out": f"{stage['slew_out']:.5f}",
+                                 "windows": neighbour_windows(windows, foreign, stage["net"], edge, nets),
+                                 "check_change_ns": figure[0], "check_slew_change_ns": figure[1]})
+    return rows
 
 
-def input_slews(path):
-    """The slew at the driver's input on each reported path, read from the line before the driver."""
-    text = Path(path).read_text()
-    slews = {}
-    for block in re.split(r"^STAGE ", text, flags=re.M)[1:]:
-        head, body = block.split("\n", 1)
-        driver, receiver = head.split()
-        instance = driver.rsplit("/", 1)[0]
-        for line in body.splitlines():
-            found = re.match(r"^\s*(?:\d+\s+)?(?:\d+\.\d+\s+)?(\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\(",
-                             line)
-            if found and found.group(4).rsplit("/", 1)[0] == instance and found.group(4) != driver:
-                slews[(driver, receiver)] = (found.group(4).rsplit("/", 1)[1], float(found.group(1)))
-                break
-    return slews
+def read_delays(path):
+    """The check's change of delay and slew at each receiver, by net, edge, side and receiver."""
+    return {(row["net"], row["edge"], row["side"], row["receiver"]): (row["change_ns"], row["slew_change_ns"])
+            for row in table(path)}
 
 
-# ROWS
-def independent(victim, aggressors, by_net, nets, count=12):
-    """The most coupled aggressors that the full simulation can switch on their own: coupled by more
-    than nothing, and each driven by an instance that drives neither the victim nor an aggressor
-    before it. The others stay quiet in the simulation, held by their drivers."""
-    def instance(net):
-        driver = by_net.get(net, {}).get("driver", "-")
-        return driver.rsplit("/", 1)[0] if driver not in ("-", "port") else f"port:{net}"
-    taken = {instance(victim)}
-    kept = []
-    for other in sorted(aggressors, key=lambda name: -nets[victim]["coupling"].get(name, 0.0)):
-        if len(kept) == count:
-            break
-        if nets[victim]["coupling"].get(other, 0.0) <= 0.0 or instance(other) in taken:
-            continue
-        taken.add(instance(other))
-        kept.append(other)
-    return kept
-
-
-def glitch_rows(check, count_near, nets, by_net):
-    """The worst simulated glitch of each class at any receiver, and some nets near their limit."""
-    rows = [row for row in table(Path(check) / "glitches.tsv") if row["method"] == "simulated"]
-    if not rows:
-        raise Failure(f"{check}/glitches.tsv holds no simulated glitch")
-    chosen = []
-    for label in CLASSES:
-        found = [row for row in rows if row["class"] == label]
-        if found:
-            chosen.append(max(found, key=lambda row: float(row["ratio"])))
-    near = sorted((row for row in rows if 0.8 <= float(row["ratio"]) <= 1.0 and row["net"] not in
-                   {item["net"] for item in chosen}), key=lambda row: -float(row["ratio"]))
-    picked = {}
-    for row in near:
-        picked.setdefault(row["net"], row)
-        if len(picked) == count_near:
-            break
-    chosen += list(picked.values())
-    out = []
-    for row in chosen:
-        same = [other for other in rows if other["net"] == row["net"] and other["corner"] == row["corner"]
-                and other["held"] == row["held"]]
-        figures = defaultdict(float)
-        for other in same:
-            figures[other["receiver"]] = max(figures[other["receiver"]], float(other["peak_v"]))
-        listed = [name.split("@")[0] for name in row["aligned"].split(",") if name != "-"]
-        aggressors = ",".join(f"{name}@0:1" for name in independent(row["net"], listed, by_net, nets))
-        out.append({"kind": "glitch", "net": row["net"], "corner": row["corner"], "held_or_direction": row["held"],
-                    "input_slew_ns": "-", "aggressors": aggressors,
-                    "check": ",".join(f"{pin}={value:.4f}" for pin, value in figures.items()),
-                    "class": row["class"], "ratio": row["ratio"]})
-    return out
-
-
-def delay_rows(check, stages_file, args, nets):
-    periods, rows, by_net = timer_rows(check)
-    foreign = foreign_nets(rows, args.clock, args.foreign_port)
-    windows = Windows(rows, periods, args.clock, args.window_margin, args.ramp_factor, foreign,
-                      reaches_macro_clock(rows, set(args.macro_clock_pin)))
-    coupled = stage_delays(Path(check) / "stages" / "coupled" / "stages.txt")
-    plain = stage_delays(Path(check) / "stages" / "plain" / "stages.txt")
-    slews = input_slews(Path(check) / "stages" / "plain" / "stages.txt")
-    out = []
-    for line in Path(stages_file).read_text().splitlines():
-        net, driver, receiver = line.split()
-        key = (driver, receiver)
-        if key not in coupled or key not in plain or key not in slews:
-            raise Failure(f"no stage delay of {driver} to {receiver}")
-        delta = (coupled[key][0] - plain[key][0]) / LATE_DERATE
-        raised = independent(net, [other for other in nets[net]["coupling"] if windows.factors(net, other)[0] > 1.0],
-                             by_net, nets)
-        out.append({"kind": "delay", "net": net, "corner": CORNER, "held_or_direction": coupled[key][1],
-                    "input_slew_ns": f"{slews[key][1]:.4f}", "input": slews[key][0],
-                    "aggressors": ",".join(f"{other}@-0.5:1.0" for other in raised),
-                    "check": f"{receiver}={delta:.4f}", "class": "setup path", "ratio": "-"})
-    return out
+def write(path, rows):
+    columns = list(rows[0])
+    with open(path, "w") as text:
+        text.write("\t".join(columns) + "\n")
+        for row in rows:
+            text.write("\t".join(str(row[column]) for column in columns) + "\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Nets of a crosstalk run for the comparison with a full simulation")
-    parser.add_argument("step", choices=("stages", "rows"))
+    parser = argparse.ArgumentParser(description="Nets and path stages of a crosstalk run for the comparison with a "
+                                     "full simulation")
+    parser.add_argument("step", choices=("glitches", "paths"))
     parser.add_argument("--check", required=True, help="the crosstalk check's output folder")
     parser.add_argument("--spef", required=True, help="the check's max-rule extraction")
-    parser.add_argument("--stages", required=True, help="the stage list, written or read")
-    parser.add_argument("--rows", help="the rows written for the full simulation")
-    parser.add_argument("--paths", type=int, default=5)
-    parser.add_argument("--near", type=int, default=3)
+    parser.add_argument("--out", required=True, help="the table written")
+    parser.add_argument("--paths", help="folder of the timer's setup.rpt and hold.rpt")
+    parser.add_argument("--delays", help="the check's delays.tsv at ss_100C_1v60")
+    parser.add_argument("--drawn", type=int, default=20, help="nets drawn at random from each class")
+    parser.add_argument("--count", type=int, default=3, help="setup and hold paths")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--foreign-port", action="append", default=[])
     parser.add_argument("--macro-clock-pin", action="append", default=[])
     parser.add_argument("--window-margin", type=float, default=0.36)
     parser.add_argument("--ramp-factor", type=float, default=0.8)
+    parser.add_argument("--victim-ramp-factor", type=float, default=0.6)
     args = parser.parse_args()
     try:
-        if args.step == "stages":
-            stages = pick_stages(args.check, args.spef, args.paths)
-            Path(args.stages).write_text("".join(f"{net} {driver} {receiver}\n" for net, driver, receiver in stages))
-            for net, driver, receiver in stages:
-                print(f"stage {net}: {driver} -> {receiver}")
-            return 0
-        if not args.rows:
-            raise Failure("the rows step needs --rows")
         header, sections, nets = read_spef(args.spef)
-        periods, timer, by_net = timer_rows(args.check)
-        rows = glitch_rows(args.check, args.near, nets, by_net) + delay_rows(args.check, args.stages, args, nets)
-        columns = ("kind", "net", "corner", "held_or_direction", "input_slew_ns", "input", "aggressors", "check")
-        with open(args.rows, "w") as text:
-            text.write("\t".join(columns) + "\n")
+        if args.step == "glitches":
+            rows = glitch_rows(args, nets)
             for row in rows:
-                text.write("\t".join(row.get(column, "") or "" for column in columns) + "\n")
-        for row in rows:
-            print(f"{row['kind']} {row['net']} ({row['class']}, {row['corner']}, {row['held_or_direction']}): {row['check']}")
+                print(f"glitch {row['net']} ({row['class']}, {row['corner']}, {row['mode']}, held {row['held']}): "
+                      f"{len(row['windows'].split(','))} neighbours switching, check {row['check'][:80]}")
+        else:
+            if not args.paths:
+                raise Failure("the paths step needs --paths")
+            rows = path_stages(args, nets)
+            counts = defaultdict(int)
+            for row in rows:
+                counts[(row["path"], row["chain"])] += 1
+            for (path, chain), count in sorted(counts.items()):
+                print(f"path {path} {chain}: {count} stages")
+        if not rows:
+            raise Failure("nothing picked")
+        write(args.out, rows)
         return 0
     except Failure as error:
         print(f"crosstalk compare: {error}", file=sys.stderr)

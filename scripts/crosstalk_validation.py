@@ -2,6 +2,7 @@
 import argparse
 import csv
 import itertools
+import math
 import os
 import re
 import shutil
@@ -11,27 +12,32 @@ import threading
 import time
 import traceback
 from collections import defaultdict
-from concurrent.futures import ThreadPoolExecutor, as_completed
+from concurrent.futures import Future, ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).parent))
 from crosstalk import Unreadable, read_spef  # noqa: E402
+from crosstalk_windows import sliding_maximum  # noqa: E402
 
 LIBRARY = "sky130_fd_sc_hd"
 RAILS = {"VPWR": 1, "VPB": 1, "VGND": 0, "VNB": 0}
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_\d+$")
 
 SETTLE = 0.6  # ns from the operating point to the first edge
+LEAD = 0.3  # ns of a stage's input before its own waveform starts
 TAIL_GLITCH = 2.5  # ns after the last edge
-TAIL_DELAY = 3.0  # ns
+TAIL_DELAY = 1.5  # ns after the timer's edge at the receiver
 STEP = 0.001  # ns, print step and superposition grid
-MAX_STEP = 0.005  # ns, largest simulator step, and a tenth of the fastest ramp
+MAX_STEP = 0.010  # ns; a tenth of this moved crossings by under 1 ps on 141 switching cells
 CELL_SWING = 0.6  # the kit's slews are 20 to 80% of the swing
 MACRO_SWING = 0.8  # the SRAM's are 10 to 90%
-COARSE_POINTS = 12  # grid points across the widest window
-LEVEL_TOLERANCE = 0.1  # of the supply, rails before and after an edge
+GUESS_DELAY = {"ss": 0.30, "tt": 0.15, "ff": 0.08}  # ns, a cell's delay before its own run measures it
+ROUNDS = 2  # corrections of the superposition by a full run's residual
+NUDGE = 0.008  # ns, each glitch case is also run this much earlier and later
+COPIES = 40  # neighbours in one deck of responses
+REACH = 0.01  # of its own peak, below which a neighbour cannot reach the glitch's moment
 DECK_TIMEOUT = 1800  # s
 
 
@@ -233,14 +239,6 @@ def read_timing_nets(folder, corner):
     return merged
 
 
-def read_paths(folder, corner):
-    nets = []
-    for path in sorted(Path(folder, corner).glob("*/setup_paths.tsv")):
-        with open(path) as table:
-            nets += [set(row["data_nets"].split(",")) for row in csv.DictReader(table, delimiter="\t")]
-    return nets
-
-
 def read_holding(path):
     """The inputs and stored values with which each output holds each level most weakly."""
     held = {}
@@ -317,52 +315,159 @@ class Parasitics:
         return net["ground"] + sum(net["coupling"].values())
 
 
-# ROWS
-def parse_rows(path):
-    rows = []
-    with open(path) as table:
-        lines = [line for line in table if line.strip() and not line.startswith("#")]
-    reader = csv.DictReader(lines, delimiter="\t")
-    needed = {"kind", "net", "corner", "held_or_direction", "input_slew_ns", "aggressors", "check"}
-    if not reader.fieldnames or needed - set(reader.fieldnames):
-        raise Failure(f"{path}: columns {', '.join(sorted(needed))} are needed")
-    for number, row in enumerate(reader, 1):
-        where = f"{path} row {number}"
-        if row["kind"] not in ("glitch", "delay"):
-            raise Failure(f"{where}: kind {row['kind']!r} is neither glitch nor delay")
-        allowed = ("low", "high") if row["kind"] == "glitch" else ("rise", "fall")
-        if row["held_or_direction"] not in allowed:
-            raise Failure(f"{where}: {row['held_or_direction']!r} is not {' or '.join(allowed)}")
-        if row["kind"] == "delay":
-            try:
-                row["slew"] = float(row["input_slew_ns"])
-            except ValueError:
-                raise Failure(f"{where}: a delay row needs an input slew")
-        row["windows"] = {}
-        for text in filter(None, row["aggressors"].split(",")):
-            found = re.fullmatch(r"(.+)@(-?[0-9.eE+-]+):(-?[0-9.eE+-]+)", text.strip())
-            if not found or float(found.group(2)) > float(found.group(3)):
-                raise Failure(f"{where}: aggressor {text!r} is not NET@EARLIEST:LATEST")
-            row["windows"][found.group(1)] = (float(found.group(2)), float(found.group(3)))
-        if not row["windows"]:
-            raise Failure(f"{where}: no aggressor")
-        row["checks"] = {}
-        for text in filter(None, row["check"].split(",")):
-            pin, _, value = text.strip().rpartition("=")
-            try:
-                row["checks"][pin] = float(value)
-            except ValueError:
-                raise Failure(f"{where}: check {text!r} is not PIN=VALUE")
-        row["label"] = f"{number:02d}_{row['kind']}_{re.sub(r'[^A-Za-z0-9_]+', '_', row['net'])}"
-        rows.append(row)
-    if not rows:
-        raise Failure(f"{path}: no rows")
-    return rows
 
 
-# DRIVERS
+# DEVICE MODELS
+INCLUDE = re.compile(r'^\s*\.inc(?:lude)?\s+"?([^"\s]+)"?', re.I)
+SIZE = re.compile(r"^([0-9.eE+-]+)(u?)$")
+
+
+def continued(text):
+    lines = []
+    for raw in text.splitlines():
+        if not raw.strip() or raw.lstrip().startswith("*"):
+            continue
+        if raw.startswith("+") and lines:
+            lines[-1] += " " + raw[1:]
+        else:
+            lines.append(raw)
+    return lines
+
+
+class DeviceModels:
+    """Each transistor size of the kit's cells as a device subcircuit of its own with only the model
+    bin of that size. The kit's device subcircuits hold every bin, and ngspice copies all of them
+    into each instance, which took nine tenths of a deck's time with a hundred and fifty cells."""
+
+    def __init__(self, library, section):
+        self.library = Path(library)
+        self.section = section
+        self.files = self.section_files()
+        self.sources = {}
+        self.sizes = {}
+        self.texts = {}
+        self.lock = threading.Lock()
+
+    def section_files(self):
+        text = self.library.read_text()
+        found = re.search(r"^\.lib\s+%s\s*$(.*?)^\.endl" % re.escape(self.section), text, re.M | re.S | re.I)
+        if not found:
+            raise Failure(f"{self.library} has no section {self.section}")
+        files = []
+
+        def walk(path):
+            files.append(path)
+            for line in path.read_text(errors="replace").splitlines():
+                include = INCLUDE.match(line)
+                if include:
+                    walk((path.parent / include.group(1)).resolve())
+
+        for line in found.group(1).splitlines():
+            include = INCLUDE.match(line)
+            if include:
+                walk((self.library.parent / include.group(1)).resolve())
+        return files
+
+    def source(self, device):
+        if device not in self.sources:
+            for path in self.files:
+                text = path.read_text(errors="replace")
+                if not re.search(r"^\.subckt\s+%s\s" % re.escape(device), text, re.M | re.I):
+                    continue
+                lines = []
+                for line in continued(text):
+                    words = line.split()
+                    if not lines:
+                        if len(words) > 1 and words[0].lower() == ".subckt" and words[1] == device:
+                            lines.append(line)
+                        continue
+                    lines.append(line)
+                    if words and words[0].lower() == ".ends":
+                        break
+                self.sources[device] = lines
+                break
+            else:
+                raise Failure(f"device {device} is not in section {self.section} of {self.library}")
+        return self.sources[device]
+
+    def sized(self, device, width, length):
+        """The name of the device's subcircuit for one size (m), written on first use."""
+        with self.lock:
+            key = (device, width, length)
+            if key in self.sizes:
+                return self.sizes[key]
+            name = f"{device}__{len(self.sizes)}"
+            self.sizes[key] = name
+            head, cards = [], []
+            for line in self.source(device):
+                words = line.split()
+                if words and words[0].lower() == ".model":
+                    cards.append(line)
+                elif not line.strip() or line.lstrip().startswith("*"):
+                    continue
+                else:
+                    head.append(line)
+            kept = [card for card in cards if self.holds(card, width, length)]
+            binned = [card for card in cards if self.limits(card)]
+            if binned and not any(self.limits(card) for card in kept):
+                raise Failure(f"no model bin of {device} holds w {width:.3g} m, l {length:.3g} m")
+            head[0] = head[0].replace(device, name, 1)
+            ends = head.pop()
+            self.texts[name] = head + kept + [ends]
+            return name
+
+    @staticmethod
+    def limits(card):
+        found = {}
+        for key in ("lmin", "lmax", "wmin", "wmax"):
+            match = re.search(r"\b%s\s*=\s*([0-9.eE+-]+)" % key, card, re.I)
+            if match:
+                found[key] = float(match.group(1))
+        return found if len(found) == 4 else None
+
+    def holds(self, card, width, length):
+        limits = self.limits(card)
+        if limits is None:
+            return True
+
+        # A size on the edge of two bins keeps both, and ngspice picks between them by its own rule.
+        def inside(value, low, high):
+            return low * (1 - 1e-6) <= value <= high * (1 + 1e-6)
+
+        return inside(length, limits["lmin"], limits["lmax"]) and inside(width, limits["wmin"], limits["wmax"])
+
+    def cell(self, lines):
+        """A cell's subcircuit with each transistor on its sized device."""
+        out = []
+        for line in lines:
+            words = line.split()
+            if words and words[0][0] in "Xx" and len(words) >= 6:
+                device = next((word for word in words[1:] if "=" not in word and word.startswith("sky130_fd_pr__")), None)
+                values = dict(word.split("=", 1) for word in words if "=" in word)
+                if device and "w" in values and "l" in values:
+                    width, length = (self.meters(values[key]) for key in ("w", "l"))
+                    if "nf" in values and float(values["nf"]) > 1:
+                        width /= float(values["nf"])
+                    line = line.replace(f" {device} ", f" {self.sized(device, width, length)} ", 1)
+            out.append(line)
+        return out
+
+    @staticmethod
+    def meters(text):
+        # The kit's netlists give sizes in micrometres under a scale of 1e-6.
+        found = SIZE.match(text)
+        if not found:
+            raise Failure(f"transistor size {text} is not understood")
+        return float(found.group(1)) * (1e-6 if found.group(2) else 1.0) * 1e-6
+
+    def lines(self):
+        with self.lock:
+            return [line for name in sorted(self.texts) for line in self.texts[name]]
+
+
+# CONTEXT
 class Context:
-    """Everything that a row's circuit is built from."""
+    """Everything that a circuit is built from."""
 
     def __init__(self, args, corners):
         kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A"
@@ -379,12 +484,14 @@ class Context:
         self.instances = read_netlist(args.netlist)
         self.holding = read_holding(args.holding)
         self.timing = {corner: read_timing_nets(args.timing, corner) for corner in corners}
-        self.paths = {corner: read_paths(args.timing, corner) for corner in corners}
         cells = sorted({cell for cell, pins in self.instances.values() if cell.startswith(LIBRARY)})
         self.functions = Liberty(kit / f"libs.ref/{LIBRARY}/lib/{LIBRARY}__tt_025C_1v80.lib")
         self.liberty = {corner: Liberty(kit / f"libs.ref/{LIBRARY}/lib/{LIBRARY}__{corner}.lib") for corner in corners}
         self.macro_pins = macro_capacitances(self.sram_lib)
         self.subckts = self.read_subckts(cells)
+        self.devices = {corner_of(corner)["section"]: DeviceModels(self.models, corner_of(corner)["section"])
+                        for corner in corners}
+        self.cells = {}
         self.macro_scale = dict((name, float(value)) for name, value in (text.split("=") for text in args.macro_scale))
         self.port_load = args.port_load
         print(f"validation: read the parasitics of {len(self.parasitics.nets)} nets, {len(self.instances)} instances "
@@ -392,14 +499,8 @@ class Context:
 
     def read_subckts(self, cells):
         texts = {}
-        lines = []
-        for raw in self.cell_spice.read_text().splitlines():
-            if raw.startswith("+") and lines:
-                lines[-1] += " " + raw[1:]
-            else:
-                lines.append(raw)
         name = None
-        for line in lines:
+        for line in continued(self.cell_spice.read_text()):
             words = line.split()
             if words and words[0].lower() == ".subckt":
                 name = words[1]
@@ -409,6 +510,17 @@ class Context:
                 if words and words[0].lower() == ".ends":
                     name = None
         return {name: value for name, value in texts.items() if name in cells}
+
+    def cell_lines(self, section, cells):
+        """The cells' subcircuits on sized devices, and the devices."""
+        models = self.devices[section]
+        lines = []
+        for cell in sorted(cells):
+            key = (section, cell)
+            if key not in self.cells:
+                self.cells[key] = models.cell(self.subckts[cell]["lines"])
+            lines += self.cells[key]
+        return models.lines() + lines
 
     def cell_of(self, instance):
         if instance not in self.instances:
@@ -422,14 +534,16 @@ class Context:
         return float(row["slew_ns"])
 
 
-def sensitize(expression, pin, inputs):
-    """Values of the other inputs under which pin alone sets the output, and the polarity."""
+# SWITCHING AND HOLDING
+def sensitize(expression, pin, inputs, positive=None):
+    """Values of the other inputs under which pin alone sets the output, and the polarity; with
+    positive given, only a combination of that polarity."""
     others = sorted(name for name in expression.names() if name != pin)
     for values in itertools.product((1, 0), repeat=len(others)):
         fixed = dict(zip(others, values))
         low = expression.value(dict(fixed, **{pin: 0}))
         high = expression.value(dict(fixed, **{pin: 1}))
-        if low != high:
+        if low != high and (positive is None or (high == 1) == positive):
             return {name: fixed.get(name, 0) for name in inputs if name != pin}, high == 1
     return None
 
@@ -438,7 +552,7 @@ def inputs_of(cell):
     return [pin for pin, data in cell["pins"].items() if data.get("direction") == "input"]
 
 
-def switching_plan(context, corner, instance, out_pin, rising, prefer=None, with_path=None):
+def switching_plan(context, corner, instance, out_pin, rising, prefer=None, input_rising=None):
     """How a kit cell's output is made to switch: the input that ramps, its direction, the other
     inputs' values and the stored values to start from."""
     cell_name = context.cell_of(instance)
@@ -483,6 +597,12 @@ def switching_plan(context, corner, instance, out_pin, rising, prefer=None, with
         else:
             raise Failure(f"{cell_name}: no input makes the flop take the new value")
         values = {name: values.get(name, 0) for name in inputs if name != clock}
+        if prefer and prefer != clock:
+            raise Failure(f"{cell_name}: the path enters at {prefer}, not at the clock {clock}")
+        stored = dict(stored)
+        for key in list(stored):
+            if key.upper() in (ff["state"].upper(), ff["inverted"].upper()):
+                stored[key] = before if key.upper() == ff["state"].upper() else after
         return {"pin": clock, "rising_input": not active_low, "values": values, "stored": stored}
 
     if cell["gating"]:
@@ -518,19 +638,18 @@ def switching_plan(context, corner, instance, out_pin, rising, prefer=None, with
 
     candidates = []
     for pin in inputs:
-        found = sensitize(expression, pin, inputs)
+        if prefer and pin != prefer:
+            continue
+        positive = None if input_rising is None else input_rising == rising
+        found = sensitize(expression, pin, inputs, positive)
         if found is None:
             continue
         values, positive = found
         net = pins.get(pin)
         slew = context.input_slew(corner, net) if net else None
-        on_path = bool(with_path and net in with_path)
-        candidates.append((pin != prefer, not on_path, slew is None, slew if slew is not None else 0.0, pin,
-                           values, positive))
+        candidates.append((slew is None, slew if slew is not None else 0.0, pin, values, positive))
     if not candidates:
-        raise Failure(f"{cell_name}: no input controls {out_pin}")
-    if prefer and prefer not in [item[4] for item in candidates]:
-        raise Failure(f"{cell_name}: input {prefer} cannot control {out_pin}")
+        raise Failure(f"{cell_name}: no input {prefer or ''} makes {out_pin} {'rise' if rising else 'fall'}")
     *_, pin, values, positive = min(candidates)
     return {"pin": pin, "rising_input": rising == positive, "values": dict(values, **opened), "stored": stored}
 
@@ -554,109 +673,74 @@ def holding_plan(context, corner, instance, out_pin, level):
     raise Failure(f"{cell_name}/{out_pin} cannot hold {level}")
 
 
-# CIRCUIT
-class Circuit:
-    """The victim, its coupled neighbours with their RC networks and drivers, and the receivers."""
+# NETWORK
+class Network:
+    """A victim and every net coupled to it: wires, loads, drivers and receiving pins."""
 
-    def __init__(self, context, row, corner, ground_below):
-        self.context = context
-        self.row = row
-        self.corner = corner
-        self.supply = corner["supply"]
+    def __init__(self, context, victim, corner):
         parasitics = context.parasitics
-        victim = row["net"]
         if victim not in parasitics.nets:
             raise Failure(f"net {victim} has no parasitics")
+        self.context = context
+        self.corner = corner
         self.victim = victim
-        coupling = parasitics.nets[victim]["coupling"]
-        for net in row["windows"]:
-            if net not in coupling:
-                raise Failure(f"aggressor {net} is not coupled to {victim}")
         self.notes = []
-        grounded = [net for net, value in coupling.items()
-                    if net not in row["windows"] and (value * 1e3 < ground_below or net not in parasitics.nets)]
-        if grounded and ground_below > 0:
-            self.notes.append(f"{len(grounded)} quiet neighbours under {ground_below} fF grounded")
-        self.nets = [victim] + sorted(net for net in coupling if net not in grounded and coupling[net] > 0)
-        self.node_names = {}
-        self.lines = []
-        self.drivers = {}  # net -> driver record
-        self.receivers = {}  # net -> [(pin name, node)]
+        coupling = parasitics.nets[victim]["coupling"]
+        self.nets = [victim] + sorted(net for net, value in coupling.items() if value > 0 and net in parasitics.nets)
+        self.order = {net: index for index, net in enumerate(self.nets)}
+        self.names = {}
+        self.parts = {}
+        self.drivers = {}
+        self.receivers = {}
+        for net in self.nets:
+            self.read(net)
 
     def node(self, spef_node):
-        if spef_node not in self.node_names:
-            self.node_names[spef_node] = f"n{len(self.node_names) + 1}"
-        return self.node_names[spef_node]
+        if spef_node not in self.names:
+            self.names[spef_node] = f"n{len(self.names) + 1}"
+        return self.names[spef_node]
 
-    def build(self):
+    def read(self, net):
         parasitics = self.context.parasitics
-        included = set(self.nets)
-        order = {net: index for index, net in enumerate(self.nets)}
-        counter = itertools.count(1)
-        to_ground = defaultdict(float)
-        for net in self.nets:
-            resistors, grounds, couplings = parasitics.elements(net)
-            for first, second, ohms in resistors:
-                self.lines.append(f"R{next(counter)} {self.node(first)} {self.node(second)} {max(ohms, 1e-3):.6g}")
-            for node, farads in grounds:
-                to_ground[self.node(node)] += farads
-            for own, other, other_net, farads in couplings:
-                if farads <= 0:
-                    continue
-                if other_net in included:
-                    if order[other_net] > order[net]:
-                        self.lines.append(f"C{next(counter)} {self.node(own)} {self.node(other)} {farads:.6g}p")
-                else:
-                    to_ground[self.node(own)] += farads
-            self.connect(net, resistors, {node for node, farads in grounds} | {own for own, *rest in couplings})
-        for node, farads in to_ground.items():
-            if farads > 0:
-                self.lines.append(f"Cg{node} {node} 0 {farads:.6g}p")
-
-    def connect(self, net, resistors, owned):
-        """The driver and the receiving pins of a net."""
-        parasitics = self.context.parasitics
+        resistors, grounds, couplings = parasitics.elements(net)
+        part = {"resistors": [(self.node(a), self.node(b), max(ohms, 1e-3)) for a, b, ohms in resistors],
+                "grounds": [(self.node(node), farads) for node, farads in grounds],
+                "couplings": [(self.node(own), self.node(other), other_net, farads)
+                              for own, other, other_net, farads in couplings if farads > 0],
+                "loads": []}
         driver = None
         self.receivers[net] = []
         for node, direction, cell in parasitics.connections(net):
-            driving = (node.startswith("*") and ":" not in node and direction == "I") or (":" in node and direction == "O")
+            driving = (":" not in node and direction == "I") or (":" in node and direction == "O")
             name = parasitics.pin_name(node)
             if driving:
                 if driver is not None:
                     raise Failure(f"net {net} has more than one driver")
                 driver = {"node": self.node(node), "pin": name, "cell": cell}
                 continue
-            capacitance = self.receiver_capacitance(name, cell)
-            self.lines.append(f"Cload_{self.node(node)} {self.node(node)} 0 {capacitance:.6g}p")
+            part["loads"].append((self.node(node), self.receiver_capacitance(name, cell)))
             if not DIODE.match(cell):
                 self.receivers[net].append((name, self.node(node), cell))
-        # A net whose wire is not joined to its driver would float in the simulator.
-        joined = self.components(net, resistors, driver, owned)
-        for node in joined:
-            self.lines.append(f"Rjoin_{self.node(node)} {self.node(node)} {driver['node']} 1")
-            self.notes.append(f"net {net}: node {node} not joined to its driver in the extraction, joined by 1 ohm")
+        if driver is not None:
+            linked = defaultdict(set)
+            for a, b, ohms in part["resistors"]:
+                linked[a].add(b)
+                linked[b].add(a)
+            nodes = set(linked) | {node for node, farads in part["grounds"]} | {own for own, *rest in part["couplings"]}
+            nodes |= {node for node, farads in part["loads"]}
+            seen = {driver["node"]}
+            pending = [driver["node"]]
+            while pending:
+                for other in linked[pending.pop()]:
+                    if other not in seen:
+                        seen.add(other)
+                        pending.append(other)
+            # A wire piece that the extraction left apart from its driver would float in the simulator.
+            for node in sorted(nodes - seen):
+                part["resistors"].append((node, driver["node"], 1.0))
+                self.notes.append(f"net {net}: node {node} not joined to its driver in the extraction, joined by 1 ohm")
+        self.parts[net] = part
         self.drivers[net] = driver
-
-    def components(self, net, resistors, driver, owned):
-        if driver is None:
-            return []
-        reverse = {value: key for key, value in self.node_names.items()}
-        start = reverse[driver["node"]]
-        linked = defaultdict(set)
-        for first, second, ohms in resistors:
-            linked[first].add(second)
-            linked[second].add(first)
-        nodes = set(linked) | owned
-        for node, direction, cell in self.context.parasitics.connections(net):
-            nodes.add(node)
-        seen = {start}
-        pending = [start]
-        while pending:
-            for other in linked[pending.pop()]:
-                if other not in seen:
-                    seen.add(other)
-                    pending.append(other)
-        return sorted(nodes - seen)
 
     def receiver_capacitance(self, name, cell):
         if name.startswith("port:"):
@@ -672,92 +756,309 @@ class Circuit:
             raise Failure(f"no capacitance for {cell}/{pin}")
         return self.context.macro_pins[base]
 
+    def lines(self, prefix, nets):
+        """The wires of some of the nets; couplings to nets left out go to ground."""
+        included = set(nets)
+        ground = defaultdict(float)
+        out = []
+        for net in nets:
+            part = self.parts[net]
+            tag = f"{prefix}{self.order[net]}"
+            for number, (a, b, ohms) in enumerate(part["resistors"]):
+                out.append(f"R{tag}_{number} {prefix}{a} {prefix}{b} {ohms:.6g}")
+            for node, farads in part["grounds"] + part["loads"]:
+                ground[node] += farads
+            for number, (own, other, other_net, farads) in enumerate(part["couplings"]):
+                if other_net in included:
+                    if self.order[other_net] > self.order[net]:
+                        out.append(f"C{tag}_{number} {prefix}{own} {prefix}{other} {farads:.6g}p")
+                else:
+                    ground[own] += farads
+            if self.drivers[net] is None:
+                # An undriven net needs a path to ground, or the matrix is singular.
+                node = part["resistors"][0][0] if part["resistors"] else next(iter(ground), None)
+                if node:
+                    out.append(f"Rfloat{tag} {prefix}{node} 0 1e9")
+        for node, farads in ground.items():
+            if farads > 0:
+                out.append(f"Cg{prefix}{node} {prefix}{node} 0 {farads:.6g}p")
+        return out
 
-# SCENARIOS AND DECKS
+
+# DRIVERS
+class Drivers:
+    """A driver for every net of a network: the victim's, each switching neighbour's at transistor
+    level (or a ramp behind a resistance for ports and macros), and the quiet ones held by their
+    holding resistance, or by their cell with quiet_cells."""
+
+    def __init__(self, context, network, victim_mode, aggressors, quiet_cells=False):
+        self.context = context
+        self.network = network
+        self.corner = network.corner
+        corner = self.corner["name"]
+        self.plans = {}
+        self.owner = {}
+        self.dropped = []
+        victim = network.victim
+        timing = context.timing[corner]
+        for net in network.nets:
+            driver = network.drivers.get(net)
+            if driver is None:
+                if net in aggressors:
+                    self.dropped.append((net, "no driver"))
+                continue
+            is_victim = net == victim
+            switching = net in aggressors
+            if is_victim:
+                rising = victim_mode.get("rising")
+                level = victim_mode["level"]
+            else:
+                rising = aggressors[net]["rising"] if switching else None
+                level = ("low" if rising else "high") if switching else "low"
+            if driver["cell"] == "port" or not driver["cell"].startswith(LIBRARY):
+                row = timing.get(net)
+                if row is None or row["r_rise_kohm"] in ("-", ""):
+                    if switching:
+                        self.dropped.append((net, "no drive resistance in the timer's table"))
+                        continue
+                    raise Failure(f"net {net}: no drive resistance in the timer's table")
+                scale = 1.0 if driver["cell"] == "port" else context.macro_scale.get(corner, 1.0)
+                swing = CELL_SWING if driver["cell"] == "port" else MACRO_SWING
+                slew = victim_mode.get("slew") if is_victim and victim_mode.get("slew") else (
+                    float(row["slew_ns"]) if row["slew_ns"] not in ("-", "") else None)
+                if slew is None and (switching or (is_victim and rising is not None)):
+                    raise Failure(f"net {net}: the timer gives no edge")
+                key = f"source:{net}"
+                self.plans[key] = {"kind": "source", "net": net, "node": driver["node"], "level": level,
+                                   "rising": rising, "ramp": (slew or 0.1) / swing,
+                                   "r_low": float(row["r_fall_kohm"]) * scale, "r_high": float(row["r_rise_kohm"]) * scale}
+                self.plans[key]["driver"] = f"{driver['cell']} ramp {self.plans[key]['ramp']:.3f} ns"
+                self.owner[net] = key
+                continue
+            instance, pin = driver["pin"].rsplit("/", 1)
+            cell = context.cell_of(instance)
+            if not is_victim and not switching and not quiet_cells and instance not in self.plans:
+                found = None
+                for held in ("low", "high"):
+                    found = context.holding.get((cell, pin, corner, held))
+                    if found:
+                        break
+                if not found:
+                    raise Failure(f"no holding resistance for {cell}/{pin} at {corner}")
+                key = f"hold:{net}"
+                self.plans[key] = {"kind": "resistor", "net": net, "node": driver["node"], "level": held,
+                                   "kohm": found[2], "driver": f"{cell} held {held} by {found[2]:.2f} kohm"}
+                self.owner[net] = key
+                continue
+            plan = self.plans.get(instance)
+            if plan is not None:
+                # One instance drives two nets of the circuit: the first that switches owns it.
+                plan["output_nodes"][pin] = driver["node"]
+                plan["outputs"][pin] = net
+                self.owner[net] = instance
+                if switching:
+                    self.dropped.append((net, f"driven by {instance} with {plan['owner']}"))
+                continue
+            plan = {"kind": "cell", "instance": instance, "cell": cell, "owner": net, "net": net,
+                    "output_nodes": {pin: driver["node"]}, "outputs": {pin: net}, "node": driver["node"]}
+            try:
+                plan["hold"] = holding_plan(context, corner, instance, pin, level)
+            except Failure:
+                if is_victim or switching:
+                    raise
+                plan["hold"] = holding_plan(context, corner, instance, pin, "high")
+            plan["switch"] = None
+            if is_victim and rising is not None:
+                plan["switch"] = switching_plan(context, corner, instance, pin, rising, prefer=victim_mode.get("input"),
+                                                input_rising=victim_mode.get("input_rising"))
+                plan["switch"]["ramp"] = (victim_mode.get("slew") or 0.1) / CELL_SWING
+            elif switching:
+                try:
+                    mode = switching_plan(context, corner, instance, pin, rising)
+                except Failure as error:
+                    self.dropped.append((net, str(error)))
+                    mode = None
+                if mode is not None:
+                    slew = context.input_slew(corner, context.instances[instance][1].get(mode["pin"]))
+                    if slew is None:
+                        self.dropped.append((net, f"the timer gives no edge on {instance}/{mode['pin']}"))
+                    else:
+                        mode["ramp"] = slew / CELL_SWING
+                        plan["switch"] = mode
+            plan["driver"] = f"{cell}" + (f" from {plan['switch']['pin']}" if plan["switch"] else f" held {level}")
+            self.plans[instance] = plan
+            self.owner[net] = instance
+        dropped = {net for net, reason in self.dropped}
+        self.switching = sorted(net for net in aggressors if net not in dropped and net in self.owner)
+        for plan in self.plans.values():
+            if plan["kind"] != "cell":
+                continue
+            plan["spare"] = {}
+            cell = context.functions.get(plan["cell"])
+            for pin, data in cell["pins"].items():
+                if data.get("direction") == "output" and pin not in plan["output_nodes"]:
+                    net = context.instances[plan["instance"]][1].get(pin)
+                    plan["spare"][pin] = context.parasitics.total(net) if net in context.parasitics.nets else 0.0
+
+    def plan_of(self, net):
+        return self.plans[self.owner[net]]
+
+    def ramp(self, net):
+        plan = self.plan_of(net)
+        return plan["ramp"] if plan["kind"] == "source" else plan["switch"]["ramp"]
+
+    def lines(self, key, prefix, tag, nets, starts, victim_wave=None):
+        """The lines of one driver. starts: net -> start of the input ramp (ns) for those that
+        switch; victim_wave: PWL points of the victim driver's input, times in ns."""
+        plan = self.plans[key]
+        supply = self.corner["supply"]
+        out, initial = [], []
+        if plan["kind"] == "resistor":
+            rail = "vdd" if plan["level"] == "high" else "0"
+            return [f"Rh{tag} {prefix}{plan['node']} {rail} {plan['kohm'] * 1e3:.6g}"], []
+        if plan["kind"] == "source":
+            net = plan["net"]
+            start = starts.get(net)
+            if net == self.network.victim and victim_wave is not None:
+                out.append(f"Vs{tag} s{tag} 0 {pwl(victim_wave)}")
+                resistance = plan["r_high"] if plan["rising"] else plan["r_low"]
+            elif start is None:
+                level = supply if plan["level"] == "high" else 0.0
+                resistance = plan["r_high"] if plan["level"] == "high" else plan["r_low"]
+                out.append(f"Vs{tag} s{tag} 0 {level:g}")
+            else:
+                first, last = (0.0, supply) if plan["rising"] else (supply, 0.0)
+                resistance = plan["r_high"] if plan["rising"] else plan["r_low"]
+                out.append(f"Vs{tag} s{tag} 0 {ramp_points(start, plan['ramp'], first, last)}")
+            out.append(f"Rs{tag} s{tag} {prefix}{plan['node']} {resistance * 1e3:.6g}")
+            return out, []
+        switching = any(net in starts for net in plan["outputs"].values()) or (
+            plan["owner"] == self.network.victim and victim_wave is not None)
+        mode = plan["switch"] if switching and plan["switch"] else plan["hold"]
+        start = starts.get(plan["owner"])
+        ports = []
+        for port in self.context.subckts[plan["cell"]]["ports"]:
+            if port in RAILS:
+                ports.append("vdd" if RAILS[port] else "0")
+            elif port in plan["output_nodes"] and plan["outputs"][port] in nets:
+                ports.append(f"{prefix}{plan['output_nodes'][port]}")
+            elif port in plan["output_nodes"] or port in plan["spare"]:
+                node = f"o{tag}_{port}".lower()
+                ports.append(node)
+                load = plan["spare"].get(port, 0.0)
+                if port in plan["output_nodes"]:
+                    load = self.context.parasitics.total(plan["outputs"][port])
+                out.append(f"Cspare{tag}_{port} {node} 0 {load + 1e-6:.6g}p")
+            else:
+                node = f"i{tag}_{port}".lower()
+                ports.append(node)
+                if switching and port == mode["pin"]:
+                    if victim_wave is not None and plan["owner"] == self.network.victim:
+                        out.append(f"Vi{tag}_{port} {node} 0 {pwl(victim_wave)}")
+                    else:
+                        first, last = (0.0, supply) if mode["rising_input"] else (supply, 0.0)
+                        out.append(f"Vi{tag}_{port} {node} 0 {ramp_points(start, mode['ramp'], first, last)}")
+                elif port in mode["values"]:
+                    out.append(f"Vi{tag}_{port} {node} 0 {supply * mode['values'][port]:g}")
+                else:
+                    raise Failure(f"{plan['cell']} input {port} has no value")
+        out.append(f"X{tag} {' '.join(ports)} {plan['cell']}")
+        for name, value in sorted(mode["stored"].items()):
+            initial.append(f"v(x{tag}.{name.lower()})={value * supply:g}")
+        return out, initial
+
+
+# DECKS
 def ramp_points(start, duration, first, last):
     return f"PWL(0 {first:g} {start:.6g}n {first:g} {start + duration:.6g}n {last:g})"
 
 
-class Scenario:
-    """One simulation: which drivers switch, when, and the stop time (all in ns of simulation)."""
-
-    def __init__(self, name, switching, stop, max_step):
-        self.name = name
-        self.switching = switching  # net -> start (ns)
-        self.stop = stop
-        self.max_step = max_step
+def pwl(points):
+    pairs = [f"{moment:.6g}n {value:.5g}" for moment, value in points]
+    lines = [" ".join(pairs[start:start + 8]) for start in range(0, len(pairs), 8)]
+    return "PWL(" + "\n+ ".join(lines) + ")"
 
 
-def deck_text(circuit, plans, scenario, saves, careful):
-    corner = circuit.corner
-    supply = corner["supply"]
-    context = circuit.context
-    lines = [f"* {circuit.row['kind']} on {circuit.victim} at {corner['name']}, {scenario.name}",
-             f'.lib "{context.models}" {corner["section"]}']
-    cells = sorted({plan["cell"] for plan in plans.values() if plan["kind"] == "cell"})
-    for cell in cells:
-        lines += context.subckts[cell]["lines"]
+def deck_text(context, corner, title, bodies, initial, cells, saves, stop, max_step, careful):
+    lines = [f"* {title}", f'.lib "{context.models}" {corner["section"]}']
+    lines += context.cell_lines(corner["section"], cells)
     # The default sparse solver spent four fifths of its time factoring the coupled networks.
-    lines += [f".temp {corner['temperature']:g}", ".option klu", f"Vsupply vdd 0 {supply:g}"]
+    lines += [f".temp {corner['temperature']:g}", ".option klu", f"Vsupply vdd 0 {corner['supply']:g}"]
     if careful:
         lines.append(".option method=gear reltol=1e-4 itl4=100")
-    lines += circuit.lines
-    initial = []
-    for index, (key, plan) in enumerate(sorted(plans.items()), 1):
-        if plan["kind"] == "resistor":
-            lines.append(f"Rh{index} {plan['node']} {'vdd' if plan['level'] == 'high' else '0'} {plan['kohm'] * 1e3:.6g}")
-            continue
-        if plan["kind"] == "source":
-            net = plan["net"]
-            start = scenario.switching.get(net)
-            low, high = 0.0, supply
-            if start is None:
-                level = high if plan["level"] == "high" else low
-                resistance = plan["r_high"] if plan["level"] == "high" else plan["r_low"]
-                lines.append(f"Vs{index} s{index} 0 {level:g}")
-            else:
-                first, last = (low, high) if plan["rising"] else (high, low)
-                resistance = plan["r_high"] if plan["rising"] else plan["r_low"]
-                lines.append(f"Vs{index} s{index} 0 {ramp_points(start, plan['ramp'], first, last)}")
-            lines.append(f"Rs{index} s{index} {plan['node']} {resistance * 1e3:.6g}")
-            continue
-        ports = []
-        mode = plan["switch"] if any(net in scenario.switching for net in plan["outputs"]) else plan["hold"]
-        start = next((scenario.switching[net] for net in plan["outputs"] if net in scenario.switching), None)
-        for port in context.subckts[plan["cell"]]["ports"]:
-            if port in RAILS:
-                ports.append("vdd" if RAILS[port] else "0")
-            elif port in plan["output_nodes"]:
-                ports.append(plan["output_nodes"][port])
-            else:
-                node = f"i{index}_{port}".lower()
-                ports.append(node)
-                if start is not None and port == mode["pin"]:
-                    first, last = (0.0, supply) if mode["rising_input"] else (supply, 0.0)
-                    lines.append(f"Vi{index}_{port} {node} 0 {ramp_points(start, mode['ramp'], first, last)}")
-                elif port in mode["values"]:
-                    lines.append(f"Vi{index}_{port} {node} 0 {supply * mode['values'][port]:g}")
-                else:
-                    raise Failure(f"{plan['cell']} input {port} has no value")
-        lines.append(f"X{index} {' '.join(ports)} {plan['cell']}")
-        for net, value in sorted(mode["stored"].items()):
-            initial.append(f"v(x{index}.{net.lower()})={value * supply:g}")
-        for pin, node in plan["spare_outputs"]:
-            lines.append(f"Cspare{index}_{pin} {node} 0 {plan['spare_load'].get(pin, 0.0) + 1e-6:.6g}p")
+    lines += bodies
     for start in range(0, len(initial), 6):
         lines.append(".ic " + " ".join(initial[start:start + 6]))
     for start in range(0, len(saves), 8):
         lines.append(".save " + " ".join(f"v({node})" for node in saves[start:start + 8]))
-    lines += [".control", "set filetype=binary",
-              f"tran {STEP}n {scenario.stop:.6g}n 0 {scenario.max_step:.6g}n",
-              "write wave.raw", ".endc", ".end"]
+    lines += [".control", "set filetype=binary", f"tran {STEP}n {stop:.6g}n 0 {max_step:.6g}n", "write wave.raw",
+              ".endc", ".end"]
     return "\n".join(lines) + "\n"
 
 
-ERROR_LINE = re.compile(r"^\s*error|simulation\(s\) aborted|iteration limit|singular matrix|no convergence"
-                        r"|timestep too small|fatal|unknown subckt|could not find|unable to find", re.I)
+def full_deck(drivers, name, starts, victim_wave, stop, max_step, careful=False):
+    """Every net of the network with every driver; starts: net -> ramp start (ns)."""
+    network = drivers.network
+    bodies = network.lines("", network.nets)
+    initial = []
+    for index, key in enumerate(sorted(drivers.plans), 1):
+        out, ics = drivers.lines(key, "", str(index), set(network.nets), starts, victim_wave)
+        bodies += out
+        initial += ics
+    cells = {plan["cell"] for plan in drivers.plans.values() if plan["kind"] == "cell"}
+    return bodies, initial, cells
 
 
+def copies_deck(drivers, nets, starts, ohms):
+    """The victim with a neighbour coupled to it, once for each of the nets, and once alone, with
+    the other couplings grounded and the victim's driver a resistance to ground: a linear network
+    whose responses add. Returns the deck's lines and each copy's prefix."""
+    network = drivers.network
+    victim = network.victim
+    node = network.drivers[victim]["node"]
+    bodies, initial, cells, prefixes = [], [], set(), {}
+    for index, net in enumerate([None] + list(nets)):
+        prefix = f"k{index}_"
+        prefixes[net] = prefix
+        chosen = [victim] if net is None else [victim, net]
+        bodies += network.lines(prefix, chosen)
+        bodies.append(f"Rv{index} {prefix}{node} 0 {ohms:.6g}")
+        if net is None:
+            continue
+        out, ics = drivers.lines(drivers.owner[net], prefix, f"{index}", set(chosen), {net: starts[net]})
+        bodies += out
+        initial += ics
+        plan = drivers.plan_of(net)
+        if plan["kind"] == "cell":
+            cells.add(plan["cell"])
+    return bodies, initial, cells, prefixes
+
+
+def alone_runs(job, label, starts, stop, max_step, nodes):
+    """Each switching neighbour's waves alone, in decks of a few dozen copies run side by side.
+    Returns net -> (waves, prefix); the copy without a neighbour is k0_ in every deck."""
+    switching = list(job.drivers.switching)
+    futures = []
+    for first in range(0, len(switching), COPIES):
+        chunk = switching[first:first + COPIES]
+
+        def make(careful, chunk=chunk):
+            bodies, initial, cells, prefixes = copies_deck(job.drivers, chunk, starts, job.victim_ohms)
+            saves = [f"{prefix}{node}" for prefix in prefixes.values() for node in nodes]
+            saves += [f"{prefixes[net]}{job.network.drivers[net]['node']}" for net in chunk]
+            return deck_text(job.context, job.corner, f"{label}, each neighbour alone", bodies, initial, cells, saves,
+                             stop, max_step, careful)
+        job.runs += 1
+        futures.append((chunk, job.simulator.submit(job.label, f"alone_{first // COPIES:02d}", make, stop)))
+    found = {}
+    for chunk, future in futures:
+        waves = future.result()
+        for index, net in enumerate(chunk, 1):
+            found[net] = (waves, f"k{index}_")
+    return found
+
+
+# RAW FILES
 def read_raw(path):
     data = path.read_bytes()
     marker = data.find(b"Binary:\n")
@@ -792,6 +1093,13 @@ def read_raw(path):
     return waves
 
 
+
+
+ERROR_LINE = re.compile(r"^\s*error|simulation\(s\) aborted|iteration limit|singular matrix|no convergence"
+                        r"|timestep too small|fatal|unknown subckt|could not find|unable to find", re.I)
+
+
+# SIMULATOR
 class Simulator:
     def __init__(self, folder, jobs):
         self.folder = folder
@@ -799,16 +1107,14 @@ class Simulator:
         self.lock = threading.Lock()
         self.count = 0
         self.retried = []
-        self.cpu = defaultdict(float)
 
-    def run(self, label, circuit, plans, scenario, saves):
-        folder = self.folder / label / scenario.name
+    def run(self, label, name, make_deck, stop):
+        folder = self.folder / label / name
         for careful in (False, True):
             folder.mkdir(parents=True, exist_ok=True)
             (folder / ".spiceinit").write_text("set ng_nomodcheck\nset num_threads=1\n")
-            (folder / "deck.sp").write_text(deck_text(circuit, plans, scenario, saves, careful))
+            (folder / "deck.sp").write_text(make_deck(careful))
             (folder / "wave.raw").unlink(missing_ok=True)
-            started = time.time()
             try:
                 run = subprocess.run(["ngspice", "-b", "deck.sp"], cwd=folder, capture_output=True, text=True,
                                      timeout=DECK_TIMEOUT, env=dict(os.environ, OMP_NUM_THREADS="1"))
@@ -819,22 +1125,20 @@ class Simulator:
             (folder / "ngspice.log").write_text(output)
             with self.lock:
                 self.count += 1
-                self.cpu[label] += time.time() - started
             errors = [line.strip() for line in output.splitlines() if ERROR_LINE.search(line)]
             if status == 0 and not errors and (folder / "wave.raw").is_file():
                 waves = read_raw(folder / "wave.raw")
-                if waves["time"][-1] >= scenario.stop * 0.999:
+                if waves["time"][-1] >= stop * 0.999:
                     return waves
-                errors = [f"stopped at {waves['time'][-1]:.3f} ns of {scenario.stop:.3f} ns"]
+                errors = [f"stopped at {waves['time'][-1]:.3f} ns of {stop:.3f} ns"]
             detail = errors[0] if errors else f"exit status {status}"
             if careful:
                 raise Failure(f"{folder}: ngspice failed: {detail}")
             with self.lock:
-                self.retried.append(f"{label}/{scenario.name}: {detail}")
+                self.retried.append(f"{label}/{name}: {detail}")
 
-    def batch(self, label, circuit, plans, scenarios, saves):
-        futures = [self.pool.submit(self.run, label, circuit, plans, scenario, saves) for scenario in scenarios]
-        return [future.result() for future in futures]
+    def submit(self, label, name, make_deck, stop):
+        return self.pool.submit(self.run, label, name, make_deck, stop)
 
 
 # WAVEFORMS
@@ -842,487 +1146,638 @@ def resample(waves, node, grid):
     return np.interp(grid, waves["time"], waves[node])
 
 
-def shifted(values, shift_points):
-    """values delayed by a whole number of grid points, the first value held before."""
-    if shift_points <= 0:
-        return values
-    return np.concatenate([np.full(shift_points, values[0]), values[:-shift_points]])
-
-
-def last_crossing(time_axis, rising_fraction):
-    """The time where a waveform scaled to rise from 0 to 1 last crosses one half, or None."""
-    below = np.nonzero(rising_fraction < 0.5)[0]
-    if len(below) == 0 or below[-1] == len(rising_fraction) - 1:
+def last_crossing(grid, values, level=0.5):
+    """Where a waveform rising from 0 to 1 last crosses level, or None."""
+    below = np.nonzero(values < level)[0]
+    if len(below) == 0 or below[-1] == len(values) - 1:
         return None
     index = below[-1]
-    first, second = rising_fraction[index], rising_fraction[index + 1]
-    return time_axis[index] + (0.5 - first) / (second - first) * (time_axis[index + 1] - time_axis[index])
+    first, second = values[index], values[index + 1]
+    return grid[index] + (level - first) / (second - first) * (grid[index + 1] - grid[index])
 
 
-# ROW
-class Row:
-    def __init__(self, context, simulator, row, ground_below, quiet_cells):
+def first_crossing(grid, values, level=0.5):
+    """Where a waveform rising from 0 to 1 first reaches level, or None."""
+    above = np.nonzero(values >= level)[0]
+    if len(above) == 0 or above[0] == 0:
+        return None
+    index = above[0] - 1
+    first, second = values[index], values[index + 1]
+    return grid[index] + (level - first) / (second - first) * (grid[index + 1] - grid[index])
+
+
+def edge_slew(grid, values):
+    """20% to 80% of a waveform rising from 0 to 1, as the kit's tables give slews."""
+    low, high = last_crossing(grid, values, 0.2), last_crossing(grid, values, 0.8)
+    return None if low is None or high is None else high - low
+
+
+def place(values, offset_points, length):
+    """values moved later by offset_points on a grid of length, zero outside, the last value held."""
+    out = np.zeros(length)
+    begin = max(offset_points, 0)
+    end = min(offset_points + len(values), length)
+    if end > begin:
+        out[begin:end] = values[begin - offset_points:end - offset_points]
+    if offset_points + len(values) < length and end > begin:
+        out[end:] = values[-1]
+    return out
+
+
+def sliding(values, width, pick):
+    """pick (np.minimum or np.maximum) of each sample and the width samples before it."""
+    result = values.copy()
+    span = 1
+    while span * 2 <= width + 1:
+        result = pick(result, delayed(result, span))
+        span *= 2
+    rest = width + 1 - span
+    if rest > 0:
+        result = pick(result, delayed(result, rest))
+    return result
+
+
+def delayed(values, points):
+    if points >= len(values):
+        return np.zeros(len(values))
+    return np.concatenate([np.zeros(points), values[:-points]])
+
+
+class Response:
+    """A neighbour's effect at one receiver, on the grid from its own output's crossing."""
+
+    def __init__(self, values, first):
+        self.values = values
+        self.first = first  # ns from the neighbour's crossing to the first sample
+
+    def at(self, grid, arrival):
+        return place(self.values, int(round((arrival + self.first - grid[0]) / STEP)), len(grid))
+
+
+def allowed(window, period, shift, earliest, latest):
+    """Intervals of arrival (ns of simulation) that a window gives within [earliest, latest]."""
+    if window is None:
+        return [(earliest, latest)]
+    low, high = window
+    pieces = []
+    first = math.floor((earliest - (high + shift)) / period)
+    last = math.ceil((latest - (low + shift)) / period)
+    for turn in range(first, last + 1):
+        begin, end = max(low + shift + turn * period, earliest), min(high + shift + turn * period, latest)
+        if begin <= end:
+            pieces.append((begin, end))
+    return pieces
+
+
+def envelope(grid, response, pieces, pick):
+    """pick over every allowed arrival of the response at each moment, with the arrival that gives it."""
+    best = np.zeros(len(grid))
+    for begin, end in pieces:
+        placed = response.at(grid, begin)
+        width = int(round((end - begin) / STEP))
+        best = pick(best, sliding(placed, width, pick))
+    return best
+
+
+def best_arrival(grid, response, pieces, moment, better):
+    """The allowed arrival whose response at moment is the most extreme, by better (np.argmin or np.argmax)."""
+    candidates = np.concatenate([np.arange(begin, end + STEP / 2, STEP) for begin, end in pieces]) if pieces else []
+    if len(candidates) == 0:
+        return None
+    offsets = moment - candidates - response.first
+    index = np.round(offsets / STEP).astype(int)
+    inside = (index >= 0) & (index < len(response.values))
+    values = np.where(inside, response.values[np.clip(index, 0, len(response.values) - 1)], 0.0)
+    tail = index >= len(response.values)
+    values = np.where(tail, response.values[-1], values)
+    return float(candidates[better(values)])
+
+
+# GLITCH
+class GlitchJob:
+    """A quiet net held at one level with every neighbour switching in its window."""
+
+    def __init__(self, context, simulator, row, quiet_cells):
         self.context = context
-        self.quiet_cells = quiet_cells
         self.simulator = simulator
         self.row = row
+        self.label = row["label"]
         self.corner = corner_of(row["corner"])
         self.supply = self.corner["supply"]
-        self.label = row["label"]
+        self.level = row["held"]
+        rising = self.level == "low"
+        self.network = Network(context, row["net"], self.corner)
+        aggressors = {net: {"rising": rising, "window": window} for net, window in row["windows"].items()
+                      if net in self.network.order}
+        self.drivers = Drivers(context, self.network, {"level": self.level}, aggressors, quiet_cells)
+        self.windows = {net: row["windows"][net] for net in self.drivers.switching}
+        self.receivers = [item for item in self.network.receivers[row["net"]] if item[0] in row["checks"]] or \
+            self.network.receivers[row["net"]]
+        if not self.receivers:
+            raise Failure(f"net {row['net']} has no receiver")
         self.results = []
-        self.circuit = Circuit(context, row, self.corner, ground_below)
-        self.circuit.build()
-        self.glitch = row["kind"] == "glitch"
-        if self.glitch:
-            self.level = row["held_or_direction"]
-            self.aggressor_rising = self.level == "low"
+        self.notes = list(self.network.notes) + [f"{net} stays quiet: {reason}" for net, reason in self.drivers.dropped]
+        self.runs = 0
+        self.unreached = 0
+        plan = self.drivers.plan_of(row["net"])
+        if plan["kind"] == "cell":
+            self.victim_ohms = plan["hold"].get("kohm", 1.0) * 1e3
         else:
-            self.victim_rising = row["held_or_direction"] == "rise"
-            self.aggressor_rising = not self.victim_rising
-        self.plans = self.make_plans()
-        receivers = self.circuit.receivers[self.circuit.victim]
-        if not receivers:
-            raise Failure(f"net {self.circuit.victim} has no receiver")
-        unknown = set(row["checks"]) - {name for name, node, cell in receivers}
-        if unknown:
-            raise Failure(f"{', '.join(sorted(unknown))} do not receive net {self.circuit.victim}")
-        self.receivers = receivers
-        self.saves = [node for name, node, cell in receivers] + [self.circuit.drivers[net]["node"]
-                                                                  for net in [self.circuit.victim, *row["windows"]]]
+            self.victim_ohms = (plan["r_high"] if self.level == "high" else plan["r_low"]) * 1e3
 
-    def make_plans(self):
-        """A driver record for each instance or source that drives a net of the circuit."""
-        context = self.context
-        corner = self.corner["name"]
-        timing = context.timing[corner]
-        plans = {}
-        order = sorted(self.circuit.nets, key=lambda net: (net != self.circuit.victim, net not in self.row["windows"]))
-        for net in order:
-            driver = self.circuit.drivers.get(net)
-            if driver is None:
-                # An undriven net gets a path to ground, or the simulator finds the matrix singular.
-                self.circuit.notes.append(f"net {net} has no driver, held by 1 Gohm to ground")
-                node = self.circuit.node(self.context.parasitics.connections(net)[0][0]
-                                         if self.context.parasitics.connections(net)
-                                         else self.context.parasitics.elements(net)[1][0][0])
-                self.circuit.lines.append(f"Rfloat_{node} {node} 0 1e9")
-                continue
-            switching = (net == self.circuit.victim and not self.glitch) or net in self.row["windows"]
-            rising = self.victim_rising if net == self.circuit.victim and not self.glitch else self.aggressor_rising
-            if net == self.circuit.victim:
-                level = self.level if self.glitch else ("low" if self.victim_rising else "high")
-            else:
-                level = ("low" if self.aggressor_rising else "high") if net in self.row["windows"] else "low"
-            if driver["cell"] == "port" or not driver["cell"].startswith(LIBRARY):
-                source = timing.get(net)
-                if source is None or source["r_rise_kohm"] in ("-", ""):
-                    raise Failure(f"net {net}: no drive resistance in the timer's table")
-                scale = 1.0 if driver["cell"] == "port" else context.macro_scale.get(corner, 1.0)
-                swing = CELL_SWING if driver["cell"] == "port" else MACRO_SWING
-                if net == self.circuit.victim and not self.glitch:
-                    ramp = self.row["slew"] / swing
-                else:
-                    ramp = float(source["slew_ns"]) / swing
-                plans[net] = {"kind": "source", "net": net, "node": driver["node"], "level": level,
-                              "rising": rising, "ramp": ramp, "driver": f"{driver['cell']} ramp {ramp:.3f} ns",
-                              "r_low": float(source["r_fall_kohm"]) * scale,
-                              "r_high": float(source["r_rise_kohm"]) * scale}
-                plans[net]["driver"] += f" through {plans[net]['r_high' if rising else 'r_low']:.2f} kohm"
-                continue
-            instance, pin = driver["pin"].rsplit("/", 1)
-            cell = context.cell_of(instance)
-            if cell != driver["cell"]:
-                raise Failure(f"{instance} is {cell} in the netlist and {driver['cell']} in the extraction")
-            # Hold quiet neighbours by their holding resistance unless asked otherwise. The kit's device
-            # models sit inside each transistor's subcircuit and are expanded per instance, which took two
-            # thirds of a simulation with every neighbour's cell in it.
-            quiet = net != self.circuit.victim and not switching and instance not in plans
-            if quiet and not self.quiet_cells:
-                for level in ("low", "high"):
-                    found = context.holding.get((cell, pin, corner, level))
-                    if found:
-                        plans[net] = {"kind": "resistor", "net": net, "node": driver["node"], "level": level,
-                                      "kohm": found[2], "driver": f"{cell} held {level} by {found[2]:.2f} kohm"}
-                        break
-                else:
-                    raise Failure(f"no holding resistance for {cell}/{pin} at {corner}")
-                continue
-            plan = plans.setdefault(instance, {"kind": "cell", "cell": cell, "outputs": [], "output_nodes": {},
-                                               "hold": None, "switch": None})
-            plan["outputs"].append(net)
-            plan["output_nodes"][pin] = driver["node"]
-            owner_priority = 2 if net == self.circuit.victim else 1 if switching else 0
-            if plan.get("priority", -1) >= owner_priority:
-                if switching:
-                    raise Failure(f"{instance} drives {net} and {plan['owner']}, which cannot switch apart")
-                continue
-            plan["priority"] = owner_priority
-            plan["owner"] = net
-            try:
-                plan["hold"] = holding_plan(context, corner, instance, pin, level)
-            except Failure:
-                # A tie cell holds one level only, which a quiet neighbour may take.
-                if net == self.circuit.victim or switching:
-                    raise
-                level = "high"
-                plan["hold"] = holding_plan(context, corner, instance, pin, level)
-            if switching:
-                on_path = None
-                if not self.glitch:
-                    on_path = next((nets for nets in context.paths[corner] if net in nets), None)
-                victim = net == self.circuit.victim
-                mode = switching_plan(context, corner, instance, pin, rising,
-                                      prefer=(self.row.get("input") or None) if victim else None,
-                                      with_path=on_path if victim else None)
-                if net == self.circuit.victim and not self.glitch:
-                    slew = self.row["slew"]
-                else:
-                    slew = context.input_slew(corner, context.instances[instance][1].get(mode["pin"]))
-                    if slew is None:
-                        raise Failure(f"net {net}: the timer gives no edge on {instance}/{mode['pin']}")
-                mode["ramp"] = slew / CELL_SWING
-                plan["switch"] = mode
-                plan["driver"] = f"{cell} from {mode['pin']} ramp {mode['ramp']:.3f} ns"
-            else:
-                plan["driver"] = f"{cell} held {level}"
-        # Outputs of the circuit's drivers that lead elsewhere carry their net's capacitance.
-        for plan in plans.values():
-            if plan["kind"] != "cell":
-                continue
-            instance = next(key for key, value in plans.items() if value is plan)
-            plan["spare_outputs"] = []
-            plan["spare_load"] = {}
-            cell = context.functions.get(plan["cell"])
-            for pin, data in cell["pins"].items():
-                if data.get("direction") == "output" and pin not in plan["output_nodes"]:
-                    node = f"spare_{instance}_{pin}"
-                    node = "o" + re.sub(r"[^a-z0-9_]", "_", node.lower())
-                    plan["output_nodes"][pin] = node
-                    plan["spare_outputs"].append((pin, node))
-                    net = context.instances[instance][1].get(pin)
-                    if net in context.parasitics.nets:
-                        plan["spare_load"][pin] = context.parasitics.total(net)
-        return plans
-
-    # Times: a row's times t map to SETTLE + t - base in the simulation.
-    def times(self):
-        windows = self.row["windows"]
-        self.base = min(earliest for earliest, latest in windows.values())
-        if not self.glitch:
-            self.base = min(self.base, 0.0)
-        ramps = [plan["ramp"] if plan["kind"] == "source" else plan["switch"]["ramp"]
-                 for plan in self.plans.values() if plan["kind"] == "source" or plan.get("switch")]
-        last = max(latest for earliest, latest in windows.values())
-        if not self.glitch:
-            last = max(last, 0.0)
-        self.stop = SETTLE + last - self.base + max(ramps) + (TAIL_GLITCH if self.glitch else TAIL_DELAY)
-        self.max_step = min(MAX_STEP, min(ramps) / 10)
-        self.grid = np.arange(0.0, self.stop, STEP)
-
-    def simulate_many(self, cases):
-        scenarios = []
-        for starts, name in cases:
-            switching = {net: SETTLE + start - self.base for net, start in starts.items()}
-            if not self.glitch:
-                switching[self.circuit.victim] = SETTLE - self.base
-            scenarios.append(Scenario(name, switching, self.stop, self.max_step))
-        results = self.simulator.batch(self.label, self.circuit, self.plans, scenarios, self.saves)
-        for waves, scenario in zip(results, scenarios):
-            self.verify(waves, scenario.switching, scenario.name)
-        return results
-
-    def verify(self, waves, switching, name):
-        """Every switching driver starts and ends on its rails, and the victim starts on its own."""
-        supply = self.supply
-        for net in [self.circuit.victim, *self.row["windows"]]:
-            node = self.circuit.drivers[net]["node"]
-            values = waves[node]
-            time_axis = waves["time"]
-            if net == self.circuit.victim:
-                rising = self.victim_rising if not self.glitch else None
-                first = (0.0 if rising else supply) if rising is not None else (0.0 if self.level == "low" else supply)
-            else:
-                rising = self.aggressor_rising if net in switching else None
-                if rising is None:
-                    continue
-                first = 0.0 if rising else supply
-            before = values[time_axis <= min(switching.values(), default=SETTLE) - 0.05]
-            if len(before) and abs(before[-1] - first) > LEVEL_TOLERANCE * supply:
-                raise Failure(f"{self.label}/{name}: {net} starts at {before[-1]:.3f} V, not {first:g} V")
-            if rising is not None:
-                last = supply if rising else 0.0
-                if abs(values[-1] - last) > LEVEL_TOLERANCE * supply:
-                    raise Failure(f"{self.label}/{name}: {net} ends at {values[-1]:.3f} V, not {last:g} V")
-
-    # GLITCH
-    def deviation(self, waves, node):
-        values = resample(waves, node, self.grid)
+    def deviation(self, waves, node, grid):
+        values = resample(waves, node, grid)
         return values if self.level == "low" else self.supply - values
 
-    def run_glitch(self):
-        windows = self.row["windows"]
-        aggressors = sorted(windows)
-        quiet, *singles = self.simulate_many([({}, "quiet")] + [({net: windows[net][0]}, f"alone_{index:02d}")
-                                                                for index, net in enumerate(aggressors)])
-        base = {name: self.deviation(quiet, node) for name, node, cell in self.receivers}
-        alone = {name: {net: self.deviation(waves, node) - base[name] for net, waves in zip(aggressors, singles)}
-                 for name, node, cell in self.receivers}
-
-        def predicted(name, shifts):
-            total = base[name].copy()
-            for net, shift in shifts.items():
-                total += shifted(alone[name][net], int(round(shift / STEP)))
-            return float(total.max())
-
-        cases = {}
-        for name, node, cell in self.receivers:
-            shifts = self.search(lambda trial, name=name: predicted(name, trial),
-                                 {net: alone[name][net] for net in aggressors})
-            key = tuple(round(shifts[net], 4) for net in aggressors)
-            cases.setdefault(key, shifts)
-        measured = self.full_runs(cases, self.glitch_measure)
-        self.refine(measured, self.glitch_measure, lambda name: {net: float(alone[name][net].max()) for net in aggressors})
-        for name, node, cell in self.receivers:
-            value, area, starts = measured[name]
-            check = self.row["checks"].get(name)
-            self.results.append({"pin": name, "cell": cell, "check": check, "simulated": value, "area": area,
-                                 "quiet": None, "coupled": None, "starts": starts})
-
-    def glitch_measure(self, waves, shifts):
-        values = {}
-        for name, node, cell in self.receivers:
-            deviation = self.deviation(waves, node)
-            value = float(deviation.max())
-            area = float(np.clip(deviation, 0.0, None).sum() * STEP)
-            values[name] = (value, area, self.starts_text(shifts))
-        return values
-
-    # DELAY
-    def rising_fraction(self, waves, node):
-        values = resample(waves, node, self.grid) / self.supply
-        return values if self.victim_rising else 1.0 - values
-
-    def input_middle(self):
-        plan = self.plans.get(self.circuit.victim) or next(
-            plan for plan in self.plans.values() if plan["kind"] == "cell" and self.circuit.victim in plan["outputs"])
-        ramp = plan["ramp"] if plan["kind"] == "source" else plan["switch"]["ramp"]
-        return SETTLE - self.base + ramp / 2
-
-    def run_delay(self):
-        windows = self.row["windows"]
-        aggressors = sorted(windows)
-        quiet, *singles = self.simulate_many([({}, "quiet")] + [({net: windows[net][0]}, f"alone_{index:02d}")
-                                                                for index, net in enumerate(aggressors)])
-        middle = self.input_middle()
-        base = {name: self.rising_fraction(quiet, node) for name, node, cell in self.receivers}
-        quiet_delay = {}
-        for name, node, cell in self.receivers:
-            crossing = last_crossing(self.grid, base[name])
-            if crossing is None:
-                raise Failure(f"{self.label}: {name} does not switch without aggressors")
-            quiet_delay[name] = crossing - middle
-        alone = {name: {net: self.rising_fraction(waves, node) - base[name] for net, waves in zip(aggressors, singles)}
-                 for name, node, cell in self.receivers}
-
-        def predicted(name, shifts):
-            total = base[name].copy()
-            for net, shift in shifts.items():
-                total += shifted(alone[name][net], int(round(shift / STEP)))
-            crossing = last_crossing(self.grid, total)
-            return self.stop if crossing is None else crossing
-
-        cases = {}
-        for name, node, cell in self.receivers:
-            shifts = self.search(lambda trial, name=name: predicted(name, trial),
-                                 {net: -alone[name][net] for net in aggressors})
-            cases.setdefault(tuple(round(shifts[net], 4) for net in aggressors), shifts)
-
-        def measure(waves, shifts):
-            values = {}
-            for name, node, cell in self.receivers:
-                crossing = last_crossing(self.grid, self.rising_fraction(waves, node))
-                if crossing is None:
-                    raise Failure(f"{self.label}: {name} does not switch with the aggressors at {self.starts_text(shifts)}")
-                values[name] = (crossing - middle - quiet_delay[name], None, self.starts_text(shifts))
-            return values
-
-        measured = self.full_runs(cases, measure)
-        self.refine(measured, measure, lambda name: {net: float(-alone[name][net].min()) for net in aggressors})
-        for name, node, cell in self.receivers:
-            value, _, starts = measured[name]
-            check = self.row["checks"].get(name)
-            self.results.append({"pin": name, "cell": cell, "check": check, "simulated": value, "area": None,
-                                 "quiet": quiet_delay[name], "coupled": quiet_delay[name] + value, "starts": starts})
-
-    # SEARCH
-    def search(self, objective, effects):
-        """Shifts of each aggressor within its window (ns from its earliest) that maximise the
-        objective on the superposed waveforms: a coarse grid, coordinate by coordinate from several
-        starts, then a fine one around the best."""
-        windows = self.row["windows"]
-        aggressors = sorted(windows)
-        widest = max(latest - earliest for earliest, latest in windows.values())
-        coarse = max(widest / COARSE_POINTS, 5 * STEP)
-        strongest = max(aggressors, key=lambda net: float(effects[net].max()))
-        peaks = {net: int(np.argmax(effects[net])) * STEP for net in aggressors}
-
-        def grid(net, step, centre=None, span=None):
-            earliest, latest = windows[net]
-            width = latest - earliest
-            if centre is None:
-                points = np.arange(0.0, width + step / 2, step)
-            else:
-                points = np.arange(max(0.0, centre - span), min(width, centre + span) + step / 2, step)
-            return sorted(set(np.round(np.append(points, [0.0, width] if centre is None else []), 6)))
-
-        def ascend(shifts, step, span=None):
-            value = objective(shifts)
-            for _ in range(4):
-                improved = False
-                for net in aggressors:
-                    for point in grid(net, step, shifts[net] if span else None, span):
-                        trial = dict(shifts, **{net: float(point)})
-                        result = objective(trial)
-                        if result > value + 1e-9:
-                            value, shifts, improved = result, trial, True
-                if not improved:
-                    break
-            return value, shifts
-
-        best = None
-        width = windows[strongest][1] - windows[strongest][0]
-        for fraction in (0.0, 0.5, 1.0):
-            anchor = peaks[strongest] + fraction * width
-            shifts = {net: float(np.clip(anchor - peaks[net], 0.0, windows[net][1] - windows[net][0]))
-                      for net in aggressors}
-            found = ascend(shifts, coarse)
-            if best is None or found[0] > best[0]:
-                best = found
-        return ascend(best[1], max(coarse / 8, STEP), coarse)[1]
-
-    def starts_text(self, shifts):
-        return ",".join(f"{net}@{self.row['windows'][net][0] + shifts[net]:.3f}" for net in sorted(shifts))
-
-    def full_runs(self, cases, measure):
-        """Full simulations of the predicted worst cases; each receiver keeps its largest value."""
-        self.tried = {}
-        return self.run_cases(list(cases.values()), measure, {})
-
-    def run_cases(self, shift_list, measure, measured):
-        fresh = []
-        for shifts in shift_list:
-            key = tuple(round(shifts[net], 4) for net in sorted(shifts))
-            if key not in self.tried:
-                self.tried[key] = shifts
-                fresh.append(shifts)
-        names = [f"case_{len(self.tried) - len(fresh) + index:03d}" for index in range(len(fresh))]
-        windows = self.row["windows"]
-        results = self.simulate_many([({net: windows[net][0] + shift for net, shift in shifts.items()}, name)
-                                      for shifts, name in zip(fresh, names)])
-        for shifts, waves in zip(fresh, results):
-            for name, value in measure(waves, shifts).items():
-                if name not in measured or value[0] > measured[name][0]:
-                    measured[name] = value + (shifts,) if len(value) == 3 else value
-        return measured
-
-    def refine(self, measured, measure, effects_of, rounds=2, count=2):
-        """Coordinate steps around each receiver's worst case with full simulations, halving the step."""
-        windows = self.row["windows"]
-        widest = max(latest - earliest for earliest, latest in windows.values())
-        if widest <= 0:
-            self.finish(measured)
-            return
-        step = max(widest / COARSE_POINTS, 5 * STEP) / 2
-        for _ in range(rounds):
-            trials = []
-            for name, node, cell in self.receivers:
-                shifts = measured[name][3]
-                effects = effects_of(name)
-                movable = [net for net in sorted(windows, key=lambda net: -effects[net])
-                           if windows[net][1] > windows[net][0]][:count]
-                for net in movable:
-                    for sign in (-1, 1):
-                        value = float(np.clip(shifts[net] + sign * step, 0.0, windows[net][1] - windows[net][0]))
-                        trials.append(dict(shifts, **{net: value}))
-            self.run_cases(trials, measure, measured)
-            step /= 2
-        self.finish(measured)
-
-    def finish(self, measured):
-        for name in list(measured):
-            measured[name] = measured[name][:3]
+    def full(self, name, starts, stop, max_step):
+        def make(careful):
+            bodies, initial, cells = full_deck(self.drivers, name, starts, None, stop, max_step, careful)
+            saves = [node for pin, node, cell in self.receivers] + [self.network.drivers[net]["node"] for net in starts]
+            return deck_text(self.context, self.corner, f"glitch on {self.network.victim}, {name}", bodies, initial,
+                             cells, saves, stop, max_step, careful)
+        self.runs += 1
+        return self.simulator.submit(self.label, name, make, stop)
 
     def run(self):
         started = time.time()
-        self.times()
-        if self.glitch:
-            self.run_glitch()
-        else:
-            self.run_delay()
+        switching = self.drivers.switching
+        ramps = [self.drivers.ramp(net) for net in switching] or [0.1]
+        max_step = min(MAX_STEP, min(ramps) / 2)
+        start = SETTLE
+        stop = start + max(ramps) + TAIL_GLITCH
+        quiet_future = self.full("quiet", {}, stop, max_step)
+        starts = {net: start for net in switching}
+        alone = alone_runs(self, f"glitch on {self.network.victim}", starts, stop, max_step,
+                           [node for pin, node, cell in self.receivers])
+        quiet = quiet_future.result()
+        grid = np.arange(0.0, stop, STEP)
+        responses = {}
+        delays = {}
+        for net in switching:
+            copies, prefix = alone[net]
+            values = resample(copies, prefix + self.network.drivers[net]["node"], grid) / self.supply
+            crossing = last_crossing(grid, values if self.level == "low" else 1.0 - values)
+            if crossing is None:
+                self.notes.append(f"{net} did not switch alone, left quiet")
+                continue
+            delays[net] = crossing - start
+            responses[net] = {}
+            for pin, node, cell in self.receivers:
+                change = self.deviation(copies, prefix + node, grid) - self.deviation(copies, "k0_" + node, grid)
+                responses[net][pin] = Response(change, grid[0] - crossing)
+        period = float(self.row["period"])
+        cases = {}
+        predicted = {}
+        for pin, node, cell in self.receivers:
+            base = float(self.deviation(quiet, node, grid).mean())
+            arrivals, peak = self.search({net: responses[net][pin] for net in responses}, period)
+            predicted[pin] = base + peak
+            key = tuple(sorted((net, round(value, 3)) for net, value in arrivals.items()))
+            cases.setdefault(key, (arrivals, []))[1].append(pin)
+
+        # Each case is simulated in full, and the highest also moved by a few steps either way.
+        measured = {}
+        futures = []
+        ordered = sorted(cases.values(), key=lambda case: -max(predicted[pin] for pin in case[1]))
+        for number, (arrivals, pins) in enumerate(ordered):
+            for nudge in (0.0, -NUDGE, NUDGE) if number == 0 else (0.0,):
+                moved = {net: self.clip(net, value + nudge, period) for net, value in arrivals.items()}
+                inputs = {net: value - delays[net] for net, value in moved.items()}
+                origin = min(inputs.values(), default=0.0) - SETTLE
+                case_starts = {net: value - origin for net, value in inputs.items()}
+                case_stop = max(case_starts.values(), default=SETTLE) + max(ramps) + TAIL_GLITCH
+                futures.append((moved, origin, self.full(f"case_{number:02d}_{len(futures):02d}", case_starts, case_stop,
+                                                         max_step), case_stop))
+        for moved, origin, future, case_stop in futures:
+            waves = future.result()
+            case_grid = np.arange(0.0, case_stop, STEP)
+            for pin, node, cell in self.receivers:
+                deviation = self.deviation(waves, node, case_grid)
+                peak = float(deviation.max())
+                area = float(np.clip(deviation, 0.0, None).sum() * STEP)
+                if pin not in measured or peak > measured[pin][0]:
+                    measured[pin] = (peak, area / peak if peak > 0 else 0.0, moved)
+        for pin, node, cell in self.receivers:
+            peak, width, moved = measured[pin]
+            check = self.row["checks"].get(pin)
+            self.results.append({"pin": pin, "cell": cell, "check": check, "peak": peak, "width": width,
+                                 "predicted": predicted[pin]})
         self.seconds = time.time() - started
+
+    def clip(self, net, value, period):
+        window = self.windows.get(net)
+        if window is None:
+            return value
+        low, high = window
+        turn = math.floor((value - low) / period)
+        local = value - turn * period
+        return turn * period + min(max(local, low), high)
+
+    def search(self, responses, period):
+        """Arrivals (ns of the cycle) of every neighbour that give the highest sum of responses at one
+        moment. For each moment each response is taken at its highest within its window, so on the
+        superposed responses the search is exhaustive."""
+        points = int(round(period / STEP))
+        total = np.zeros(points)
+        parts = {}
+        for net, response in responses.items():
+            window = self.windows[net]
+            if window is None:
+                total += float(response.values.max())
+                continue
+            low, high = window
+            circle = np.zeros(points)
+            begin = int(round((low + response.first) / STEP))
+            index = (begin + np.arange(len(response.values))) % points
+            np.maximum.at(circle, index, response.values)
+            width = int(round((high - low) / STEP))
+            parts[net] = (circle, width)
+            total += sliding_maximum(circle, min(width, points - 1))
+        moment = int(np.argmax(total))
+        arrivals = {}
+        for net, response in responses.items():
+            window = self.windows[net]
+            if window is None:
+                arrivals[net] = moment * STEP - response.first - int(np.argmax(response.values)) * STEP
+                continue
+            circle, width = parts[net]
+            back = circle[(moment - np.arange(width + 1)) % points]
+            # A neighbour whose window keeps it from the moment stays quiet, so the run stays short.
+            if back.max() < REACH * float(response.values.max()):
+                self.unreached += 1
+                continue
+            arrivals[net] = window[0] + int(np.argmax(back)) * STEP
+        # Every arrival is taken on the turn of the cycle nearest the moment.
+        for net in arrivals:
+            arrivals[net] += round((moment * STEP - arrivals[net]) / period) * period
+        return arrivals, float(total[moment])
+
+
+# PATH STAGES
+class StageJob:
+    """One stage of a path: its driver at transistor level with the edge that the stage before gave
+    at its input, and its net with every neighbour quiet and with every neighbour switching in its
+    window, placed for the largest change in the stage's delay at the path's receiver."""
+
+    def __init__(self, context, simulator, stage, quiet_cells):
+        self.context = context
+        self.simulator = simulator
+        self.stage = stage
+        self.label = stage["label"]
+        self.corner = corner_of(stage["corner"])
+        self.supply = self.corner["supply"]
+        self.rising = stage["edge"] == "rise"
+        self.late = stage["side"] == "late"
+        self.network = Network(context, stage["net"], self.corner)
+        aggressor_rising = self.rising != self.late
+        aggressors = {net: {"rising": aggressor_rising, "window": window} for net, window in stage["windows"].items()
+                      if net in self.network.order}
+        victim_mode = {"level": "low" if self.rising else "high", "rising": self.rising, "slew": stage["slew_in"],
+                       "input": stage["input"] if stage["input"] not in ("-", "") else None,
+                       "input_rising": stage["input_edge"] == "rise" if stage["input_edge"] in ("rise", "fall") else None}
+        self.drivers = Drivers(context, self.network, victim_mode, aggressors, quiet_cells)
+        self.windows = {net: stage["windows"][net] for net in self.drivers.switching}
+        found = [item for item in self.network.receivers[stage["net"]] if item[0] == stage["receiver"]]
+        if not found:
+            raise Failure(f"{stage['receiver']} does not receive {stage['net']}")
+        self.receiver = found[0]
+        self.notes = list(self.network.notes) + [f"{net} stays quiet: {reason}" for net, reason in self.drivers.dropped]
+        self.runs = 0
+        plan = self.drivers.plan_of(stage["net"])
+        self.source = plan["kind"] == "source"
+        self.input_rising = plan["rising"] if self.source else plan["switch"]["rising_input"]
+        row = context.timing[self.corner["name"]].get(stage["net"], {})
+        drive = row.get("r_rise_kohm" if self.rising else "r_fall_kohm", "-")
+        self.victim_ohms = float(drive) * 1e3 if drive not in ("-", "", None) else 1e3
+
+    def fraction(self, waves, node, grid):
+        values = resample(waves, node, grid) / self.supply
+        return values if self.rising else 1.0 - values
+
+    def input_points(self, wave):
+        """The PWL of the driver's input: the wave given (ns from its crossing, V), or the timer's ramp."""
+        if wave is None:
+            ramp = self.stage["slew_in"] / CELL_SWING
+            first, last = (0.0, self.supply) if self.input_rising else (self.supply, 0.0)
+            wave = [(-ramp / 2, first), (ramp / 2, last)]
+        lead = max(-wave[0][0], 0.0) + LEAD
+        points = [(0.0, wave[0][1])] + [(SETTLE + lead + moment, value) for moment, value in wave]
+        return points, SETTLE + lead
+
+    def full(self, name, starts, points, stop, max_step):
+        def make(careful):
+            bodies, initial, cells = full_deck(self.drivers, name, starts, points, stop, max_step, careful)
+            saves = [self.receiver[1], self.network.drivers[self.network.victim]["node"]]
+            saves += [self.network.drivers[net]["node"] for net in starts]
+            return deck_text(self.context, self.corner, f"stage {self.network.victim}, {name}", bodies, initial, cells,
+                             saves, stop, max_step, careful)
+        self.runs += 1
+        return self.simulator.submit(self.label, name, make, stop)
+
+    def measure(self, waves, grid, start):
+        values = self.fraction(waves, self.receiver[1], grid)
+        crossing = (last_crossing if self.late else first_crossing)(grid, values)
+        if crossing is None:
+            raise Failure(f"{self.label}: {self.receiver[0]} does not settle by {grid[-1]:.2f} ns")
+        return crossing - start, edge_slew(grid, values), values
+
+    def wave_out(self, waves, grid, crossing_time):
+        """The receiver's waveform from shortly before its edge, as the next stage's input."""
+        values = resample(waves, self.receiver[1], grid)
+        fraction = values / self.supply if self.rising else 1.0 - values / self.supply
+        moving = np.nonzero(np.abs(fraction) > 0.01)[0]
+        first = max(int(moving[0]) - 20 if len(moving) else 0, 0)
+        chosen = np.arange(first, len(grid), 2)
+        return [(float(grid[index] - crossing_time), float(values[index])) for index in chosen]
+
+    def run(self, quiet_wave, coupled_wave):
+        started = time.time()
+        stage = self.stage
+        switching = self.drivers.switching
+        ramps = [self.drivers.ramp(net) for net in switching] + [stage["slew_in"] / CELL_SWING]
+        max_step = min(MAX_STEP, min(ramps) / 2)
+        points_coupled, start = self.input_points(coupled_wave)
+        points_quiet, start_quiet = self.input_points(quiet_wave)
+        timer_delay = max(stage["arrival_out"] - stage["arrival_in"], 0.05)
+        stop = max(start + 1.5 * timer_delay + 4 * stage["slew_out"] + TAIL_DELAY, points_coupled[-1][0] + 0.5,
+                   points_quiet[-1][0] + 0.5)
+        grid = np.arange(0.0, stop, STEP)
+
+        # Base runs and each neighbour alone
+        base_future = self.full("quiet", {}, points_coupled, stop, max_step)
+        same = quiet_wave is coupled_wave
+        quiet_future = base_future if same else self.full("quiet_chain", {}, points_quiet, stop, max_step)
+        guess = GUESS_DELAY[self.corner["section"]]
+        estimate = start + timer_delay
+        starts = {net: max(estimate - self.drivers.ramp(net) / 2 - guess, 0.1) for net in switching}
+        alone = alone_runs(self, f"stage {self.network.victim}", starts, stop, max_step, [self.receiver[1]]) \
+            if switching else {}
+        base = base_future.result()
+        base_delay, base_slew, base_values = self.measure(base, grid, start)
+        quiet = quiet_future.result()
+        quiet_delay, quiet_slew, _ = self.measure(quiet, grid, start_quiet)
+        self.quiet_wave = self.wave_out(quiet, grid, start_quiet + quiet_delay)
+        self.result = {"base_delay": base_delay, "base_slew": base_slew, "quiet_delay": quiet_delay,
+                       "quiet_slew": quiet_slew, "switching": len(switching), "neighbours": len(self.network.nets) - 1}
+        if not switching:
+            self.coupled_wave = self.wave_out(base, grid, start + base_delay)
+            self.result.update(coupled_delay=base_delay, coupled_slew=base_slew, predicted=base_delay)
+            self.seconds = time.time() - started
+            return
+        responses, delays = {}, {}
+        for net in switching:
+            copies, prefix = alone[net]
+            values = resample(copies, prefix + self.network.drivers[net]["node"], grid) / self.supply
+            crossing = last_crossing(grid, values if self.rising != self.late else 1.0 - values)
+            if crossing is None:
+                self.notes.append(f"{net} did not switch alone, left quiet")
+                continue
+            delays[net] = crossing - starts[net]
+            change = self.fraction(copies, prefix + self.receiver[1], grid) - self.fraction(copies, "k0_" + self.receiver[1], grid)
+            responses[net] = Response(change, grid[0] - crossing)
+
+        # Superposition, then corrections by each full run's residual
+        shift = start - stage["arrival_in"]
+        pieces = {net: allowed(self.windows[net], stage["period"], shift, 0.1 + delays[net], stop) for net in responses}
+        correction = np.zeros(len(grid))
+        tried = []
+        best = None
+        for number in range(ROUNDS + 1):
+            arrivals, predicted = self.search(grid, base_values + correction, responses, pieces)
+            if any(all(abs(arrivals.get(net, -1) - other.get(net, -1)) < 2 * STEP for net in set(arrivals) | set(other))
+                   for other in tried):
+                break
+            tried.append(arrivals)
+            case_starts = {net: value - delays[net] for net, value in arrivals.items()}
+            waves = self.full(f"case_{number:02d}", case_starts, points_coupled, stop, max_step).result()
+            delay, slew, values = self.measure(waves, grid, start)
+            if best is None or (delay > best[0] if self.late else delay < best[0]):
+                best = (delay, slew, predicted - start, waves)
+            superposed = base_values + sum((responses[net].at(grid, value) for net, value in arrivals.items()),
+                                           np.zeros(len(grid)))
+            correction = values - superposed
+        delay, slew, predicted, waves = best
+        self.coupled_wave = self.wave_out(waves, grid, start + delay)
+        self.result.update(coupled_delay=delay, coupled_slew=slew, predicted=predicted)
+        self.seconds = time.time() - started
+
+    def search(self, grid, base, responses, pieces):
+        """Arrivals that make the receiver's last crossing of half the swing latest (late side) or its
+        first crossing earliest (early side). At each moment every response is taken at its extreme
+        over its allowed arrivals, so the moment found is exact on the superposed responses."""
+        pick, better = (np.minimum, np.argmin) if self.late else (np.maximum, np.argmax)
+        total = base.copy()
+        for net, response in responses.items():
+            total += envelope(grid, response, pieces[net], pick)
+        if self.late:
+            found = np.nonzero(total < 0.5)[0]
+            moment = grid[found[-1]] if len(found) else grid[0]
+        else:
+            found = np.nonzero(total >= 0.5)[0]
+            moment = grid[found[0]] if len(found) else grid[-1]
+        arrivals = {}
+        for net, response in responses.items():
+            value = best_arrival(grid, response, pieces[net], moment, better)
+            if value is not None:
+                arrivals[net] = value
+        return arrivals, float(moment)
+
+
+# INPUT TABLES
+def read_table(path):
+    with open(path) as table:
+        lines = [line for line in table if line.strip() and not line.startswith("#")]
+    return list(csv.DictReader(lines, delimiter="\t"))
+
+
+def parse_windows(text, where):
+    windows = {}
+    for item in filter(None, text.split(",")):
+        found = re.fullmatch(r"(.+)@(?:(any)|(-?[0-9.eE+-]+):(-?[0-9.eE+-]+))", item.strip())
+        if not found:
+            raise Failure(f"{where}: neighbour {item!r} is not NET@EARLIEST:LATEST or NET@any")
+        windows[found.group(1)] = None if found.group(2) else (float(found.group(3)), float(found.group(4)))
+    return windows
+
+
+def glitch_rows(path):
+    rows = []
+    for number, row in enumerate(read_table(path), 1):
+        where = f"{path} row {number}"
+        if row.get("held") not in ("low", "high"):
+            raise Failure(f"{where}: held {row.get('held')!r} is neither low nor high")
+        row["windows"] = parse_windows(row["windows"], where)
+        row["checks"] = {}
+        for item in filter(None, row["check"].split(",")):
+            pin, _, value = item.rpartition("=")
+            peak, _, width = value.partition(":")
+            row["checks"][pin] = (float(peak), float(width) if width not in ("", "-") else None)
+        row["label"] = f"glitch_{number:02d}_{re.sub(r'[^A-Za-z0-9_]+', '_', row['net'])}"
+        rows.append(row)
+    return rows
+
+
+def stage_rows(path):
+    stages = []
+    for number, row in enumerate(read_table(path), 1):
+        where = f"{path} row {number}"
+        row["windows"] = parse_windows(row["windows"], where)
+        for key in ("arrival_in", "slew_in", "arrival_out", "slew_out", "period"):
+            row[key] = float(row[key])
+        row["label"] = f"stage_{number:03d}_{re.sub(r'[^A-Za-z0-9_]+', '_', row['net'])}_{row['side']}"
+        stages.append(row)
+    return stages
+
+
+# PATHS
+def run_chains(context, simulator, stages, quiet_cells):
+    """Each path's launch chain (launch clock, then data) and capture chain, stage after stage. A
+    stage that two chains share with the same stages before it is simulated once."""
+    chains = defaultdict(list)
+    for stage in stages:
+        chains[(stage["path"], stage["chain"])].append(stage)
+    cache = {}
+    lock = threading.Lock()
+
+    def chain(items):
+        quiet_wave = coupled_wave = None
+        prefix = ()
+        done = []
+        for stage in items:
+            prefix += ((stage["net"], stage["driver"], stage["input"], stage["receiver"], stage["edge"], stage["side"]),)
+            with lock:
+                future = cache.get(prefix)
+                owner = future is None
+                if owner:
+                    future = Future()
+                    cache[prefix] = future
+            if owner:
+                try:
+                    job = StageJob(context, simulator, stage, quiet_cells)
+                    # A port or a macro starts its stage from the timer's edge.
+                    restart = stage["input"] in ("-", "")
+                    job.run(None if restart else quiet_wave, None if restart else coupled_wave)
+                    future.set_result(job)
+                    print(f"stage {stage['path']} {stage['chain']} {stage['index']} {stage['net']}: "
+                          f"{job.result['coupled_delay'] - job.result['base_delay']:+.4f} ns at {stage['receiver']} "
+                          f"({job.result['switching']} of {job.result['neighbours']} neighbours switching, "
+                          f"{job.runs} runs, {job.seconds:.0f} s)", flush=True)
+                except Exception as error:  # noqa: BLE001, a failed stage ends its chain only
+                    future.set_exception(error)
+            try:
+                job = future.result()
+            except Exception as error:  # noqa: BLE001
+                done.append((stage, None, f"{type(error).__name__}: {error}"))
+                return done
+            quiet_wave, coupled_wave = job.quiet_wave, job.coupled_wave
+            done.append((stage, job, None))
+        return done
+
+    results = {}
+    with ThreadPoolExecutor(len(chains)) as pool:
+        futures = {pool.submit(chain, items): key for key, items in chains.items()}
+        for future in as_completed(futures):
+            results[futures[future]] = future.result()
+    return results
 
 
 # REPORT
-COLUMNS = ["kind", "net", "corner", "pin", "check", "simulated", "margin", "ok", "area_v_ns", "quiet_ns",
-           "coupled_ns", "starts_ns", "driver"]
-
-
 def number(value, digits=4):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def report(row, job, error):
-    """The table's lines of a row, its summary line on the output, and how many receivers it misses."""
-    unit = "V" if row["kind"] == "glitch" else "ns"
-    head = f"{row['kind']} {row['net']} {row['corner']} {row['held_or_direction']}"
-    lines = []
+def ratio(check, simulated):
+    return None if check is None or simulated is None or abs(simulated) < 1e-6 else check / simulated
+
+
+GLITCH_COLUMNS = ["net", "class", "corner", "mode", "held", "receiver", "check_peak_v", "check_width_ns",
+                  "simulated_peak_v", "simulated_width_ns", "ratio", "ok", "superposed_peak_v", "switching",
+                  "neighbours", "runs", "seconds"]
+STAGE_COLUMNS = ["path", "check", "chain", "branch", "index", "net", "driver", "receiver", "edge", "side",
+                 "check_change_ns", "simulated_change_ns", "ratio", "ok", "quiet_delay_ns", "coupled_delay_ns",
+                 "superposed_delay_ns", "quiet_slew_ns", "coupled_slew_ns", "check_slew_change_ns",
+                 "chain_quiet_delay_ns", "switching", "neighbours", "runs", "seconds"]
+
+
+def glitch_lines(row, job, error):
+    head = f"glitch {row['net']} ({row.get('class', '-')}, {row['corner']}, {row.get('mode', '-')}, held {row['held']})"
     if job is None:
         print(f"FAILED {head}: {error}", flush=True)
-        for pin, check in sorted(row["checks"].items()):
-            lines.append("\t".join([row["kind"], row["net"], row["corner"], pin, f"{check:.4f}", "failed", "-", "no",
-                                    "-", "-", "-", "-", "-"]))
-        return lines, 0
-    victim_driver = job.plans.get(row["net"]) or next(
-        plan for plan in job.plans.values() if plan["kind"] == "cell" and row["net"] in plan["outputs"])
-    worst = None
-    below = 0
+        return [[row["net"], row.get("class", "-"), row["corner"], row.get("mode", "-"), row["held"], pin,
+                 number(peak), number(width), "failed"] + ["-"] * 8 for pin, (peak, width) in sorted(row["checks"].items())], 0
+    lines, below = [], 0
     for result in job.results:
-        check = result["check"]
-        margin = None if check is None else check - result["simulated"]
-        ok = "-" if check is None else "yes" if margin >= 0 else "no"
+        check = row["checks"].get(result["pin"])
+        peak, width = check if check else (None, None)
+        ok = "-" if peak is None else "yes" if peak >= result["peak"] else "no"
         below += ok == "no"
-        if margin is not None and (worst is None or margin < worst[0]):
-            worst = (margin, result)
-        lines.append("\t".join([row["kind"], row["net"], row["corner"], result["pin"], number(check),
-                                number(result["simulated"]), number(margin), ok, number(result["area"]),
-                                number(result["quiet"]), number(result["coupled"]), result["starts"],
-                                victim_driver["driver"]]))
-    simulations = len(job.tried) + 1 + len(row["windows"])
-    summary = (f"{len(job.results)} receivers, {len(job.circuit.nets) - 1} neighbours, {simulations} simulations, "
-               f"{job.seconds:.0f} s")
-    if worst:
-        margin, result = worst
-        verdict = "OK" if margin >= 0 else "BELOW"
-        print(f"{verdict} {head}: worst {result['pin']} simulated {result['simulated']:.4f} {unit} against "
-              f"{result['check']:.4f} {unit} (margin {margin:+.4f} {unit}); {summary}", flush=True)
-    else:
-        top = max(job.results, key=lambda item: item["simulated"])
-        print(f"UNCHECKED {head}: {top['pin']} simulated {top['simulated']:.4f} {unit}; {summary}", flush=True)
-    for note in job.circuit.notes:
-        print(f"    note: {note}", flush=True)
+        lines.append([row["net"], row.get("class", "-"), row["corner"], row.get("mode", "-"), row["held"],
+                      result["pin"], number(peak), number(width), number(result["peak"]), number(result["width"]),
+                      number(ratio(peak, result["peak"]), 2), ok, number(result["predicted"]),
+                      str(len(job.drivers.switching)), str(len(job.network.nets) - 1), str(job.runs),
+                      f"{job.seconds:.0f}"])
+    worst = max(job.results, key=lambda result: result["peak"])
+    print(f"{'BELOW' if below else 'OK'} {head}: {worst['pin']} simulated {worst['peak']:.4f} V, "
+          f"{worst['width']:.3f} ns wide; {len(job.drivers.switching)} of {len(job.network.nets) - 1} neighbours "
+          f"switching, {job.unreached} out of reach, {job.runs} runs, {job.seconds:.0f} s", flush=True)
     return lines, below
 
 
+def stage_line(stage, job, error):
+    check = float(stage["check_change_ns"]) if stage.get("check_change_ns") not in (None, "", "-") else None
+    fields = [stage["path"], stage["check"], stage["chain"], stage["branch"], stage["index"], stage["net"],
+              stage["driver"], stage["receiver"], stage["edge"], stage["side"], number(check)]
+    if job is None:
+        return fields + ["failed"] + ["-"] * 13, 0, error
+    result = job.result
+    change = result["coupled_delay"] - result["base_delay"]
+    if check is None:
+        ok = "-"
+    elif stage["side"] == "late":
+        ok = "yes" if check >= change else "no"
+    else:
+        ok = "yes" if check <= change else "no"
+    return fields + [number(change), number(ratio(check, change), 2), ok, number(result["base_delay"]),
+                     number(result["coupled_delay"]), number(result["predicted"]), number(result["base_slew"]),
+                     number(result["coupled_slew"]), stage.get("check_slew_change_ns", "-") or "-",
+                     number(result["quiet_delay"]), str(result["switching"]), str(result["neighbours"]), str(job.runs),
+                     f"{job.seconds:.0f}"], ok == "no", None
+
+
+def path_summary(results):
+    """Each path's change of arrival at its end and of its capture clock, simulated and the check's."""
+    lines = ["path\tcheck\tlaunch_data_change_ns\tcapture_change_ns\tslack_change_ns\tcheck_slack_change_ns\tratio\tstages"]
+    paths = defaultdict(dict)
+    for (path, chain), done in results.items():
+        paths[path][chain] = done
+    for path in sorted(paths, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
+        totals, checks, complete, kind = {}, {}, True, "-"
+        for chain in ("launch", "capture"):
+            done = paths[path].get(chain, [])
+            complete &= bool(done) and all(job is not None for stage, job, error in done)
+            jobs = [job for stage, job, error in done if job is not None]
+            totals[chain] = sum(job.result["coupled_delay"] - job.result["quiet_delay"] for job in jobs)
+            figures = [stage.get("check_change_ns") for stage, job, error in done]
+            checks[chain] = None if any(value in (None, "", "-") for value in figures) else sum(map(float, figures))
+            kind = done[0][0]["check"] if done else kind
+        sign = 1 if kind == "setup" else -1
+        simulated = sign * (totals["capture"] - totals["launch"])
+        check = None if None in checks.values() else sign * (checks["capture"] - checks["launch"])
+        count = sum(len(done) for done in paths[path].values())
+        lines.append("\t".join([path, kind, number(totals["launch"]), number(totals["capture"]), number(simulated),
+                                number(check), number(ratio(check, simulated), 2),
+                                f"{count}{'' if complete else ' (incomplete)'}"]))
+    return lines
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Transistor-level simulation of coupled nets against the crosstalk "
-                                     "check's figures")
-    parser.add_argument("--nets", required=True,
-                        help="rows to simulate: kind (glitch or delay), net, corner, held_or_direction (low or high, "
-                        "rise or fall), input_slew_ns (delay rows), aggressors (NET@EARLIEST:LATEST, ns, the start of "
-                        "the input ramp of each aggressor's driver; in delay rows counted from the start of the "
-                        "victim's input ramp), check (PIN=VALUE, V of glitch peak or ns of added delay, with PIN as "
-                        "INSTANCE/PIN or port:NAME) and optionally input (the victim driver's input that switches)")
-    parser.add_argument("--out", required=True, help="the table written, one row per receiver")
+    parser = argparse.ArgumentParser(description="Transistor-level simulation of coupled nets and path stages "
+                                     "against the crosstalk check's figures")
+    parser.add_argument("--glitches", help="quiet nets: net, class, corner, mode, held (low or high), period, windows "
+                        "(NET@EARLIEST:LATEST or NET@any, ns of the cycle at which the neighbour's driver output "
+                        "crosses half the supply) and check (PIN=PEAK_V:WIDTH_NS)")
+    parser.add_argument("--stages", help="path stages in order, from the comparison's paths step")
+    parser.add_argument("--out", required=True, help="folder of the tables written")
     parser.add_argument("--spef", default="build/crosstalk/max/extracted.spef")
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--timing", default="build/crosstalk", help="folder of the timer's tables, CORNER/MODE/windows_next.tsv")
@@ -1331,8 +1786,6 @@ def main():
     parser.add_argument("--macro-scale", action="append", default=["ss_100C_1v60=1.95"],
                         help="CORNER=FACTOR on an SRAM's drive resistance")
     parser.add_argument("--port-load", type=float, default=0.020, help="pF on an output port")
-    parser.add_argument("--ground-below", type=float, default=0.0,
-                        help="fF; couplings to quiet neighbours below this are grounded instead of simulated")
     parser.add_argument("--quiet-cells", action="store_true",
                         help="quiet neighbours' drivers as transistors too, rather than their holding resistance")
     parser.add_argument("--build", default="build/crosstalk_validation")
@@ -1343,8 +1796,11 @@ def main():
     try:
         if shutil.which("ngspice") is None:
             raise Failure("ngspice is not on the path")
-        rows = parse_rows(args.nets)
-        corners = sorted({row["corner"] for row in rows})
+        if not args.glitches and not args.stages:
+            raise Failure("nothing to simulate: give --glitches, --stages or both")
+        rows = glitch_rows(args.glitches) if args.glitches else []
+        stages = stage_rows(args.stages) if args.stages else []
+        corners = sorted({row["corner"] for row in rows} | {stage["corner"] for stage in stages})
         for corner in corners:
             corner_of(corner)
         context = Context(args, corners)
@@ -1354,11 +1810,14 @@ def main():
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
     simulator = Simulator(build, args.jobs)
+    failed = below = 0
 
-    def work(row):
+    def glitch(row):
         try:
-            job = Row(context, simulator, row, args.ground_below, args.quiet_cells)
+            job = GlitchJob(context, simulator, row, args.quiet_cells)
             job.run()
             return job, None
         except (Failure, Unreadable) as error:
@@ -1366,31 +1825,43 @@ def main():
         except Exception as error:  # noqa: BLE001, an unforeseen fault fails the row rather than the run
             return None, f"{type(error).__name__}: {error}"
 
-    lines = ["\t".join(COLUMNS)]
-    failed = missed = 0
-    tables = {}
-    with ThreadPoolExecutor(args.jobs) as pool:
-        futures = {pool.submit(work, row): index for index, row in enumerate(rows)}
+    with ThreadPoolExecutor(max(args.jobs, 1)) as pool:
+        path_future = pool.submit(run_chains, context, simulator, stages, args.quiet_cells) if stages else None
+        tables = {}
+        futures = {pool.submit(glitch, row): index for index, row in enumerate(rows)}
         for future in as_completed(futures):
             row = rows[futures[future]]
             job, error = future.result()
-            text, below = report(row, job, error)
-            tables[futures[future]] = text
+            tables[futures[future]], missed = glitch_lines(row, job, error)
             failed += job is None
-            missed += below
-    for index in range(len(rows)):
-        lines += tables[index]
+            below += missed
+        if rows:
+            lines = ["\t".join(GLITCH_COLUMNS)] + ["\t".join(line) for index in range(len(rows)) for line in tables[index]]
+            (out / "glitches.tsv").write_text("\n".join(lines) + "\n")
+        if path_future:
+            results = path_future.result()
+            lines = ["\t".join(STAGE_COLUMNS)]
+            for key in sorted(results, key=lambda item: (int(re.sub(r"\D", "", item[0]) or 0), item[1])):
+                for stage, job, error in results[key]:
+                    fields, missed, error = stage_line(stage, job, error)
+                    lines.append("\t".join(fields))
+                    below += missed
+                    if error:
+                        failed += 1
+                        print(f"FAILED stage {stage['path']} {stage['chain']} {stage['index']} {stage['net']}: {error}")
+            (out / "stages.tsv").write_text("\n".join(lines) + "\n")
+            summary = path_summary(results)
+            (out / "paths.tsv").write_text("\n".join(summary) + "\n")
+            for line in summary[1:]:
+                print(f"path {line}")
 
-    out = Path(args.out)
-    out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("\n".join(lines) + "\n")
     for text in simulator.retried:
         print(f"validation: retried with the gear method after {text}")
-    print(f"validation: {len(rows)} rows, {simulator.count} simulations, {failed} failed, {missed} receivers below "
-          f"the simulation ({time.time() - started:.0f} s)")
+    print(f"validation: {len(rows)} nets, {len(stages)} stages, {simulator.count} simulations, {failed} failed, "
+          f"{below} receivers where the check is below the simulation ({time.time() - started:.0f} s)")
     if failed:
         return 2
-    return 1 if missed else 0
+    return 1 if below else 0
 
 
 if __name__ == "__main__":

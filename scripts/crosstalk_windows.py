@@ -46,10 +46,11 @@ def widened(rows, earlier):
         row = dict(row)
         if known is not None:
             for key, pick in (("early_rise", min), ("early_fall", min), ("late_rise", max), ("late_fall", max),
-                              ("slowest_ns", max), ("fast_rise_ns", min), ("fast_fall_ns", min)):
-                values = [number(value) for value in (row[key], known[key])]
+                              ("slowest_ns", max), ("fast_rise_ns", min), ("fast_fall_ns", min),
+                              ("slow_rise_ns", max), ("slow_fall_ns", max)):
+                values = [number(value) for value in (row.get(key, "-"), known.get(key, "-"))]
                 if None in values:
-                    row[key] = "-" if key.startswith(("early", "late")) else row[key] if values[0] is not None else known[key]
+                    row[key] = "-" if key.startswith(("early", "late")) else row[key] if values[0] is not None else known.get(key, "-")
                 else:
                     row[key] = f"{pick(values):.5f}"
         merged.append(row)
@@ -139,6 +140,7 @@ class Windows:
             raise WindowError(f"no clock {reference} in the timer's table")
         self.period = periods[reference]
         self.rows = {row["net"]: row for row in rows}
+        self.own = {}
         self.aggressor = {}
         self.victim = {}
         self.edge = {}
@@ -167,6 +169,7 @@ class Windows:
                 windows[edge] = None if end - start >= self.period else (start, end)
                 own[edge] = None if late - early + 2 * half >= self.period else (early - half, late + half)
             self.aggressor[name] = windows
+            self.own[name] = own
             # A register's clock net matters at the edges that the rising source edge makes; a
             # macro's at both, since it launches its read data on the falling one.
             clocks = set(row["clocks"].split(",")) - {"-"}
