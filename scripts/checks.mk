@@ -208,6 +208,16 @@ crosstalk-compare: scripts/crosstalk_compare.py scripts/crosstalk_validation.py
 	    --out $(COMPARE_OUT) --spef $(CROSSTALK_OUT)/max/extracted.spef --netlist $(CROSSTALK_NETLIST) --timing $(CROSSTALK_OUT) \
 	    --holding $(HOLDING) --sram-lib $(KIT_SRAM_LIB) --build $(CHECK_BUILD)/crosstalk_validation --jobs $(COMPARE_JOBS)
 
+# The check's linear driver against the cell's netlist in the check's own circuit, for the largest
+# late changes, small drivers and the worst setup path's tree at ss in func.
+driver-compare: scripts/driver_comparison.py
+	@test -f $(CROSSTALK_OUT)/report.txt || { echo "crosstalk: run check-crosstalk first"; exit 1; }
+	mkdir -p $(COMPARE_OUT)
+	python3 scripts/driver_comparison.py --check $(CROSSTALK_OUT) --out $(COMPARE_OUT)/driver_comparison.tsv \
+	    --build $(CHECK_BUILD)/driver_comparison --netlist $(CROSSTALK_NETLIST) --layout $(CROSSTALK_DEF) \
+	    --net net9149 --net net3053 --net clknet_0_core_clk:rise --net clknet_0_core_clk:fall \
+	    --net clknet_2_1_0_core_clk:rise --net clknet_3_1__f_core_clk:rise --sets 3 --jobs 6
+
 # DEVICE TABLES
 # The noise margins and the noise immunity of every input pin that the three levels connect, with
 # the SRAM's pins taken from its own netlist, and the small case's receivers; the holding resistance

@@ -492,7 +492,7 @@ def held_open(window, tail, period):
 
 
 def judge_glitches(corner, volts, modes, windows, nets, margins, immunity, holding, assumed, macro_scale, simulate,
-                   batch=600):
+                   batch=300):
     """Every quiet net at a corner: a bound with every neighbour at its fastest edge at once, and for
     the nets that the bound does not clear, every neighbour's response on the net's network aligned
     within its window for the highest peak at each receiver, in each mode, judged at the glitch's
@@ -1276,9 +1276,11 @@ def main():
                     name = row["net"]
                     spec = network(name, net, row, indices, "early", scale)
                     hold = {held: resistance * 1e3 for held, resistance, found in levels}
+                    # A quiet victim's own edge is never used, and a tie net's is zero.
                     spec["driver"] = dict(spec["driver"], fit="none",
                                           resistance={"rise": hold.get("low", hold.get("high")),
-                                                      "fall": hold.get("high", hold.get("low"))})
+                                                      "fall": hold.get("high", hold.get("low"))},
+                                          slew={edge: max(slew, 1e-12) for edge, slew in spec["driver"]["slew"].items()})
                     networks[f"{name}@quiet"] = spec
                     for other in aggressors:
                         if other not in networks:
