@@ -787,3 +787,109 @@ edges kept and the failing cases.
        cases of two clocks in one layout, the SRAM's falling edge, a hold miss, the path list
        behind the credit and windows that never stop growing have none).
      - ``make check-crosstalk-cases``, in CI
+
+Waveform analysis
+-----------------
+
+Release 1.8 takes the delay changes of the worst paths' nets and every glitch from waveforms on
+each victim's linear network with every neighbour, the switch factors staying as a screen. The
+change was read again from the requirements, the specification's section Signal integrity, the
+check's scripts, a run on the base and the small cases, with probes of the solver and of the
+base's tables. The cases worked were the envelope arithmetic and its placements, the ranges over
+the cycle, the driver fits on each side, the slew passed on, the assigned arcs and their derates,
+the mixed timing, the stop rule and the windows after the rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The switch factors are no bound on the waveform change. A source ramp of 0.3 to 0.6 ns
+       behind its resistance with a 30 ps neighbour at a coupling share of 0.13 to 0.20 shifts
+       its crossing by 42 to 68 ps with the neighbour placed worst, and by 20 to 25 ps with the
+       coupling grounded at three times its value, because the victim recovers at the slope of
+       its own ramp. A path that passes the screen is therefore not proven, and the factors'
+       windows need not hold the final arrivals.
+     - high
+     - None in this release. Every timing item misses at every level, so no verdict rests on a
+       path that passed the screen alone, and the specification and the report say that such
+       a pass would not be proven.
+     - open (``signoff/pending``)
+   * - Z2
+     - The slew passed on was measured on one waveform built from the placements that reach the
+       delay bound. A neighbour that added nothing at that moment was placed wherever a tie fell,
+       up to 3.9 ns early, and its bump set the first crossing: early slew changes of up to
+       +3.978 ns on the min side of the ff and tt tree, and a late change of -0.205 ns.
+     - high
+     - Neighbours that add nothing at the bound's moment are left out of the edge passed on, and
+       a late slew change is never below zero nor an early one above.
+     - every level's run
+   * - Z3
+     - The victim's own late edge came from the timing with the coupling at its value, which can
+       be faster than the final timing's (_04867_ 0.224 against 0.310 ns at ss).
+     - high
+     - Late victims take the slowest edge of the switch factors' timing, early ones the fastest of
+       the timing with the coupling at its value.
+     - every level's run
+   * - Z4
+     - Victims' drive resistances were lowered to the timer's slew where even a step was slower,
+       which holds them more stiffly than the library does (an SRAM output from 1,132 to 321 ohm).
+     - high
+     - A victim keeps the library's resistance and, where a step behind it is slower than the
+       timer, the step. Only a neighbour's resistance is lowered, so its edge is never slower
+       than the timer's. The linear driver is compared with the cells' netlists in
+       ``runs/crosstalk.rst``.
+     - every level's run; the driver comparison
+   * - Z5
+     - After the waveform rounds the windows are not fed back. On the base 5,800 nets at ff in
+       func switched beyond the windows that set their factors and placements, by up to 36 ps.
+     - medium
+     - Reported for the changed nets in every run, not fed back.
+     - open (``runs/crosstalk.rst``)
+   * - Z6
+     - The SDC's early derate (0.95) scales an assigned net delay too, so an early change lost 5%.
+     - medium
+     - Early changes are divided by the early derate before they are assigned.
+     - every level's run
+   * - Z7
+     - Placements are cut at 4 ns from the victim's edge on the argument that further ones only
+       pull the victim back by a glitch of half the swing, which the glitch judgement does not
+       cover at tt nor before the victim's edge.
+     - medium
+     - A change within 1 ns of the cut is taken as a whole cycle, so every path through it fails.
+     - the case faster
+   * - Z8
+     - The glitch neighbours took the first mode's edges in both modes.
+     - low
+     - Each neighbour takes its fastest edge over the modes.
+     - every level's run
+   * - Z9
+     - The specification claimed the screen as a bound, the slew passed on as slower late and
+       faster early, and a comparison of the driver with the cells that the make target could
+       not run.
+     - low
+     - Rewritten; the comparison target repaired.
+     - this release's documents
+   * - Z10
+     - The comparison of the linear driver with the cells' netlists at the same placements read
+       the early changes below the cell at all 33 receivers compared (ratios 0.62 to 0.97, down
+       to 0.32 with the neighbours moved together), and three times the resistance did not close
+       it on a nand2_1 (-690 against -990 ps).
+     - high
+     - None in this release. The early changes and every hold figure are listed as not shown to
+       bound the circuit; hold misses at every level already.
+     - the driver comparison; open (``signoff/pending``)
+   * - Z11
+     - The check takes 13 to 25 minutes a layout with the solver and the waveform rounds, over the
+       ten minutes that keep ``make signoff`` near three hours, and three runs at once ran out of
+       memory in the glitch phase (9.3 GB each).
+     - medium
+     - Six sessions of one or two threads, one call of the solver for every mode and corner, the
+       neighbours' fitted edges kept between calls, glitches in batches of 300 nets. The time is
+       listed.
+     - every level's run; open (README)

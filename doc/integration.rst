@@ -277,9 +277,10 @@ Signal integrity
 ----------------
 
 Sign-off times the block with its coupling grounded. The block's own crosstalk check analyses the
-delay and the glitches that coupling can cause inside the block, with switch factors from the
-edges, timing windows on the core_clk cycle and simulated glitches (Mianus-RANS specification,
-section Signal integrity), and its figures stand in the README. The timing views and the block's
+delay and the glitches that coupling can cause inside the block, with timing windows on the
+core_clk cycle, delay changes from waveforms on the worst paths and every neighbour's glitch on
+each victim's RC network (Mianus-RANS specification, section Signal integrity), and its figures
+stand in the README. The timing views and the block's
 SPEF carry coupling as sign-off's extraction gives it, grounded below 0.1 fF, and the views'
 delays include no crosstalk delta and no window.
 
@@ -294,10 +295,13 @@ The chip's wiring must keep to these rules for the block's figures to hold:
 - The check takes the input stream's ports (``s_axis_*``) as switching at any moment against
   core_clk, and every other input at the window that its input delay gives. A chip that drives an
   input outside its SDC window must say so, since the block's figures assume it.
-- An output port's receiver is taken at the weakest margin of the device tables.
+- An output port's receiver is taken at the weakest margin of the device tables, and its load at
+  the SDC's ``set_load``.
 
-The check does not pass at any level (README, section Status): the open items and their figures
-stand in ``signoff/pending``.
+The check passes the state-changing nets' glitches on the base and the speed grade, and misses
+setup, hold and the data nets' glitches at every level (README, section Status): the open items and their figures stand in
+``signoff/pending``. Its hold figures, from early changes that read below the cells' netlists,
+bound nothing.
 
 Test
 ----

@@ -791,8 +791,9 @@ add up to a third of the coupling (52 of 78 fF kept on the core_clk root net of 
 Switch factors
 ~~~~~~~~~~~~~~
 
-Each coupling enters the timer as ground capacitance on each of its two nets, scaled by a switch
-factor that is worked out separately for each side, mode and corner. The late parasitics (max
+The switch factors screen the timing. Each coupling enters the timer as ground capacitance on each
+of its two nets, scaled by a switch factor that is worked out separately for each side, mode and
+corner. The late parasitics (max
 rules) take the factor of a neighbour switching against the net, the early ones (min rules) that of
 a neighbour switching with it.
 
@@ -832,12 +833,88 @@ over all its pins, at the mode and corner, with the SDC's derates and the clock 
 - The first windows come from the coupling at its value. Each round then takes its factors from
   the windows so far, times the layout again and widens each window to the new arrivals, never
   narrowing it. The rounds stop when the coupling that takes a factor grows by less than 0.5%
-  between two rounds, and the check stops if that takes more than six. What the last round adds
-  is not timed again. This is the usual fixed-point iteration of window-based analysis, and like
-  it, it rests on starting from the windows without coupling.
+  between two rounds, and the check stops if that takes more than six. The layout is then timed
+  once more with factors from the final windows, and the verdict comes from that timing. The
+  report gives how much coupling those final windows would raise again (0.06% on the base). This
+  is the usual fixed-point iteration of window-based analysis, and like it, it rests on starting
+  from the windows without coupling.
 
 A neighbour whose window does not overlap the victim's keeps the factor 1 on both sides, so its
 coupling counts at its value, as sign-off counts it.
+
+Delay change from waveforms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets of the worst paths below zero under the switch factors are taken again from waveforms
+(``scripts/coupled_network.py``, the project's own solver of a net's linear RC network in modal
+form, ``scripts/crosstalk_delay.py`` for the networks and ranges). For each victim, edge and
+receiver, at each mode and corner:
+
+- The victim's network is its extraction (max rules late, min rules early) with the receivers'
+  pin capacitance, every coupling grounded. Its driver is a linear ramp from rail to rail behind
+  the Liberty drive resistance of the pin and edge, the ramp fitted so that the driver node's edge
+  has the timer's slew there. Where even a step behind that resistance is slower, the step is
+  kept, which only slows the victim. On the late side the slew is the slowest of the latest
+  timing: first with the coupling at its value, then each round's, and a changed net whose
+  driver has slowed by more than 1% since is taken again, so the rounds end on a fixed point of
+  the edges. On the early side it is the fastest with the coupling at its value, which no later
+  timing makes slower. The quiet waveform at each receiver comes from that source.
+- Each neighbour's edge is taken where it couples. Its own driver, modelled the same way with the
+  fastest slew that the switch factors' timing gives it in either mode, and with its resistance
+  lowered where even a step behind it would be slower, drives its own network, and the waveform
+  at each of its coupling nodes enters the victim's network through that coupling. The victim's source holds the victim through its resistance meanwhile.
+  The network is linear, so each neighbour's noise at each receiver is computed once and shifted.
+- Late: every neighbour switching against the victim is placed anywhere in its range, and the
+  latest last crossing of 50% at the receiver is taken. The range is the neighbour's window less
+  the victim's own, over every copy a cycle apart, cut to 4 ns on either side of the victim's
+  edge. Beyond that a neighbour can only move the crossing by pulling the settled victim back
+  across half the swing, a glitch that the glitch judgement fails on its own. At any moment each
+  neighbour can be placed independently, so the lower envelope of each noise over its range, added
+  to the quiet waveform, gives the bound, and a placement that reaches it exists. Early: the
+  neighbours switching with the victim, the upper envelope and the earliest first crossing.
+- The change of the receiver's crossing is added to the timer's delay of that net arc. The edge
+  that the next stage sees is the victim's own with the neighbours at the placements that reach
+  the bound, leaving out the neighbours that add nothing at that moment. The change of its slew
+  between the library's thresholds is added to the timer's slew at the receiver, never below zero
+  late nor above zero early. A receiver that the neighbours can hold across its threshold at
+  every moment, or whose change comes within 1 ns of the 4 ns cut, gets a change of a whole
+  cycle, so every path through it fails. The SDC's early derate applies to an assigned delay too,
+  so an early change is divided by it first.
+
+Such a net's coupling is grounded at its value in the timer, as sign-off grounds it, and its arcs
+carry the changes (late on the max side, early on the min side). Every other net keeps its switch
+factors. Each round takes the nets of the fifty worst paths of each check (setup with the derates'
+credit, hold) that have no change yet, and times again, until the worst path of each check has a
+change on every net or passes and no changed net's edge has slowed, at most eight rounds. The
+verdict comes from that timing, in which every net carries either its waveform change or its
+switch factors. The report gives both figures, with the switch factors alone and with the changes.
+
+The switch factors are no bound on the waveform change, since the victim recovers from a noise
+pulse at the slope of its own edge rather than by the charge behind the factors (design review
+Z1: a 30 ps neighbour at a coupling share of 0.13 to 0.20 moves a 0.3 to 0.6 ns edge by 42 to 68 ps
+worst placed, and by 20 to 25 ps at three times the coupling). A path that passes the screen
+alone is therefore not proven. The check does not let timing pass while any coupled net keeps
+its factors: where no path is below zero, it takes waveform changes on every remaining coupled net
+first. No sound screen as cheap as the factors was found: the glitch screen's sums, taken as a
+bound on the noise during the edge, pass half the swing on thousands of nets.
+
+The neighbours are placed in the windows of the switch factors' timing. The final timing writes
+each changed net's own windows again, and the report counts the changed nets that switch outside
+the windows that placed their neighbours, with the largest excess (``runs/crosstalk.rst`` gives
+the figures). That excess is not fed back into the placements.
+
+What this leaves out:
+
+- The driver is linear during its own edge. The comparison below runs the same circuits with the
+  cell's transistor netlist as the driver. On the late side the linear model's shift is at or
+  above the cell's at every receiver compared, often far above it, since the cell, fully on after
+  its edge, holds its output against a neighbour that the library's resistance does not. On the
+  early side it reads below the cell's at every receiver compared, so the early changes, and the
+  hold figures that rest on them, bound nothing (design review Z10).
+- A neighbour switching against the victim is slowed by the victim's own edge in the circuit,
+  which only lowers the noise, and the model takes it at its fastest.
+- Each receiver takes its own worst placements, so two receivers of one net may be bounded by
+  different placements.
 
 Setup and hold
 ~~~~~~~~~~~~~~
@@ -876,18 +953,21 @@ each window held open for ten times the largest time constant that the net can h
 resistance and all its wire resistance, times all its capacitance). That rests on a single-pole
 reading of the tail, which has fallen to e^-10 of its start by then.
 
-A net that the screen does not clear is simulated in ngspice (``scripts/glitch_simulation.py``): the
-victim's extracted RC network with its holding resistance to the rail, and each of its six most
-coupled neighbours alone as a ramp at its own edge (a tie cell's net at its one held level). The
+A net that the screen does not clear is solved on its linear network
+(``scripts/coupled_network.py``): the victim's extracted RC network with its receivers' pin
+capacitance and its holding resistance to the rail, and every switching neighbour alone (a tie
+cell's net at its one held level). Each neighbour's own edge, modelled as for the delay changes
+with its fastest slew, reaches the victim through its own wires to each coupling node. The
 network is linear, so the glitch for any timing of the neighbours is the sum of their responses,
-each shifted to its moment. The check shifts each response anywhere within its neighbour's window of
-that edge (rising for a net held low, falling for one held high) and takes, at each receiver, the
-highest sum over the cycle. The weaker neighbours add their own bounds at every moment, and the
-whole never exceeds the screen's sum. That sum can pass the supply, where the linear network no
-longer holds, so a figure far over 100% reads as over and no more. A neighbour without a window may
-switch at any moment. State-changing nets get no relief of their own: their glitch counts at any
-moment of the cycle, and only their neighbours' windows are used. A data net's glitch counts too,
-since the check does not show which register samples it.
+each shifted to its moment. The check shifts each response anywhere within its neighbour's window
+of that edge (rising for a net held low, falling for one held high) and takes, at each receiver,
+the highest sum over the cycle, never above the screen's sum. That sum can pass the supply, where
+the linear network no longer holds, so a figure far over 100% reads as over and no more. A
+neighbour without a window may switch at any moment. State-changing nets get no relief of their
+own: their glitch counts at any moment of the cycle, and only their neighbours' windows are used.
+A data net's glitch counts too, since the check does not show which register samples it. No
+neighbour is left out, so the check uses no threshold for one. The solver agrees with ngspice on
+the same linear circuits within 0.02% of the peak (``model/test_coupled_network.py``).
 
 A glitch of peak h and area A is judged as the rectangle of height h and width A / h, which is the
 most damaging pulse of that peak and area for a receiver that acts as a first-order low-pass filter.
@@ -897,9 +977,8 @@ pulse tabulated, never above the pin's DC margin.
 
 The check runs at ff_n40C_1v95 (1.95 V, fastest edges) and at ss_100C_1v60 (1.60 V, weakest
 drivers), in both modes, each with its own windows. A neighbour's edge is the fastest slew that its
-driver gives in the mode at the corner, with the early parasitics, over 0.8. A net whose only
-receivers are antenna diodes is not judged. The receivers' pin capacitance is left out of the
-network, which only raises the glitch.
+driver gives in the mode at the corner, with the early parasitics and switch factors. A net whose
+only receivers are antenna diodes is not judged.
 
 Device tables
 ~~~~~~~~~~~~~
@@ -931,11 +1010,15 @@ other net is a data net.
 Comparison with a full simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/crosstalk_validation.py`` simulates chosen nets of the base in ngspice with every
-coupled neighbour's own RC network and all the drivers at transistor level from the kit's netlists,
-the neighbours switching within the check's windows at the alignment that gives the highest peak
-or the longest delay. The check's figure must be at or above the simulation's on every compared
-net (``runs/crosstalk.rst``).
+``make crosstalk-compare`` (``scripts/crosstalk_validation.py``) simulates chosen nets of the base
+in ngspice with every coupled neighbour's own RC network and every switching neighbour's driver at
+transistor level from the kit's netlists, free within the check's windows at the placement that
+gives the highest peak or the longest delay: the worst glitch of each class, twenty nets drawn
+from each class, and the three worst setup and hold paths of the check's final timing, stage by
+stage with each stage's simulated input edge. ``scripts/driver_comparison.py`` runs the check's own
+circuit once with the linear driver and once with the cell's netlist as the victim's driver. The
+check's figure must be at or above the simulation's on every compared receiver
+(``runs/crosstalk.rst`` gives what ran).
 
 Pins and the top level
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -951,8 +1034,10 @@ An input port's driver is taken as the SDC's sky130_fd_sc_hd__buf_4.
 Results
 ~~~~~~~
 
-The check misses every item at every level, on the layouts of release 1.5, which release 1.7
-keeps. Each item stands open in ``signoff/pending`` with its figure and cause.
+Release 1.8's check, on the layouts of release 1.5, passes the state-changing nets' glitches on
+the base and the speed grade (two nets of the revision are over) and misses setup, hold and the
+data nets' glitches at every level. Each miss stands open in
+``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -963,30 +1048,29 @@ keeps. Each item stands open in ``signoff/pending`` with its figure and cause.
      - state-changing glitch, worst (nets over)
      - data glitch, worst (nets over)
    * - base
-     - -2.478 ns (1,745)
-     - -1.452 / -0.529 ns
-     - 358.3% (159)
-     - 948.9% (5,034)
+     - -2.629 ns (1,700)
+     - -1.442 / -0.693 ns
+     - 100.0% (0)
+     - 132.3% (91)
    * - revision
-     - -2.997 ns (688)
-     - -1.393 / -0.544 ns
-     - 504.6% (170)
-     - 806.8% (4,478)
+     - -17.721 ns (593; -3.273 ns with the switch factors alone)
+     - -0.995 / -0.728 ns
+     - 106.3% (2)
+     - 127.1% (61)
    * - speed grade
-     - -4.938 ns (3,092)
-     - -2.201 / -0.825 ns
-     - 384.8% (153)
-     - 987.5% (5,192)
+     - -6.366 ns (3,127)
+     - -2.547 / -2.598 ns (-40.257 ns at tt in shift)
+     - 100.0% (0)
+     - 146.9% (85)
 
-Setup in shift passes at every level (+1.399, +2.429 and +0.798 ns at ss). The timing misses come
-from the clock tree. About 40% of a clock net's capacitance is coupling, mostly to the wires that
-cross it on the layers above and below, and the tree's edges are several times slower than its
-neighbours', so the factor is near 3 late and -1 early on most of that coupling. The windows relieve
-little, since 98% of the coupling sides on the base switch within their victims' windows. The
-glitch figures rest on the six most coupled neighbours of each net and bounds for the rest. Three
-trials on the base (twice the clock spacing, a tree of 8x and 16x buffers, a 2.0 ns guard band in
-the flow's repairs) closed nothing, and with the tree's coupling at its value setup would still
-miss by 0.802 ns (``runs/crosstalk.rst``).
+Setup in shift passes at every level (+1.395, +2.429 and +0.802 ns at ss). The late changes
+from waveforms read about as large as the switch factors', because the linear driver lets
+neighbours that switch after the victim's edge pull it back through 50%, which the cells do not
+allow, so they are bounds well above the cells'. The early changes read below the cells' and
+bound nothing (design review Z10). The glitches of every neighbour on the victim's network read 1.0
+to 1.7 times a transistor-level simulation with every neighbour switching, where release 1.7's
+read 4.5 to 26 times. The three layout trials of release 1.7, judged again, are in
+``runs/crosstalk.rst``.
 
 Spare cells
 -----------

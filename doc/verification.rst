@@ -245,14 +245,17 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        hand-written layout with 2 mA through one via4 cut and a 1 pF clock net, and the same with
        a feed point off its strap (``make check-current-density-cases``)
    * - ``make check-crosstalk`` (``crc-`` and ``fast-``, and on every dry run)
-     - setup and hold in both modes at the three corners with switch factors from the edges where
-       timing windows overlap, setup given back the derates' share of the shared tree, and every
-       net's glitch, screened by a bound or simulated with its neighbours aligned in their windows,
-       within what its receivers tolerate at its width (specification, section Signal integrity);
-       both extractions hold coupling, every coupled net is in the timer's table, every receiver is
-       in the device tables, the windows stop growing within four rounds, every simulation
-       converges, each glitch corner judges nets and finds state-changing ones, and the sessions
-       end without a warning
+     - setup and hold in both modes at the three corners, screened with switch factors where
+       timing windows overlap and then with delay and slew changes from waveforms on every net of
+       the worst paths until they are covered and the victims' edges settle, setup given back the
+       derates' share of the shared tree, timing passing only where no coupled net keeps switch
+       factors, and every net's glitch, screened by a bound or computed from every neighbour's own
+       edge on the victim's network and aligned in the windows, within what its receivers tolerate
+       at its width (specification, section Signal integrity); both extractions hold coupling,
+       every coupled net is in the timer's table, every receiver is in the device tables, the
+       windows stop growing within six rounds and the waveform rounds within eight, every network
+       has a resistive path to its driver, each glitch corner judges nets and finds
+       state-changing ones, and the sessions end without a warning
      - the base's inputs with 0.4 pF added between lane 1's frequency bank address and the core_clk
        trunk and between lane 1's slot bank gate enable and the trunk: the address net is among
        the most coupled of a setup path below the plain worst, and the enable goes over its limit
@@ -260,8 +263,10 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        (``make check-crosstalk-cases``) with 150 fF between a weak driver's net, a reset net and a
        strong neighbour in the same window (setup below zero, a simulated glitch on the reset pin
        too wide for it to filter), the same without coupling, a neighbour outside the victim's
-       window that passes and the same neighbour taken as another clock's that misses, and a
-       neighbour whose fast edge takes setup below zero where a fixed factor of two passes
+       window whose factor passes but whose waveform change misses, the same neighbour taken as
+       another clock's, a neighbour whose fast edge takes setup below zero where a fixed factor of
+       two passes, one whose waveform change keeps a path below zero, and a reset pin without a
+       wire to its driver, which the solver refuses
    * - ``make four-state``
      - a bench run in four states with no unknown control output after reset
      - unknown values forced on ``m_axis_tvalid``, ``s_axis_tready`` and the sideband

@@ -2,18 +2,292 @@ Crosstalk
 =========
 
 Sign-off times every net with its coupling grounded, so the block has a crosstalk check of its own
-(``make check-crosstalk``), which runs on every level and every metal-only dry run. Release 1.7
-replaces release 1.6's fixed bound with an analysis: switch factors from the edges of victim and
-neighbour, timing windows from the timer on the core_clk cycle, grown in rounds until they stop
-growing, a credit on setup for the derates' share of the shared tree, and glitches screened by a
-bound and simulated in ngspice with each neighbour aligned within its window, judged at their
-width against the immunity of each receiving pin (specification, section Signal integrity). The
-layouts are release 1.5's. The figures below come from the check at release 1.7 on those layouts.
+(``make check-crosstalk``), which runs on every level and every metal-only dry run. Release 1.8
+takes the delay changes of the worst paths' nets and every glitch from waveforms on each victim's
+linear RC network with every neighbour, solved by the project's own engine
+(``scripts/coupled_network.py``), with release 1.7's switch factors kept as a screen
+(specification, section Signal integrity). The layouts are release 1.5's. The figures below come
+from the check at release 1.8 on those layouts, run with the extraction and first windows of the
+run before it (``--reuse``) on this machine.
 
-Result
-------
+Release 1.8 result
+------------------
 
-The check still misses every item at every level. On the base it reads::
+The check still misses setup, hold and the data nets' glitches at every level. No state-changing
+net of the base or the speed grade is over its limit any more, and two of the revision are. On
+the base it reads::
+
+    setup func  ss_100C_1v60  worst -2.629 ns, 1700 endpoints below zero (-2.693 ns without any credit)
+    hold  func  ss_100C_1v60  worst -1.442 ns, 1318 endpoints below zero
+          switch factors alone: setup -2.671 ns without credit, hold -1.549 ns
+          waveform changes on 494 nets of the worst paths (7252 net arcs) in 3 rounds, factors on the rest;
+          410 changed nets switch outside the windows that aligned their neighbours (by up to 0.693 ns)
+        setup  1 -2.629 ns  u_input_fifo.read_pointer[1]$_DFFE_PP_/Q -> g_lane[1].u_lane.x[8]$_DFFE_PP_/D
+                 most coupled: clknet_0_core_clk 77.7 fF, net7709 75.9 fF, net7372 73.8 fF
+    ss_100C_1v60: 56190 net sides screened by the bound, 5697 nets simulated
+    ff_n40C_1v95: 56190 net sides screened by the bound, 8228 nets simulated
+    PASS glitches on state-changing nets, worst 100.0% of the tolerated height, 0 nets over
+    OPEN glitches on data nets, worst 132.3% of the tolerated height, 91 nets over
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, ss, func (endpoints below zero)
+     - setup, ss, shift
+     - hold, ss, func / ff, func / worst
+     - state-changing glitch, worst (nets over)
+     - data glitch, worst (nets over)
+   * - base, release 1.7 analysis
+     - -2.478 ns (1,745)
+     - +1.399 ns
+     - -1.452 / -0.529 ns
+     - 358.3% (159)
+     - 948.9% (5,034)
+   * - base, release 1.8 waveforms
+     - -2.629 ns (1,700)
+     - +1.395 ns
+     - -1.442 / -0.693 / -1.442 ns
+     - 100.0% (0)
+     - 132.3% (91)
+   * - revision, release 1.7 analysis
+     - -2.997 ns (688)
+     - +2.429 ns
+     - -1.393 / -0.544 ns
+     - 504.6% (170)
+     - 806.8% (4,478)
+   * - revision, release 1.8 waveforms
+     - -17.721 ns (593; -3.273 ns with the switch factors alone)
+     - +2.429 ns
+     - -0.995 / -0.728 / -0.995 ns
+     - 106.3% (2)
+     - 127.1% (61)
+   * - speed grade, release 1.7 analysis
+     - -4.938 ns (3,092)
+     - +0.798 ns
+     - -2.201 / -0.825 ns
+     - 384.8% (153)
+     - 987.5% (5,192)
+   * - speed grade, release 1.8 waveforms
+     - -6.366 ns (3,127)
+     - +0.802 ns
+     - -2.547 / -2.598 / -40.257 ns (tt, shift)
+     - 100.0% (0)
+     - 146.9% (85)
+
+What changed:
+
+- Glitches. Every neighbour's response is now computed on the victim's network, from the
+  neighbour's own edge through its own wires, instead of six simulated and the rest bounded. The
+  worst state-changing glitch fell from 358.3% to at most 100.0% of what its receiver tolerates on
+  the base and the speed grade and 106.3% on the revision (two SRAM select and write nets), and the
+  data nets over fell from about 5,000 to 61 to 91. The worst data nets are
+  strong inverters' outputs (inv_12, inv_16, clkinv_16) with 130 to 195 fF switching of 170 to
+  260 fF, held at ff, whose glitch is 1.2 to 1.3 V for 0.2 to 0.3 ns.
+- Timing. The waveform changes read about as large as the factors on the base (setup -2.629
+  against -2.671 ns without credit) and larger on the speed grade (-6.366 against -5.045 ns). The
+  comparison with the cells' netlists below shows why: the linear driver behind the library's
+  drive resistance lets neighbours that switch after the victim's edge pull its driver back through
+  50%, which the cell, fully on by then, does not allow. Those late changes are bounds, but far
+  above the cell's.
+- Changes of a whole cycle. Where the neighbours can hold a receiver across its threshold at every
+  moment, or its change comes within 1 ns of the 4 ns cut, the change is a whole cycle. The
+  revision has one such arc at ss in func (``rebuffer4954/Y`` to ``rebuffer13018/A``, which gives
+  its setup of -17.721 ns against -3.273 ns with the factors alone), and the speed grade two at tt
+  (``rebuffer316/Y`` to ``_27166_/B2`` in shift, which gives the -40.257 ns hold, and
+  ``rebuffer313/Y`` to ``rebuffer314/A`` in func, setup -5.966 ns at tt). The glitch judgement does
+  not run at tt, where these arcs arise.
+- Windows. The changed nets' final arrivals leave the switch factors' windows that placed their
+  neighbours, by up to 0.693 ns on the base, 14.9 ns on the revision and 39.7 ns on the speed
+  grade, the last two at the whole-cycle arcs.
+  This is not fed back (design review Z5).
+
+The linear driver against the cells
+-----------------------------------
+
+``scripts/driver_comparison.py`` builds, for chosen victims of the base at ss in func, the check's
+own job and an ngspice deck of the same circuit: the victim's extracted network with its
+receivers' pins, every switching neighbour as its own linear source through its own network at
+the check's placements, run once with the check's linear driver and once with the cell's
+transistor netlist as the victim's driver, its input ramp chosen so that the quiet slew matches.
+The linear deck reproduces the check within 0.29 ps at all 66 receivers, which checks the solver
+and the deck. The run took 20 minutes for 17 victim edges on each side and 902 simulations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - receivers
+     - check against the cell, at the check's placements
+     - with every neighbour moved together, up to +-200 ps
+   * - late
+     - 33
+     - at or above at all; 11 of 17 edges read 0.35 to 0.58 ns against under 0.5 ps in the cell;
+       closest net5478 (buf_1), 80.5 against 68.2 ps
+     - at or above at all; closest net5478, 80.5 against 74.3 ps
+   * - early
+     - 33
+     - below at all, ratio 0.62 to 0.97 (_04866_, nand2_1, -203.7 against -286.5 ps)
+     - below, down to a ratio of 0.32 (net5046, -100.6 against -312 ps)
+
+On the late side the linear driver, behind the library's drive resistance, lets neighbours that
+switch after the edge pull the driver node back through 50%, while the cell is fully on by then
+and holds its output, so most late figures are bounds far above the cell's. On the early side the
+cell, only partly on during its edge, passes more of the injected charge than a fixed resistance
+does. With three times the resistance on the early side the check still read below the cell on
+_04866_ (-690 against -990 ps at the worst shift). Part of the early shortfall may come from the
+test itself: the slew matching needed input ramps of 1 to 5.5 ns, which keep the cell in its
+high-gain region longer, and on 9 of the 17 edges (the clock buffers, buf_1 and sdfxtp_2) the
+cell's slew could not be matched. The early changes, and with them every hold figure of this
+release, are therefore not shown to bound the circuit (design review Z10).
+
+Comparison with a full simulation
+---------------------------------
+
+``make crosstalk-compare`` now simulates every coupled neighbour switching at transistor level,
+free within its window, for the worst net of each class, twenty nets drawn from each class
+(seed 1729) and the three worst setup and hold paths stage by stage. Only part of it ran: the
+glitch nets below, before the runs were stopped, with the windows of the same layout. The
+transistor-level paths did not run, since a stage of the tree root with 401 switching neighbours
+takes about an hour, and the path comparison has no figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (class), corner, receiver
+     - neighbours switching
+     - check (V)
+     - simulation (V)
+     - ratio
+   * - net10967 (clock gate enable), ss, u_slot_bank's gate GATE
+     - 10 of 11
+     - 0.527
+     - 0.410
+     - 1.29
+   * - net7195 (scan enable), ff, rebuffer7146/A
+     - 41 of 41
+     - 0.251
+     - 0.182
+     - 1.38
+   * - net6750 (scan enable), ff, frequency[8] SCE
+     - 50 of 50
+     - 0.232
+     - 0.179
+     - 1.30
+   * - net11598 (reset), ff, u_rebuild.index[3] RESET_B
+     - 47 of 48
+     - 0.384
+     - 0.267
+     - 1.44
+   * - clknet_leaf_0__00529_ (clock), ff, FIFO entry 8 storage[5] CLK
+     - 82 of 86
+     - 0.456
+     - 0.314
+     - 1.45
+   * - _06563_ (clock gate enable), ff
+     - 216 of 224
+     - 0.575 (both receivers)
+     - 0.480
+     - 1.20
+   * - _00836_ (data), ff, _16222_/A2
+     - 10 of 10
+     - 0.569
+     - 0.341
+     - 1.67
+   * - s_axis_tdata[21] (data), ff, input9341/A
+     - 4 of 4
+     - 0.482
+     - 0.474
+     - 1.02
+
+The check is at or above the simulation on every glitch compared, by 1.02 to 1.67 times, against
+4.5 to 26 times for release 1.7. The simulated pulses are wider than the check's (0.160 against
+0.198 ns on net10967), because the cells' holding resistance rises as their output leaves the
+rail. All the nets at the top are held high at ff in func. No delay figure was compared at
+transistor level beyond the driver comparison above.
+
+Failing cases, release 1.8
+--------------------------
+
+The small cases (``make check-crosstalk-cases``, in CI) read::
+
+    within    CROSSTALK PASS: setup +1.238 ns, hold +0.117 ns (every coupled net with a waveform change)
+    over      CROSSTALK FAIL: setup -4.677 ns, hold -1.691 ns; glitch 150.2% on the reset net
+    apart     switch factors alone: setup +0.188 ns; CROSSTALK FAIL: setup -0.232 ns
+    foreign   CROSSTALK FAIL: setup -0.303 ns
+    twice     setup +0.271 ns at a fixed factor of two
+    faster    CROSSTALK FAIL: setup -3.235 ns, hold -2.518 ns
+    waveform  switch factors alone below zero; CROSSTALK FAIL: setup -0.503 ns
+    floating  node capture:RESET_B has no resistive path to the driver reset_driver:X, so it floats
+    uncoupled parasitics hold no coupling capacitance
+
+The base with 0.4 pF added between lane 1's frequency bank address (net9525) and the core_clk
+trunk, and between lane 1's slot bank gate enable (_02498_) and the trunk (``make
+check-crosstalk-bad``, in ``make signoff``, 1,243 s) still fails as it must::
+
+    CROSSTALK FAIL: setup -65.491 ns, hold -86.644 ns with coupling; worst glitch 162.0% of the
+    tolerated height on a state-changing net, 132.3% on data (1223 s)
+    crosstalk case: setup -2.629 ns plain, -65.491 ns coupled; net9525 is among the most coupled on
+    a path at -40.999 ns; _02498_ is over its margin
+
+The case apart is now the one where the factors pass and the waveforms miss: the toggle input
+switches after the victim's window, so its factor stays 1, but the victim's slow edge (0.85 ns)
+is still running and its change is 0.536 ns. No case now shows a neighbour that the windows keep
+away, since the case's 1.95 ns cycle puts every neighbour within the 4 ns reach. The case waveform
+(20 fF from the buf_8 neighbour along the weak victim) gives the victim a change of 0.48 ns and
+keeps setup below zero. The check uses no threshold on neighbours, so no case for one exists.
+
+Fixes, release 1.8
+------------------
+
+No layout change was made for this release. Release 1.7's three trials on the base, each the
+whole flow on a copy with one change, were judged again by the check from waveforms, timing only
+(``--timing-only``, which is never a verdict), since two of them use cells that the device tables
+lack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup, ss, func, waveforms / factors alone
+     - hold, ss, func, waveforms / factors alone
+   * - base, release 1.5
+     - -2.629 / -2.671 ns
+     - -1.442 / -1.549 ns
+   * - twice the spacing on every clock net
+     - -3.000 / -2.961 ns
+     - -1.175 / -1.577 ns
+   * - a tree of 8x and 16x clock buffers
+     - -3.516 / -3.697 ns
+     - -1.812 / -2.061 ns
+   * - a 2.0 ns setup guard band in the flow's repairs
+     - -2.703 / -2.766 ns
+     - -1.121 / -1.568 ns
+
+None closes setup or hold, and none is kept. The guard band leaves the fewest endpoints below
+zero (1,206 against 1,700). The worst items are set by the linear driver's late bound
+on data nets with many neighbours rather than by the tree's root (its change is 0.139 ns late at
+ss on the base), so a tree fix alone cannot close them, and the early side bounds nothing yet. We
+made no fourth attempt: a fix at the nets of the worst paths needs a late change that is not a
+bound far above the cells' first, and the speed grade's guard band needs the early side bounded.
+
+What failed or went unchecked, release 1.8
+------------------------------------------
+
+- The early changes read below the cells' netlists, so no hold figure bounds the circuit.
+- The switch factors bound no waveform change, and the changed nets' arrivals leave the windows
+  that placed their neighbours. Neither is fed back.
+- The transistor-level comparison ran for eight glitch nets, not the forty drawn nor the six
+  paths.
+- The check took 13 to 25 minutes a layout with three runs at once on this machine, and three
+  at once with a fourth ran out of memory (9.3 GB each in the glitch phase); one dry run's worker
+  pool hung after that and was run again.
+- The ``make signoff`` of a clean checkout did not run for this release.
+
+Release 1.7 analysis
+--------------------
+
+Release 1.7's check missed every item at every level. On the base it read::
 
     setup func  ss_100C_1v60  worst -2.478 ns, 1745 endpoints below zero (-2.558 ns without any credit)
     hold  func  ss_100C_1v60  worst -1.452 ns, 993 endpoints below zero
@@ -97,8 +371,8 @@ net's six most coupled neighbours and bounds the rest, and the linear network ha
 figure far over 100% reads as over and no more. The simulation relieved about half of the nets
 that the screen failed.
 
-Comparison with a full simulation
----------------------------------
+Comparison with a full simulation, release 1.7
+----------------------------------------------
 
 ``make crosstalk-compare`` picked from the base's run the worst simulated glitch of each class,
 three data nets near their limit, and the most coupled data net of each of the five worst setup
@@ -188,8 +462,8 @@ glitches 4.5 to 26 times the simulation and the delays 2.3 to 6.6 times. The gli
 mostly from the bounds on the weaker neighbours, and the delay excess from the factor near three,
 which the full simulation does not reach with neighbours of finite edges.
 
-What the tree costs
--------------------
+What the tree costs, release 1.7
+--------------------------------
 
 A run with every clock net's coupling kept at its value (``--plain-nets``, timing only, which is
 never a verdict) shows how much any change to the tree alone could give back. The base's setup at
@@ -197,8 +471,8 @@ ss in func came to -0.802 ns (94 endpoints below zero, against 1,745) and hold t
 tree free of coupling would close hold, and setup would still miss by 0.8 ns on the data nets'
 coupling alone.
 
-Failing cases
--------------
+Failing cases, release 1.7
+--------------------------
 
 The base with 0.4 pF between lane 1's frequency bank address (net9525) and the core_clk trunk, and
 between lane 1's slot bank gate enable (_02498_) and the trunk, fails as it must::
@@ -219,8 +493,8 @@ The small cases (``make check-crosstalk-cases``, in CI, 19 s) read::
 The foreign case misses by 3 ps only, since a larger coupling slows the weak victim until its own
 window reaches the toggle input's.
 
-Fixes
------
+Fixes, release 1.7
+------------------
 
 Three trials ran on the base under the new analysis, each the whole flow on a copy with one change,
 judged by the check. None closed an item, so none was kept, and every item stays open with its
@@ -272,8 +546,8 @@ tree's coupling at its value bounds what a change to the tree alone can give: ho
 setup would still miss by 0.802 ns. The speed grade, which closes at +0.088 ns in sign-off's timing, would need a
 guard band of about 5 ns at 10 ns on this reading, so none was set.
 
-What was not done
------------------
+What was not done, release 1.7
+------------------------------
 
 - The rounds stop when the coupling that takes a factor grows by less than 0.5%, and what the
   last round adds is not timed again. The windows start from the timing without coupling, the

@@ -1,6 +1,67 @@
 Metal-only dry runs
 ===================
 
+Release 1.8
+-----------
+
+The crosstalk check of release 1.8, with delay changes from waveforms on the worst paths and every
+glitch from every neighbour, ran on the routed layout of each of the eight dry runs of release
+1.5, three at a time on this machine (``--prune``, 20 to 25 minutes each). Every run ended with a
+verdict, and every failing item stands open under its level's rows in ``signoff/pending``. The
+packer run's worker pool hung once after another run ran out of memory, and it was run again
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - setup, ss, func
+     - hold, ss, func
+     - state-changing glitch, worst (nets over)
+     - data glitch, worst (nets over)
+   * - lane round, base
+     - -2.629 ns
+     - -1.441 ns
+     - 100.0% (0)
+     - 132.3% (90)
+   * - register, base
+     - -4.437 ns
+     - -1.671 ns
+     - 99.9% (0)
+     - 132.3% (91)
+   * - packer, base
+     - -4.878 ns
+     - -1.562 ns
+     - 99.9% (0)
+     - 132.3% (91)
+   * - set register, base
+     - -3.215 ns
+     - -1.584 ns
+     - 100.0% (0)
+     - 132.3% (91)
+   * - gated-clock register, base
+     - -2.621 ns
+     - -1.422 ns
+     - 99.9% (0)
+     - 132.3% (91)
+   * - packer after lane round, base
+     - -3.838 ns
+     - -1.452 ns
+     - 100.0% (0)
+     - 132.3% (90)
+   * - register, revision
+     - -17.723 ns (one arc a whole cycle)
+     - -1.006 ns
+     - 106.3% (2)
+     - 127.1% (61)
+   * - lane round, speed grade
+     - -6.450 ns
+     - -2.748 ns (-40.244 ns at tt in shift)
+     - 99.9% (0)
+     - 146.9% (85)
+
+The register and packer changes read worst on the base, as in release 1.7.
+
 Release 1.7
 -----------
 

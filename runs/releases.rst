@@ -5,6 +5,36 @@ Each release is a commit that builds on its own, and ``make signoff`` has run fr
 checkout of every one of them up to release 1.6 (`make signoff from a clean checkout
 <make_signoff_clean.rst>`_). The newest release comes first.
 
+Release 1.8
+-----------
+
+This commit takes the crosstalk check's figures from waveforms (specification, section
+Signal integrity):
+
+- The project's own solver of a net's linear RC network (``scripts/coupled_network.py``) gives
+  every neighbour's response with one decomposition of the network, and agrees with ngspice on
+  the same circuits within 0.02% of the peak and 0.003 ps.
+- Delay and slew changes of the worst paths' nets come from each neighbour's own edge through its
+  wires, placed in its window for the latest or earliest crossing at each receiver, and are
+  assigned to the timer's net arcs. The rounds go on until the worst path of each check is covered
+  and the victims' edges settle. Switch factors stay on the other nets as a screen, and timing can
+  pass only where no coupled net keeps them.
+- Every glitch comes from every neighbour's own edge on the victim's network.
+- The verdict is timed once more with the final windows.
+- New cases (apart now misses after the factors pass, waveform), a comparison of the linear driver
+  with the cells' netlists, and a comparison with transistor-level simulation of every neighbour.
+- The bench's probes catch the clock-gate enable mutants that sign-off's mutant check cannot
+  reach (``make bench-probes``, ``make bench-probes-bad``).
+
+The layouts, the SDC and every other check are release 1.5's. The check passes the state-changing
+nets' glitches on the base and the speed grade and misses setup, hold and the data nets' glitches
+at every level. Its early
+changes read below the cells' netlists, so the hold figures bound nothing (`Crosstalk
+<crosstalk.rst>`_). The check takes 13 to 25 minutes a layout, and no ``make signoff`` from a
+clean checkout has run for this release. CI passed 37 of 37 in 14 minutes 33 seconds
+on a fresh clone of ``7e88989``, whose scripts and make targets the release keeps, with an empty
+``HOME``.
+
 Release 1.7
 -----------
 

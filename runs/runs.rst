@@ -648,3 +648,53 @@ stage named, in um2.
      - not read
      - not read
      - :doc:`crosstalk`
+   * - crosstalk from waveforms on the layouts of eb2c674, base, revision and grade (worst paths' delay changes and every glitch on each victim's network)
+     - release 1.8
+     - own check
+     - -2.629, -17.721 (one arc a whole cycle), -6.366 (10.0 ns)
+     - not read
+     - -1.442, -0.995, -2.547 (ss); -0.693, -0.728, -2.598 (ff)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - crosstalk from waveforms on the metal-only dry runs of release 1.5
+     - release 1.8
+     - own check
+     - -2.621 to -4.878 (base), -17.723 (revision, one arc a whole cycle), -6.450 (grade, 10.0 ns)
+     - not read
+     - -1.006 to -2.748 (ss); -40.244 (grade, tt, shift)
+     - not read
+     - not read
+     - not read
+     - :doc:`metal_eco_dry_runs`
+   * - release 1.7's three crosstalk trials judged again from waveforms (timing only)
+     - release 1.8
+     - own check
+     - -3.000 (clock spacing), -3.516 (8x and 16x tree), -2.703 (guard band)
+     - not read
+     - -1.175, -1.812, -1.121 (ss)
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - the check's linear driver against the cells' netlists, 17 victim edges a side on the base
+     - release 1.8
+     - ngspice
+     - late at or above the cell at 33 of 33 receivers, early below at 33 of 33
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
+   * - transistor-level simulation of eight glitch nets with every neighbour switching, base
+     - release 1.8
+     - ngspice
+     - check 1.02 to 1.67 times the simulation at 8 of 8 receivers
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`crosstalk`
