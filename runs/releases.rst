@@ -8,7 +8,7 @@ checkout of every one of them up to release 1.6 (`make signoff from a clean chec
 Release 1.8
 -----------
 
-This commit takes the crosstalk check's figures from waveforms (specification, section
+Commit ``5ab65ef`` takes the crosstalk check's figures from waveforms (specification, section
 Signal integrity):
 
 - The project's own solver of a net's linear RC network (``scripts/coupled_network.py``) gives
