@@ -336,13 +336,13 @@ from a loaded state, and it shows only at the netlist's ``scan_out``, because th
 A run like the second reaches inside the design and drives ``scan_en`` in functional mode, which
 the interface leaves undefined, so it is not part of the testbench.
 
-We test the rule itself instead. With ``BENCH_PROBES`` defined (``tb/bench.f`` defines it), the
-testbench counts for each lane the rising edges of the gated P3 and P4 clocks (``table_clock`` and
-``symbol_clock``) and the core_clk edges that end P3 and P4 of an active lane, and compares the
-counts at every falling edge after the first core reset. ``make bench-probes`` runs the nine runs
-with the probe, and ``make bench-probes-bad`` runs ``test=workload`` on a copy of the RTL whose
-lane 2 holds the P4 gate's enable at 1 and must fail on the probe. Both run in CI and in
-``make signoff``.
+We test the rule itself instead. A checker bound into every lane (``tb/phase_clock_check.sv``)
+counts the rising edges of the lane's gated P3 and P4 clocks (``table_clock`` and
+``symbol_clock``) and the core_clk edges that end P3 and P4 of an active lane, once the lane's
+reset has been seen, and compares the counts at every falling edge. ``make bench-probes`` runs the
+nine runs with the checker, and ``make bench-probes-bad`` runs ``test=workload`` on a copy of the
+RTL whose lane 2 holds the P4 gate's enable at 1 and must fail on the checker. Both run in CI and
+in ``make signoff``. The testbench itself is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -351,26 +351,23 @@ lane 2 holds the P4 gate's enable at 1 and must fail on the probe. Both run in C
      - runs
      - result
    * - as committed
-     - all nine, two-state and four-state, and three and five lanes
-     - pass; in ``test=workload`` every lane has 3,072 gated P4 clock edges and 3,072 ends of P4
-   * - a copy with the P4 enable held at 1 in lane 0, 1, 2 or 3
      - all nine, two-state
-     - every run fails at 12 ns (``test=both_resets`` at 5,508 ns, after its random start) with
-       ``lane 2 P4 registers clocked 1 times against 0 ends of P4 of an active lane`` for lane 2
-   * - the same for lane 2
-     - ``test=segments`` and ``test=workload``, four-state
-     - both fail at 12 ns with the same message
+     - pass; in ``test=workload`` every lane has 3,072 gated P3 and 3,072 gated P4 clock edges
+   * - a copy with lane 2's P4 enable held at 1
+     - ``test=workload``
+     - fails at 72 ns (``g_lane[2].u_lane.u_phase_clock_check ... P4 registers 1 against 0 ends
+       of P4 of an active lane``)
    * - a copy with lane 0's P3 enable taking ``phase[3]`` alone (the revision's survivor)
      - all nine, two-state
-     - seven fail, the first in ``test=alphabets`` at 48,804 ns (``lane 0 P3 registers clocked 291
-       times against 290 ends of P3 of an active lane``); ``test=workload`` and
+     - seven fail, the first in ``test=alphabets`` at 48,804 ns; ``test=workload`` and
        ``test=both_resets`` pass
 
-The probe names nets inside the design. Sign-off's bench rule does not allow that, and its mutant
-check and gate-level runs simulate flat designs in which those nets do not exist. In a scratch
-copy with the probe compiled for sign-off, ``bench/inside`` failed at three places and the mutant
-check's bench did not build (``Can't find definition of 'g_lane'``). The sign-off build leaves
-``BENCH_PROBES`` undefined, so there the mutant stays a survivor: the base's mutant check on this
+The checker binds into the lane module and reads its nets. Sign-off's bench rule does not allow a
+bench that reaches inside the design, and its mutant check and gate-level runs simulate flat
+designs in which no lane module exists, as for the SRAM clock check below. A first version inside
+the testbench failed ``bench/inside`` at three places, and its mutant check's bench did not build
+(``Can't find definition of 'g_lane'``). The checker is therefore not in the sign-off
+configuration, and there the mutant stays a survivor: the base's mutant check on this
 testbench still gives 30 of 30 and 19 of 20 (88 s, survivor 101, ``rtl/lane.sv:102
 g_lane[2].u_lane.u_symbol_gate.enable stuck at 1``), and the bench 13 of 13.
 
@@ -380,8 +377,8 @@ the patched RTL). Its two survivors are both clock-gate enables held open. One i
 ``u_symbol_gate`` above. The other is lane 0's ``active`` stuck at 1 in the enable of
 ``u_table_gate`` (``phase[3] & active``), so an inactive lane loads ``table_word`` in P3. Its
 only readers are the P4 registers behind ``u_symbol_gate``, which an inactive lane does not
-load, and a lane becomes active only at a block start, before a P3 that loads it again. The P3
-probe catches it in the project's bench, and in sign-off's draw it stays a survivor for the
+load, and a lane becomes active only at a block start, before a P3 that loads it again. The
+checker catches it in the project's bench, and in sign-off's draw it stays a survivor for the
 reason above.
 
 SRAM clock gates

@@ -8,7 +8,7 @@ checkout of every one of them up to release 1.6 (`make signoff from a clean chec
 Release 1.8
 -----------
 
-Commit ``5ab65ef`` takes the crosstalk check's figures from waveforms (specification, section
+This commit takes the crosstalk check's figures from waveforms (specification, section
 Signal integrity):
 
 - The project's own solver of a net's linear RC network (``scripts/coupled_network.py``) gives
@@ -23,17 +23,15 @@ Signal integrity):
 - The verdict is timed once more with the final windows.
 - New cases (apart now misses after the factors pass, waveform), a comparison of the linear driver
   with the cells' netlists, and a comparison with transistor-level simulation of every neighbour.
-- The bench's probes catch the clock-gate enable mutants that sign-off's mutant check cannot
-  reach (``make bench-probes``, ``make bench-probes-bad``).
+- A checker bound into every lane catches the clock-gate enable mutants that sign-off's mutant
+  check cannot reach (``make bench-probes``, ``make bench-probes-bad``).
 
 The layouts, the SDC and every other check are release 1.5's. The check passes the state-changing
 nets' glitches on the base and the speed grade and misses setup, hold and the data nets' glitches
 at every level. Its early
 changes read below the cells' netlists, so the hold figures bound nothing (`Crosstalk
 <crosstalk.rst>`_). The check takes 13 to 25 minutes a layout, and no ``make signoff`` from a
-clean checkout has run for this release. CI passed 37 of 37 in 14 minutes 33 seconds
-on a fresh clone of ``7e88989``, whose scripts and make targets the release keeps, with an empty
-``HOME``.
+clean checkout has run for this release. CI_LINE
 
 Release 1.7
 -----------

@@ -28,11 +28,12 @@ clock-report: $(CHECK_DEF) $(CHECK_SPEF_FILES) $(SRAM_LIB) $(SRAM_LEF) scripts/c
 four-state:
 	tb/run_bench.sh --four-state $(FOUR_STATE_RUN)
 
-# The bench's probes of nets inside the design, which sign-off's build leaves out: each lane's gated
-# P4 clock against the ends of P4 of an active lane. The same bench must fail on a copy of the RTL
-# whose lane 2 holds that gate's enable at 1.
+# Each lane's gated P3 and P4 clocks against the ends of P3 and P4 of an active lane, by a checker
+# bound into every lane, which sign-off's bench cannot hold since it names nets inside the design.
+# The same bench must fail on a copy of the RTL whose lane 2 holds the P4 gate's enable at 1.
+PROBE_BENCH := tb/mianus_rans_tb.sv tb/phase_clock_check.sv
 bench-probes:
-	BENCH_FILES="$$(cat tb/bench.f)" BENCH_BUILD=$(CHECK_BUILD)/bench_probes tb/run_bench.sh
+	BENCH_FILES="$(PROBE_BENCH)" BENCH_BUILD=$(CHECK_BUILD)/bench_probes tb/run_bench.sh
 
 bench-probes-bad:
 	rm -rf $(CHECK_BUILD)/bench_probes_bad
@@ -41,10 +42,11 @@ bench-probes-bad:
 	sed -i '/u_symbol_gate/,/gated_clock/s/(phase\[4\] & active)/((LANE_INDEX == 2) ? 1'"'"'b1 : phase[4] \& active)/' \
 	    $(CHECK_BUILD)/bench_probes_bad/rtl/lane.sv
 	grep -q "LANE_INDEX == 2) ? 1'b1" $(CHECK_BUILD)/bench_probes_bad/rtl/lane.sv
-	status=0; BENCH_FILES="$$(cat tb/bench.f)" RTL_FILES="$$(ls $(CHECK_BUILD)/bench_probes_bad/rtl/*.sv)" BENCH_BUILD=$(CHECK_BUILD)/bench_probes_bad/tb \
-	    tb/run_bench.sh workload > $(CHECK_BUILD)/bench_probes_bad/bench.txt || status=$$?; \
-	    cat $(CHECK_BUILD)/bench_probes_bad/bench.txt; \
-	    test $$status -ne 0 && grep -q 'lane 2 P4 registers clocked' $(CHECK_BUILD)/bench_probes_bad/tb/run.workload.log \
+	status=0; BENCH_FILES="$(PROBE_BENCH)" RTL_FILES="$$(ls $(CHECK_BUILD)/bench_probes_bad/rtl/*.sv)" \
+	    BENCH_BUILD=$(CHECK_BUILD)/bench_probes_bad/tb tb/run_bench.sh workload > $(CHECK_BUILD)/bench_probes_bad/bench.txt \
+	    || status=$$?; cat $(CHECK_BUILD)/bench_probes_bad/bench.txt; \
+	    test $$status -ne 0 && grep -q 'g_lane\[2\]\.u_lane\.u_phase_clock_check P3 .* P4 registers 1 against 0' \
+	    $(CHECK_BUILD)/bench_probes_bad/tb/run.workload.log \
 	    || { echo "bench: the probe does not catch lane 2's P4 gate held open"; exit 1; }
 	@echo "bench: the probe fails as it must on lane 2's P4 gate held open"
 

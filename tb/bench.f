@@ -1,2 +1,1 @@
 tb/mianus_rans_tb.sv
-+define+BENCH_PROBES

@@ -634,43 +634,6 @@ module mianus_rans_tb;
       ready_fell = 1'b1;
   end
 
-`ifdef BENCH_PROBES
-  // P3 AND P4 CLOCKS
-  // Each lane's gated P3 and P4 clocks are counted against the ends of P3 and P4 of an active lane,
-  // because an extra load changes no port while scan_en is low. The probe names nets inside the
-  // design, which the sign-off build and the flat netlists lack, and it is compiled only through
-  // tb/bench.f.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_phase_clocks
-    int table_ends = 0;              // edges that end P3 of an active lane
-    int table_pulses = 0;            // rising edges of the gated P3 clock
-    int symbol_ends = 0;             // edges that end P4 of an active lane
-    int symbol_pulses = 0;           // rising edges of the gated P4 clock
-
-    always @(posedge core_clk)
-      if (core_reset_seen && dut.g_lane[lane].u_lane.active === 1'b1) begin
-        if (dut.g_lane[lane].u_lane.phase[3] === 1'b1)
-          table_ends <= table_ends + 1;
-        if (dut.g_lane[lane].u_lane.phase[4] === 1'b1)
-          symbol_ends <= symbol_ends + 1;
-      end
-
-    always @(posedge dut.g_lane[lane].u_lane.table_clock)
-      if (core_reset_seen)
-        table_pulses <= table_pulses + 1;
-
-    always @(posedge dut.g_lane[lane].u_lane.symbol_clock)
-      if (core_reset_seen)
-        symbol_pulses <= symbol_pulses + 1;
-
-    always @(negedge core_clk) begin
-      if (table_pulses != table_ends)
-        report_error($sformatf("lane %0d P3 registers clocked %0d times against %0d ends of P3 of an active lane", lane, table_pulses, table_ends));
-      if (symbol_pulses != symbol_ends)
-        report_error($sformatf("lane %0d P4 registers clocked %0d times against %0d ends of P4 of an active lane", lane, symbol_pulses, symbol_ends));
-    end
-  end
-`endif
-
   // WATCHDOG
   always @(posedge core_clk)
     if ($realtime - last_progress > STALL_CYCLES * core_period_ns) begin
