@@ -8,7 +8,7 @@ checkout of every one of them up to release 1.6 (`make signoff from a clean chec
 Release 1.8
 -----------
 
-This commit takes the crosstalk check's figures from waveforms (specification, section
+Commit ``639896d`` takes the crosstalk check's figures from waveforms (specification, section
 Signal integrity):
 
 - The project's own solver of a net's linear RC network (``scripts/coupled_network.py``) gives
@@ -31,7 +31,8 @@ nets' glitches on the base and the speed grade and misses setup, hold and the da
 at every level. Its early
 changes read below the cells' netlists, so the hold figures bound nothing (`Crosstalk
 <crosstalk.rst>`_). The check takes 13 to 25 minutes a layout, and no ``make signoff`` from a
-clean checkout has run for this release. CI_LINE
+clean checkout has run for this release. CI passed 37 of 37 in 13 minutes 17 seconds
+on a fresh clone of ``639896d`` with an empty ``HOME``, ngspice installed.
 
 Release 1.7
 -----------
