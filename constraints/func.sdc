@@ -72,11 +72,16 @@ set_false_path -hold -from $resets
 set synchronizer_inputs [get_pins {u_input_fifo.*stage1*/D}]
 set storage [get_cells {u_input_fifo.g_entry*.storage*}]
 
-# The Gray pointers, the stop handshake and the released core reset reach the other domain only
-# through the FIFO's two-flop synchronizers, so the first stages are bounded to one core_clk
-# period.
+# The Gray pointers and the stop handshake reach the other domain only through the FIFO's
+# two-flop synchronizers, so the first stages are bounded to one core_clk period.
 set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
+
+# The core reset clears the write side's copy of it at once and is released through that copy's
+# two flops, so its reset pins are bounded like the synchronizer inputs.
+set reset_bridge [get_pins {u_input_fifo.u_core_reset_sync.stage*/RESET_B}]
+set_max_delay $core_period -ignore_clock_latency -to $reset_bridge
+set_false_path -hold -to $reset_bridge
 
 # Storage is read on core_clk only behind the synchronized write pointer, which lags the write
 # by two core_clk cycles, so a word holds still for at least two cycles before it is read. Every

@@ -112,10 +112,10 @@ index 0000000..617a245
 +
 +endmodule
 diff --git a/rtl/lane.sv b/rtl/lane.sv
-index c1d63ff..134e0d0 100644
+index c1d63ff..a93b9f0 100644
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
-@@ -17,6 +17,7 @@ module lane #(
+@@ -17,12 +17,14 @@ module lane #(
    output logic                active,
    output logic                need,
    output logic                finishing,
@@ -123,19 +123,29 @@ index c1d63ff..134e0d0 100644
    output logic                rebuild_request,
    output logic [3:0]          rebuild_context,
  
-@@ -314,6 +315,28 @@ module lane #(
+   // REFILL
+   input  logic [LANES-1:0]    take_mask,
+   input  logic [LANES*16-1:0] window_words,
++  input  logic                lacked_word,
+ 
+   // PACKER
+   output logic                push,
+@@ -314,6 +316,31 @@ module lane #(
    assign push = phase[7] & active;
    assign push_symbol = symbol;
  
 +  // END STATE
-+  // A lane that lacked its last word fails here too, since a missing word leaves x at 2^24 or above
++  // A lane that lacked the word for its last symbol is cut, whatever state the stale word leaves
 +  logic state_check;
++  logic state_cut;
 +
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      state_check <= 1'b0;
++      state_cut <= 1'b0;
 +    end else begin
 +      state_check <= push & finishing;
++      state_cut <= push & finishing & lacked_word;
 +    end
 +  end
 +
@@ -145,7 +155,7 @@ index c1d63ff..134e0d0 100644
 +    end else if (stop & active) begin
 +      state_error <= 1'b1;
 +    end else if (state_check) begin
-+      state_error <= x != 32'h0001_0000;
++      state_error <= state_cut | (x != 32'h0001_0000);
 +    end
 +  end
 +
@@ -153,10 +163,10 @@ index c1d63ff..134e0d0 100644
    always_ff @(posedge totals_clock) begin
      if (block_start) begin
 diff --git a/rtl/mianus_rans.sv b/rtl/mianus_rans.sv
-index 014a20d..e349373 100644
+index 0be9d70..91a3dcf 100644
 --- a/rtl/mianus_rans.sv
 +++ b/rtl/mianus_rans.sv
-@@ -89,6 +89,7 @@ module mianus_rans #(
+@@ -90,6 +90,7 @@ module mianus_rans #(
    logic [3:0]          alphabet_last;
    logic [3:0]          interval_log2;
    logic [LANES*24-1:0] segment_lengths;
@@ -164,7 +174,7 @@ index 014a20d..e349373 100644
    logic [127:0]        symbol_map;
  
    packet_decoder #(
-@@ -112,6 +113,7 @@ module mianus_rans #(
+@@ -113,6 +114,7 @@ module mianus_rans #(
      .alphabet_last   (alphabet_last),
      .interval_log2   (interval_log2),
      .segment_lengths (segment_lengths),
@@ -172,7 +182,7 @@ index 014a20d..e349373 100644
      .symbol_map      (symbol_map)
    );
  
-@@ -122,6 +124,7 @@ module mianus_rans #(
+@@ -123,6 +125,7 @@ module mianus_rans #(
    logic                  window_ready_after;
    logic                  underrun;
    logic [LANE_WIDTH-1:0] underrun_lane;
@@ -180,7 +190,7 @@ index 014a20d..e349373 100644
  
    refill_unit #(
      .LANES (LANES)
-@@ -141,7 +144,8 @@ module mianus_rans #(
+@@ -142,7 +145,8 @@ module mianus_rans #(
      .window_ready       (window_ready),
      .window_ready_after (window_ready_after),
      .underrun           (underrun),
@@ -190,7 +200,7 @@ index 014a20d..e349373 100644
    );
  
    // SEQUENCER
-@@ -159,6 +163,8 @@ module mianus_rans #(
+@@ -160,6 +164,8 @@ module mianus_rans #(
    logic                  flush;
    logic [2:0]            flush_code;
    logic [LANE_WIDTH-1:0] flush_lane;
@@ -199,7 +209,7 @@ index 014a20d..e349373 100644
  
    round_sequencer #(
      .LANES (LANES)
-@@ -186,7 +192,9 @@ module mianus_rans #(
+@@ -187,7 +193,9 @@ module mianus_rans #(
      .packer_room        (packer_room),
      .flush              (flush),
      .flush_code         (flush_code),
@@ -210,7 +220,7 @@ index 014a20d..e349373 100644
    );
  
    // REBUILD ENGINE
-@@ -230,6 +238,7 @@ module mianus_rans #(
+@@ -231,6 +239,7 @@ module mianus_rans #(
    // LANES
    logic [LANES-1:0]   push;
    logic [LANES*4-1:0] push_symbol;
@@ -218,7 +228,7 @@ index 014a20d..e349373 100644
  
    for (genvar i = 0; i < LANES; i++) begin : g_lane
      lane #(
-@@ -248,6 +257,7 @@ module mianus_rans #(
+@@ -249,9 +258,11 @@ module mianus_rans #(
        .active                   (lane_active[i]),
        .need                     (lane_need[i]),
        .finishing                (lane_finishing[i]),
@@ -226,7 +236,11 @@ index 014a20d..e349373 100644
        .rebuild_request          (lane_request[i]),
        .rebuild_context          (request_context[4*i +: 4]),
        .take_mask                (take_mask),
-@@ -268,30 +278,56 @@ module mianus_rans #(
++      .lacked_word              (short_lanes[i]),
+       .window_words             (window_words),
+       .push                     (push[i]),
+       .push_symbol              (push_symbol[4*i +: 4]),
+@@ -269,30 +280,56 @@ module mianus_rans #(
    end
  
    // OUTPUT PACKER
@@ -305,7 +319,7 @@ index 014a20d..e349373 100644
  
  endmodule
 diff --git a/rtl/output_packer.sv b/rtl/output_packer.sv
-index 1507635..fee946f 100644
+index 0cd3473..78d0d0b 100644
 --- a/rtl/output_packer.sv
 +++ b/rtl/output_packer.sv
 @@ -13,6 +13,7 @@ module output_packer #(
@@ -329,7 +343,7 @@ index 1507635..fee946f 100644
    // OUTPUT STREAM
    output logic [31:0]              m_axis_tdata,
    output logic [3:0]               m_axis_tkeep,
-@@ -77,6 +84,7 @@ module output_packer #(
+@@ -85,6 +92,7 @@ module output_packer #(
    logic [LANES-1:0]      move_select;
    logic                  move_beat;
    logic                  move_status;
@@ -337,7 +351,7 @@ index 1507635..fee946f 100644
    logic                  enqueue;
    logic                  dequeue;
    logic [2:0]            moved_fill;
-@@ -117,10 +125,12 @@ module output_packer #(
+@@ -125,10 +133,12 @@ module output_packer #(
      end
    end
  
@@ -346,13 +360,13 @@ index 1507635..fee946f 100644
    assign move_beat = queue_open & any_complete;
    assign move_status = queue_open & !any_complete & status_pending;
 -  assign enqueue = move_beat | move_status;
-+  assign move_trailer = queue_open & !any_complete & !status_pending & trailer_request;
++  assign move_trailer = queue_open & !any_complete & !status_pending & !flush_held & trailer_request;
 +  assign enqueue = move_beat | move_status | move_trailer;
 +  assign trailer_queued = move_trailer;
  
    assign moved_keep = 4'((5'd1 << moved_fill) - 5'd1);
    assign moved_mask = {{8{moved_keep[3]}}, {8{moved_keep[2]}}, {8{moved_keep[1]}}, {8{moved_keep[0]}}};
-@@ -128,8 +138,10 @@ module output_packer #(
+@@ -136,8 +146,10 @@ module output_packer #(
    always_comb begin
      if (any_complete) begin
        moved_beat = {1'b0, moved_first, move_lane, moved_last, moved_keep, moved_bytes & moved_mask};
@@ -364,7 +378,7 @@ index 1507635..fee946f 100644
      end
    end
  
-@@ -141,6 +153,7 @@ module output_packer #(
+@@ -170,6 +182,7 @@ module output_packer #(
      for (int i = 0; i < LANES; i++) begin
        mapped[i] = map_working[push_symbol[4*i +: 4]];
        closing[i] = push[i] & ((fill[i] == 3'd3) | push_last[i]);

@@ -4,6 +4,7 @@ module input_fifo (
   input  logic        write_clock,
   input  logic        write_reset_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -35,7 +36,14 @@ module input_fifo (
   logic [4:0]      write_pointer;
   logic [4:0]      write_gray;
   logic            write_ready;
+  logic            write_open;
   logic            packet_start;
+
+  // WRITE DECISIONS
+  logic            beat_taken;                 // accepted at the port at the last edge
+  logic [32:0]     beat;                       // {tlast, data}
+  logic            clearing;
+  logic            reset_seen;
 
   // READ SIDE STATE
   logic            read_running;
@@ -71,14 +79,12 @@ module input_fifo (
     .data_out (read_running_synced)
   );
 
-  synchronizer #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_core_reset_sync (
-    .clock    (write_clock),
-    .reset_n  (write_reset_n),
-    .data_in  (read_reset_n),
-    .data_out (core_reset_synced_n)
+  // Asserts at once, so the port closes with the core reset itself
+  reset_synchronizer u_core_reset_sync (
+    .clock       (write_clock),
+    .reset_in_n  (read_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_synced_n)
   );
 
   synchronizer #(
@@ -103,11 +109,15 @@ module input_fifo (
   );
 
   // WRITE SIDE
-  logic       write_accept;
-  logic [4:0] write_pointer_next;
-  logic [4:0] read_pointer_seen;
-  logic       full_next;
-  logic       read_side_stopped;
+  logic            accept;
+  logic [4:0]      write_pointer_next;
+  logic [4:0]      read_pointer_seen;
+  logic [4:0]      occupied_next;
+  logic            full_next;
+  logic            read_side_stopped;
+  write_state_type write_state_next;
+  logic [1:0]      clear_cycles_next;
+  logic            write_ready_next;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -118,11 +128,31 @@ module input_fifo (
     return binary;
   endfunction
 
-  assign write_accept = s_axis_tvalid & s_axis_tready;
-  assign write_pointer_next = write_pointer + 5'(write_accept);
+  // Either reset clears the port at once
+  assign s_axis_tready = write_open & core_reset_synced_n;
+  assign accept = s_axis_tvalid & s_axis_tready;
+
+  assign write_pointer_next = write_pointer + 5'(beat_taken);
   assign read_pointer_seen = gray_to_binary(read_gray_synced);
-  assign full_next = (write_pointer_next - read_pointer_seen) >= 5'd16;
+  assign occupied_next = write_pointer_next + 5'(accept) - read_pointer_seen;
+  assign full_next = occupied_next >= 5'd16;
   assign read_side_stopped = !read_running_synced | !core_reset_synced_n;
+
+  // WRITE DECISIONS
+  // A reset changes the port and the state asynchronously, so each of these flops samples such a
+  // signal alone. Every write into the storage is then decided from them one edge later, which
+  // keeps a write at a reset's assertion whole or absent.
+  always_ff @(posedge write_clock) begin
+    beat_taken <= accept;
+    clearing <= write_state_next == CLEAR;
+    reset_seen <= !write_reset_n;
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (s_axis_tvalid) begin
+      beat <= {s_axis_tlast, s_axis_tdata};
+    end
+  end
 
   // ENTRIES
   // Each entry's flops see a clock edge only when a word is written into it, since otherwise all
@@ -132,7 +162,7 @@ module input_fifo (
     logic        entry_clock;
     logic [33:0] storage;                    // {mark, tlast, data}
 
-    assign entry_enable = write_accept & (write_pointer[3:0] == 4'(entry));
+    assign entry_enable = beat_taken & (write_pointer[3:0] == 4'(entry));
 
     clock_gate u_entry_gate (
       .clock       (write_clock),
@@ -142,10 +172,46 @@ module input_fifo (
     );
 
     always_ff @(posedge entry_clock) begin
-      storage <= {packet_start, s_axis_tlast, s_axis_tdata};
+      storage <= {packet_start, beat};
     end
 
     assign entries[entry] = storage;
+  end
+
+  // STOP HANDSHAKE
+  always_comb begin
+    write_state_next = write_state;
+    clear_cycles_next = clear_cycles;
+    write_ready_next = write_ready;
+    case (write_state)
+      STOP: begin
+        if (!read_running_synced & core_reset_synced_n) begin
+          write_state_next = CLEAR;
+          clear_cycles_next = '0;
+        end
+      end
+      CLEAR: begin
+        if (!core_reset_synced_n) begin
+          write_state_next = STOP;
+          write_ready_next = 1'b0;
+        end else if (clear_cycles != 2'd2) begin
+          clear_cycles_next = clear_cycles + 2'd1;
+          write_ready_next = clear_cycles == 2'd1;
+        end else if (read_running_synced) begin
+          write_state_next = RUN;
+        end
+      end
+      RUN: begin
+        if (read_side_stopped) begin
+          write_state_next = STOP;
+          write_ready_next = 1'b0;
+        end
+      end
+      default: begin
+        write_state_next = STOP;
+        write_ready_next = 1'b0;
+      end
+    endcase
   end
 
   always_ff @(posedge write_clock or negedge write_reset_n) begin
@@ -153,58 +219,32 @@ module input_fifo (
       write_state <= STOP;
       clear_cycles <= '0;
       write_ready <= 1'b0;
-      s_axis_tready <= 1'b0;
+      write_open <= 1'b0;
     end else begin
-      case (write_state)
-        STOP: begin
-          if (!read_running_synced & core_reset_synced_n) begin
-            write_state <= CLEAR;
-            clear_cycles <= '0;
-          end
-        end
-        CLEAR: begin
-          if (!core_reset_synced_n) begin
-            write_state <= STOP;
-            write_ready <= 1'b0;
-          end else if (clear_cycles != 2'd2) begin
-            clear_cycles <= clear_cycles + 2'd1;
-            write_ready <= clear_cycles == 2'd1;
-          end else if (read_running_synced) begin
-            write_state <= RUN;
-          end
-        end
-        RUN: begin
-          if (read_side_stopped) begin
-            write_state <= STOP;
-            write_ready <= 1'b0;
-          end
-        end
-        default: begin
-          write_state <= STOP;
-          write_ready <= 1'b0;
-        end
-      endcase
-      s_axis_tready <= (write_state == RUN) & !read_side_stopped & !full_next;
+      write_state <= write_state_next;
+      clear_cycles <= clear_cycles_next;
+      write_ready <= write_ready_next;
+      write_open <= (write_state == RUN) & !read_side_stopped & !full_next;
     end
   end
 
   // The pointers are cleared only while the read side is known to be stopped
   always_ff @(posedge write_clock) begin
-    if (write_state == CLEAR) begin
+    if (clearing) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_accept) begin
+    end else if (beat_taken) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
 
   // Only the parser reset sets the packet flag. A core reset therefore never marks the tail of a cut packet.
-  always_ff @(posedge write_clock or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge write_clock) begin
+    if (reset_seen) begin
       packet_start <= 1'b1;
-    end else if (write_accept) begin
-      packet_start <= s_axis_tlast;
+    end else if (beat_taken) begin
+      packet_start <= beat[32];
     end
   end
 

@@ -64,6 +64,14 @@ module output_packer #(
   logic [2:0]            pending_code;
   logic [LANE_WIDTH-1:0] pending_lane;
 
+  // BLOCK END
+  logic                  flush_held;
+  logic [2:0]            held_code;
+  logic [LANE_WIDTH-1:0] held_lane;
+  logic                  ending;
+  logic [2:0]            ending_code;
+  logic [LANE_WIDTH-1:0] ending_lane;
+
   // QUEUE
   logic [BEAT_WIDTH-1:0]    queue [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
@@ -133,6 +141,27 @@ module output_packer #(
     end
   end
 
+  // BLOCK END
+  // The last round's beats, a lane's final beat among them, move before the cut lanes' partly filled
+  // beats, so a block end waits here until none of them is left
+  assign ending = (flush | flush_held) & !any_complete;
+  assign ending_code = flush_held ? held_code : flush_code;
+  assign ending_lane = flush_held ? held_lane : flush_lane;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      flush_held <= 1'b0;
+      held_code <= '0;
+      held_lane <= '0;
+    end else if (flush & any_complete) begin
+      flush_held <= 1'b1;
+      held_code <= flush_code;
+      held_lane <= flush_lane;
+    end else if (ending) begin
+      flush_held <= 1'b0;
+    end
+  end
+
   // LANE PACKING
   logic [7:0]       mapped [LANES];
   logic [LANES-1:0] closing;
@@ -184,7 +213,7 @@ module output_packer #(
           fill[i] <= '0;
           complete[i] <= 1'b0;
           beat_last[i] <= 1'b0;
-        end else if (flush & (fill[i] != 3'd0) & !complete[i]) begin
+        end else if (ending & (fill[i] != 3'd0)) begin
           complete[i] <= 1'b1;
           beat_last[i] <= 1'b1;
         end
@@ -198,10 +227,10 @@ module output_packer #(
       status_pending <= 1'b0;
       pending_code <= '0;
       pending_lane <= '0;
-    end else if (flush) begin
+    end else if (ending) begin
       status_pending <= 1'b1;
-      pending_code <= flush_code;
-      pending_lane <= flush_lane;
+      pending_code <= ending_code;
+      pending_lane <= ending_lane;
     end else if (status_request) begin
       status_pending <= 1'b1;
       pending_code <= status_code;
@@ -211,7 +240,7 @@ module output_packer #(
     end
   end
 
-  assign busy = any_complete | status_pending;
+  assign busy = any_complete | status_pending | flush_held;
 
   // ROOM FOR THE NEXT ROUND
   logic [NEED_WIDTH-1:0] beats_owed;
