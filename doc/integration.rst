@@ -235,7 +235,8 @@ them. The top level must not time them as related. Each reset may be asserted at
 must stay low for at least three cycles of its own clock with the clock running. The block
 releases its resets through its own two-flop synchronizers. ``s_axis_tready`` then rises at the
 ``parser_clk`` edge that :doc:`interface` (section Resets) gives, 10 to 13 edges after the last
-release.
+release. The output writer must be reset with core_rst_n, since a core reset clears the
+m_axis outputs at once.
 
 Port timing
 -----------
@@ -258,11 +259,21 @@ Port timing
      - core_clk
      - 0.0, 5.4 ns
      - 0.0, 5.4 ns
-   * - ``scan_*``
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - func
+     - parser_clk
+     - 0, 40% of the period (5.333 ns)
+     - 0, 40% of the period (5.333 ns)
+   * - ``scan_in[1]`` to ``scan_in[7]``, ``scan_out[1]`` to ``scan_out[7]``
      - func
      - core_clk
      - 0, 40% of the period (4.8 ns, 4.0 ns in the speed grade)
      - 0, 40% of the period
+   * - ``scan_en``
+     - func
+     - parser_clk and core_clk
+     - 0, 40% of each clock's period
+     -
    * - every port
      - shift
      - both

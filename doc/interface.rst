@@ -244,7 +244,8 @@ Order of output beats
 The order of all beats is fixed. Blocks come out in input order. Within a block, beats come out
 in the order of the rounds that complete them, and beats that one round completes come out in
 lane order. A block ended by an underrun or a parser reset sends, after the beats of its last
-round, each lane's partly filled beat (with tlast) in lane order, then the status beat. A status
+round (the final beat of a lane whose segment ended in it included), each cut lane's partly
+filled beat (with tlast) in lane order, then the status beat. A status
 beat for a packet that is not a decoded block comes out when that packet is decoded, after every
 beat of the blocks before it. Backpressure on ``m_axis_tready`` never changes the order or the
 content, only the timing.
@@ -305,14 +306,14 @@ clock, with the clock running.
    * - reset
      - what the ports see
    * - ``core_rst_n`` alone
-     - ``m_axis_tvalid`` falls at once and beats not yet sent are lost; ``s_axis_tready`` falls
-       within three ``parser_clk`` cycles, and beats accepted in those cycles are dropped; after
+     - ``m_axis_tvalid`` and ``s_axis_tready`` fall at once; beats not yet sent are lost, and
+       beats accepted before the reset that are still in the input FIFO are dropped; after
        release the rest of the packet that was in progress at the input is discarded, and decoding
        starts at the next packet with a configuration packet needed first
    * - ``parser_rst_n`` alone
      - ``s_axis_tready`` falls at once; a block in progress ends as an underrun does, with status
-       beat 5; beats already queued for output are sent; the configuration survives unless a
-       configuration packet was in progress
+       beat 5; beats already queued for output are sent; the configuration survives, and a
+       configuration packet in progress makes the shadow set invalid and sends no status beat
    * - both
      - as after power-up: no output, shadow set invalid, ``s_axis_tready`` high at the edge given
        below
@@ -335,7 +336,7 @@ the edge in the table on, and the first beat offered is accepted at the edge aft
    * - ``parser_rst_n``, with ``core_rst_n`` already high
      - 12 or 13
    * - ``core_rst_n``, with ``parser_rst_n`` already high
-     - 11, 12 or 13
+     - 11, 12 or 13 (10 to 13 with ``core_clk`` at 10.0 ns)
    * - either, with ``test_mode`` high
      - 10 or 11
 
@@ -353,7 +354,9 @@ before edge 9 or before edge 10, which gives edge 12 or 13 depending on the phas
 After a core release, the core's reset synchronizer takes two ``core_clk`` edges (12 to 24 ns).
 The write side samples the released reset at edge 1, 2 or 3 and leaves ``stop`` two edges later,
 and from there the handshake runs as above, nine or ten edges from the sample. Here both
-crossings depend on the phase, which gives edges 11 to 13.
+crossings depend on the phase, which gives edges 11 to 13. With ``core_clk`` at 10.0 ns the read
+side resumes 20 to 30 ns after ready, so the ready edge can come one edge earlier, which gives
+edges 10 to 13.
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the write side leaves reset, or
 samples the released core reset, at edge 1. A crossing sampled at the very instant of an edge of

@@ -58,7 +58,8 @@ Every symbol of the alphabet has a frequency of at least 4, so ``x'`` is at leas
 ``4 * 2^6 = 256`` and one word always brings the state back above 2^16.
 
 The encoder starts each lane at ``x = 2^16``. A lane that has decoded its whole segment from a
-well-formed stream therefore ends at ``x = 2^16``.
+well-formed stream therefore ends at ``x = 2^16``. The steps apply to any 32-bit state, also to an
+initial state below 2^16 from a malformed stream.
 
 Adaptive counts and the rebuild
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +207,9 @@ round will leave. Rounds run back to back when all of these hold:
 
 Otherwise the sequencer stalls until they hold, and then starts a round. When a rebuild is
 pending, the rebuild engine serves the requesting lanes in lane order, one context each, and the
-next round starts after the last one.
+next round starts after the last one. The refill unit moves one FIFO entry (two words) into the
+window in every cycle in which two places are free, so with words in the FIFO a round waits one
+cycle only when it takes LANES words from a window of 2 x LANES - 1.
 
 Block start and end
 ~~~~~~~~~~~~~~~~~~~
@@ -225,13 +228,16 @@ is the next packet taken. A header is accepted only at an entry that carries the
 mark.
 
 A lane that needs a word when the window is empty and already held the block's last word has
-run past the block's end. That round completes, and every lane is then made inactive. Each lane
-that holds one to three unsent symbols sends them in one beat with tlast, in lane order. A lane
-that holds none sends no further beat. The status beat (underrun) follows and names the lowest
+run past the block's end. That round completes, and every lane is then made inactive. The beats
+that the round completes come out first, in lane order, the final beat of a lane whose segment
+ended in that round among them. Then each cut lane that holds one to three unsent symbols sends
+them in one beat with tlast, in lane order. A lane that holds none sends no further beat. The status beat (underrun) follows and names the lowest
 lane that lacked a word in that round. If the stream ends before the two load steps have given
 every active lane its initial state, no round runs, and the status beat names the lowest active
 lane that lacked a word in the first load step that ran short. A parser reset in the middle of a
-block ends it the same way, with a status beat of its own code (5) that names no lane. A parser
+block ends it the same way, with a status beat of its own code (5) that names no lane. The core
+sees a parser reset at the fourth core_clk edge after the pin, or at the fifth, and the block
+ends after the round in progress in the cycle that follows. A parser
 reset seen after the last active lane has finished ends nothing, so the block ends normally. If
 an underrun and a parser reset fall in the same round, the underrun's status beat is sent.
 
@@ -239,9 +245,9 @@ Throughput
 ~~~~~~~~~~
 
 Four lanes give 4/7 = 0.571 symbols a cycle when rounds run back to back. The requirement is at
-least 0.5 after stalls, so no more than 12.5% of the cycles may be stalls. It holds for blocks of
-at least 1,024 symbols in every lane at a rebuild interval of 1,024 or more, with the writer
-always ready. The worst case is a rebuild at the end of every lane's segment:
+least 0.5 after stalls, so no more than 12.5% of the cycles may be stalls. It holds for blocks
+whose segments all have the same length of at least 1,024 symbols, at a rebuild interval of 1,024
+or more, with the writer always ready. The worst case is a rebuild at the end of every lane's segment:
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +315,9 @@ with ``-ignore_clock_latency`` and ``set_false_path -hold``. The FIFO data is a 
 crossing behind the write pointer's synchronizer.
 
 Each reset asserts asynchronously in its own domain and releases through a two-flop reset
-synchronizer. A reset of one domain never clears a flop of the other domain directly. The FIFO's
-pointers are cleared synchronously, each in its own domain, under a stop handshake:
+synchronizer. The core reset also has a reset synchronizer of its own on parser_clk, in the write
+side, which it clears at once; a parser reset clears no core flop. The FIFO's pointers are
+cleared synchronously, each in its own domain, under a stop handshake:
 
 #. The write side has a state ``stop``, ``clear`` or ``run``. A parser reset puts it in
    ``stop``. In ``stop`` and ``clear``, ``s_axis_tready`` is low and nothing is written.
@@ -320,14 +327,25 @@ pointers are cleared synchronously, each in its own domain, under a stop handsha
    stopped. It then clears its write pointer for two cycles (``clear``) and signals ready.
 #. The read side resumes once it is out of reset and sees the write side ready. The write side
    enters ``run`` once it sees the read side resumed.
-#. A core reset alone is seen by the write side through a synchronizer, which takes it from
-   ``run`` to ``stop``.
+#. A core reset alone is seen by the write side through its reset synchronizer on parser_clk,
+   which takes it from ``run`` to ``stop``.
 
-``s_axis_tready`` is thus driven only by parser_clk flops and falls within three parser_clk
-cycles of a core reset's assertion. Beats accepted in those cycles are dropped with the FIFO's
-contents. The write side's packet flag (whether the next beat starts a packet) is cleared only
-by the parser reset, so the tail of a packet that a core reset cut is never marked. After any
-stop, the packet decoder discards entries up to the next marked one.
+``s_axis_tready`` is the write side's ready flop gated by that synchronizer's output, so it falls
+at once with either reset. Beats accepted before a core reset are dropped with the FIFO's
+contents. The write side's packet flag (whether the next beat starts a packet) is set only by the
+parser reset, so the tail of a packet that a core reset cut is never marked. After any stop, the
+packet decoder discards entries up to the next marked one.
+
+A reset can land just ahead of a parser_clk edge, where flops that sample what it changes may
+take the old or the new value. The write side therefore decides each write from flops that
+change only at parser_clk edges. One flop samples the port's acceptance (``beat_taken``), one the
+clear (``clearing``) and one the parser reset (``reset_seen``), each alone, and a beat is written
+into its entry one edge after the port accepted it, with the word held in a register since then
+and the mark taken from the packet flag. So a write at a reset's assertion is whole or absent,
+its mark is the flag's, and the core reads no entry that the parser did not send. The check of
+the write side's structure (``make check-write-side``) covers parser_clk only. In the core domain
+a core reset resets the whole domain, and the registers without reset are loaded again before
+they are read (the SRAMs by the uniform model at the next block start).
 
 .. list-table::
    :header-rows: 1
@@ -1610,10 +1628,9 @@ such lane is cut. A parser reset while the check words are read ends the block a
 with status beat 5, even if every segment is empty, and every lane whose segment is not empty is
 cut.
 
-The core sees a parser reset a few core_clk cycles after the pin, through the reset synchronizer
-and the stop handshake, and the block ends after the round that is running then. A reset near a
-block's last round can therefore end the block normally or with status beat 5, depending on the
-phase between the clocks. Either outcome follows the table above.
+A parser reset ends a block as section Block start and end gives. A reset near a block's last
+round can therefore end the block normally or with status beat 5, depending on the phase between
+the clocks. Either outcome follows the table above.
 
 The packet's last beat bounds the stream. Its upper word, the pad of a packet with an odd number
 of stream words, counts as a stream word: a lane that takes it has no underrun, and its end state
