@@ -245,6 +245,7 @@ signoff: own-checks handoff crc-own-checks crc-handoff fast-own-checks fast-hand
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
 	$(MAKE) bench-probes bench-probes-bad || status=1; \
+	$(MAKE) -k check-write-side check-write-side-bad || status=1; \
 	$(MAKE) check-current-density check-current-density-bad || status=1; \
 	$(MAKE) check-crosstalk check-crosstalk-bad check-crosstalk-cases || status=1; \
 	signoff run signoff/mianus_rans_crc.toml -j $(THREADS) || status=1; \

@@ -16,7 +16,7 @@ checks_goal := $(.DEFAULT_GOAL)
 
 .PHONY: scan-shift clock-report four-state sram-clock check-spares check-spares-bad endpoint-classes \
     check-current-density check-current-density-bad check-current-density-cases device-tables \
-    check-crosstalk check-crosstalk-bad check-crosstalk-cases
+    check-crosstalk check-crosstalk-bad check-crosstalk-cases check-write-side check-write-side-bad
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -53,6 +53,34 @@ bench-probes-bad:
 # Each SRAM bank's clock pulses against the cycles that select it, on the RTL at the level's period.
 sram-clock:
 	SRAM_CLOCK_BUILD=$(CHECK_BUILD)/sram_clock scripts/sram_clock_bench.sh $(or $(CORE_PERIOD),12.0)
+
+# INPUT FIFO WRITE SIDE
+# A register of the parser_clk side without asynchronous reset or set, and a clock gate on
+# parser_clk, may decide only from registers that change at parser_clk edges alone. Only the
+# named samplers may read a reset port or a register that a reset changes at once.
+WRITE_SIDE_SAMPLERS := u_input_fifo.beat_taken u_input_fifo.clearing u_input_fifo.reset_seen
+WRITE_SIDE_CASE := tests/cases/write_side/torn_input_fifo.sv
+WRITE_SIDE_COMMAND = python3 scripts/write_side_check.py --top $(TOP) --clock parser_clk --reset parser_rst_n \
+    --reset core_rst_n --threads 4
+
+check-write-side: scripts/write_side_check.py
+	$(WRITE_SIDE_COMMAND) $(addprefix --sampler ,$(WRITE_SIDE_SAMPLERS)) --build $(CHECK_BUILD)/write_side $(RTL_FILES)
+
+# The check must fail on the input FIFO of release 1.8, without samplers and without errors, on
+# the write pointer and on each entry's clock gate and mark bit.
+WRITE_SIDE_BAD := $(CHECK_BUILD)/write_side_bad
+check-write-side-bad: scripts/write_side_check.py
+	@mkdir -p $(WRITE_SIDE_BAD)
+	status=0; $(WRITE_SIDE_COMMAND) --build $(WRITE_SIDE_BAD) $(filter-out %/input_fifo.sv,$(RTL_FILES)) $(WRITE_SIDE_CASE) \
+	    > $(WRITE_SIDE_BAD)/report.txt || status=$$?; cat $(WRITE_SIDE_BAD)/report.txt; \
+	    test $$status -eq 1 && grep -q -E '^WRITE SIDE FAIL: [0-9]+ of [0-9]+ endpoints .*, 0 errors$$' $(WRITE_SIDE_BAD)/report.txt \
+	    && grep -q -E '^FAIL register u_input_fifo\.write_pointer\[[0-4]\] D reaches ' $(WRITE_SIDE_BAD)/report.txt \
+	    && test $$(grep -c -E '^FAIL gate u_input_fifo\.g_entry\[[0-9]+\]\.u_entry_gate\.u_cell GATE reaches ' \
+	    $(WRITE_SIDE_BAD)/report.txt) -eq 16 \
+	    && test $$(grep -c -E '^FAIL register u_input_fifo\.g_entry\[[0-9]+\]\.storage\[33\] D reaches ' \
+	    $(WRITE_SIDE_BAD)/report.txt) -eq 16 \
+	    || { echo "write side: the torn case gave exit $$status without the pointer, 16 gates and 16 marks"; exit 1; }
+	@echo "write side: fails as it must on the torn case"
 
 # SPARE CELLS
 # Spares by function and region, and the reach from every logic cell to a free spare of each

@@ -25,6 +25,8 @@ step model python3 -m pytest -q -p no:cacheprovider model/
 step function signoff run signoff/mianus_rans.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step bench-probes make bench-probes
 step bench-probes-bad make bench-probes-bad
+step write-side make check-write-side
+step write-side-bad make check-write-side-bad
 
 # FLOW THROUGH PLACEMENT
 step sram-clock make sram-clock
