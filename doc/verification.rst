@@ -215,6 +215,15 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
      - a copy of the RTL with every SRAM gate held open (``--gate-open``, 1 pulse against 0
        selects in the first cycle), and one with ``!scan_en`` left out of the gate's enable (37
        pulses against 36 selects at the first raised ``scan_en``)
+   * - ``make check-write-side``
+     - every ``parser_clk`` register without an asynchronous reset or set (also behind a clock
+       gate) and every clock gate on ``parser_clk`` decides only from registers that change at
+       ``parser_clk`` edges, but for the three samplers in ``u_input_fifo`` (section Input FIFO
+       write side)
+     - the input FIFO of release 1.8 with an unused ``test_mode`` port
+       (``tests/cases/write_side/torn_input_fifo.sv``, ``make check-write-side-bad``, in CI and
+       ``make signoff``): 42 of 570 endpoints, among them the write pointer, the 16 entry gates
+       and the 16 mark bits
    * - ``make check-spares``
      - every cluster and tap group holds its full mix of spares, every region holds a cluster,
        each spare is its function's cell and placed, the spare map agrees with the layout, and
@@ -287,6 +296,60 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        position and shape, every macro's place and orientation, the keep-outs
      - a copy of the revision's final DEF with ``m_axis_tvalid`` moved by one site (exit 1,
        ``pin m_axis_tvalid x: 1735350 against 1735810``)
+
+Input FIFO write side
+---------------------
+
+Both resets assert asynchronously. A write-side register without a reset of its own, whose next
+state depends in the same cycle on a signal that a reset changes at once, can take the reset's
+value where another such register still takes the old one, because their paths differ in delay.
+When a parser reset lands just before a ``parser_clk`` edge, the write pointer can then advance
+while the entry's clock gate has already closed, or an entry's mark bit can take the reset's value
+while its gate still pulses. No simulation at zero delay shows this, so we check the structure.
+
+``scripts/write_side_check.py`` elaborates the RTL into one-bit gates and flops, with the kit's
+clock gate and the SRAM declared as black boxes in the build folder, and traces the fan-in of
+every endpoint back to the nearest registers and ports.
+
+- Sources are the two reset ports and the output of every flop with an asynchronous reset or set,
+  in either domain, synchronizers and reset synchronizers included.
+- Endpoints are the D, enable and synchronous reset inputs of every flop without an asynchronous
+  reset or set that is clocked by ``parser_clk``, directly or through a clock gate, and the GATE
+  input of every clock gate on ``parser_clk``.
+- An endpoint fails when its fan-in reaches a source, unless its flop is one of the named
+  samplers. A sampler must be a one-bit flop on ``parser_clk`` itself, without an asynchronous
+  reset or set. ``make check-write-side`` names ``beat_taken``, ``clearing`` and ``reset_seen`` in
+  ``u_input_fifo``.
+- A missing sampler or file, an elaboration error, an unknown cell or flop type and a design with
+  no ``parser_clk`` register also fail the check.
+
+Each failing endpoint is reported with the sources it reaches and the named net next to each
+source on the shortest path. The last line is ``WRITE SIDE PASS`` or ``WRITE SIDE FAIL`` with the
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - samplers
+     - result
+   * - release 1.8 as committed
+     - the three above
+     - fails, 42 of 570 endpoints, and the three samplers do not exist
+   * - the torn case
+     - none
+     - fails, 42 of 570 endpoints and no error
+   * - a trial mended write side, not committed
+     - the three above
+     - passes, 0 of 604 endpoints (the three samplers alone fail without the names)
+
+The 42 endpoints of release 1.8 are the D inputs of ``write_pointer`` and ``write_gray`` (5 bits
+each), which reach ``s_axis_tready`` through ``write_accept`` and reach ``write_state``, the GATE
+inputs of the 16 entry gates, which reach ``s_axis_tready`` through ``write_accept``, and the 16
+mark bits (``storage[33]``), which take ``packet_start`` directly. ``make check-write-side``
+therefore fails until the mended FIFO lands. In the trial, the accepted beat and its data are
+registered first, and the entry gate, the pointers and the packet flag act on those registers a
+cycle later. It passed the nine runs of the testbench.
 
 Surviving mutant
 ----------------
