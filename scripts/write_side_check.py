@@ -71,6 +71,8 @@ class Broken(Exception):
 
 
 def elaborate(args, build):
+    if not args.sources:
+        raise Broken("no RTL file is given")
     for source in args.sources:
         if not Path(source).is_file():
             raise Broken(f"{source} is missing")
@@ -362,7 +364,7 @@ def check(args, netlist):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("sources", nargs="+")
+    parser.add_argument("sources", nargs="*")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True, help="the write side's clock port")
     parser.add_argument("--reset", action="append", required=True, help="a reset input port")
