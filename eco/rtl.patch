@@ -163,10 +163,10 @@ index c1d63ff..a93b9f0 100644
    always_ff @(posedge totals_clock) begin
      if (block_start) begin
 diff --git a/rtl/mianus_rans.sv b/rtl/mianus_rans.sv
-index 0be9d70..91a3dcf 100644
+index 014a20d..8649e17 100644
 --- a/rtl/mianus_rans.sv
 +++ b/rtl/mianus_rans.sv
-@@ -90,6 +90,7 @@ module mianus_rans #(
+@@ -89,6 +89,7 @@ module mianus_rans #(
    logic [3:0]          alphabet_last;
    logic [3:0]          interval_log2;
    logic [LANES*24-1:0] segment_lengths;
@@ -174,7 +174,7 @@ index 0be9d70..91a3dcf 100644
    logic [127:0]        symbol_map;
  
    packet_decoder #(
-@@ -113,6 +114,7 @@ module mianus_rans #(
+@@ -112,6 +113,7 @@ module mianus_rans #(
      .alphabet_last   (alphabet_last),
      .interval_log2   (interval_log2),
      .segment_lengths (segment_lengths),
@@ -182,7 +182,7 @@ index 0be9d70..91a3dcf 100644
      .symbol_map      (symbol_map)
    );
  
-@@ -123,6 +125,7 @@ module mianus_rans #(
+@@ -122,6 +124,7 @@ module mianus_rans #(
    logic                  window_ready_after;
    logic                  underrun;
    logic [LANE_WIDTH-1:0] underrun_lane;
@@ -190,7 +190,7 @@ index 0be9d70..91a3dcf 100644
  
    refill_unit #(
      .LANES (LANES)
-@@ -142,7 +145,8 @@ module mianus_rans #(
+@@ -141,7 +144,8 @@ module mianus_rans #(
      .window_ready       (window_ready),
      .window_ready_after (window_ready_after),
      .underrun           (underrun),
@@ -200,7 +200,7 @@ index 0be9d70..91a3dcf 100644
    );
  
    // SEQUENCER
-@@ -160,6 +164,8 @@ module mianus_rans #(
+@@ -159,6 +163,8 @@ module mianus_rans #(
    logic                  flush;
    logic [2:0]            flush_code;
    logic [LANE_WIDTH-1:0] flush_lane;
@@ -209,7 +209,7 @@ index 0be9d70..91a3dcf 100644
  
    round_sequencer #(
      .LANES (LANES)
-@@ -187,7 +193,9 @@ module mianus_rans #(
+@@ -186,7 +192,9 @@ module mianus_rans #(
      .packer_room        (packer_room),
      .flush              (flush),
      .flush_code         (flush_code),
@@ -220,7 +220,7 @@ index 0be9d70..91a3dcf 100644
    );
  
    // REBUILD ENGINE
-@@ -231,6 +239,7 @@ module mianus_rans #(
+@@ -230,6 +238,7 @@ module mianus_rans #(
    // LANES
    logic [LANES-1:0]   push;
    logic [LANES*4-1:0] push_symbol;
@@ -228,7 +228,7 @@ index 0be9d70..91a3dcf 100644
  
    for (genvar i = 0; i < LANES; i++) begin : g_lane
      lane #(
-@@ -249,9 +258,11 @@ module mianus_rans #(
+@@ -248,9 +257,11 @@ module mianus_rans #(
        .active                   (lane_active[i]),
        .need                     (lane_need[i]),
        .finishing                (lane_finishing[i]),
@@ -240,7 +240,7 @@ index 0be9d70..91a3dcf 100644
        .window_words             (window_words),
        .push                     (push[i]),
        .push_symbol              (push_symbol[4*i +: 4]),
-@@ -269,30 +280,56 @@ module mianus_rans #(
+@@ -268,30 +279,56 @@ module mianus_rans #(
    end
  
    // OUTPUT PACKER

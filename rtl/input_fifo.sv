@@ -4,7 +4,6 @@ module input_fifo (
   input  logic        write_clock,
   input  logic        write_reset_n,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -43,7 +42,13 @@ module input_fifo (
   logic            beat_taken;                 // accepted at the port at the last edge
   logic [32:0]     beat;                       // {tlast, data}
   logic            clearing;
+  logic            running;
   logic            reset_seen;
+  logic            core_stop;
+
+  // HELD BEATS
+  logic [32:0]     held [2];                   // accepted after a core reset, written after the clear
+  logic [1:0]      held_count;
 
   // READ SIDE STATE
   logic            read_running;
@@ -79,11 +84,11 @@ module input_fifo (
     .data_out (read_running_synced)
   );
 
-  // Asserts at once, so the port closes with the core reset itself
+  // Not bypassed in test mode, since its reset pin already comes from core_rst_n then
   reset_synchronizer u_core_reset_sync (
     .clock       (write_clock),
     .reset_in_n  (read_reset_n),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .reset_out_n (core_reset_synced_n)
   );
 
@@ -110,6 +115,12 @@ module input_fifo (
 
   // WRITE SIDE
   logic            accept;
+  logic            write_beat;
+  logic            hold_push;
+  logic            hold_write;
+  logic            write_any;
+  logic [32:0]     write_word;
+  logic [1:0]      held_count_next;
   logic [4:0]      write_pointer_next;
   logic [4:0]      read_pointer_seen;
   logic [4:0]      occupied_next;
@@ -128,13 +139,21 @@ module input_fifo (
     return binary;
   endfunction
 
-  // Either reset clears the port at once
-  assign s_axis_tready = write_open & core_reset_synced_n;
+  assign s_axis_tready = write_open;
   assign accept = s_axis_tvalid & s_axis_tready;
 
-  assign write_pointer_next = write_pointer + 5'(beat_taken);
+  // A beat is written one edge after the port accepted it. Beats accepted once the core reset has
+  // been seen are held, since the clear drops what is in the FIFO, and written first after it.
+  assign write_beat = beat_taken & !core_stop;
+  assign hold_push = beat_taken & core_stop;
+  assign hold_write = (held_count != 2'd0) & running & !clearing;
+  assign write_any = write_beat | hold_write;
+  assign write_word = hold_write ? held[0] : beat;
+  assign held_count_next = held_count + 2'(hold_push) - 2'(hold_write);
+
+  assign write_pointer_next = write_pointer + 5'(write_any);
   assign read_pointer_seen = gray_to_binary(read_gray_synced);
-  assign occupied_next = write_pointer_next + 5'(accept) - read_pointer_seen;
+  assign occupied_next = write_pointer_next + 5'(held_count_next) + 5'(accept) - read_pointer_seen;
   assign full_next = occupied_next >= 5'd16;
   assign read_side_stopped = !read_running_synced | !core_reset_synced_n;
 
@@ -145,12 +164,27 @@ module input_fifo (
   always_ff @(posedge write_clock) begin
     beat_taken <= accept;
     clearing <= write_state_next == CLEAR;
+    running <= write_state_next == RUN;
     reset_seen <= !write_reset_n;
+    core_stop <= !core_reset_synced_n;
   end
 
   always_ff @(posedge write_clock) begin
     if (s_axis_tvalid) begin
       beat <= {s_axis_tlast, s_axis_tdata};
+    end
+  end
+
+  // HELD BEATS
+  always_ff @(posedge write_clock) begin
+    if (reset_seen) begin
+      held_count <= '0;
+    end else if (hold_push) begin
+      held[held_count[0]] <= beat;
+      held_count <= held_count_next;
+    end else if (hold_write) begin
+      held[0] <= held[1];
+      held_count <= held_count_next;
     end
   end
 
@@ -162,7 +196,7 @@ module input_fifo (
     logic        entry_clock;
     logic [33:0] storage;                    // {mark, tlast, data}
 
-    assign entry_enable = beat_taken & (write_pointer[3:0] == 4'(entry));
+    assign entry_enable = write_any & (write_pointer[3:0] == 4'(entry));
 
     clock_gate u_entry_gate (
       .clock       (write_clock),
@@ -172,7 +206,7 @@ module input_fifo (
     );
 
     always_ff @(posedge entry_clock) begin
-      storage <= {packet_start, beat};
+      storage <= {packet_start, write_word};
     end
 
     assign entries[entry] = storage;
@@ -224,7 +258,7 @@ module input_fifo (
       write_state <= write_state_next;
       clear_cycles <= clear_cycles_next;
       write_ready <= write_ready_next;
-      write_open <= (write_state == RUN) & !read_side_stopped & !full_next;
+      write_open <= (write_state == RUN) & read_running_synced & !core_stop & !full_next;
     end
   end
 
@@ -233,7 +267,7 @@ module input_fifo (
     if (clearing) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (beat_taken) begin
+    end else if (write_any) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -243,8 +277,8 @@ module input_fifo (
   always_ff @(posedge write_clock) begin
     if (reset_seen) begin
       packet_start <= 1'b1;
-    end else if (beat_taken) begin
-      packet_start <= beat[32];
+    end else if (write_any) begin
+      packet_start <= write_word[32];
     end
   end
 
@@ -290,6 +324,8 @@ module input_fifo (
   end
 
   // CHECKS
+  held_beats_fit: assert property (@(posedge write_clock) disable iff (write_reset_n !== 1'b1) !(hold_push & (held_count == 2'd2)));
+  one_write_a_cycle: assert property (@(posedge write_clock) disable iff (write_reset_n !== 1'b1) !(write_beat & hold_write));
   pop_when_valid: assert property (@(posedge read_clock) disable iff (read_reset_n !== 1'b1) read_pop |-> read_valid);
 
 endmodule

@@ -64,7 +64,6 @@ module mianus_rans #(
     .write_clock   (parser_clk),
     .write_reset_n (parser_reset_n),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),

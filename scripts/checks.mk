@@ -58,7 +58,8 @@ sram-clock:
 # A register of the parser_clk side without asynchronous reset or set, and a clock gate on
 # parser_clk, may decide only from registers that change at parser_clk edges alone. Only the
 # named samplers may read a reset port or a register that a reset changes at once.
-WRITE_SIDE_SAMPLERS := u_input_fifo.beat_taken u_input_fifo.clearing u_input_fifo.reset_seen
+WRITE_SIDE_SAMPLERS := u_input_fifo.beat_taken u_input_fifo.clearing u_input_fifo.running u_input_fifo.reset_seen \
+    u_input_fifo.core_stop
 WRITE_SIDE_CASE := tests/cases/write_side/torn_input_fifo.sv
 WRITE_SIDE_COMMAND = python3 scripts/write_side_check.py --top $(TOP) --clock parser_clk --reset parser_rst_n \
     --reset core_rst_n --threads 4

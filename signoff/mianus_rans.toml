@@ -82,9 +82,9 @@ from = ["u_input_fifo.write_gray*", "u_input_fifo.read_gray*", "u_input_fifo.wri
 reason = "FIFO Gray pointers and the stop handshake, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_core_reset.stage2"]
-reason = "the released core reset, seen by the FIFO's write side through a two-flop synchronizer"
+reason = "the core reset into the write side's own reset synchronizer on parser_clk, which clears at once and releases through its two flops"
 
 [[crossing]]
 scheme = "qualified"

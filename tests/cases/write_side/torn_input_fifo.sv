@@ -1,10 +1,9 @@
-// Input FIFO of release 1.8 with an unused test_mode port, which the write-side check must fail.
+// Input FIFO of release 1.8, which the write-side check must fail.
 module input_fifo (
   // WRITE SIDE
   input  logic        write_clock,
   input  logic        write_reset_n,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
