@@ -17,6 +17,11 @@ report_stage routed
 # extracted wires. Rounds go on until every slew and load keeps eco_limit_margin in hand, which
 # the fill's extraction took on pins left just under a limit, up to eco_rounds. Timing repair
 # adds buffers, so the limits are repaired once more after it.
+
+# Sign-off's antenna check read a net at exactly a ratio limit as over it where the router's check
+# passed it, so each round also puts diodes on routed nets within this margin of a limit.
+set eco_antenna_margin 10                ;# percent below the allowed ratios
+
 set round 0
 set tight 1
 while {$tight && $round < $eco_rounds} {
@@ -27,6 +32,7 @@ while {$tight && $round < $eco_rounds} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    repair_antenna_diodes $diode_cell $eco_antenna_margin
     detailed_placement
     global_route -end_incremental
 
