@@ -187,6 +187,14 @@ class Case:
         self.beats += rm.block_packet(list(words) + list(extra_words), header, checks)
         self.blocks.append(Expected(segments, truncated, masks))
 
+    def stream_block(self, segments, words, cut):
+        """A block packet that carries words as they are, not an encoder's stream, and runs out
+        with the lanes in cut unfinished."""
+        checks = rm.check_words(segments, self.config["symbols"]) if self.revision else []
+        self.beats += rm.block_packet(words, checks=checks)
+        mask = sum(1 << lane for lane in cut)
+        self.blocks.append(Expected(segments, True, (mask, mask) if self.revision else None))
+
     def decode(self):
         return rm.decode(self.beats, self.lanes, self.revision)
 
@@ -424,6 +432,85 @@ def reconfigure(revision=False):
     return case
 
 
+# CUT BLOCKS
+
+def model_config(case):
+    return rm.Config(case.config["alphabet"], case.config["log_interval"],
+                     tuple(case.config["lengths"]), case.config["symbols"])
+
+
+def round_cut_at(case, segments, last_round):
+    """Longest even cut that runs out in last_round, where only lanes that go on past it lack a
+    word, or None."""
+    words = rm.encode_block(segments, case.config["alphabet"], case.config["log_interval"])
+    going_on = {lane for lane, segment in enumerate(segments) if len(segment) > last_round}
+    for keep in range(len(words) - len(words) % 2, -1, -2):
+        decoder = rm.Decoder(case.lanes)
+        decoder.block(model_config(case), words[:keep])
+        record = decoder.blocks[0]
+        if record.rounds == last_round and set(record.underrun_lanes) <= going_on:
+            return keep
+    return None
+
+
+def cut_order(lanes=4, revision=False):
+    """A block that runs out in a round in which some lanes end, so their last beats come out
+    ahead of the cut lanes' partial beats."""
+    case = Case("cut_order" if lanes == 4 else f"cut_order.lanes{lanes}", lanes, revision)
+    rng = random.Random(9000 + lanes)
+    lengths, last_round = {4: ((18, 13, 13, 17), 13), 5: ((23, 7, 17, 24, 7), 7)}[lanes]
+
+    # Fourteen symbols cost a fraction of a word each, so a lane may need a word close to its end.
+    # At sixteen every lane takes its words in fixed rounds, and no cut falls in last_round.
+    rows = quality_rows(14, 1.5, 4.0)
+    case.configure(14, 6, lengths, phred_map(QUALITY_BINS_16[:14]))
+    keep = None
+    while keep is None:
+        segments = [markov(rng, rows, n) for n in lengths]
+        keep = round_cut_at(case, segments, last_round)
+    cut = [lane for lane, n in enumerate(lengths) if n > last_round]
+    case.block(segments, keep_words=keep, cut=cut)
+    case.block([markov(rng, rows, n) for n in lengths])
+    return case
+
+
+def stall_rounds(case, segments, words_in):
+    """Rounds that run when only words_in stream words have arrived: a round starts while the
+    words not yet taken number LANES or more."""
+    decoder = rm.Decoder(case.lanes)
+    decoder.block(model_config(case), rm.encode_block(segments, case.config["alphabet"],
+                                                      case.config["log_interval"]))
+    taken = 2 * sum(1 for segment in segments if segment)
+    rounds = 0
+    for words in decoder.blocks[0].round_words:
+        if words_in - taken < case.lanes:
+            break
+        taken += words
+        rounds += 1
+    return rounds
+
+
+def cut_reset(lanes=4, revision=False):
+    """A whole block whose even lanes end in one round while the odd lanes go on. The bench holds
+    the input back so that the rounds stop in front of that round, sends one more beat and cuts
+    the block with a parser reset."""
+    case = Case("cut_reset" if lanes == 4 else f"cut_reset.lanes{lanes}", lanes, revision)
+    rng = random.Random(9100 + lanes)
+    lengths = [13 if lane % 2 == 0 else 28 - 4 * (lane // 2) for lane in range(lanes)]
+    last_round = 13
+    rows = quality_rows(14, 1.5, 4.0)
+    case.configure(14, 6, lengths, phred_map(QUALITY_BINS_16[:14]))
+
+    # The rounds must stop right in front of the ending round when the input stops at a beat
+    while True:
+        segments = [markov(rng, rows, n) for n in lengths]
+        total = len(rm.encode_block(segments, 14, 6))
+        if last_round - 1 in [stall_rounds(case, segments, 2 * beats) for beats in range((total + 1) // 2)]:
+            break
+    case.block(segments)
+    return case
+
+
 # REVISION CASES
 
 def revision_case(name, lanes, seed, alphabet, log_interval, lengths, symbols, rows):
@@ -540,6 +627,25 @@ def underrun():
     return case
 
 
+def last_word():
+    """Lanes held at x = 0 by words of 0, so that each takes a word in every round. One lane takes
+    the word 1 in round 10, and in round 11, its last, lacks a word. Its CRC matches and the state
+    it would reach with a word of 0 is 2^16, so only the cut sets its bits."""
+    case = Case("last_word", 4, True)
+    rng = random.Random(8006)
+    rounds = 10
+    for lengths, marked in (((0, 0, rounds + 1, 0), 2), ((20, rounds + 1, 20, 20), 1)):
+        case.configure(4, 6, lengths, symbol_map(BASES))
+        active = [lane for lane, n in enumerate(lengths) if n]
+        words = [0] * (2 * len(active))
+        for round_index in range(1, rounds + 1):
+            words += [int(round_index == rounds and lane == marked) for lane in active]
+        assert len(words) % 2 == 0
+        case.stream_block([[0] * n for n in lengths], words, active)
+        case.block([markov(rng, base_rows(4), n) for n in lengths])
+    return case
+
+
 def all_cases(revision=False):
     cases = [
         workload(revision),
@@ -553,6 +659,10 @@ def all_cases(revision=False):
         clean(5, 6005, revision),
         alphabets(3, 2003, revision),
         alphabets(5, 2005, revision),
+        cut_order(revision=revision),
+        cut_order(5, revision),
+        cut_reset(revision=revision),
+        cut_reset(5, revision),
     ]
     if revision:
         cases += [
@@ -563,6 +673,7 @@ def all_cases(revision=False):
             every_lane(3, 8103),
             every_lane(5, 8105),
             underrun(),
+            last_word(),
         ]
     return cases
 
@@ -606,6 +717,14 @@ a reset net and a strong neighbour (``layout.def``), its constraints (``case.sdc
 ``case_apart.sdc`` with the toggle input late in a shorter cycle) and the description of its
 parasitics (``nets.toml``), from which ``scripts/crosstalk_cases.py`` writes their SPEF.
 
+The ``cut_order`` case holds a block that runs out in a round in which some lanes end and the
+others are cut, then a whole block on the same configuration. At four lanes the segments are 18,
+13, 13 and 17 symbols long, and the stream runs out in round 13, where lane 3 lacks a word. At five
+lanes (``cut_order.lanes5``) they are 23, 7, 17, 24 and 7 symbols long, and the stream runs out in
+round 7. The ``cut_reset`` case is one whole block whose even lanes end in round 13 while the odd
+lanes go on. When the input stops at one of its beats, the rounds stop right in front of round 13,
+and the ``cut_order`` run cuts the block there with a parser reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -648,6 +767,11 @@ configuration, and the blocks run back to back:
   and lane 2 empty, once with lane 1's check word right and once wrong. Then packets that end on
   the header and on the second check word, and one that ends on the last check word with no
   stream word.
+- ``last_word``: lanes held at a state of 0 by stream words of 0, so that each takes a word in
+  every round. One lane takes the word 1 in round 10, where the packet ends, so in round 11 it
+  lacks the word for its last symbol. Its CRC matches its check word, and a word of 0 would bring
+  its state to 2^16, so only the rule for a cut lane sets its bits. The lane is active alone
+  (lane 2) and then among four (lane 1).
 
 .. list-table::
    :header-rows: 1
