@@ -13,10 +13,10 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index 8350e94..14a0155 100644
+index 1dd1a3c..afe964d 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
-@@ -107,7 +107,11 @@ module mianus_rans_tb;
+@@ -108,7 +108,11 @@ module mianus_rans_tb;
    string case_name = "";
    string clean_name = "";
    string reconfigure_name = "reconfigure";
@@ -28,7 +28,7 @@ index 8350e94..14a0155 100644
    int core_resets = 0;
    int parser_resets = 0;
    int received_beats = 0;
-@@ -211,6 +215,9 @@ module mianus_rans_tb;
+@@ -212,6 +216,9 @@ module mianus_rans_tb;
        if ($isunknown(out_beats[i]) || out_beats[i][47:46] != 2'b00 || out_beats[i][43:40] >= LANES || out_beats[i][39:37] != 3'b000)
          report_error($sformatf("%s line %0d is not a beat: %012h", out_path, i - first + 1, out_beats[i]));
      $display("case %s: %0d input beats, %0d output beats", name, input_beats, output_beats);
@@ -38,7 +38,7 @@ index 8350e94..14a0155 100644
    endtask
  
    // Header index and beat count of the longest block packet
-@@ -242,6 +249,240 @@ module mianus_rans_tb;
+@@ -243,6 +250,240 @@ module mianus_rans_tb;
      end
    endtask
  
@@ -279,7 +279,7 @@ index 8350e94..14a0155 100644
    // INPUT DRIVER
    int drive_next = 0;                // next beat of in_beats to offer
    int drive_end = 0;                 // beats from here on are held back
-@@ -308,8 +549,24 @@ module mianus_rans_tb;
+@@ -309,8 +550,24 @@ module mianus_rans_tb;
    // OUTPUT READY
    int ready_low_percent = 0;
  
@@ -304,7 +304,7 @@ index 8350e94..14a0155 100644
  
    // OUTPUT MONITOR
    monitor_mode_t monitor_mode = IGNORE;
-@@ -369,13 +626,110 @@ module mianus_rans_tb;
+@@ -370,13 +627,110 @@ module mianus_rans_tb;
      return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
    endfunction
  
@@ -415,7 +415,7 @@ index 8350e94..14a0155 100644
        return;
      end
  
-@@ -383,7 +737,13 @@ module mianus_rans_tb;
+@@ -384,7 +738,13 @@ module mianus_rans_tb;
        if (beat !== PARSER_RESET_STATUS)
          report_error($sformatf("status after a parser reset: expected %s, got %s", describe(PARSER_RESET_STATUS), describe(beat)));
        $display("%0.3f ns: status beat after %0d beats of the cut stream and %0d flushed beats", $realtime, beat_number(expect_index), flushed_beats);
@@ -429,7 +429,7 @@ index 8350e94..14a0155 100644
        return;
      end
  
-@@ -714,6 +1074,10 @@ module mianus_rans_tb;
+@@ -739,6 +1099,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -440,7 +440,7 @@ index 8350e94..14a0155 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -922,6 +1286,43 @@ module mianus_rans_tb;
+@@ -947,6 +1311,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -484,7 +484,7 @@ index 8350e94..14a0155 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -957,6 +1358,25 @@ module mianus_rans_tb;
+@@ -982,6 +1383,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -510,7 +510,7 @@ index 8350e94..14a0155 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1111,6 +1531,196 @@ module mianus_rans_tb;
+@@ -1181,6 +1601,196 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -707,10 +707,10 @@ index 8350e94..14a0155 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1119,6 +1729,10 @@ module mianus_rans_tb;
+@@ -1189,6 +1799,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
-       "both_resets": case_name = "clean";
+       "both_resets", "core_reset_stream": case_name = "clean";
 +`ifdef REVISION
 +      "checks", "trailer_resets": case_name = "clean";
 +      "trailer_backpressure": case_name = "malformed";
@@ -718,10 +718,10 @@ index 8350e94..14a0155 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1140,6 +1754,11 @@ module mianus_rans_tb;
-       "core_reset":   run_core_reset();
+@@ -1211,6 +1825,11 @@ module mianus_rans_tb;
        "parser_reset": run_parser_reset();
        "both_resets":  run_both_resets();
+       "core_reset_stream": run_core_reset_stream();
 +`ifdef REVISION
 +      "checks":       run_checks();
 +      "trailer_backpressure": run_trailer_backpressure();

@@ -26,6 +26,7 @@ module mianus_rans_tb;
   localparam logic [35:0] IN_END = 36'hF_FFFF_FFFF;
   localparam logic [47:0] OUT_END = 48'hFFFF_FFFF_FFFF;
   localparam logic [47:0] PARSER_RESET_STATUS = 48'h201F_0000_0005;
+  localparam logic [47:0] BAD_TYPE_STATUS = 48'h201F_0000_0002;
 
   typedef enum int {IGNORE, STRICT, AFTER_PARSER_RESET} monitor_mode_t;
 
@@ -468,6 +469,10 @@ module mianus_rans_tb;
   realtime core_release_time = 0.0;
   bit parser_release_bypassed = 1'b0;
   bit core_release_bypassed = 1'b0;
+  bit input_held = 1'b0;                 // from the fall of core_rst_n to the rise of s_axis_tready after it
+  bit input_low_seen = 1'b0;
+  realtime core_fall_time = 0.0;
+  int edges_after_core_fall = 0;
   realtime parser_edge_times [$];
   realtime core_edge_times [$];
 
@@ -479,7 +484,13 @@ module mianus_rans_tb;
     ready_fell = 1'b0;
     beat_sent = 1'b0;
     last_progress = $realtime;
+    input_held = 1'b1;
+    input_low_seen = 1'b0;
+    core_fall_time = $realtime;
+    edges_after_core_fall = 0;
     #0.5;
+    if (s_axis_tready !== 1'b0)
+      report_error("s_axis_tready did not fall at once with core_rst_n");
     if (m_axis_tvalid !== 1'b0)
       report_error("m_axis_tvalid did not fall at once with core_rst_n");
     if (output_beat !== '0)
@@ -588,7 +599,10 @@ module mianus_rans_tb;
       report_error("m_axis_tvalid high while core_rst_n is low");
   end
 
-  // s_axis_tready may stay high for three parser_clk cycles after a core reset asserts, never longer
+  always @(posedge s_axis_tready)
+    if (core_rst_n === 1'b0)
+      report_error("s_axis_tready rose while core_rst_n was low");
+
   always @(posedge parser_clk) begin
     int earliest;
     int latest;
@@ -603,9 +617,20 @@ module mianus_rans_tb;
       report_error("s_axis_tready is unknown after reset");
     if (!parser_rst_n && s_axis_tready !== 1'b0)
       report_error("s_axis_tready high while parser_rst_n is low");
-    if (parser_edges_after_core_reset > RESET_CYCLES && (parser_edges_after_core_reset == RESET_CYCLES + 1 || !core_rst_n)
-        && s_axis_tready !== 1'b0)
-      report_error($sformatf("s_axis_tready still high %0d parser_clk cycles after core_rst_n fell", parser_edges_after_core_reset - 1));
+
+    // No beat goes in from the fall of core_rst_n until s_axis_tready rises after the release
+    if (input_held && $realtime > core_fall_time) begin
+      edges_after_core_fall++;
+      if (s_axis_tready === 1'b1 && core_rst_n === 1'b1 && input_low_seen)
+        input_held = 1'b0;
+      else if (s_axis_tready === 1'b1 && s_axis_tvalid === 1'b1)
+        report_error($sformatf("input beat accepted at parser_clk edge %0d after core_rst_n fell: %09h",
+                               edges_after_core_fall, {s_axis_tlast, s_axis_tdata}));
+      else if (s_axis_tready !== 1'b0)
+        report_error($sformatf("s_axis_tready high at parser_clk edge %0d after core_rst_n fell", edges_after_core_fall));
+      else
+        input_low_seen = 1'b1;
+    end
 
     // This edge samples the level set at the last one. A core reset of the minimum length can end
     // before s_axis_tready has fallen.
@@ -689,8 +714,8 @@ module mianus_rans_tb;
     join
   endtask
 
-  // The driver finishes the packet that was cut and waits out the three cycles in which beats are
-  // dropped before it offers the clean case
+  // The driver finishes the packet that was cut, which the decoder discards after the release, then
+  // offers the clean case
   task automatic core_reset_and_resend();
     drive_end = (drive_next < CLEAN_AT) ? in_count : CLEAN_AT + clean_in_count;
     drive_paused = 1'b0;
@@ -1111,6 +1136,51 @@ module mianus_rans_tb;
     settle();
   endtask
 
+  // CORE RESET AT FULL INPUT RATE
+  localparam int STREAM_BEATS = 3000;
+  localparam int STREAM_RESETS = 24;
+
+  // A long packet of an unknown type goes in at full rate. The decoder discards it as it comes, so
+  // s_axis_tready stays high, and core_rst_n falls at a spread of phases of parser_clk.
+  task automatic run_core_reset_stream();
+    int open_falls;
+    in_beats[0] = {4'h0, 32'h5A00_0000};
+    for (int i = 1; i < STREAM_BEATS; i++)
+      in_beats[i] = {3'b000, i == STREAM_BEATS - 1, 32'($urandom)};
+    in_beats[STREAM_BEATS] = IN_END;
+    in_count = STREAM_BEATS;
+    out_beats[0] = BAD_TYPE_STATUS;
+    out_beats[1] = OUT_END;
+    out_count = 1;
+
+    ready_low_percent = 0;
+    gap_percent = 0;
+    reset_both_and_send(1'b0);
+    wait (expect_index >= 1);
+    open_falls = 0;
+    for (int i = 0; i < STREAM_RESETS; i++) begin
+      repeat ($urandom_range(60, 20))
+        @(posedge parser_clk);
+      #(PARSER_PERIOD_NS * (i + $urandom_range(900, 100) / 1000.0) / STREAM_RESETS);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        open_falls++;
+      hold_core_reset();
+      wait (!input_held || finished);
+    end
+    $display("%0.3f ns: %0d core resets in the stream, %0d of them with a beat offered and s_axis_tready high",
+             $realtime, STREAM_RESETS, open_falls);
+    if (open_falls < STREAM_RESETS / 2)
+      report_error($sformatf("only %0d of %0d core resets fell with a beat offered and s_axis_tready high", open_falls, STREAM_RESETS));
+
+    // The rest of the packet is discarded and the clean case decodes after it
+    wait_input_done();
+    expect_clean();
+    drive_next = CLEAN_AT;
+    drive_end = CLEAN_AT + clean_in_count;
+    wait_for_output();
+    settle();
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1118,7 +1188,7 @@ module mianus_rans_tb;
     case (test_name)
       "core_reset", "parser_reset": case_name = "alphabets";
       "backpressure": case_name = "intervals";
-      "both_resets": case_name = "clean";
+      "both_resets", "core_reset_stream": case_name = "clean";
       default: case_name = test_name;
     endcase
     clean_name = "clean";
@@ -1140,6 +1210,7 @@ module mianus_rans_tb;
       "core_reset":   run_core_reset();
       "parser_reset": run_parser_reset();
       "both_resets":  run_both_resets();
+      "core_reset_stream": run_core_reset_stream();
       default:        report_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();

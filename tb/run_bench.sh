@@ -10,7 +10,8 @@ fi
 bench_files=${BENCH_FILES:-$(cat tb/bench.f)}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload alphabets segments intervals malformed backpressure core_reset parser_reset both_resets)
+  runs=(workload alphabets segments intervals malformed backpressure core_reset parser_reset both_resets
+        core_reset_stream core_reset_stream_10ns)
   # tb/crc_revision.vh selects the format revision, which has three runs of its own
   if [[ $bench_files == *crc_revision.vh* ]]; then
     runs+=(checks trailer_backpressure trailer_resets)
@@ -40,11 +41,18 @@ fi
 # RUNS
 passed=0
 failed=0
+# A run named NAME_10ns runs NAME with core_clk at 10.0 ns
 for run in "${runs[@]}"; do
+  test=$run
+  period=12.0
+  if [[ $test == *_10ns ]]; then
+    test=${test%_10ns}
+    period=10.0
+  fi
   log=$build/run.$run.log
   start=$(date +%s%N)
   set +e
-  $build/obj/bench +verilator+seed+1 +test=$run +period_ns=12.0 > $log 2>&1
+  $build/obj/bench +verilator+seed+1 +test=$test +period_ns=$period > $log 2>&1
   status=$?
   set -e
   seconds=$(awk "BEGIN { print ($(date +%s%N) - $start) / 1e9 }")
