@@ -13,7 +13,7 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index 1dd1a3c..afe964d 100644
+index 9f9b1b8..32fd3cd 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
 @@ -108,7 +108,11 @@ module mianus_rans_tb;
@@ -304,7 +304,7 @@ index 1dd1a3c..afe964d 100644
  
    // OUTPUT MONITOR
    monitor_mode_t monitor_mode = IGNORE;
-@@ -370,13 +627,110 @@ module mianus_rans_tb;
+@@ -375,6 +632,87 @@ module mianus_rans_tb;
      return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
    endfunction
  
@@ -389,10 +389,13 @@ index 1dd1a3c..afe964d 100644
 +  endfunction
 +`endif
 +
-   // Beats of the cut stream, then each lane's partial beat in lane order, then status 5
-   task automatic check_after_parser_reset(logic [47:0] beat);
+   function automatic void follow_segments(logic [47:0] beat);
      int lane;
-     int match;
+     if (beat[45])
+@@ -395,9 +733,25 @@ module mianus_rans_tb;
+     int rounds;
+     if (!beat[45])
+       cut_lanes = {cut_lanes, $sformatf(" %0d", beat[43:40])};
 +`ifdef REVISION
 +    if (trailer_due) begin
 +      trailer_due = 1'b0;
@@ -415,10 +418,10 @@ index 1dd1a3c..afe964d 100644
        return;
      end
  
-@@ -384,7 +738,13 @@ module mianus_rans_tb;
-       if (beat !== PARSER_RESET_STATUS)
-         report_error($sformatf("status after a parser reset: expected %s, got %s", describe(PARSER_RESET_STATUS), describe(beat)));
-       $display("%0.3f ns: status beat after %0d beats of the cut stream and %0d flushed beats", $realtime, beat_number(expect_index), flushed_beats);
+@@ -412,7 +766,13 @@ module mianus_rans_tb;
+             report_error($sformatf("lane %0d had sent %0d symbols of its segment when the block was cut after round %0d, and sent no more before status 5",
+                                    l, segment_symbols[l], cut_rounds));
+       cut_outcomes.push_back(cut_rounds);
 +`ifdef REVISION
 +      cut_trailer = trailer_after_cut();
 +      trailer_due = 1'b1;
@@ -429,7 +432,7 @@ index 1dd1a3c..afe964d 100644
        return;
      end
  
-@@ -739,6 +1099,10 @@ module mianus_rans_tb;
+@@ -780,6 +1140,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -440,7 +443,7 @@ index 1dd1a3c..afe964d 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -947,6 +1311,43 @@ module mianus_rans_tb;
+@@ -990,6 +1354,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -484,7 +487,7 @@ index 1dd1a3c..afe964d 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -982,6 +1383,25 @@ module mianus_rans_tb;
+@@ -1025,6 +1426,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -510,7 +513,7 @@ index 1dd1a3c..afe964d 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1181,6 +1601,196 @@ module mianus_rans_tb;
+@@ -1318,6 +1738,196 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -707,7 +710,7 @@ index 1dd1a3c..afe964d 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1189,6 +1799,10 @@ module mianus_rans_tb;
+@@ -1326,6 +1936,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
        "both_resets", "core_reset_stream": case_name = "clean";
@@ -718,9 +721,9 @@ index 1dd1a3c..afe964d 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1211,6 +1825,11 @@ module mianus_rans_tb;
-       "parser_reset": run_parser_reset();
+@@ -1349,6 +1963,11 @@ module mianus_rans_tb;
        "both_resets":  run_both_resets();
+       "cut_order":    run_cut_order();
        "core_reset_stream": run_core_reset_stream();
 +`ifdef REVISION
 +      "checks":       run_checks();

@@ -320,6 +320,11 @@ module mianus_rans_tb;
   bit flushing = 1'b0;
   int last_flush_lane = -1;
   int flushed_beats = 0;
+  int cut_rounds = -1;               // rounds of the cut block, from its first partial beat
+  int cut_outcomes [$];              // cut_rounds at each status 5
+  string cut_lanes = "";             // lanes of the symbol beats since the parser reset
+  int segment_symbols [LANES];       // symbols of each lane's current segment received so far
+  bit segment_open [LANES];          // the lane's last beat had no tlast
   int stalled_cycles = 0;            // m_axis_tvalid high with m_axis_tready low
   int stall_length = 0;
   int longest_stall = 0;
@@ -351,7 +356,7 @@ module mianus_rans_tb;
     expect_index++;
   endtask
 
-  // A lane's flushed beat holds the first symbols of its next expected beat
+  // A lane's flushed beat holds the first symbols of its next expected beat, never all of them
   function automatic bit is_partial(logic [47:0] got, logic [47:0] expected);
     int kept;
     logic [31:0] mask;
@@ -365,15 +370,31 @@ module mianus_rans_tb;
     mask = (kept == 4) ? 32'hFFFF_FFFF : (32'h1 << (8 * kept)) - 32'h1;
     if (got[45] || !got[36] || got[44] != expected[44] || got[43:40] != expected[43:40])
       return 1'b0;
-    if (kept > $countones(expected[35:32]) || (kept == $countones(expected[35:32]) && !expected[36]))
+    if (kept >= $countones(expected[35:32]))
       return 1'b0;
     return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
   endfunction
 
-  // Beats of the cut stream, then each lane's partial beat in lane order, then status 5
+  function automatic void follow_segments(logic [47:0] beat);
+    int lane;
+    if (beat[45])
+      return;
+    lane = beat[43:40];
+    if (beat[44])
+      segment_symbols[lane] = 0;
+    segment_symbols[lane] += $countones(beat[35:32]);
+    segment_open[lane] = !beat[36];
+  endfunction
+
+  // Beats of the cut stream, then each lane's partial beat in lane order, then status 5. Every
+  // lane still in the block has decoded the same number of symbols, so the partial beats give the
+  // last round, and a beat that this round completes must come before them.
   task automatic check_after_parser_reset(logic [47:0] beat);
     int lane;
     int match;
+    int rounds;
+    if (!beat[45])
+      cut_lanes = {cut_lanes, $sformatf(" %0d", beat[43:40])};
     if (!flushing && expect_index < expect_end && beat === out_beats[expect_index]) begin
       beat_time[expect_index] = $realtime;
       expect_index++;
@@ -383,7 +404,14 @@ module mianus_rans_tb;
     if (beat[45]) begin
       if (beat !== PARSER_RESET_STATUS)
         report_error($sformatf("status after a parser reset: expected %s, got %s", describe(PARSER_RESET_STATUS), describe(beat)));
-      $display("%0.3f ns: status beat after %0d beats of the cut stream and %0d flushed beats", $realtime, beat_number(expect_index), flushed_beats);
+      $display("%0.3f ns: status beat after %0d beats of the cut stream and %0d flushed beats, lanes%s since the reset",
+               $realtime, beat_number(expect_index), flushed_beats, cut_lanes);
+      if (cut_rounds >= 0)
+        for (int l = 0; l < LANES; l++)
+          if (segment_open[l])
+            report_error($sformatf("lane %0d had sent %0d symbols of its segment when the block was cut after round %0d, and sent no more before status 5",
+                                   l, segment_symbols[l], cut_rounds));
+      cut_outcomes.push_back(cut_rounds);
       expect_clean();
       return;
     end
@@ -394,12 +422,21 @@ module mianus_rans_tb;
     if (lane <= last_flush_lane)
       report_error($sformatf("flushed beat of lane %0d after lane %0d, with status 5 still to come: got %s", lane, last_flush_lane, describe(beat)));
     last_flush_lane = lane;
+    rounds = (beat[44] ? 0 : segment_symbols[lane]) + $countones(beat[35:32]);
+    if (cut_rounds < 0)
+      cut_rounds = rounds;
+    else if (rounds != cut_rounds)
+      report_error($sformatf("partial beat of lane %0d ends at symbol %0d of its segment, the first partial beat at symbol %0d: got %s",
+                             lane, rounds, cut_rounds, describe(beat)));
     match = -1;
     for (int i = expect_index; i < expect_end && match < 0; i++)
       if (out_beats[i][43:40] == lane && !out_beats[i][45])
         match = i;
     if (match < 0)
       report_error($sformatf("beat after a parser reset matches no expected beat of lane %0d: got %s", lane, describe(beat)));
+    else if (beat === out_beats[match])
+      report_error($sformatf("beat of lane %0d that round %0d completes came after the partial beats of round %0d: output beat %0d of %s, %s",
+                             lane, rounds, cut_rounds, beat_number(match), case_at(match), describe(beat)));
     else if (!is_partial(beat, out_beats[match]))
       report_error($sformatf("beat after a parser reset is neither output beat %0d nor a flushed part of beat %0d: expected %s, got %s",
                              expect_index, match, describe(out_beats[match]), describe(beat)));
@@ -424,13 +461,17 @@ module mianus_rans_tb;
         AFTER_PARSER_RESET: check_after_parser_reset(output_beat);
         default: ;
       endcase
+      follow_segments(output_beat);
     end
   end
 
   // A core reset loses every beat not yet sent, so only the clean case is expected after it
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
     if (monitor_mode != IGNORE)
       expect_clean();
+    foreach (segment_open[lane])
+      segment_open[lane] = 1'b0;
+  end
 
   // OUTPUT PROTOCOL
   bit core_reset_seen = 1'b0;
@@ -742,6 +783,8 @@ module mianus_rans_tb;
       flushing = 1'b0;
       last_flush_lane = -1;
       flushed_beats = 0;
+      cut_rounds = -1;
+      cut_lanes = "";
     end else begin
       expect_clean();
     end
@@ -1136,6 +1179,100 @@ module mianus_rans_tb;
     settle();
   endtask
 
+  // CUT BLOCKS
+  localparam real CUT_SWEEP_CYCLES = 14.0;       // core cycles from the handshake, two rounds
+
+  // The round in which the first lane of the case's block ends while another goes on, and the
+  // index of the last expected beat that this round completes
+  task automatic find_ending_round(output int round, output int last_beat);
+    int lengths [LANES];
+    int symbols [LANES];
+    int longest;
+    foreach (lengths[lane])
+      lengths[lane] = 0;
+    for (int i = 0; i < out_count; i++)
+      if (!out_beats[i][45])
+        lengths[out_beats[i][43:40]] += $countones(out_beats[i][35:32]);
+    longest = 0;
+    foreach (lengths[lane])
+      if (lengths[lane] > longest)
+        longest = lengths[lane];
+    round = longest;
+    foreach (lengths[lane])
+      if (lengths[lane] > 0 && lengths[lane] < round)
+        round = lengths[lane];
+
+    last_beat = -1;
+    foreach (symbols[lane])
+      symbols[lane] = 0;
+    for (int i = 0; i < out_count; i++)
+      if (!out_beats[i][45]) begin
+        symbols[out_beats[i][43:40]] += $countones(out_beats[i][35:32]);
+        if (symbols[out_beats[i][43:40]] <= round)
+          last_beat = i;
+      end
+  endtask
+
+  // Parser resets across the transfer of the input beat that lets the ending round start. That
+  // beat is found first by sending the case one beat at a time, each once the lanes have run dry.
+  task automatic reset_in_ending_round(int ready_low);
+    int round;
+    int last_beat;
+    int target;
+    int steps;
+    int hits;
+    string outcomes;
+
+    find_ending_round(round, last_beat);
+    ready_low_percent = ready_low;
+    reset_both_and_send(1'b0);
+    drive_end = 0;
+    target = 0;
+    while (expect_index <= last_beat && target < in_count) begin
+      target++;
+      drive_end = target;
+      wait (drive_next >= target);
+      quiet_cycles = 0;
+      wait (quiet_cycles >= STARVE_CYCLES);
+    end
+    target--;
+    drive_end = in_count;
+    wait_for_output();
+    $display("%0.3f ns: round %0d starts once input beat %0d is in", $realtime, round, target);
+
+    cut_outcomes.delete();
+    steps = $rtoi(CUT_SWEEP_CYCLES * core_period_ns / SWEEP_STEP_NS);
+    for (int step = 0; step < steps; step++)
+      reset_across_transfer(1'b1, target, 0.3 + step * SWEEP_STEP_NS);
+    hits = 0;
+    outcomes = "";
+    foreach (cut_outcomes[i]) begin
+      outcomes = {outcomes, $sformatf(" %0d", cut_outcomes[i])};
+      if (cut_outcomes[i] == round)
+        hits++;
+    end
+    $display("%0.3f ns: %0d parser resets across input beat %0d with m_axis_tready %0d%% low, blocks cut after rounds%s",
+             $realtime, steps, target, ready_low, outcomes);
+    if (hits == 0)
+      report_error($sformatf("no parser reset cut the block after round %0d, where lanes end", round));
+    ready_low_percent = 0;
+    settle();
+  endtask
+
+  task automatic run_cut_order();
+    string suffix;
+    suffix = (LANES == 4) ? "" : $sformatf(".lanes%0d", LANES);
+    run_stream(0, 0);
+    run_stream(10, 40);
+
+    case_name = {"cut_reset", suffix};
+    load_case(case_name, 0, CLEAN_AT, in_count, out_count);
+    if (finished)
+      return;
+    reset_in_ending_round(0);
+    reset_in_ending_round(40);
+  endtask
+
   // CORE RESET AT FULL INPUT RATE
   localparam int STREAM_BEATS = 3000;
   localparam int STREAM_RESETS = 24;
@@ -1210,6 +1347,7 @@ module mianus_rans_tb;
       "core_reset":   run_core_reset();
       "parser_reset": run_parser_reset();
       "both_resets":  run_both_resets();
+      "cut_order":    run_cut_order();
       "core_reset_stream": run_core_reset_stream();
       default:        report_error($sformatf("no run named %s", test_name));
     endcase

@@ -11,7 +11,7 @@ bench_files=${BENCH_FILES:-$(cat tb/bench.f)}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload alphabets segments intervals malformed backpressure core_reset parser_reset both_resets
-        core_reset_stream core_reset_stream_10ns)
+        cut_order cut_order_lanes5 core_reset_stream core_reset_stream_10ns)
   # tb/crc_revision.vh selects the format revision, which has three runs of its own
   if [[ $bench_files == *crc_revision.vh* ]]; then
     runs+=(checks trailer_backpressure trailer_resets)
@@ -27,15 +27,26 @@ mkdir -p $build/models
 sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' "$sram" > $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 # BUILD
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module mianus_rans_tb --Mdir $build/obj -o bench \
-    $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-    $rtl $bench_files > $build/build.log 2>&1; then
-  grep -m 5 '%Error' $build/build.log || tail -5 $build/build.log
-  echo "bench did not build, see $build/build.log"
-  exit 1
+# A run named NAME_lanes5 runs NAME on a bench and design of five lanes, built beside the first
+build_bench() {
+  local folder=$1
+  shift
+  mkdir -p $folder
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+      -DFUNCTIONAL -DUNIT_DELAY= "$@" --x-initial unique --x-assign unique \
+      --top-module mianus_rans_tb --Mdir $folder/obj -o bench \
+      $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v \
+      $rtl $bench_files > $folder/build.log 2>&1; then
+    grep -m 5 '%Error' $folder/build.log || tail -5 $folder/build.log
+    echo "bench did not build, see $folder/build.log"
+    exit 1
+  fi
+}
+
+build_bench $build
+if [[ " ${runs[*]}" == *_lanes5* ]]; then
+  build_bench $build/lanes5 -DBENCH_LANES=5
 fi
 
 # RUNS
@@ -44,15 +55,22 @@ failed=0
 # A run named NAME_10ns runs NAME with core_clk at 10.0 ns
 for run in "${runs[@]}"; do
   test=$run
+  bench=$build/obj/bench
   period=12.0
+  cases=()
   if [[ $test == *_10ns ]]; then
     test=${test%_10ns}
     period=10.0
   fi
+  if [[ $test == *_lanes5 ]]; then
+    test=${test%_lanes5}
+    bench=$build/lanes5/obj/bench
+    cases=(+case=$test.lanes5 +clean=clean.lanes5)
+  fi
   log=$build/run.$run.log
   start=$(date +%s%N)
   set +e
-  $build/obj/bench +verilator+seed+1 +test=$test +period_ns=$period > $log 2>&1
+  $bench +verilator+seed+1 +test=$test +period_ns=$period "${cases[@]}" > $log 2>&1
   status=$?
   set -e
   seconds=$(awk "BEGIN { print ($(date +%s%N) - $start) / 1e9 }")
