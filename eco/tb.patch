@@ -13,7 +13,7 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index 9f9b1b8..32fd3cd 100644
+index 9f9b1b8..b42de61 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
 @@ -108,7 +108,11 @@ module mianus_rans_tb;
@@ -38,7 +38,7 @@ index 9f9b1b8..32fd3cd 100644
    endtask
  
    // Header index and beat count of the longest block packet
-@@ -243,6 +250,240 @@ module mianus_rans_tb;
+@@ -243,6 +250,243 @@ module mianus_rans_tb;
      end
    endtask
  
@@ -63,6 +63,7 @@ index 9f9b1b8..32fd3cd 100644
 +  int every_lane_trailers = 0;
 +  int underrun_trailers = 0;
 +  int check_word_cuts = 0;
++  int lacking_last_lanes = 0;            // lanes flagged as cut in an underrun after their whole segment
 +
 +  function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
 +    crc ^= {24'h0, data};
@@ -121,6 +122,7 @@ index 9f9b1b8..32fd3cd 100644
 +    every_lane_trailers = 0;
 +    underrun_trailers = 0;
 +    check_word_cuts = 0;
++    lacking_last_lanes = 0;
 +
 +    // Blocks that start
 +    shadow_valid = 1'b0;
@@ -193,6 +195,7 @@ index 9f9b1b8..32fd3cd 100644
 +              if (crc_known[l] && block.lengths[l] != 0 && (l == status_lane || (crc_mask(beat)[l] && state_mask(beat)[l]))) begin
 +                crc_known[l] = 1'b0;
 +                cut[l] = 1'b1;
++                lacking_last_lanes++;
 +              end
 +          end else if (cut != '0) begin
 +            report_error($sformatf("case %s: the block at input line %0d ends short in lanes %b with no underrun", name, block.line, cut));
@@ -279,7 +282,7 @@ index 9f9b1b8..32fd3cd 100644
    // INPUT DRIVER
    int drive_next = 0;                // next beat of in_beats to offer
    int drive_end = 0;                 // beats from here on are held back
-@@ -309,8 +550,24 @@ module mianus_rans_tb;
+@@ -309,8 +553,24 @@ module mianus_rans_tb;
    // OUTPUT READY
    int ready_low_percent = 0;
  
@@ -304,7 +307,7 @@ index 9f9b1b8..32fd3cd 100644
  
    // OUTPUT MONITOR
    monitor_mode_t monitor_mode = IGNORE;
-@@ -375,6 +632,87 @@ module mianus_rans_tb;
+@@ -375,6 +635,87 @@ module mianus_rans_tb;
      return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
    endfunction
  
@@ -392,7 +395,7 @@ index 9f9b1b8..32fd3cd 100644
    function automatic void follow_segments(logic [47:0] beat);
      int lane;
      if (beat[45])
-@@ -395,9 +733,25 @@ module mianus_rans_tb;
+@@ -395,9 +736,25 @@ module mianus_rans_tb;
      int rounds;
      if (!beat[45])
        cut_lanes = {cut_lanes, $sformatf(" %0d", beat[43:40])};
@@ -418,7 +421,7 @@ index 9f9b1b8..32fd3cd 100644
        return;
      end
  
-@@ -412,7 +766,13 @@ module mianus_rans_tb;
+@@ -412,7 +769,13 @@ module mianus_rans_tb;
              report_error($sformatf("lane %0d had sent %0d symbols of its segment when the block was cut after round %0d, and sent no more before status 5",
                                     l, segment_symbols[l], cut_rounds));
        cut_outcomes.push_back(cut_rounds);
@@ -432,7 +435,7 @@ index 9f9b1b8..32fd3cd 100644
        return;
      end
  
-@@ -780,6 +1140,10 @@ module mianus_rans_tb;
+@@ -780,6 +1143,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -443,7 +446,7 @@ index 9f9b1b8..32fd3cd 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -990,6 +1354,43 @@ module mianus_rans_tb;
+@@ -990,6 +1357,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -487,7 +490,7 @@ index 9f9b1b8..32fd3cd 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -1025,6 +1426,25 @@ module mianus_rans_tb;
+@@ -1025,6 +1429,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -513,7 +516,7 @@ index 9f9b1b8..32fd3cd 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1318,6 +1738,196 @@ module mianus_rans_tb;
+@@ -1318,6 +1741,199 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -523,8 +526,8 @@ index 9f9b1b8..32fd3cd 100644
 +  localparam int TRAILER_CYCLES_LIMIT = 2000;
 +
 +  task automatic run_checks();
-+    string names [6];
-+    names = '{"clean", "crc_mismatch", "end_state", "both", "every_lane", "underrun"};
++    string names [7];
++    names = '{"clean", "crc_mismatch", "end_state", "both", "every_lane", "underrun", "last_word"};
 +    foreach (names[n]) begin
 +      case_name = names[n];
 +      load_case(case_name, 0, CLEAN_AT, in_count, out_count);
@@ -549,6 +552,9 @@ index 9f9b1b8..32fd3cd 100644
 +        "underrun":
 +          if (underrun_trailers == 0 || check_word_cuts == 0)
 +            report_error("the underrun case needs an underrun in the rounds and a block cut in its check words");
++        "last_word":
++          if (lacking_last_lanes < 2)
++            report_error("the last_word case needs two blocks with a lane that lacks the word for its last symbol");
 +        default: ;
 +      endcase
 +      run_stream(10, 10);
@@ -710,7 +716,7 @@ index 9f9b1b8..32fd3cd 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1326,6 +1936,10 @@ module mianus_rans_tb;
+@@ -1326,6 +1942,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
        "both_resets", "core_reset_stream": case_name = "clean";
@@ -721,7 +727,7 @@ index 9f9b1b8..32fd3cd 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1349,6 +1963,11 @@ module mianus_rans_tb;
+@@ -1349,6 +1969,11 @@ module mianus_rans_tb;
        "both_resets":  run_both_resets();
        "cut_order":    run_cut_order();
        "core_reset_stream": run_core_reset_stream();
