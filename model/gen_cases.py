@@ -460,8 +460,8 @@ def cut_order(lanes=4, revision=False):
     rng = random.Random(9000 + lanes)
     lengths, last_round = {4: ((18, 13, 13, 17), 13), 5: ((23, 7, 17, 24, 7), 7)}[lanes]
 
-    # Fourteen symbols cost a fraction of a word each, so a lane may need a word close to its end.
-    # At sixteen every lane takes its words in fixed rounds, and no cut falls in last_round.
+    # With 4 or 16 symbols each symbol costs a whole number of bits, so a lane takes its words in
+    # rounds fixed by its length and no cut falls in last_round. With 14 one does.
     rows = quality_rows(14, 1.5, 4.0)
     case.configure(14, 6, lengths, phred_map(QUALITY_BINS_16[:14]))
     keep = None
@@ -501,11 +501,13 @@ def cut_reset(lanes=4, revision=False):
     rows = quality_rows(14, 1.5, 4.0)
     case.configure(14, 6, lengths, phred_map(QUALITY_BINS_16[:14]))
 
-    # The rounds must stop right in front of the ending round when the input stops at a beat
+    # The rounds must stop right in front of the ending round when the input stops at a beat. The
+    # block's last word lets every round run, so only the beats before it count.
     while True:
         segments = [markov(rng, rows, n) for n in lengths]
-        total = len(rm.encode_block(segments, 14, 6))
-        if last_round - 1 in [stall_rounds(case, segments, 2 * beats) for beats in range((total + 1) // 2)]:
+        total = len(rm.encode_block(segments, case.config["alphabet"], case.config["log_interval"]))
+        stops = {stall_rounds(case, segments, 2 * beats) for beats in range((total + 1) // 2)}
+        if last_round - 1 in stops:
             break
     case.block(segments)
     return case
@@ -640,6 +642,7 @@ def last_word():
         words = [0] * (2 * len(active))
         for round_index in range(1, rounds + 1):
             words += [int(round_index == rounds and lane == marked) for lane in active]
+        # An odd count would bring a pad word, which the marked lane would take
         assert len(words) % 2 == 0
         case.stream_block([[0] * n for n in lengths], words, active)
         case.block([markov(rng, base_rows(4), n) for n in lengths])
