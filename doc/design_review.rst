@@ -893,3 +893,68 @@ the mixed timing, the stop rule and the windows after the rounds.
        neighbours' fitted edges kept between calls, glitches in batches of 300 nets. The time is
        listed.
      - every level's run; open (README)
+
+Resets at the input port and the end of a cut block
+---------------------------------------------------
+
+Release 1.9 mends four defects of the RTL, each found with a failing case against the interface
+and the specification, and changes the input FIFO's write side and the packer's block end. The
+mend had an independent reading from the documents and the change alone, with a model of a
+parser that samples ``s_axis_tready`` through the port's output budget and with directed
+simulations of the FIFO. F1 to F4 are the defects, F5 and F6 what the reading found in the first
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``s_axis_tready`` saw a core reset only through two synchronizer flops, so it stayed high
+       for three ``parser_clk`` edges after ``core_rst_n`` fell, and the FIFO dropped the beats
+       accepted there. With one of them a packet's first beat, the whole packet was lost
+       without a status beat (72 beats in 24 resets at random phases).
+     - high
+     - The port closes at the second edge after the fall, and the beats accepted from the fall
+       on are held and written first after the clear.
+     - the bench's core reset runs
+   * - F2
+     - The write pointer, its Gray copy, the entry clock-gate enables and the mark bits had no
+       reset but took ``s_axis_tready`` and the packet flag, which a parser reset changes at
+       once, in the same cycle. A reset just ahead of an edge could advance the pointer with the
+       gate closed, or mark a mid-packet beat as a packet start.
+     - high
+     - Every write is decided one edge after the port accepted it, from five single sampling
+       flops that change only at ``parser_clk`` edges.
+     - ``make check-write-side`` and its torn case
+   * - F3
+     - At an underrun or a parser reset, the cut lanes' partly filled beats moved between the
+       beats that the last round completed (lanes 1, 0, 2, 3 where 1, 2, 0, 3 is due).
+     - medium
+     - The block end waits in the packer until the round's beats have moved.
+     - the bench's cut block runs
+   * - F4
+     - Revision: a lane that lacked the word for its last symbol got end-state bit 0 when its
+       state was below 2^16, since the stale word left it at 2^16.
+     - medium
+     - The end-state check takes the refill unit's short lanes.
+     - the revision's bench
+   * - F5
+     - The first mend cleared ``s_axis_tready`` at once with the core reset. A parser that
+       samples it through the 5.3 ns output budget took a beat with tlast as sent where the FIFO
+       did not, so the next packet arrived unmarked and was discarded (every fall 0.2 to 5.2 ns
+       ahead of the edge).
+     - high
+     - The port is one flop again, sampled alike by both sides, and the beats accepted after the
+       fall are kept (F1).
+     - a simulation with such a parser, before and after (``runs/input_reset.rst``)
+   * - F6
+     - The first mend bypassed the write side's copy of the core reset in test mode, so a core
+       release alone with ``test_mode`` high raised ``s_axis_tready`` at edge 8 or 9, not 10 or 11.
+     - low
+     - The copy is not bypassed, since its reset pins come from ``core_rst_n`` in test mode anyway.
+     - a simulation at four phases (``runs/input_reset.rst``)

@@ -316,11 +316,13 @@ crossing behind the write pointer's synchronizer.
 
 Each reset asserts asynchronously in its own domain and releases through a two-flop reset
 synchronizer. The core reset also has a reset synchronizer of its own on parser_clk, in the write
-side, which it clears at once; a parser reset clears no core flop. The FIFO's pointers are
+side, which it clears at once and which test mode does not bypass. A parser reset clears no core
+flop. The FIFO's pointers are
 cleared synchronously, each in its own domain, under a stop handshake:
 
 #. The write side has a state ``stop``, ``clear`` or ``run``. A parser reset puts it in
-   ``stop``. In ``stop`` and ``clear``, ``s_axis_tready`` is low and nothing is written.
+   ``stop``. Nothing is written into the FIFO in ``stop`` and ``clear``, and ``s_axis_tready``
+   is low in ``clear`` and from the second edge in ``stop`` on.
 #. The read side is stopped while the core is in reset or while the write side is not ready
    (seen through a synchronizer). While stopped it reads nothing and clears its read pointer.
 #. The write side leaves ``stop`` once its own reset has ended and it sees the read side
@@ -330,19 +332,24 @@ cleared synchronously, each in its own domain, under a stop handshake:
 #. A core reset alone is seen by the write side through its reset synchronizer on parser_clk,
    which takes it from ``run`` to ``stop``.
 
-``s_axis_tready`` is the write side's ready flop gated by that synchronizer's output, so it falls
-at once with either reset. Beats accepted before a core reset are dropped with the FIFO's
-contents. The write side's packet flag (whether the next beat starts a packet) is set only by the
-parser reset, so the tail of a packet that a core reset cut is never marked. After any stop, the
-packet decoder discards entries up to the next marked one.
+``s_axis_tready`` is a parser_clk flop, which the parser reset clears at once. A core reset
+closes it at the second parser_clk edge after its fall, since one flop (``core_stop``) samples
+the write side's copy of the reset and the ready flop follows it. Beats accepted before the fall
+that the core has not read are dropped with the FIFO's contents. The one or two beats accepted
+from the fall on are held in two registers and written first after the clear, so the core reads
+them after its release. The write side's packet flag (whether the next beat starts a packet)
+follows every beat written, held ones included, and only the parser reset sets it, so the tail of
+a packet that a core reset cut is never marked. After any stop, the packet decoder discards
+entries up to the next marked one.
 
 A reset can land just ahead of a parser_clk edge, where flops that sample what it changes may
 take the old or the new value. The write side therefore decides each write from flops that
-change only at parser_clk edges. One flop samples the port's acceptance (``beat_taken``), one the
-clear (``clearing``) and one the parser reset (``reset_seen``), each alone, and a beat is written
-into its entry one edge after the port accepted it, with the word held in a register since then
-and the mark taken from the packet flag. So a write at a reset's assertion is whole or absent,
-its mark is the flag's, and the core reads no entry that the parser did not send. The check of
+change only at parser_clk edges. One flop each samples the port's acceptance (``beat_taken``),
+the clear (``clearing``), the return to ``run`` (``running``), the parser reset (``reset_seen``)
+and the core reset (``core_stop``), and a beat is written into its entry one edge after the port
+accepted it, with the word held in a register since then and the mark taken from the packet
+flag. So a write at a reset's assertion is whole or absent, its mark is the flag's, and the core
+reads no entry that the parser did not send. The check of
 the write side's structure (``make check-write-side``) covers parser_clk only. In the core domain
 a core reset resets the whole domain, and the registers without reset are loaded again before
 they are read (the SRAMs by the uniform model at the next block start).
