@@ -13,10 +13,10 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index 9f9b1b8..b42de61 100644
+index cad6a56..32829d2 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
-@@ -108,7 +108,11 @@ module mianus_rans_tb;
+@@ -111,7 +111,11 @@ module mianus_rans_tb;
    string case_name = "";
    string clean_name = "";
    string reconfigure_name = "reconfigure";
@@ -28,7 +28,7 @@ index 9f9b1b8..b42de61 100644
    int core_resets = 0;
    int parser_resets = 0;
    int received_beats = 0;
-@@ -212,6 +216,9 @@ module mianus_rans_tb;
+@@ -215,6 +219,9 @@ module mianus_rans_tb;
        if ($isunknown(out_beats[i]) || out_beats[i][47:46] != 2'b00 || out_beats[i][43:40] >= LANES || out_beats[i][39:37] != 3'b000)
          report_error($sformatf("%s line %0d is not a beat: %012h", out_path, i - first + 1, out_beats[i]));
      $display("case %s: %0d input beats, %0d output beats", name, input_beats, output_beats);
@@ -38,7 +38,7 @@ index 9f9b1b8..b42de61 100644
    endtask
  
    // Header index and beat count of the longest block packet
-@@ -243,6 +250,243 @@ module mianus_rans_tb;
+@@ -246,6 +253,243 @@ module mianus_rans_tb;
      end
    endtask
  
@@ -282,7 +282,7 @@ index 9f9b1b8..b42de61 100644
    // INPUT DRIVER
    int drive_next = 0;                // next beat of in_beats to offer
    int drive_end = 0;                 // beats from here on are held back
-@@ -309,8 +553,24 @@ module mianus_rans_tb;
+@@ -328,8 +572,24 @@ module mianus_rans_tb;
    // OUTPUT READY
    int ready_low_percent = 0;
  
@@ -307,7 +307,7 @@ index 9f9b1b8..b42de61 100644
  
    // OUTPUT MONITOR
    monitor_mode_t monitor_mode = IGNORE;
-@@ -375,6 +635,87 @@ module mianus_rans_tb;
+@@ -395,6 +655,87 @@ module mianus_rans_tb;
      return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
    endfunction
  
@@ -395,7 +395,7 @@ index 9f9b1b8..b42de61 100644
    function automatic void follow_segments(logic [47:0] beat);
      int lane;
      if (beat[45])
-@@ -395,9 +736,25 @@ module mianus_rans_tb;
+@@ -415,9 +756,25 @@ module mianus_rans_tb;
      int rounds;
      if (!beat[45])
        cut_lanes = {cut_lanes, $sformatf(" %0d", beat[43:40])};
@@ -421,7 +421,7 @@ index 9f9b1b8..b42de61 100644
        return;
      end
  
-@@ -412,7 +769,13 @@ module mianus_rans_tb;
+@@ -432,7 +789,13 @@ module mianus_rans_tb;
              report_error($sformatf("lane %0d had sent %0d symbols of its segment when the block was cut after round %0d, and sent no more before status 5",
                                     l, segment_symbols[l], cut_rounds));
        cut_outcomes.push_back(cut_rounds);
@@ -435,7 +435,7 @@ index 9f9b1b8..b42de61 100644
        return;
      end
  
-@@ -780,6 +1143,10 @@ module mianus_rans_tb;
+@@ -853,6 +1216,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -446,7 +446,7 @@ index 9f9b1b8..b42de61 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -990,6 +1357,43 @@ module mianus_rans_tb;
+@@ -1063,6 +1430,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -490,7 +490,7 @@ index 9f9b1b8..b42de61 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -1025,6 +1429,25 @@ module mianus_rans_tb;
+@@ -1098,6 +1502,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -516,7 +516,7 @@ index 9f9b1b8..b42de61 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1318,6 +1741,199 @@ module mianus_rans_tb;
+@@ -1576,6 +1999,199 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -716,10 +716,10 @@ index 9f9b1b8..b42de61 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1326,6 +1942,10 @@ module mianus_rans_tb;
+@@ -1584,6 +2200,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
-       "both_resets", "core_reset_stream": case_name = "clean";
+       "both_resets", "core_reset_stream", "core_reset_strict": case_name = "clean";
 +`ifdef REVISION
 +      "checks", "trailer_resets": case_name = "clean";
 +      "trailer_backpressure": case_name = "malformed";
@@ -727,10 +727,10 @@ index 9f9b1b8..b42de61 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1349,6 +1969,11 @@ module mianus_rans_tb;
-       "both_resets":  run_both_resets();
+@@ -1609,6 +2229,11 @@ module mianus_rans_tb;
        "cut_order":    run_cut_order();
        "core_reset_stream": run_core_reset_stream();
+       "core_reset_strict": run_core_reset_strict();
 +`ifdef REVISION
 +      "checks":       run_checks();
 +      "trailer_backpressure": run_trailer_backpressure();

@@ -12,6 +12,9 @@ module mianus_rans_tb;
   localparam int CLEAN_AT = MAX_BEATS / 2;       // the clean case sits in the third quarter of the beat arrays
   localparam int RECONFIGURE_AT = CLEAN_AT + CLEAN_AT / 2;
   localparam real PARSER_PERIOD_NS = 13.333;
+  localparam real PORT_OUTPUT_NS = 5.3;          // output budget of the s_axis port
+  localparam real SETUP_WINDOW_NS = 0.5;         // a core reset this close before a parser_clk edge counts from the next one
+  localparam int KEPT_BEATS = 2;                 // most input beats kept from the fall of core_rst_n
   localparam int RESET_CYCLES = 3;               // the specification's minimum, in cycles of the reset's own clock
   localparam int RESET_SYNC_EDGES = 2;           // reset synchronizer depth, 0 with test_mode high
   localparam int EDGE_HISTORY = 64;
@@ -28,7 +31,7 @@ module mianus_rans_tb;
   localparam logic [47:0] PARSER_RESET_STATUS = 48'h201F_0000_0005;
   localparam logic [47:0] BAD_TYPE_STATUS = 48'h201F_0000_0002;
 
-  typedef enum int {IGNORE, STRICT, AFTER_PARSER_RESET} monitor_mode_t;
+  typedef enum int {IGNORE, STRICT, AFTER_PARSER_RESET, STREAM} monitor_mode_t;
 
   // PORTS
   logic        parser_clk = 1'b0;
@@ -256,6 +259,18 @@ module mianus_rans_tb;
   int parser_edges_after_core_reset = 1000;
   realtime first_header_time = -1.0;
   realtime last_progress = 0.0;
+  bit record_sends = 1'b0;
+  int sent_beats [$];                // beats that the parser counts as sent, and their edges
+  realtime sent_times [$];
+
+  // The parser sees s_axis_tready through the port's output budget, as the level PORT_OUTPUT_NS
+  // before its edge. A port that changes later in the cycle makes it lose or repeat a beat.
+  logic parser_ready = 1'b0;
+
+  always @(posedge parser_clk) begin
+    #(PARSER_PERIOD_NS - PORT_OUTPUT_NS);
+    parser_ready = s_axis_tready;
+  end
 
   always @(posedge parser_clk or negedge parser_rst_n) begin
     if (!parser_rst_n) begin
@@ -269,13 +284,17 @@ module mianus_rans_tb;
       free = !s_axis_tvalid;
 
       // Handshake
-      if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tvalid && parser_ready) begin
         free = 1'b1;
         accepted_beats++;
         last_progress = $realtime;
         if (!random_traffic) begin
           if (!in_packet && s_axis_tdata[31:24] == 8'hB0 && first_header_time < 0.0)
             first_header_time = $realtime;
+          if (record_sends) begin
+            sent_beats.push_back(drive_next);
+            sent_times.push_back($realtime);
+          end
           in_packet = !s_axis_tlast;
           drive_next++;
         end
@@ -329,6 +348,7 @@ module mianus_rans_tb;
   int stall_length = 0;
   int longest_stall = 0;
   realtime beat_time [MAX_BEATS];
+  logic [47:0] stream_seen [$];      // STREAM: output beats since the last core reset
 
   wire [47:0] output_beat = {2'b00, m_axis_tuser, 4'(m_axis_tid), 3'b000, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
 
@@ -459,6 +479,7 @@ module mianus_rans_tb;
       case (monitor_mode)
         STRICT: check_in_order(output_beat);
         AFTER_PARSER_RESET: check_after_parser_reset(output_beat);
+        STREAM: stream_seen.push_back(output_beat);
         default: ;
       endcase
       follow_segments(output_beat);
@@ -467,7 +488,7 @@ module mianus_rans_tb;
 
   // A core reset loses every beat not yet sent, so only the clean case is expected after it
   always @(negedge core_rst_n) begin
-    if (monitor_mode != IGNORE)
+    if (monitor_mode != IGNORE && monitor_mode != STREAM)
       expect_clean();
     foreach (segment_open[lane])
       segment_open[lane] = 1'b0;
@@ -510,10 +531,18 @@ module mianus_rans_tb;
   realtime core_release_time = 0.0;
   bit parser_release_bypassed = 1'b0;
   bit core_release_bypassed = 1'b0;
+  bit strict_core_reset = 1'b0;          // core_reset_strict: the port closed at once, the outcome not taken
   bit input_held = 1'b0;                 // from the fall of core_rst_n to the rise of s_axis_tready after it
   bit input_low_seen = 1'b0;
   realtime core_fall_time = 0.0;
   int edges_after_core_fall = 0;
+  bit fall_watch = 1'b0;                 // from the fall of core_rst_n until s_axis_tready is up again
+  bit fall_late = 1'b0;                  // the fall came within the setup window of the first edge
+  bit ready_closed = 1'b0;
+  int fall_edges = 0;
+  int last_open_edge = 0;                // last edge after the fall that sampled s_axis_tready high
+  realtime fall_edge_times [$];
+  realtime kept_from = 0.0;              // beats accepted from this edge on are kept
   realtime parser_edge_times [$];
   realtime core_edge_times [$];
 
@@ -529,8 +558,13 @@ module mianus_rans_tb;
     input_low_seen = 1'b0;
     core_fall_time = $realtime;
     edges_after_core_fall = 0;
+    fall_watch = 1'b1;
+    ready_closed = 1'b0;
+    fall_edges = 0;
+    last_open_edge = 0;
+    fall_edge_times.delete();
     #0.5;
-    if (s_axis_tready !== 1'b0)
+    if (strict_core_reset && s_axis_tready !== 1'b0)
       report_error("s_axis_tready did not fall at once with core_rst_n");
     if (m_axis_tvalid !== 1'b0)
       report_error("m_axis_tvalid did not fall at once with core_rst_n");
@@ -641,7 +675,7 @@ module mianus_rans_tb;
   end
 
   always @(posedge s_axis_tready)
-    if (core_rst_n === 1'b0)
+    if (strict_core_reset && core_rst_n === 1'b0)
       report_error("s_axis_tready rose while core_rst_n was low");
 
   always @(posedge parser_clk) begin
@@ -660,7 +694,7 @@ module mianus_rans_tb;
       report_error("s_axis_tready high while parser_rst_n is low");
 
     // No beat goes in from the fall of core_rst_n until s_axis_tready rises after the release
-    if (input_held && $realtime > core_fall_time) begin
+    if (strict_core_reset && input_held && $realtime > core_fall_time) begin
       edges_after_core_fall++;
       if (s_axis_tready === 1'b1 && core_rst_n === 1'b1 && input_low_seen)
         input_held = 1'b0;
@@ -699,6 +733,45 @@ module mianus_rans_tb;
     if (s_axis_tready === 1'b0)
       ready_fell = 1'b1;
   end
+
+  // INPUT PORT AFTER A CORE RESET
+  // Edge j samples the level set at edge j - 1. The write side takes the fall at edge 1, or at edge
+  // 2 after a fall in the setup window, and s_axis_tready is low from the edge after that. The beats
+  // accepted at the sampling edge and the next one are kept, so an edge-1 beat is dropped when
+  // s_axis_tready falls at edge 3.
+  always @(posedge parser_clk) begin
+    int close_edge;
+    if (fall_watch && $realtime > core_fall_time) begin
+      fall_edges++;
+      fall_edge_times.push_back($realtime);
+      if (fall_edges == 1)
+        fall_late = $realtime - core_fall_time < SETUP_WINDOW_NS;
+      close_edge = fall_late ? 3 : 2;
+      if (!ready_closed) begin
+        if (s_axis_tready === 1'b1)
+          last_open_edge = fall_edges;
+        if (fall_edges > close_edge && s_axis_tready !== 1'b0) begin
+          report_error($sformatf("s_axis_tready still high after parser_clk edge %0d from the fall of core_rst_n, low expected from edge %0d%s",
+                                 fall_edges - 1, close_edge, fall_late ? " (fall in the setup window)" : ""));
+          fall_watch = 1'b0;
+        end else if (fall_edges > close_edge) begin
+          ready_closed = 1'b1;
+          kept_from = fall_edge_times[last_open_edge == 3 ? 1 : 0];
+        end
+      end else if (s_axis_tready !== 1'b0) begin
+        if (core_rst_n !== 1'b1)
+          report_error($sformatf("s_axis_tready high again at parser_clk edge %0d from the fall of core_rst_n, with core_rst_n still low", fall_edges));
+        fall_watch = 1'b0;
+      end
+    end
+  end
+
+  // s_axis_tready is a parser_clk flop, and only the parser reset clears it between edges
+  always @(s_axis_tready)
+    if (parser_reset_seen && parser_rst_n === 1'b1 && parser_edge_times.size() > 0
+        && $realtime - parser_edge_times[$] > PORT_OUTPUT_NS)
+      report_error($sformatf("s_axis_tready changed to %b %0.3f ns after a parser_clk edge, later than the port's %0.1f ns output budget",
+                             s_axis_tready, $realtime - parser_edge_times[$], PORT_OUTPUT_NS));
 
   // WATCHDOG
   always @(posedge core_clk)
@@ -1277,9 +1350,11 @@ module mianus_rans_tb;
   localparam int STREAM_BEATS = 3000;
   localparam int STREAM_RESETS = 24;
 
-  // A long packet of an unknown type goes in at full rate. The decoder discards it as it comes, so
-  // s_axis_tready stays high, and core_rst_n falls at a spread of phases of parser_clk.
-  task automatic run_core_reset_stream();
+  // This run checks for a port closed at once by the core reset, the outcome that the interface did
+  // not take, and fails by design. A long packet of an unknown type goes in at full rate. The
+  // decoder discards it as it comes, so s_axis_tready stays high, and core_rst_n falls at a spread
+  // of phases of parser_clk.
+  task automatic run_core_reset_strict();
     int open_falls;
     in_beats[0] = {4'h0, 32'h5A00_0000};
     for (int i = 1; i < STREAM_BEATS; i++)
@@ -1318,6 +1393,189 @@ module mianus_rans_tb;
     settle();
   endtask
 
+  // CORE RESETS IN A STREAM OF SHORT PACKETS
+  localparam int KEPT_WAIT_CYCLES = 2000;
+
+  int expected_headers [$];
+
+  // Packets of one to four beats, each of another kind than the one before, so that a packet
+  // lost, repeated or decoded from a wrongly marked beat changes the sequence of status codes.
+  // Every beat after a header has an unknown type in bits 31:24 and gives status 2 if marked.
+  task automatic make_packet_stream();
+    int kind;
+    int length;
+    int index;
+    logic [7:0] types [3];
+    types = '{8'h5A, 8'hC0, 8'hB0};
+    kind = 0;
+    index = 0;
+    while (index < STREAM_BEATS - 3) begin
+      kind = (kind + $urandom_range(2, 1)) % 3;
+      length = $urandom_range(4, 1);
+      for (int b = 0; b < length; b++)
+        in_beats[index + b] = {3'b000, b == length - 1, b == 0 ? types[kind] : 8'h5A, 24'($urandom)};
+      index += length;
+    end
+    in_beats[index] = IN_END;
+    in_count = index;
+    out_count = 0;
+    out_beats[0] = OUT_END;
+  endtask
+
+  // A short configuration packet is rejected and leaves no configuration, so every block gives status 4
+  function automatic logic [47:0] packet_status(int header);
+    case (in_beats[header][31:24])
+      8'hC0: return {BAD_TYPE_STATUS[47:8], 8'd3};
+      8'hB0: return {BAD_TYPE_STATUS[47:8], 8'd4};
+      default: return BAD_TYPE_STATUS;
+    endcase
+  endfunction
+
+  function automatic bit packet_start(int index);
+    return index == 0 || in_beats[index - 1][32];
+  endfunction
+
+  // Headers among the beats that the parser sent from a time on
+  function automatic void find_headers_sent(realtime first_time, realtime end_time);
+    expected_headers.delete();
+    foreach (sent_beats[i])
+      if (sent_times[i] >= first_time && sent_times[i] < end_time && packet_start(sent_beats[i]))
+        expected_headers.push_back(sent_beats[i]);
+  endfunction
+
+  // The output since a core reset is the status beats of the packets that the parser started after
+  // the edge from which beats are kept, in order, up to the next reset
+  function automatic bit check_stream_output(string since, bit complete);
+    find_headers_sent(kept_from, $realtime + 1.0);
+    foreach (stream_seen[i]) begin
+      if (i >= expected_headers.size()) begin
+        report_error($sformatf("output beat %0d since %s, with %0d packets sent: got %s",
+                               i, since, expected_headers.size(), describe(stream_seen[i])));
+        return 1'b0;
+      end
+      if (stream_seen[i] !== packet_status(expected_headers[i])) begin
+        report_error($sformatf("output beat %0d since %s: expected %s for the packet from input beat %0d, got %s",
+                               i, since, describe(packet_status(expected_headers[i])), expected_headers[i], describe(stream_seen[i])));
+        return 1'b0;
+      end
+    end
+    if (complete && stream_seen.size() != expected_headers.size()) begin
+      report_error($sformatf("%0d of the %0d packets sent since %s were decoded", stream_seen.size(), expected_headers.size(), since));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A fall at the very instant of a core_clk edge races the output checks that sample at that edge,
+  // so such a fall is moved 0.1 ns on
+  function automatic real off_core_edge(real delay);
+    real phase;
+    phase = $realtime + delay - core_period_ns / 2.0;
+    phase -= core_period_ns * $floor(phase / core_period_ns);
+    return (phase < 0.05 || phase > core_period_ns - 0.05) ? delay + 0.1 : delay;
+  endfunction
+
+  // The short packets go in at full rate and core_rst_n falls at a spread of phases of parser_clk.
+  // Every packet that the parser started from the fall on must be decoded after the release, and
+  // none that it started earlier.
+  task automatic run_core_reset_stream();
+    int open_falls;
+    int kept_beats;
+    int kept_packets;
+    int kept_starts;
+    int kept_tails;
+    int kept_counts [KEPT_BEATS + 1];
+    string since;
+    bit clean_so_far;
+
+    make_packet_stream();
+    ready_low_percent = 0;
+    gap_percent = 0;
+    reset_both_and_send(1'b0);
+    monitor_mode = STREAM;
+    stream_seen.delete();
+    sent_beats.delete();
+    sent_times.delete();
+    record_sends = 1'b1;
+    kept_from = 0.0;
+    since = "the start";
+    clean_so_far = 1'b1;
+
+    open_falls = 0;
+    kept_starts = 0;
+    kept_tails = 0;
+    foreach (kept_counts[k])
+      kept_counts[k] = 0;
+    wait (stream_seen.size() >= 4 || finished);
+    for (int i = 0; i < STREAM_RESETS; i++) begin
+      repeat ($urandom_range(60, 20))
+        @(posedge parser_clk);
+      #(off_core_edge(PARSER_PERIOD_NS * (i + $urandom_range(900, 100) / 1000.0) / STREAM_RESETS));
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        open_falls++;
+      core_rst_n = 1'b0;
+      if (clean_so_far)
+        clean_so_far = check_stream_output(since, 1'b0);
+      stream_seen.delete();
+      #(RESET_CYCLES * core_period_ns);
+      core_rst_n = 1'b1;
+      wait (!fall_watch || finished);
+      since = $sformatf("core reset %0d", i + 1);
+
+      // Beats that the parser sent from the kept edge until s_axis_tready rose again
+      kept_beats = 0;
+      foreach (sent_times[j])
+        if (sent_times[j] >= kept_from && sent_times[j] < $realtime) begin
+          kept_beats++;
+          if (packet_start(sent_beats[j]))
+            kept_starts++;
+          else if (kept_beats == 1)
+            kept_tails++;
+        end
+      if (kept_beats > KEPT_BEATS)
+        report_error($sformatf("the parser sent %0d beats from the fall of core reset %0d until s_axis_tready rose again, at most %0d are kept",
+                               kept_beats, i + 1, KEPT_BEATS));
+      else
+        kept_counts[kept_beats]++;
+
+      // The kept packets and the first one after them, whose mark follows the kept beats
+      find_headers_sent(kept_from, $realtime);
+      kept_packets = expected_headers.size();
+      for (int cycle = 0; cycle < KEPT_WAIT_CYCLES && stream_seen.size() <= kept_packets && !finished; cycle++)
+        @(posedge core_clk);
+      if (clean_so_far)
+        clean_so_far = check_stream_output(since, 1'b0);
+      if (clean_so_far && stream_seen.size() <= kept_packets) begin
+        report_error($sformatf("%0d output beats within %0d core cycles of the release after %s, with %0d packets started from the fall on",
+                               stream_seen.size(), KEPT_WAIT_CYCLES, since, kept_packets));
+        clean_so_far = 1'b0;
+      end
+    end
+
+    // The rest of the stream
+    wait_input_done();
+    find_headers_sent(kept_from, $realtime + 1.0);
+    for (int cycle = 0; cycle < STALL_CYCLES && stream_seen.size() < expected_headers.size(); cycle++)
+      @(posedge core_clk);
+    settle();
+    if (clean_so_far)
+      void'(check_stream_output(since, 1'b1));
+    record_sends = 1'b0;
+    $display("%0.3f ns: %0d core resets in the stream, %0d with a beat offered and s_axis_tready high; beats kept 0, 1, 2: %0d, %0d, %0d times",
+             $realtime, STREAM_RESETS, open_falls, kept_counts[0], kept_counts[1], kept_counts[2]);
+    $display("%0d kept beats started a packet, %0d resets kept the rest of a packet started before the fall", kept_starts, kept_tails);
+    if (open_falls < STREAM_RESETS / 2)
+      report_error($sformatf("only %0d of %0d core resets fell with a beat offered and s_axis_tready high", open_falls, STREAM_RESETS));
+    if (kept_starts == 0 || kept_tails == 0)
+      report_error("the core resets need to keep both packet starts and the rest of packets started before the fall");
+
+    expect_clean();
+    drive_next = CLEAN_AT;
+    drive_end = CLEAN_AT + clean_in_count;
+    wait_for_output();
+    settle();
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1325,10 +1583,11 @@ module mianus_rans_tb;
     case (test_name)
       "core_reset", "parser_reset": case_name = "alphabets";
       "backpressure": case_name = "intervals";
-      "both_resets", "core_reset_stream": case_name = "clean";
+      "both_resets", "core_reset_stream", "core_reset_strict": case_name = "clean";
       default: case_name = test_name;
     endcase
     clean_name = "clean";
+    strict_core_reset = test_name == "core_reset_strict";
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("clean=%s", clean_name));
     void'($value$plusargs("cases=%s", cases_folder));
@@ -1349,6 +1608,7 @@ module mianus_rans_tb;
       "both_resets":  run_both_resets();
       "cut_order":    run_cut_order();
       "core_reset_stream": run_core_reset_stream();
+      "core_reset_strict": run_core_reset_strict();
       default:        report_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
