@@ -13,7 +13,7 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index cad6a56..32829d2 100644
+index 96c7d3c..d32361a 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
 @@ -111,7 +111,11 @@ module mianus_rans_tb;
@@ -435,7 +435,7 @@ index cad6a56..32829d2 100644
        return;
      end
  
-@@ -853,6 +1216,10 @@ module mianus_rans_tb;
+@@ -855,6 +1218,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -446,7 +446,7 @@ index cad6a56..32829d2 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -1063,6 +1430,43 @@ module mianus_rans_tb;
+@@ -1065,6 +1432,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -490,7 +490,7 @@ index cad6a56..32829d2 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -1098,6 +1502,25 @@ module mianus_rans_tb;
+@@ -1100,6 +1504,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -516,7 +516,7 @@ index cad6a56..32829d2 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1576,6 +1999,199 @@ module mianus_rans_tb;
+@@ -1628,6 +2051,199 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -716,7 +716,7 @@ index cad6a56..32829d2 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1584,6 +2200,10 @@ module mianus_rans_tb;
+@@ -1636,6 +2252,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
        "both_resets", "core_reset_stream", "core_reset_strict": case_name = "clean";
@@ -727,7 +727,7 @@ index cad6a56..32829d2 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1609,6 +2229,11 @@ module mianus_rans_tb;
+@@ -1661,6 +2281,11 @@ module mianus_rans_tb;
        "cut_order":    run_cut_order();
        "core_reset_stream": run_core_reset_stream();
        "core_reset_strict": run_core_reset_strict();

@@ -526,6 +526,7 @@ module mianus_rans_tb;
 
   // RESET BEHAVIOUR AT THE PORTS
   int parser_edges_after_release = -1;   // counting while s_axis_tready is awaited
+  int last_rise_edge = -1;               // edge of the last rise after a release
   bit ready_fell = 1'b0;                 // s_axis_tready seen low since the last reset asserted
   realtime parser_release_time = 0.0;
   realtime core_release_time = 0.0;
@@ -713,6 +714,7 @@ module mianus_rans_tb;
       known = ready_rise_edge(1'b1, earliest) && ready_rise_edge(1'b0, latest);
       if (s_axis_tready === 1'b1 && ready_fell) begin
         ready_rises++;
+        last_rise_edge = parser_edges_after_release;
         if (!known || parser_edges_after_release < earliest || parser_edges_after_release > latest)
           report_error($sformatf("s_axis_tready rose at parser_clk edge %0d after the last release, expected edge %0s",
                                  parser_edges_after_release, !known ? "later"
@@ -1179,6 +1181,54 @@ module mianus_rans_tb;
     wait_for_output();
   endtask
 
+  // Core releases alone with test_mode high, until the phase of core_clk at the first parser_clk
+  // edge after the release has fallen in each quarter of the core_clk period
+  localparam int TEST_MODE_RELEASES = 8;
+  localparam int TEST_MODE_RELEASES_MOST = 40;
+  localparam int PHASE_QUARTERS = 4;
+
+  task automatic core_releases_in_test_mode();
+    int hits [PHASE_QUARTERS];
+    int covered;
+    int releases;
+    int quarter;
+    realtime edge_time;
+    real phase;
+    string rises;
+
+    foreach (hits[q])
+      hits[q] = 0;
+    covered = 0;
+    rises = "";
+    for (releases = 0; releases < TEST_MODE_RELEASES_MOST && (releases < TEST_MODE_RELEASES || covered < PHASE_QUARTERS); releases++) begin
+      wait_input_done();
+      repeat ($urandom_range(40, 10))
+        @(posedge core_clk);
+      #($urandom_range(11500, 500) / 1000.0);
+      last_rise_edge = -1;
+      core_reset_and_resend();
+      @(posedge parser_clk);
+      edge_time = $realtime;
+      @(posedge core_clk);
+      phase = $realtime - edge_time;
+      quarter = $rtoi(phase * PHASE_QUARTERS / core_period_ns);
+      if (quarter >= PHASE_QUARTERS)
+        quarter = PHASE_QUARTERS - 1;
+      if (hits[quarter] == 0)
+        covered++;
+      hits[quarter]++;
+      wait_for_output();
+      rises = {rises, $sformatf(" %0d", last_rise_edge)};
+      if (last_rise_edge != 10 && last_rise_edge != 11)
+        report_error($sformatf("s_axis_tready high from parser_clk edge %0d after a core release alone in test mode, core_clk %0.3f ns after edge 1; expected edge 10 or 11",
+                               last_rise_edge, phase));
+    end
+    $display("%0.3f ns: %0d core releases in test mode, core_clk edges in the four quarters after edge 1: %0d %0d %0d %0d, s_axis_tready high from edges%s",
+             $realtime, releases, hits[0], hits[1], hits[2], hits[3], rises);
+    if (covered < PHASE_QUARTERS)
+      report_error($sformatf("core releases in test mode reached %0d of %0d quarters of the core_clk period", covered, PHASE_QUARTERS));
+  endtask
+
   // test_mode changes only while both reset pins are low, where the bypass and the synchronizers
   // give the same low reset. The clean case is then decoded with the pins driving the resets.
   task automatic resets_in_test_mode();
@@ -1194,6 +1244,7 @@ module mianus_rans_tb;
       end
     join
     wait_for_output();
+    core_releases_in_test_mode();
 
     wait_input_done();
     settle();
@@ -1573,6 +1624,7 @@ module mianus_rans_tb;
     drive_next = CLEAN_AT;
     drive_end = CLEAN_AT + clean_in_count;
     wait_for_output();
+    resets_in_test_mode();
     settle();
   endtask
 
