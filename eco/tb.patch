@@ -13,7 +13,7 @@ index 0000000..1d31cab
 @@ -0,0 +1 @@
 +`define REVISION
 diff --git a/tb/mianus_rans_tb.sv b/tb/mianus_rans_tb.sv
-index 96c7d3c..d32361a 100644
+index 69d7687..d22e35b 100644
 --- a/tb/mianus_rans_tb.sv
 +++ b/tb/mianus_rans_tb.sv
 @@ -111,7 +111,11 @@ module mianus_rans_tb;
@@ -282,7 +282,7 @@ index 96c7d3c..d32361a 100644
    // INPUT DRIVER
    int drive_next = 0;                // next beat of in_beats to offer
    int drive_end = 0;                 // beats from here on are held back
-@@ -328,8 +572,24 @@ module mianus_rans_tb;
+@@ -327,8 +571,24 @@ module mianus_rans_tb;
    // OUTPUT READY
    int ready_low_percent = 0;
  
@@ -307,7 +307,7 @@ index 96c7d3c..d32361a 100644
  
    // OUTPUT MONITOR
    monitor_mode_t monitor_mode = IGNORE;
-@@ -395,6 +655,87 @@ module mianus_rans_tb;
+@@ -394,6 +654,87 @@ module mianus_rans_tb;
      return (got[31:0] & ~mask) == 32'h0 && (got[31:0] & mask) == (expected[31:0] & mask);
    endfunction
  
@@ -395,7 +395,7 @@ index 96c7d3c..d32361a 100644
    function automatic void follow_segments(logic [47:0] beat);
      int lane;
      if (beat[45])
-@@ -415,9 +756,25 @@ module mianus_rans_tb;
+@@ -414,9 +755,25 @@ module mianus_rans_tb;
      int rounds;
      if (!beat[45])
        cut_lanes = {cut_lanes, $sformatf(" %0d", beat[43:40])};
@@ -421,7 +421,7 @@ index 96c7d3c..d32361a 100644
        return;
      end
  
-@@ -432,7 +789,13 @@ module mianus_rans_tb;
+@@ -431,7 +788,13 @@ module mianus_rans_tb;
              report_error($sformatf("lane %0d had sent %0d symbols of its segment when the block was cut after round %0d, and sent no more before status 5",
                                     l, segment_symbols[l], cut_rounds));
        cut_outcomes.push_back(cut_rounds);
@@ -435,7 +435,7 @@ index 96c7d3c..d32361a 100644
        return;
      end
  
-@@ -855,6 +1218,10 @@ module mianus_rans_tb;
+@@ -851,6 +1214,10 @@ module mianus_rans_tb;
    task automatic parser_reset_and_resend(bit block_running);
      if (block_running) begin
        monitor_mode = AFTER_PARSER_RESET;
@@ -446,7 +446,7 @@ index 96c7d3c..d32361a 100644
        flushing = 1'b0;
        last_flush_lane = -1;
        flushed_beats = 0;
-@@ -1065,6 +1432,43 @@ module mianus_rans_tb;
+@@ -1061,6 +1428,43 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -490,7 +490,7 @@ index 96c7d3c..d32361a 100644
    task automatic run_parser_reset();
      int header;
      int length;
-@@ -1100,6 +1504,25 @@ module mianus_rans_tb;
+@@ -1096,6 +1500,25 @@ module mianus_rans_tb;
      $display("%0.3f ns: parser reset during a block start", $realtime);
      parser_reset_and_resend(1'b1);
      wait_for_output();
@@ -516,7 +516,7 @@ index 96c7d3c..d32361a 100644
  
      // Configuration packet complete, block sent after the reset
      if (in_beats[CLEAN_AT][31:24] != 8'hC0 || header - CLEAN_AT < 2) begin
-@@ -1628,6 +2051,199 @@ module mianus_rans_tb;
+@@ -1624,6 +2047,199 @@ module mianus_rans_tb;
      settle();
    endtask
  
@@ -716,7 +716,7 @@ index 96c7d3c..d32361a 100644
    // SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1636,6 +2252,10 @@ module mianus_rans_tb;
+@@ -1632,6 +2248,10 @@ module mianus_rans_tb;
        "core_reset", "parser_reset": case_name = "alphabets";
        "backpressure": case_name = "intervals";
        "both_resets", "core_reset_stream", "core_reset_strict": case_name = "clean";
@@ -727,7 +727,7 @@ index 96c7d3c..d32361a 100644
        default: case_name = test_name;
      endcase
      clean_name = "clean";
-@@ -1661,6 +2281,11 @@ module mianus_rans_tb;
+@@ -1657,6 +2277,11 @@ module mianus_rans_tb;
        "cut_order":    run_cut_order();
        "core_reset_stream": run_core_reset_stream();
        "core_reset_strict": run_core_reset_strict();

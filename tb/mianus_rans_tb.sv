@@ -256,7 +256,6 @@ module mianus_rans_tb;
   bit random_traffic = 1'b0;
   bit in_packet = 1'b0;
   int idle_cycles = 0;
-  int parser_edges_after_core_reset = 1000;
   realtime first_header_time = -1.0;
   realtime last_progress = 0.0;
   bit record_sends = 1'b0;
@@ -305,7 +304,7 @@ module mianus_rans_tb;
       // Next beat
       if (free) begin
         s_axis_tvalid <= 1'b0;
-        if (restart_pending && !in_packet && parser_edges_after_core_reset >= RESET_CYCLES) begin
+        if (restart_pending && !in_packet) begin
           restart_pending = 1'b0;
           drive_next = CLEAN_AT;
           drive_end = CLEAN_AT + clean_in_count;
@@ -316,7 +315,7 @@ module mianus_rans_tb;
           s_axis_tvalid <= $urandom_range(1);
           s_axis_tdata <= $urandom;
           s_axis_tlast <= ($urandom_range(7) == 0);
-        end else if (!drive_paused && drive_next < drive_end && !(restart_pending && !in_packet)) begin
+        end else if (!drive_paused && drive_next < drive_end) begin
           s_axis_tvalid <= 1'b1;
           s_axis_tdata <= in_beats[drive_next][31:0];
           s_axis_tlast <= in_beats[drive_next][32];
@@ -550,7 +549,6 @@ module mianus_rans_tb;
   always @(negedge core_rst_n) begin
     core_resets++;
     core_reset_seen = 1'b1;
-    parser_edges_after_core_reset = 0;
     parser_edges_after_release = -1;
     ready_fell = 1'b0;
     beat_sent = 1'b0;
@@ -687,8 +685,6 @@ module mianus_rans_tb;
     parser_edge_times.push_back($realtime);
     if (parser_edge_times.size() > EDGE_HISTORY)
       void'(parser_edge_times.pop_front());
-    if (parser_edges_after_core_reset < 1000)
-      parser_edges_after_core_reset++;
     if (parser_reset_seen && $isunknown(s_axis_tready))
       report_error("s_axis_tready is unknown after reset");
     if (!parser_rst_n && s_axis_tready !== 1'b0)
@@ -831,7 +827,7 @@ module mianus_rans_tb;
   endtask
 
   // The driver finishes the packet that was cut, which the decoder discards after the release, then
-  // offers the clean case
+  // offers the clean case at once, so that its first beats can be among those kept
   task automatic core_reset_and_resend();
     drive_end = (drive_next < CLEAN_AT) ? in_count : CLEAN_AT + clean_in_count;
     drive_paused = 1'b0;
