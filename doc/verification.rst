@@ -61,8 +61,9 @@ Runs
        ``s_axis_tvalid`` and spells of one beat every 1 to 40 cycles, so the window drains to odd
        fill levels
    * - ``test=core_reset``
-     - ``core_rst_n`` alone in mid-traffic at the minimum length, a beat offered in the first
-       cycle that ``s_axis_tready`` is high again, then a clean stream decoded exactly
+     - ``core_rst_n`` alone in mid-traffic and with the input idle, at the minimum length. The
+       clean stream is offered as soon as the cut packet has ended, so its first beat is kept
+       from the fall and the stream must be decoded exactly after the release
    * - ``test=parser_reset``
      - ``parser_rst_n`` alone at the minimum length: in mid-block (status beat 5, then a clean
        stream decoded exactly), with no block in progress, and during a block start. A reset
@@ -74,10 +75,38 @@ Runs
        the reset comes 300 core cycles after the last beat sent, long after it has crossed the FIFO
    * - ``test=both_resets``
      - both resets together from a random start state, a reset of each domain in each cycle
-       of a transfer between the clocks, and a release with ``test_mode`` high
+       of a transfer between the clocks, and a release with ``test_mode`` high. With
+       ``test_mode`` still high, ``core_rst_n`` is then released alone at least eight times,
+       until core_clk's first edge after parser_clk edge 1 has fallen in each quarter of its
+       period, and ``s_axis_tready`` must be high from edge 10 or 11
+   * - ``test=core_reset_stream``
+     - 24 core resets at spread phases of parser_clk into a full-rate stream of packets of one
+       to four beats, also at core_clk 10.0 ns (``core_reset_stream_10ns``). The packets are
+       unknown types, short configuration packets and blocks without a configuration, each
+       kind different from the one before, so every packet gives its own status beat (2, 3 or
+       4). The output between two resets must be the status beats of the packets that the
+       parser started from the kept edge on, in order, so a packet lost, repeated or decoded
+       from a wrongly marked beat fails the run. The test-mode releases of
+       ``test=both_resets`` follow at the run's period
+   * - ``test=core_reset_strict``
+     - not in the default list of ``tb/run_bench.sh``, and it fails by design on the present
+       RTL, because it checks for a port closed at once by ``core_rst_n``, the outcome that the
+       interface did not take
 
 Every run also checks, in every cycle, that the ``m_axis`` outputs are low from a core reset to
 the first beat and hold the last beat between beats.
+
+Every run also checks the input port after each fall of ``core_rst_n``, as :doc:`interface`
+(section Resets) gives it. ``s_axis_tready`` must be low from the second parser_clk edge after
+the fall, or from the third after a fall within 0.5 ns before an edge, until it rises after the
+release. It may change only within the port's 5.3 ns output budget after a parser_clk edge,
+except at a parser reset. The testbench's parser sees ``s_axis_tready`` through that budget, as
+the level 5.3 ns before its edge, so a port that changes later in the cycle makes it count a beat
+that the FIFO did not take. In ``test=core_reset_stream`` such a beat is a packet missing from
+the output. With a scratch copy of the input FIFO whose port the core reset clears at once,
+both stream runs failed on the port's timing and on a lost packet (``output beat 0 since core
+reset 16: expected ... tdata 00000004 ... got ... tdata 00000003``). With the parser sampling
+the port at its edge, that copy lost no packet.
 
 Every run also checks the ``parser_clk`` edge at which ``s_axis_tready`` rises after each last
 release, as :doc:`interface` (section Resets) gives it. The testbench records the rising edges of
