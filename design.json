@@ -57,7 +57,10 @@
    "+test=backpressure",
    "+test=core_reset",
    "+test=parser_reset",
-   "+test=both_resets"
+   "+test=both_resets",
+   "+test=cut_order",
+   "+test=core_reset_stream",
+   "+test=core_reset_stream +period_ns=10.0"
   ]
  },
  "spec": "doc/specification.rst",
