@@ -247,10 +247,9 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
    * - ``make check-write-side``
      - every ``parser_clk`` register without an asynchronous reset or set (also behind a clock
        gate) and every clock gate on ``parser_clk`` decides only from registers that change at
-       ``parser_clk`` edges, but for the three samplers in ``u_input_fifo`` (section Input FIFO
+       ``parser_clk`` edges, but for the five samplers in ``u_input_fifo`` (section Input FIFO
        write side)
-     - the input FIFO of release 1.8 with an unused ``test_mode`` port
-       (``tests/cases/write_side/torn_input_fifo.sv``, ``make check-write-side-bad``, in CI and
+     - the input FIFO of release 1.8 (``tests/cases/write_side/torn_input_fifo.sv``, ``make check-write-side-bad``, in CI and
        ``make signoff``): 42 of 570 endpoints, among them the write pointer, the 16 entry gates
        and the 16 mark bits
    * - ``make check-spares``
@@ -347,8 +346,8 @@ every endpoint back to the nearest registers and ports.
   input of every clock gate on ``parser_clk``.
 - An endpoint fails when its fan-in reaches a source, unless its flop is one of the named
   samplers. A sampler must be a one-bit flop on ``parser_clk`` itself, without an asynchronous
-  reset or set. ``make check-write-side`` names ``beat_taken``, ``clearing`` and ``reset_seen`` in
-  ``u_input_fifo``.
+  reset or set. ``make check-write-side`` names ``beat_taken``, ``clearing``, ``running``,
+  ``reset_seen`` and ``core_stop`` in ``u_input_fifo``.
 - A missing sampler or file, an elaboration error, an unknown cell or flop type and a design with
   no ``parser_clk`` register also fail the check.
 
@@ -363,22 +362,21 @@ counts.
      - samplers
      - result
    * - release 1.8 as committed
-     - the three above
-     - fails, 42 of 570 endpoints, and the three samplers do not exist
+     - the five above
+     - fails, 42 of 570 endpoints, and the samplers do not exist
    * - the torn case
      - none
      - fails, 42 of 570 endpoints and no error
-   * - a trial mended write side, not committed
-     - the three above
-     - passes, 0 of 604 endpoints (the three samplers alone fail without the names)
+   * - release 1.9
+     - the five above
+     - passes, 0 of 672 endpoints
 
 The 42 endpoints of release 1.8 are the D inputs of ``write_pointer`` and ``write_gray`` (5 bits
 each), which reach ``s_axis_tready`` through ``write_accept`` and reach ``write_state``, the GATE
 inputs of the 16 entry gates, which reach ``s_axis_tready`` through ``write_accept``, and the 16
-mark bits (``storage[33]``), which take ``packet_start`` directly. ``make check-write-side``
-therefore fails until the mended FIFO lands. In the trial, the accepted beat and its data are
-registered first, and the entry gate, the pointers and the packet flag act on those registers a
-cycle later. It passed the nine runs of the testbench.
+mark bits (``storage[33]``), which take ``packet_start`` directly. In release 1.9 the accepted
+beat and its data are registered first, and the entry gate, the pointers and the packet flag act
+on those registers a cycle later.
 
 Surviving mutant
 ----------------
