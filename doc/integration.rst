@@ -200,10 +200,10 @@ Clocks and resets
 The top level balances its own tree against the block's insertion delay. The table gives the
 mean arrival of core_clk at the block's registers and macros from its pin, the spread over them
 and the slowest edge at a register's clock pin, from ``make clock-report`` on the extracted
-layouts of ``150544f`` (typical with nominal RC). In mode shift the SRAMs' clock gates are closed
+layouts of ``622817f`` (typical with nominal RC). In mode shift the SRAMs' clock gates are closed
 and the registers' figures are the same. Each macro's clock arrives within the spread and no
-later than the registers that take its data, up to 0.37 ns (base), 0.41 ns (revision) and
-0.19 ns (speed grade) before the mean arrival at ss.
+later than the registers that take its data, up to 0.17 ns (base), 0.44 ns (revision) and
+0.20 ns (speed grade) before the mean arrival at ss.
 
 .. list-table::
    :header-rows: 1
@@ -213,21 +213,21 @@ later than the registers that take its data, up to 0.37 ns (base), 0.41 ns (revi
      - tt_025C_1v80
      - ff_n40C_1v95
    * - base
-     - 3.525 ns, 0.560 ns, 216 ps
-     - 1.920 ns, 0.289 ns, 136 ps
-     - 1.267 ns, 0.192 ns, 102 ps
+     - 3.492 ns, 0.356 ns, 186 ps
+     - 1.913 ns, 0.190 ns, 117 ps
+     - 1.265 ns, 0.127 ns, 89 ps
    * - revision
-     - 2.837 ns, 0.516 ns, 179 ps
-     - 1.567 ns, 0.303 ns, 112 ps
-     - 1.043 ns, 0.219 ns, 84 ps
+     - 2.936 ns, 0.560 ns, 187 ps
+     - 1.616 ns, 0.319 ns, 119 ps
+     - 1.075 ns, 0.230 ns, 90 ps
    * - speed grade
-     - 3.492 ns, 0.365 ns, 180 ps
-     - 1.916 ns, 0.218 ns, 112 ps
-     - 1.265 ns, 0.154 ns, 83 ps
+     - 3.071 ns, 0.354 ns, 183 ps
+     - 1.688 ns, 0.188 ns, 115 ps
+     - 1.121 ns, 0.128 ns, 87 ps
 
-Over registers alone the spread at ss is 0.323 ns (base), 0.166 ns (revision) and 0.323 ns
-(speed grade). parser_clk passes the input FIFO's entry clock gates and arrives at 1.45 to
-1.66 ns at ss, 0.80 to 0.91 ns at tt and 0.53 to 0.61 ns at ff, with under 0.19 ns of spread, in
+Over registers alone the spread at ss is 0.348 ns (base), 0.204 ns (revision) and 0.354 ns
+(speed grade). parser_clk passes the input FIFO's entry clock gates and arrives at 1.54 to
+1.82 ns at ss, 0.83 to 0.99 ns at tt and 0.55 to 0.66 ns at ff, with under 0.14 ns of spread, in
 all three levels.
 
 The two clocks are asynchronous, and the block synchronizes everything that crosses between

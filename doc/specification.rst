@@ -418,10 +418,11 @@ The limit and the buffers cost cell area: sign-off counts 230,351 um2 for the ba
 1.0, 278,407 um2 for release 1.1 and 271,956 um2 now, since the FIFO's entry clock gates took
 the place of its load muxes.
 
-Fourteen exceptions stand in the two files, each with its reason beside it, and none is a
-multicycle path. What each covers was counted by sign-off on the layouts of ``150544f``. The
-count is of endpoints, and a ``set_max_delay`` and its ``set_false_path -hold`` cover the same
-ones.
+Sixteen exceptions stand in the two files, each with its reason beside it, and none is a
+multicycle path. What each covers in the table was counted by sign-off on the layouts of
+``150544f``, before the pair on the reset pins of the write side's copy of the core reset came
+in (its two flops, mode func only). The count is of endpoints, and a ``set_max_delay`` and its
+``set_false_path -hold`` cover the same ones.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +443,9 @@ ones.
 In mode func the reset pins reach only the two reset synchronizers (four flops), the
 ``test_mode`` bypass muxes, where case analysis ends the path, and the antenna diodes on the
 reset nets. In mode shift ``test_mode`` is high, the synchronizers are bypassed, and the pins
-reach the reset of every flop with one, which the revision has more of. The synchronizer exception covers the five bits of each
-Gray pointer, the stop handshake's two flags and the released core reset.
+reach the reset of every flop with one, which the revision has more of. The synchronizer
+exception covers the five bits of each Gray pointer and the stop handshake's two flags. In the
+table it also took the released core reset, whose copy's first flop now has a tied input.
 
 The storage exception covers every path from a FIFO word, not only the read mux. A word holds
 still for at least two core_clk cycles before it is read, so one period bounds each path from it.
@@ -454,7 +456,8 @@ revision registers block start once the check words are read, so its storage pat
 packet decoder and the refill window: 509 endpoints. That, with the revision's added reset flops
 and the antenna diodes that each layout puts on the reset nets, is the whole difference between
 the levels' counts of excepted endpoints (7,690 for the base, 2,722 for the revision, 7,690 for
-the speed grade, each exception counted once for setup and once for hold in both modes).
+the speed grade, each exception counted once for setup and once for hold in both modes). On the
+layouts of ``622817f`` sign-off counts 7,702, 2,742 and 7,710.
 
 Power
 -----
@@ -498,17 +501,17 @@ path from slot data to the frequency bank's address keeps its two clocks matched
 
 The clock tree hangs each lane's SRAM clock where the frequency bank's clock pin, behind its gate,
 arrives no later than the registers that take its read data. On the base's layout the macros'
-clock pins arrive 3.15 to 3.54 ns after the clock port at ss_100C_1v60 and 1.11 to 1.23 ns at
-ff_n40C_1v95, against 3.39 to 3.71 ns and 1.22 to 1.30 ns for the registers (``make
-clock-report``).
+clock pins arrive 3.32 to 3.44 ns after the clock port at ss_100C_1v60 and 1.18 to 1.23 ns at
+ff_n40C_1v95, against 3.33 to 3.68 ns and 1.22 to 1.31 ns for the registers (``make
+clock-report`` on the layout of ``622817f``).
 
 Input FIFO entries
 ~~~~~~~~~~~~~~~~~~
 
 Each of the 16 entries of the input FIFO has a clock gate enabled by a write to it. The workload
 writes 1,560 words in about 21,600 parser_clk cycles, so the storage flops see about 7% of the
-edges that they took before, and the parser_clk tree, which fed 577 flops, feeds 16 gates and 33
-flops. The storage is one register for each entry, read through the head mux, so that the
+edges that they took before. On the base's layout of ``622817f`` the parser_clk tree reaches 683
+clock pins (``make clock-report``), 544 of them the storage flops behind the 16 entry gates. The storage is one register for each entry, read through the head mux, so that the
 equivalence check finds each of its flops in the RTL.
 
 Results

@@ -698,3 +698,43 @@ stage named, in um2.
      - not read
      - not read
      - :doc:`crosstalk`
+   * - base, first layout of the mended RTL (input port cleared at once by a core reset)
+     - 0a6e4aa
+     - sign-off (crossings, antenna and slack failed)
+     - -5.760 (shift, ``core_rst_n`` to ``s_axis_tready``); +0.730 func at the flow's last stage
+     - not read
+     - +0.106 (ff)
+     - not kept
+     - 0 router markers, 1 antenna net at its limit
+     - 293,460
+     - :doc:`input_reset`
+   * - base, release 1.9 layout
+     - 622817f
+     - sign-off
+     - +1.270
+     - 0
+     - +0.120 (ff)
+     - 1 (met1, global route)
+     - 0
+     - 297,703
+     - :doc:`input_reset`
+   * - revision, release 1.9 layout
+     - 622817f
+     - sign-off
+     - +0.682
+     - 0
+     - +0.105 (ff)
+     - 0
+     - 0
+     - 313,813
+     - :doc:`input_reset`
+   * - speed grade, release 1.9 layout
+     - 622817f
+     - sign-off
+     - +0.383
+     - 0
+     - +0.117 (ff)
+     - 0
+     - 0
+     - 299,881
+     - :doc:`input_reset`
