@@ -239,10 +239,11 @@ def test_case_files_current(tmp_path, folder):
     written_folder = tmp_path / folder
     committed_folder = gen_cases.CASES_DIR / folder
     written = sorted(p.name for p in written_folder.iterdir())
-    # eco/ holds the metal-only stage's RTL changes, and current_density/ and crosstalk/ the small
-    # layouts of those checks, which the generator does not write
+    # eco/ holds the metal-only stage's RTL changes, current_density/ and crosstalk/ the small
+    # layouts of those checks and write_side/ the write-side check's torn FIFO, which the generator
+    # does not write
     committed = sorted(p.name for p in committed_folder.iterdir()
-                       if folder or p.name not in ("eco", "current_density", "crosstalk"))
+                       if folder or p.name not in ("eco", "current_density", "crosstalk", "write_side"))
     assert written == committed
     files = [name for name in written if (written_folder / name).is_file()]
     _, mismatch, errors = filecmp.cmpfiles(written_folder, committed_folder, files, shallow=False)
