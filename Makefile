@@ -244,7 +244,7 @@ compare-floorplans: signoff-files crc-signoff-files fast-signoff-files
 signoff: own-checks handoff crc-own-checks crc-handoff fast-own-checks fast-handoff compare-floorplans
 	status=0; \
 	signoff run signoff/mianus_rans.toml -j $(THREADS) || status=1; \
-	$(MAKE) bench-probes bench-probes-bad || status=1; \
+	$(MAKE) bench crc-bench bench-probes bench-probes-bad || status=1; \
 	$(MAKE) -k check-write-side check-write-side-bad || status=1; \
 	$(MAKE) check-current-density check-current-density-bad || status=1; \
 	$(MAKE) check-crosstalk check-crosstalk-bad check-crosstalk-cases || status=1; \

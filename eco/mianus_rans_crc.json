@@ -62,10 +62,7 @@
    "+test=both_resets",
    "+test=checks",
    "+test=trailer_backpressure",
-   "+test=trailer_resets",
-   "+test=cut_order",
-   "+test=core_reset_stream",
-   "+test=core_reset_stream +period_ns=10.0"
+   "+test=trailer_resets"
   ]
  },
  "spec": "doc/specification.rst",

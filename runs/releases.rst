@@ -5,6 +5,25 @@ Each release is a commit that builds on its own, and ``make signoff`` has run fr
 checkout of every one of them up to release 1.6 (`make signoff from a clean checkout
 <make_signoff_clean.rst>`_). The newest release comes first.
 
+Release 1.9
+-----------
+
+Release 1.9 mends four defects of the RTL and lays out all three levels again from it in the same
+outline, pins and macro placement (`Resets at the input port, a cut block's end and the revision's
+end state <input_reset.rst>`_):
+
+- The input port closes at the second ``parser_clk`` edge after a core reset, and the beats that
+  it accepts from the fall on are kept and decoded after the release.
+- The FIFO's write side decides every write from flops that change only at ``parser_clk`` edges,
+  so a write at a reset's assertion is whole or absent (``make check-write-side``).
+- A cut block's last beats come out in the documented order.
+- The revision flags the end state of a lane that lacked the word for its last symbol.
+
+The bench has runs for each (``cut_order``, ``core_reset_stream``, the revision's ``last_word``
+case, a parser that sees ``s_axis_tready`` through its output budget). Documents state the port's
+behaviour, the speed grade's release edges, the throughput condition and the scan ports' timing.
+The crosstalk check and the utilization stay open at every level.
+
 Release 1.8
 -----------
 

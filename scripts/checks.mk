@@ -16,7 +16,7 @@ checks_goal := $(.DEFAULT_GOAL)
 
 .PHONY: scan-shift clock-report four-state sram-clock check-spares check-spares-bad endpoint-classes \
     check-current-density check-current-density-bad check-current-density-cases device-tables \
-    check-crosstalk check-crosstalk-bad check-crosstalk-cases check-write-side check-write-side-bad
+    check-crosstalk check-crosstalk-bad check-crosstalk-cases check-write-side check-write-side-bad bench
 
 scan-shift: $(CHECK_NETLIST) $(SRAM_LEF) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $< $(CHECK_LEFS) --simulator $(SCAN_SIMULATOR) --build $(CHECK_BUILD)/scan
@@ -32,6 +32,11 @@ four-state:
 # bound into every lane, which sign-off's bench cannot hold since it names nets inside the design.
 # The same bench must fail on a copy of the RTL whose lane 2 holds the P4 gate's enable at 1.
 PROBE_BENCH := tb/mianus_rans_tb.sv tb/phase_clock_check.sv
+# The project's whole bench: every run, the five-lane build and the 10.0 ns runs among them, of
+# which sign-off's bench takes at most twelve.
+bench:
+	BENCH_BUILD=$(CHECK_BUILD)/bench RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" tb/run_bench.sh
+
 bench-probes:
 	BENCH_FILES="$(PROBE_BENCH)" BENCH_BUILD=$(CHECK_BUILD)/bench_probes tb/run_bench.sh
 

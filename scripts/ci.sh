@@ -23,6 +23,7 @@ mkdir -p build/ci
 # FUNCTION
 step model python3 -m pytest -q -p no:cacheprovider model/
 step function signoff run signoff/mianus_rans.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+step bench make bench
 step bench-probes make bench-probes
 step bench-probes-bad make bench-probes-bad
 step write-side make check-write-side
@@ -49,6 +50,7 @@ step early signoff run signoff/mianus_rans.toml --early build/flow/8_detail_plac
 step crc-source make crc-source
 step crc-function signoff run signoff/mianus_rans_crc.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/signoff/ci-crc-function
+step crc-bench make crc-bench
 step crc-sram-clock make crc-sram-clock
 step crc-place make crc-place
 step crc-placed make crc-check-placed
