@@ -471,6 +471,17 @@ load, and a lane becomes active only at a block start, before a P3 that loads it
 checker catches it in the project's bench, and in sign-off's draw it stays a survivor for the
 reason above.
 
+Release 1.9's RTL changes the draw. On the base's layout of ``622817f`` the mutant check caught
+29 of 30 and 18 of 20. The control survivors are the two clock-gate enables above (98, lane 0's
+``u_table_gate``; 103, lane 2's ``u_symbol_gate``). The other survivor, 21, inverts bit 1 of
+``held_count + hold_push`` in the input FIFO's count of held beats. By our reading it gives the
+same held writes as the RTL: one held beat takes the count to 3 and its write back to 0, two held
+beats take it to 2 and their two writes to 3 and then 0, and each write takes ``held[0]`` with the
+queue shifting as in the RTL. The count also enters the fullness count, which is then 2 too high
+while beats are held, but beats are held only between a core reset and the clear after it, with
+the FIFO empty. No run shows it at the ports. This is reasoning, not a proof, and the mutant is
+listed as a survivor.
+
 SRAM clock gates
 ----------------
 
