@@ -300,8 +300,8 @@ the parser domain is in reset or the stop handshake is not complete, and ``m_axi
 while the core is in reset. The logic behind the input port is the FIFO's write side, which a core
 reset does not reset. It closes the port at the second ``parser_clk`` edge after ``core_rst_n``
 falls and keeps every beat that it accepts from the fall on. A fall within the setup window of a
-``parser_clk`` edge counts from the next edge. Each reset must be held low for at least three cycles of its own
-clock, with the clock running.
+``parser_clk`` edge counts from the next edge. Each reset must be held low for at least three
+cycles of its own clock, with the clock running.
 
 .. list-table::
    :header-rows: 1
