@@ -53,8 +53,10 @@ requirements allow: every beat that the port accepts is kept and decoded.
   side's copy of the core reset, and the port closes at the second edge after the fall. The one
   or two beats accepted from the fall on are held in two registers and written first after the
   clear, with their marks from the packet flag. With the same parser model both beats after the
-  fall were read after the release with the right marks, at falls from 0.2 to 12 ns ahead of the
-  edge.
+  fall were read after the release with the right marks, at falls 0.2, 2, 5, 8 and 12 ns ahead of
+  the edge. The bench's ``core_reset_stream`` now makes that check at 24 falls a run, and it
+  fails on a FIFO with the port cleared at once (``output beat 0 since core reset 16: expected
+  ... status 4 ..., got ... status 3``).
 - Every write into the FIFO is decided one edge after the port accepted it, from five single
   sampling flops (``beat_taken``, ``clearing``, ``running``, ``reset_seen``, ``core_stop``) and a
   word register loaded on ``s_axis_tvalid``. The fullness count includes the beat in flight and
