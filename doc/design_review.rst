@@ -951,10 +951,10 @@ mend.
      - high
      - The port is one flop again, sampled alike by both sides, and the beats accepted after the
        fall are kept (F1).
-     - a simulation with such a parser, before and after (``runs/input_reset.rst``)
+     - the bench's ``core_reset_stream``, whose parser sees the port through the budget
    * - F6
      - The first mend bypassed the write side's copy of the core reset in test mode, so a core
        release alone with ``test_mode`` high raised ``s_axis_tready`` at edge 8 or 9, not 10 or 11.
      - low
      - The copy is not bypassed, since its reset pins come from ``core_rst_n`` in test mode anyway.
-     - a simulation at four phases (``runs/input_reset.rst``)
+     - the bench's ``both_resets``, with test-mode core releases at four phases
