@@ -6,9 +6,48 @@ Sign-off times every net with its coupling grounded, so the block has a crosstal
 takes the delay changes of the worst paths' nets and every glitch from waveforms on each victim's
 linear RC network with every neighbour, solved by the project's own engine
 (``scripts/coupled_network.py``), with release 1.7's switch factors kept as a screen
-(specification, section Signal integrity). The layouts are release 1.5's. The figures below come
-from the check at release 1.8 on those layouts, run with the extraction and first windows of the
+(specification, section Signal integrity). The tables after the first section come from the
+check at release 1.8 on release 1.5's layouts, run with the extraction and first windows of the
 run before it (``--reuse``) on this machine.
+
+Release 1.9 layouts
+-------------------
+
+The check of release 1.8, unchanged, ran on the layouts of ``622817f`` after ``make
+device-tables`` had written the device tables again from their netlists (the first run stopped
+on ``no holding resistance for sky130_fd_sc_hd__o31a_4/X at ss``, a cell that the new netlists
+use). Each run took 50 to 54 minutes, three at a time beside the sign-off runs; the speed grade's
+first run hung after one of its solver processes was killed for memory, and it ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, ss, func / shift
+     - hold, ss / ff, func
+     - state-changing glitch (nets over)
+     - data glitch (nets over)
+   * - base
+     - -7.583 / -12.901 ns, one arc (``rebuffer11033/X`` to ``_27007_/A2``) a whole cycle; the
+       next path -3.247 ns
+     - -13.122 / -0.975 ns
+     - 99.9% (0)
+     - 121.7% (86)
+   * - revision
+     - -18.972 / +2.024 ns, eleven arcs a whole cycle, nine into SRAM input buffers
+     - -13.622 / -1.177 ns
+     - 107.4% (3)
+     - 139.5% (70)
+   * - speed grade
+     - FAST_SETUP
+     - FAST_HOLD
+     - FAST_STATE
+     - FAST_DATA
+
+A receiver that its neighbours can hold across its threshold takes a whole cycle by the check's
+rule. On release 1.5's layouts the base had no such arc and the revision one; the new layouts have
+one and eleven. The base's paths without one read -3.247 ns, against -2.629 ns before. No layout
+fix was tried in this release.
 
 Release 1.8 result
 ------------------

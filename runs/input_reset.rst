@@ -130,3 +130,21 @@ The write side's new registers (the word register, two held beats, five sampling
 packer's held block end add about 450 cells at synthesis. The grade's setup slack grew by
 0.295 ns on a layout that the same flow made from the new netlist, which says more about the
 spread between layouts of one flow than about the change.
+
+Whole sign-off runs with the release's bench, with ``--record``, on the same layouts: SIGNOFF
+PASS at every level (base 29 passed; revision 30; speed grade 30; the rest not applicable). The
+revision's first such run was killed when the machine ran out of memory with the crosstalk checks
+beside it, and it ran again alone. Coverage and mutants:
+
+.. code-block:: text
+
+   SIGNOFF PASS mianus_rans: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS mianus_rans_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+   coverage lines 98.5%, 98.9%, 98.5%; branches 98.7%, 99.1%, 98.7%
+   mutants all 29 of 30 at each level (survivor: held_count_next bit 1 inverted); control 18 of 20
+   (the two clock-gate enables of lane 0's u_table_gate and lane 2's u_symbol_gate)
+
+Not run for this release: ``make signoff`` from a clean checkout, the crosstalk check's failing
+cases beyond those in CI, and the metal-only dry runs to their end (run record of the dry runs).
+
