@@ -16,8 +16,9 @@ Release 1.9 layouts
 The check of release 1.8, unchanged, ran on the layouts of ``622817f`` after ``make
 device-tables`` had written the device tables again from their netlists (the first run stopped
 on ``no holding resistance for sky130_fd_sc_hd__o31a_4/X at ss``, a cell that the new netlists
-use). Each run took 50 to 54 minutes, three at a time beside the sign-off runs; the speed grade's
-first run hung after one of its solver processes was killed for memory, and it ran again.
+use). The base's and the revision's runs took 50 to 54 minutes, three at a time beside the
+sign-off runs. The speed grade's first run hung after one of its solver processes was killed for
+memory, and it ran again in 31 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +40,10 @@ first run hung after one of its solver processes was killed for memory, and it r
      - 107.4% (3)
      - 139.5% (70)
    * - speed grade
-     - FAST_SETUP
-     - FAST_HOLD
-     - FAST_STATE
-     - FAST_DATA
+     - -5.013 / +0.736 ns, no arc a whole cycle
+     - -2.654 / -1.238 ns
+     - 100.0% (0)
+     - 136.5% (85)
 
 A receiver that its neighbours can hold across its threshold takes a whole cycle by the check's
 rule. On release 1.5's layouts the base had no such arc and the revision one; the new layouts have
