@@ -145,6 +145,8 @@ beside it, and it ran again alone. Coverage and mutants:
    mutants all 29 of 30 at each level (survivor: held_count_next bit 1 inverted); control 18 of 20
    (the two clock-gate enables of lane 0's u_table_gate and lane 2's u_symbol_gate)
 
-Not run for this release: ``make signoff`` from a clean checkout, the crosstalk check's failing
-cases beyond those in CI, and the metal-only dry runs to their end (run record of the dry runs).
+Seven of the eight metal-only dry runs pass their 16 checks on the new layouts; the revision's
+register change stops at the stage's self-check (run record of the dry runs). Not run for this
+release: ``make signoff`` from a clean checkout, the crosstalk check's failing cases beyond those
+in CI, and current density and crosstalk on the dry runs.
 

@@ -6,36 +6,37 @@ Release 1.9
 
 Two of the seven changes (``packer_busy``, ``fifo_write_register``) were written again on the
 mended RTL with the same function, the others apply as they were. ``make metal-eco-runs`` ran
-on the layouts of ``622817f`` and was stopped during its checks, after the machine ran out of
-memory with the whole sign-off runs and the crosstalk checks beside it (one sign-off run was
-killed and run again).
+on the layouts of ``622817f``. It was stopped during its checks, after the machine ran out of
+memory with the whole sign-off runs and the crosstalk checks beside it, and the checks that had
+not given a verdict were then run again alone with the same command lines, eight at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - dry run
-     - result
+     - checks passed of 16, setup at ss
    * - lane round, base
-     - 16 of 16 checks pass, setup +1.270 ns at ss
+     - 16, +1.270 ns
    * - register, base
-     - 16 of 16, setup +0.437 ns
+     - 16, +0.437 ns
    * - packer, base
-     - 16 of 16, setup +1.270 ns
+     - 16, +1.270 ns
    * - set register, base
-     - 15 of 16 pass, drc stopped before its verdict
+     - 16, +0.791 ns
    * - gated-clock register, base
-     - stopped during its checks
+     - 16, +1.270 ns
+   * - packer after lane round, base
+     - 16, +0.475 ns
+   * - lane round, speed grade
+     - 16, +0.383 ns
    * - register, revision
-     - the stage stopped at the patch's self-check: ``5 endpoints of the edited netlist differ
+     - 0: the stage stopped at the patch's self-check, ``5 endpoints of the edited netlist differ
        from the new netlist: u_packet_decoder.shadow_alphabet_last[1] D, ...``, after a
-       substitution that gave the loads of ``_01603_`` the new net ``_02564_``. The stage
-       refused to route a wrong change, as it must; the fault in the mapping is not found.
-   * - lane round, speed grade; packer after lane round, base
-     - the change was made on the spares and routed, the checks did not run
-   * - the two stop cases
-     - not run in this stage (CI runs them on the base: ``eco-stop``, ``eco-stop-clock``)
+       substitution that gave the loads of ``_01603_`` the new net ``_02564_``. The stage refused
+       to route a wrong change, as it must; the fault in the mapping is not found.
 
-Current density and crosstalk did not run on these dry runs.
+Current density, crosstalk and the two stop cases did not run on these dry runs in this release
+(CI runs the stop cases on the base: ``eco-stop``, ``eco-stop-clock``).
 
 Release 1.8
 -----------
