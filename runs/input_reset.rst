@@ -72,7 +72,8 @@ Layouts
 -------
 
 Each level ran the whole flow from synthesis on the new RTL (eight threads, three levels side by
-side). The first layout of ``0a6e4aa`` failed sign-off three ways, all mended before the layouts
+side). A metal-only change was not an option: the write side's new flops are on ``parser_clk``,
+and no spare lies in the FIFO's write domain (the stage's stop case ``fifo_write_register``). The first layout of ``0a6e4aa`` failed sign-off three ways, all mended before the layouts
 below:
 
 .. code-block:: text

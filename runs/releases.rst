@@ -8,9 +8,9 @@ checkout of every one of them up to release 1.6 (`make signoff from a clean chec
 Release 1.9
 -----------
 
-Release 1.9 mends four defects of the RTL and lays out all three levels again from it in the same
-outline, pins and macro placement (`Resets at the input port, a cut block's end and the revision's
-end state <input_reset.rst>`_):
+Commit ``b8e3a65`` mends four defects of the RTL and lays out all three levels again from it in
+the same outline, pins and macro placement (`Resets at the input port, a cut block's end and the
+revision's end state <input_reset.rst>`_):
 
 - The input port closes at the second ``parser_clk`` edge after a core reset, and the beats that
   it accepts from the fall on are kept and decoded after the release.
@@ -22,7 +22,10 @@ end state <input_reset.rst>`_):
 The bench has runs for each (``cut_order``, ``core_reset_stream``, the revision's ``last_word``
 case, a parser that sees ``s_axis_tready`` through its output budget). Documents state the port's
 behaviour, the speed grade's release edges, the throughput condition and the scan ports' timing.
-The crosstalk check and the utilization stay open at every level.
+The crosstalk check and the utilization stay open at every level. The whole sign-off runs on
+the layouts of ``622817f`` gave SIGNOFF PASS at all three levels. CI passed 41 of 41 on a fresh
+clone of ``b8e3a65`` with an empty ``HOME`` in 26 minutes 2 seconds, and on ``803a71a`` in 26 minutes
+56 seconds beside other runs. No ``make signoff`` from a clean checkout ran.
 
 Release 1.8
 -----------
