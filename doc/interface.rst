@@ -296,10 +296,11 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low while
-the parser domain is in reset or the stop handshake is not complete, and ``m_axis_tvalid`` is low
-while the core is in reset. The logic behind the input port is the FIFO's write side, which a core
-reset does not reset. It closes the port at the second ``parser_clk`` edge after ``core_rst_n``
-falls and keeps every beat that it accepts from the fall on. A fall within the setup window of a
+the parser domain is in reset and until the stop handshake that follows a reset is complete, after
+a core reset from the second ``parser_clk`` edge on (below), and ``m_axis_tvalid`` is low while the
+core is in reset. The logic behind the input port is the FIFO's write side, which a core reset
+does not reset. It closes the port at the second ``parser_clk`` edge after ``core_rst_n`` falls
+and keeps every beat that it accepts from the fall on. A fall within the setup window of a
 ``parser_clk`` edge counts from the next edge. Each reset must be held low for at least three
 cycles of its own clock, with the clock running.
 
@@ -312,8 +313,9 @@ cycles of its own clock, with the clock running.
      - ``m_axis_tvalid`` falls at once and beats not yet sent are lost; ``s_axis_tready`` falls
        at the second ``parser_clk`` edge, the one or two beats accepted from the fall on are kept
        and read after release, and beats accepted before the fall that the core has not read are
-       dropped; after release the rest of the packet that was in progress at the input is
-       discarded, and decoding starts at the next packet with a configuration packet needed first
+       dropped, except that beats still held from an earlier core reset may be kept; after
+       release the rest of the packet that was in progress at the input is discarded, and
+       decoding starts at the next packet with a configuration packet needed first
    * - ``parser_rst_n`` alone
      - ``s_axis_tready`` falls at once; a block in progress ends as an underrun does, with status
        beat 5; beats already queued for output are sent; the configuration survives, and a

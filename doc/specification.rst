@@ -337,9 +337,10 @@ closes it at the second parser_clk edge after its fall, since one flop (``core_s
 the write side's copy of the reset and the ready flop follows it. Beats accepted before the fall
 that the core has not read are dropped with the FIFO's contents. The one or two beats accepted
 from the fall on are held in two registers and written first after the clear, so the core reads
-them after its release. The write side's packet flag (whether the next beat starts a packet)
-follows every beat written, held ones included, and only the parser reset sets it, so the tail of
-a packet that a core reset cut is never marked. After any stop, the packet decoder discards
+them after its release. A further core reset before then keeps those still held. The write
+side's packet flag (whether the next beat starts a packet) follows every beat written, held ones
+included, and only the parser reset sets it, so the tail of a packet that a core reset cut is
+never marked. After any stop, the packet decoder discards
 entries up to the next marked one.
 
 A reset can land just ahead of a parser_clk edge, where flops that sample what it changes may
