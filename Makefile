@@ -66,11 +66,12 @@ signoff-files: $(SYNTH_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 # CONTENT SUMS
 # A sum file holds the hashes of a step's inputs and is rewritten only when they change, so a
-# step reruns when the content of its inputs changes, not their dates.
+# step reruns when the content of its inputs changes, not their dates. Each writer takes its own
+# scratch file, since CI runs several makes that check the same sums at once.
 define write_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS) threads $(THREADS) lanes $(LANES) period $(CORE_PERIOD)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS) threads $(THREADS) lanes $(LANES) period $(CORE_PERIOD)"; } > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # RUN-TIME VIEWS
