@@ -34,6 +34,7 @@ MERGED_INPUTS = 6               # most inputs of a merged patch function
 REMAPS = 3                      # mappings tried again after a shortage of spares
 REBUILDS = 8                    # weak drivers whose value the patch may build again
 MOVED_LOAD = 0.25               # gates that a load moved onto the patch is taken to cost, for its new wire
+FAILING_PATTERNS = 8            # patterns taken from each failing endpoint of a self-check
 OUTPUTS = ("patch.tcl", "touched_nets.txt", "mapping.tsv", "summary.txt")
 
 # ELECTRICAL
@@ -48,6 +49,13 @@ SPARE_INPUT = 0.0045            # pF, a cluster gate's input, for a patch gate n
 
 class Stop(Exception):
     pass
+
+
+class Mismatch(Stop):
+    def __init__(self, message, words, positions):
+        super().__init__(message)
+        self.words = words
+        self.positions = positions
 
 
 class Weak(Stop):
@@ -479,6 +487,26 @@ def words_for(seed, patterns):
         mixes = [a, a & b, a | b, a & b & c, a | b | c, a & b & c & d, a | b | c | d, a ^ b]
         return sum(mix & mask for mix, mask in zip(mixes, masks))
     return words
+
+
+# Patterns on which a self-check failed go on above the search's own, so that the next search
+# sees the case that its random words missed.
+def with_failing(words, patterns, failing):
+    sources = collections.defaultdict(list)
+    for index, (other, position) in enumerate(failing):
+        sources[other].append((index, position))
+    known = {}
+
+    def combined(key):
+        if key not in known:
+            added = 0
+            for other, places in sources.items():
+                value = other(key)
+                for index, position in places:
+                    added |= ((value >> position) & 1) << index
+            known[key] = words(key) | (added << patterns)
+        return known[key]
+    return combined
 
 
 def simulate(netlist, cells, words, mask, aliases=None):
@@ -965,6 +993,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=65536)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-substitution", action="store_true", help="the plain backward walk only")
+    parser.add_argument("--check-rounds", type=int, default=3,
+                        help="failed self-checks whose failing patterns may join the search again")
     args = parser.parse_args()
     args.spef = args.spef or os.path.join(args.release, "reports", "slow.spef")
 
@@ -973,14 +1003,23 @@ def main():
     for name in OUTPUTS:
         if os.path.exists(os.path.join(args.out, name)):
             os.remove(os.path.join(args.out, name))
+    failing = []
     try:
-        run(args)
+        for check in range(args.check_rounds + 1):
+            try:
+                run(args, failing, args.seed + 1 + check)
+                break
+            except Mismatch as mismatch:
+                if check == args.check_rounds:
+                    raise
+                failing += [(mismatch.words, position) for position in mismatch.positions]
+                print(f"{mismatch}; the search runs again with {len(mismatch.positions)} of the failing patterns")
     except Stop as stop:
         print(f"eco_patch: stopped: {stop}", file=sys.stderr)
         sys.exit(1)
 
 
-def run(args):
+def run(args, failing, check_seed):
     started = time.time()
     log = []
 
@@ -1007,12 +1046,13 @@ def run(args):
             raise Stop(f"{label} netlist has cells without Liberty: {', '.join(sorted(unknown))}")
 
     # SIGNATURES
-    mask = (1 << args.patterns) - 1
-    words = words_for(args.seed, args.patterns)
+    patterns = args.patterns + len(failing)
+    mask = (1 << patterns) - 1
+    words = with_failing(words_for(args.seed, args.patterns), args.patterns, failing)
     routed_values = simulate(routed, cells, words, mask)
     new_values = simulate(new, cells, words, mask)
     note(f"netlists: routed {len(routed.instances)} cells, new {len(new.instances)} cells, "
-         f"{args.patterns} patterns, {time.time() - started:.1f} s")
+         f"{patterns} patterns ({len(failing)} from failed self-checks), {time.time() - started:.1f} s")
 
     # SPARE FLOPS OF A FIRST CHANGE
     # On a layout that already holds a change, a used spare flop stands for a register of the new
@@ -1589,19 +1629,31 @@ def run(args):
                  f"{len(walker.cone)} gates in the new netlist")
 
     # SELF-CHECK
-    # The edited routed netlist is simulated again beside the new one, on patterns of another
-    # seed, and every endpoint of the new netlist must agree.
+    # The edited routed netlist is simulated again beside the new one, on patterns of a seed that
+    # no search has used, and every endpoint of the new netlist must agree.
     flops = dict(aliases)
     flops.update({chosen[i].name: register_id(patch.gates[i][2]) for i in chosen if patch.gates[i][0] in FLOPS})
-    check_words = words_for(args.seed + 1, args.patterns)
-    patched_values = simulate(patched, cells, check_words, mask, flops)
-    check_values = simulate(new, cells, check_words, mask)
+    check_mask = (1 << args.patterns) - 1
+    check_words = words_for(check_seed, args.patterns)
+    patched_values = simulate(patched, cells, check_words, check_mask, flops)
+    check_values = simulate(new, cells, check_words, check_mask)
     patched_ends = endpoints(patched, cells, flops)
-    failures = [f"{key[0]} {key[1]}" for key, net in sorted(new_ends.items())
-                if key not in patched_ends or check_values[net] != patched_values[patched_ends[key]]]
+    failures, positions = [], set()
+    for key, net in sorted(new_ends.items()):
+        if key not in patched_ends:
+            raise Stop(f"self-check: endpoint {key[0]} {key[1]} is missing from the edited netlist")
+        differing = check_values[net] ^ patched_values[patched_ends[key]]
+        if differing:
+            failures.append(f"{key[0]} {key[1]}")
+            for _ in range(FAILING_PATTERNS):
+                if not differing:
+                    break
+                lowest = differing & -differing
+                positions.add(lowest.bit_length() - 1)
+                differing ^= lowest
     if failures:
-        raise Stop(f"self-check: {len(failures)} endpoints of the edited netlist differ from the new netlist: "
-                   + ", ".join(failures[:8]))
+        raise Mismatch(f"self-check: {len(failures)} endpoints of the edited netlist differ from the new netlist: "
+                       + ", ".join(failures[:8]), check_words, sorted(positions))
     note(f"self-check: the edited netlist agrees with the new one at all {len(new_ends)} endpoints "
          f"on {args.patterns} other patterns")
 
