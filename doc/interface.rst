@@ -277,7 +277,9 @@ Where requests meet
        reads only the beats of the block in progress, after its header
    * - input FIFO
      - full
-     - ``s_axis_tready`` is low; no beat is lost
+     - the FIFO holds 16 beats; while the core reads none of them, the port accepts 16 beats and
+       ``s_axis_tready`` falls at the ``parser_clk`` edge that accepts the 16th and stays low
+       until the core has read one; no beat is lost
    * - input FIFO
      - empty
      - the refill unit waits; a round that the window can't serve does not start

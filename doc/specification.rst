@@ -1485,8 +1485,12 @@ for the other levels) carries an RTL change onto the spares of a level's release
   Synthesis restructures the whole netlist for a one-line change, so gates and nets are matched
   by value, not by name or structure. The new netlist's cone of each changed endpoint is walked
   back until it meets a net whose value an existing net already has, and the gates left are the
-  patch. A match by value is no proof, so the stage proves the result against the changed RTL
-  with the equivalence check, and sign-off's equiv and rtl checks judge it again.
+  patch. The edited netlist is simulated again beside the new one on patterns of another seed.
+  Where an endpoint differs, its first eight failing patterns join the search's and the search
+  runs again, at most three times with a fresh seed for each check, because a rare case (a state
+  compare, say) can be missing from every search pattern. A match by value is no proof, so the
+  stage proves the result against the changed RTL with the equivalence check, and sign-off's
+  equiv and rtl checks judge it again.
 - The patch is decomposed onto the spare functions and each gate is mapped onto a free spare of
   its function within 190 um of the pins that it joins. Among the spares in reach, the one that
   adds the least load to the nets that it reads and can still drive its own output wins, so a tap

@@ -261,13 +261,15 @@ The project's own scripts cover the rest. Each was seen to fail once on a bad in
        without the output packer's spares (``every region holds a cluster`` and both reach misses)
        and one without lane 1's tap groups (the tap reach alone)
    * - ``make metal-eco`` (the stage's own checks)
-     - the patch simulated again against the new netlist on other patterns, no cell added,
-       moved or resized by the edit, every untouched net's wiring and every cell unchanged by the
-       splice, the router's rule check clean, no antenna left, and the new netlist proved equal to
-       the changed RTL
-     - a copy of the patch script with one nand2 decomposed as a nor2 (self-check: ``1 endpoints
-       ... differ: g_lane[0].u_lane.x_prime[0] D``); an edit that adds and one that moves a cell;
-       the packer change that needs 32 XOR gates (``no free inverter spare within 190 um``, run in
+     - the patch simulated again against the new netlist on other patterns (failing patterns
+       join the search for at most three more rounds), no cell added, moved or resized by the
+       edit, every untouched net's wiring and every cell unchanged by the splice, the router's
+       rule check clean, no antenna left, and the new netlist proved equal to the changed RTL
+     - a copy of the patch script with one nand2 decomposed as a nor2 (self-check after the three
+       more rounds: ``4 endpoints ... differ: g_lane[0].u_lane.x_prime[0] D, ...``, on the base's
+       lane round change); the revision's register change with ``--check-rounds 0`` (``5
+       endpoints ... differ``, on one pattern of 65,536); an edit that adds and one that moves a
+       cell; the packer change that needs 32 XOR gates (``no free inverter spare within 190 um``, run in
        CI and ``make signoff`` as ``make metal-eco-stop``). The stops on a net over the transition
        limit were seen in development runs (a nor2_1 net at 0.796 ns after the rounds, and a
        spare nor2_1 with 56.9 fF against 13.0 fF before the edit) and are kept as no test case
