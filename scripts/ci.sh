@@ -79,12 +79,6 @@ function_checks() {
   step bench-probes-bad make bench-probes-bad
   step write-side make check-write-side
   step write-side-bad make check-write-side-bad
-  step fast-function signoff run signoff/mianus_rans_fast.toml --only lock,design,bench,coverage,mutants -j 8 \
-      --out build/signoff/ci-fast-function
-  step crc-wait wait_for floorplan
-  step crc-function signoff run signoff/mianus_rans_crc.toml --only lock,design,bench,coverage,mutants -j 8 \
-      --out build/signoff/ci-crc-function
-  step crc-bench make crc-bench
   step current-density-cases make check-current-density-cases
   step crosstalk-cases make check-crosstalk-cases
 }
@@ -102,6 +96,9 @@ crc_flow() {
       --out build/signoff/ci-crc-early
   step crc-base-place wait_for place
   step crc-compare python3 scripts/compare_floorplans.py build/flow/8_detail_place.def build/crc/flow/8_detail_place.def
+  step crc-function signoff run signoff/mianus_rans_crc.toml --only lock,design,bench,coverage,mutants -j 8 \
+      --out build/signoff/ci-crc-function
+  step crc-bench make crc-bench
 }
 
 # SPEED GRADE
@@ -117,6 +114,8 @@ fast_flow() {
       --out build/signoff/ci-fast-early
   step fast-base-place wait_for place
   step fast-compare python3 scripts/compare_floorplans.py build/flow/8_detail_place.def build/fast/flow/8_detail_place.def
+  step fast-function signoff run signoff/mianus_rans_fast.toml --only lock,design,bench,coverage,mutants -j 8 \
+      --out build/signoff/ci-fast-function
 }
 
 # The four groups run side by side, each step's result in its group's list.
@@ -126,7 +125,7 @@ for group in $groups; do
 done
 wait
 
-expected=47
+expected=46
 for group in $groups; do
   echo "# $group"
   cat build/ci/$group.out
