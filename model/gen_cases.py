@@ -423,6 +423,20 @@ def clean(lanes=4, seed=6001, revision=False):
     return case
 
 
+def fifo_full(revision=False):
+    """A block of one symbol, whose packet is only its header and initial states, then a
+    configuration and a block of quality bins long enough to fill the input FIFO behind it."""
+    case = Case("fifo_full", 4, revision)
+    rng = random.Random(7001)
+    case.configure(1, 10, [256] * 4, symbol_map(b"N"))
+    case.block([[0] * 256] * 4)
+
+    segments = [markov(rng, quality_rows(16, 1.5, 4.0), n) for n in lane_lengths(40, 4, rng)]
+    case.configure(16, 6, segments, phred_map(QUALITY_BINS_16))
+    case.block(segments)
+    return case
+
+
 def reconfigure(revision=False):
     """The clean block with no configuration ahead of it, then the whole clean case."""
     case = clean(revision=revision)
@@ -666,6 +680,7 @@ def all_cases(revision=False):
         cut_order(5, revision),
         cut_reset(revision=revision),
         cut_reset(5, revision),
+        fifo_full(revision),
     ]
     if revision:
         cases += [
@@ -727,6 +742,13 @@ lanes (``cut_order.lanes5``) they are 23, 7, 17, 24 and 7 symbols long, and the 
 round 7. The ``cut_reset`` case is one whole block whose even lanes end in round 13 while the odd
 lanes go on. When the input stops at one of its beats, the rounds stop right in front of round 13,
 and the ``cut_order`` run cuts the block there with a parser reset.
+
+The ``fifo_full`` case fills the input FIFO behind a running block. Its first block has an
+alphabet of one symbol, so its packet holds only the header and the initial states and is read to
+tlast at once, while each lane still has 256 symbols to decode. With ``m_axis_tready`` held low,
+that block cannot end, so the core reads none of the 31 beats that follow (35 in the revision), a
+configuration packet and a block of quality bins. The ``backpressure`` run offers them at full
+rate and expects exactly 16 to go in.
 
 .. list-table::
    :header-rows: 1
