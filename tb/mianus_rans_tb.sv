@@ -1030,6 +1030,109 @@ module mianus_rans_tb;
     ready_low_percent = 0;
     $display("backpressure: %0d cycles with a beat held, the longest %0d; input paused %0d times", stalled_cycles, longest_stall, pauses);
     settle();
+    fill_input_fifo();
+  endtask
+
+  // INPUT FIFO FULL
+  localparam int FIFO_BEATS = 16;
+  localparam int FULL_EDGES = 200;               // parser_clk edges watched once the FIFO is full
+  localparam int BLOCK_READ_CYCLES = 1500;       // core cycles, a block start with its whole packet read
+
+  // The first block of the fifo_full case runs with m_axis_tready low, so it cannot end, and the
+  // core reads nothing behind its packet. The packets after it are then offered at every
+  // parser_clk edge. Each edge is judged by the levels settled after it.
+  task automatic fill_input_fifo();
+    int start;
+    int following;
+    int accepted;
+    int offered;
+    int watched;
+    int full_edge;
+    int last_taken;
+    bit offer;
+    bit failed;
+
+    case_name = "fifo_full";
+    load_case(case_name, 0, CLEAN_AT, in_count, out_count);
+    if (finished)
+      return;
+
+    // Beats after the first block packet
+    following = -1;
+    start = 0;
+    for (int i = 0; i < in_count && following < 0; i++)
+      if (in_beats[i][32]) begin
+        if (in_beats[start][31:24] == 8'hB0)
+          following = i + 1;
+        start = i + 1;
+      end
+    if (following < 0 || in_count - following <= FIFO_BEATS) begin
+      report_error($sformatf("the %s case needs more than %0d input beats after its first block packet", case_name, FIFO_BEATS));
+      return;
+    end
+
+    // Block held by the output
+    ready_low_percent = 100;
+    gap_percent = 0;
+    reset_both_and_send(1'b0);
+    drive_end = following;
+    wait (drive_next >= following);
+    repeat (BLOCK_READ_CYCLES)
+      @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1 || expect_index != 0)
+      report_error($sformatf("the first block of %s has no output beat held by m_axis_tready after %0d core cycles", case_name, BLOCK_READ_CYCLES));
+
+    // Packets behind it at full rate
+    drive_end = in_count;
+    offered = 0;
+    watched = 0;
+    full_edge = -1;
+    last_taken = 0;
+    accepted = 0;
+    failed = 1'b0;
+    while (watched < (full_edge < 0 ? FIFO_BEATS : full_edge) + FULL_EDGES) begin
+      offer = s_axis_tvalid === 1'b1;
+      @(posedge parser_clk);
+      #(PORT_OUTPUT_NS + 0.1);
+      offered += offer;
+      if (offered == 0)
+        continue;
+      watched++;
+      if (drive_next - following != accepted)
+        last_taken = watched;
+      accepted = drive_next - following;
+      if (full_edge < 0 && accepted == FIFO_BEATS)
+        full_edge = watched;
+      if (failed)
+        continue;
+      if (accepted < offered && accepted < FIFO_BEATS) begin
+        report_error($sformatf("input beat %0d offered and not taken at parser_clk edge %0d of the fill, with %0d beats in the input FIFO and room for %0d",
+                               accepted + 1, watched, accepted, FIFO_BEATS));
+        failed = 1'b1;
+      end else if (accepted < FIFO_BEATS && s_axis_tready !== 1'b1) begin
+        report_error($sformatf("s_axis_tready low after parser_clk edge %0d of the fill, with %0d beats in the input FIFO and room for %0d",
+                               watched, accepted, FIFO_BEATS));
+        failed = 1'b1;
+      end else if (accepted > FIFO_BEATS) begin
+        report_error($sformatf("input beat %0d taken at parser_clk edge %0d of the fill, with the core reading none and room for %0d",
+                               accepted, watched, FIFO_BEATS));
+        failed = 1'b1;
+      end else if (accepted == FIFO_BEATS && s_axis_tready !== 1'b0) begin
+        report_error($sformatf("s_axis_tready high after parser_clk edge %0d of the fill, with the input FIFO full since edge %0d and the core reading none",
+                               watched, full_edge));
+        failed = 1'b1;
+      end
+    end
+    if (accepted != FIFO_BEATS)
+      report_error($sformatf("%0d input beats went in over %0d parser_clk edges while the core read none, %0d expected",
+                             accepted, watched, FIFO_BEATS));
+    $display("%0.3f ns: %0d input beats taken in %0d parser_clk edges of the fill, the last at edge %0d, with m_axis_tready low",
+             $realtime, accepted, watched, last_taken);
+
+    // Both blocks in full once the output is released
+    ready_low_percent = 0;
+    wait_for_output();
+    settle();
   endtask
 
   task automatic run_core_reset();
