@@ -59,7 +59,10 @@ Runs
    * - ``test=backpressure``
      - the intervals case with long and random ``m_axis_tready`` low, input starvation, random
        ``s_axis_tvalid`` and spells of one beat every 1 to 40 cycles, so the window drains to odd
-       fill levels
+       fill levels; then the fifo_full case, whose one-symbol block is held by ``m_axis_tready``
+       while the next packets are offered at every edge: exactly 16 beats go in, ``s_axis_tready``
+       falls at the edge of the 16th and stays low for 200 edges, and both blocks decode in full
+       once the output is released
    * - ``test=core_reset``
      - ``core_rst_n`` alone in mid-traffic and with the input idle, at the minimum length. The
        clean stream is offered as soon as the cut packet has ended, so its first beat is kept
@@ -473,16 +476,14 @@ load, and a lane becomes active only at a block start, before a P3 that loads it
 checker catches it in the project's bench, and in sign-off's draw it stays a survivor for the
 reason above.
 
-Release 1.9's RTL changes the draw. On the base's layout of ``622817f`` the mutant check caught
-29 of 30 and 18 of 20. The control survivors are the two clock-gate enables above (98, lane 0's
-``u_table_gate``; 103, lane 2's ``u_symbol_gate``). The other survivor, 21, inverts bit 1 of
-``held_count + hold_push`` in the input FIFO's count of held beats. By our reading it gives the
-same held writes as the RTL: one held beat takes the count to 3 and its write back to 0, two held
-beats take it to 2 and their two writes to 3 and then 0, and each write takes ``held[0]`` with the
-queue shifting as in the RTL. The count also enters the fullness count, which is then 2 too high
-while beats are held, but beats are held only between a core reset and the clear after it, with
-the FIFO empty. No run shows it at the ports. This is reasoning, not a proof, and the mutant is
-listed as a survivor.
+Release 1.9's RTL changes the draw. The control survivors are the two clock-gate enables above
+(98, lane 0's ``u_table_gate``; 103, lane 2's ``u_symbol_gate``). Mutant 21 inverts bit 1 of
+``held_count + hold_push`` in the input FIFO's count of held beats. The held writes stay as in
+the RTL, but the count also enters the write side's fullness count, which is then two too high
+whenever no beat is held, so the FIFO takes only 14 beats. The backpressure run's last phase
+fills the FIFO behind a block that ``m_axis_tready`` holds and expects exactly 16 beats
+(interface, Where requests meet). With it the base's draw caught 30 of 30 and 18 of 20, mutant
+21 by ``test=backpressure``.
 
 SRAM clock gates
 ----------------
