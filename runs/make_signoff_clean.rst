@@ -1,6 +1,56 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.10
+------------
+
+A fresh clone of commit ``182aaa1``, with its own empty ``build/``, ran ``make signoff`` with a
+plain environment on this machine, beside the dry runs in the working build and a CI run. The
+three levels to GDS and their hand-off views took about 23 minutes. The three final DEFs are byte for byte those of ``622817f`` in the working build (sha256
+``c383b9e9a428``, ``111ee0eb9813`` and ``a3ea8458792c`` for the base, the revision and the speed
+grade), and every sign-off figure equals release 1.9's. The whole sign-off runs and the checks
+after each took 3 hours 49 minutes, more than half of it in the crosstalk checks (2,605 s, 2,119 s
+and 2,227 s) and their failing cases (1,748 s for the coupled one). ``lock`` printed N/A,
+because the clone had no locked folder beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS mianus_rans: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   13 passed, 0 failed                      (bench, whole project bench of the base)
+   16 passed, 0 failed                      (crc-bench)
+   bench: the probe fails as it must on lane 2's P4 gate held open
+   write side: fails as it must on the torn case
+   CURRENT DENSITY PASS: worst 69.9% (met2, net clknet_1_0_0_core_clk)
+   current density: fails as it must on the case sram_cuts
+   current density: fails as it must on the case clock_trunk
+   CROSSTALK OPEN: setup -12.901 ns, hold -13.122 ns with coupling; worst glitch 99.9% of the tolerated height on a state-changing net, 121.7% on data (2605 s)
+   crosstalk: fails as it must on the coupled case
+   crosstalk: fails as it must on the case over
+   crosstalk: fails as it must on the case uncoupled
+   crosstalk: fails as it must on the case apart
+   crosstalk: fails as it must on the case foreign
+   crosstalk: fails as it must on the case faster
+   crosstalk: fails as it must on the case waveform
+   crosstalk: fails as it must on the case floating
+   SIGNOFF PASS mianus_rans_crc: 30 passed; not applicable: lock, rebuilt, levels, faults
+   CURRENT DENSITY PASS: worst 66.0% (via4, net VDD)
+   CROSSTALK OPEN: setup -18.972 ns, hold -13.622 ns with coupling; worst glitch 107.4% of the tolerated height on a state-changing net, 139.5% on data (2119 s)
+   SIGNOFF PASS mianus_rans_fast: 30 passed; not applicable: lock, rebuilt, levels, faults
+   CURRENT DENSITY PASS: worst 81.7% (via4, net VSS)
+   CROSSTALK OPEN: setup -5.013 ns, hold -2.654 ns with coupling; worst glitch 100.0% of the tolerated height on a state-changing net, 136.5% on data (2227 s)
+
+The crosstalk check stood open at each level with release 1.9's figures, as ``signoff/pending``
+lists them. Coverage and mutants came from the new bench: 30 of 30 and 18 of 20 at every level,
+lines 98.5%, 98.9% and 98.5%.
+
+We stopped the run after 4 hours 11 minutes, when it reached its dry runs, since they would have taken about four more
+hours (the crosstalk check takes about half an hour on each of the eight). They ran in the
+working build on the same layouts with the same scripts instead (`Metal-only dry runs
+<metal_eco_dry_runs.rst>`_): seven pass all 16 checks and the revision's register change fails
+slack, which ``signoff/pending`` lists. Current density passed on the dry runs that reached it
+and the crosstalk check ran on DRY_COUNT of them. So this release has no ``make signoff`` that ran
+to its end, and one whole run needs about nine hours on this machine.
+
 Release 1.6
 -----------
 

@@ -1,6 +1,66 @@
 Metal-only dry runs
 ===================
 
+Release 1.10
+------------
+
+The revision's register change stopped at the patch's self-check in release 1.9. The cause was a
+substitution that held on every one of the 65,536 search patterns: the loads of ``_01603_`` and
+``_16637_`` took the new net ``_02564_``, which differs from the right value on one pattern of the
+check's 65,536 (``u_packet_decoder.shadow_alphabet_last[1]`` and four more endpoints). With the
+search's seed 2 the script took another substitution and passed. The script now hands the
+failing patterns of a self-check to the search and runs it again, at most three times, each
+check on a fresh seed. Here one pattern joined the search, which then took the loads of
+``_01602_`` onto ``_03058_`` and passed its check::
+
+    self-check: 5 endpoints of the edited netlist differ from the new netlist: u_packet_decoder.shadow_alphabet_last[1] D, ...; the search runs again with 1 of the failing patterns
+    netlists: routed 31918 cells, new 19752 cells, 65537 patterns (1 from failed self-checks), 7.4 s
+      substitution: the loads of _01602_ (5) take new net _03058_
+    self-check: the edited netlist agrees with the new one at all 5365 endpoints on 65536 other patterns
+
+``--check-rounds 0`` stops as before on the same change, and the copy of the script with a nand2
+decomposed as a nor2 still stops after the three more rounds on the base's lane round change.
+
+``make metal-eco-runs`` of ``5157dee`` then ran in the working build on the layouts of
+``622817f``, which the clean checkout of this release rebuilt byte for byte (`make signoff from a
+clean checkout <make_signoff_clean.rst>`_). The seven other dry runs gave release 1.9's figures
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - checks passed of 16, setup at ss
+   * - lane round, base
+     - 16, +1.270 ns
+   * - register, base
+     - 16, +0.437 ns
+   * - packer, base
+     - 16, +1.270 ns
+   * - set register, base
+     - 16, +0.791 ns
+   * - gated-clock register, base
+     - 16, +1.270 ns
+   * - packer after lane round, base
+     - 16, +0.475 ns
+   * - lane round, speed grade
+     - 16, +0.383 ns
+   * - register, revision
+     - 15, -0.362 ns (27 endpoints), listed in ``signoff/pending``
+
+The revision's register change now runs to its end and misses setup. Its worst path runs from
+the FIFO's read pointer through the header decision into the revision's check registers::
+
+    fail setup/func/ss_100C_1v60: -0.36196 ns (at least 0), u_input_fifo.read_pointer[3]$_DFFE_PP_/Q to u_packet_decoder.checks[0][18]$_DFFE_PP_/D; 27 of 9251 endpoints miss, by 5.388 ns in all
+
+The patch puts four spare gates and three spare buffers on it, spread over the centre, refill and
+lane 3 tap groups (``spare_lane3_tap15_buffer_1`` to ``spare_centre_tap13_nand2_0``), which add
+about 2.7 ns between ``rebuffer5852/Y`` and ``_17824_/A``. The stage's own timing read -0.557 ns
+and tried stronger spares within 40 um, 1000 um and at the nearest, with the same miss. The same
+change on the base passes at +0.437 ns. The check registers (``checks``) are the revision's own,
+so the base has no such path behind the header decision. We did not change the mapping, so the other dry runs stay as they were. A change on
+this path of the revision needs more than the spares' metal, and the item stays open.
+
 Release 1.9
 -----------
 

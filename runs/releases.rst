@@ -2,8 +2,26 @@ Releases
 ========
 
 Each release is a commit that builds on its own, and ``make signoff`` has run from a clean
-checkout of every one of them up to release 1.6 (`make signoff from a clean checkout
+checkout of releases up to 1.6 and of release 1.10 (`make signoff from a clean checkout
 <make_signoff_clean.rst>`_). The newest release comes first.
+
+Release 1.10
+------------
+
+Release 1.10 changes no RTL, constraint or layout script, so its layouts are those of ``622817f``,
+rebuilt byte for byte by ``make signoff`` from a clean checkout (`make signoff from a clean
+checkout <make_signoff_clean.rst>`_). It changes:
+
+- The interface and the specification say that a further core reset keeps the beats still held
+  from an earlier one, and the first sentence of Resets puts the port's closing after a core
+  reset at the second ``parser_clk`` edge.
+- The interface gives the input FIFO's 16 beats as seen at the port, and the backpressure run
+  checks them. This catches mutant 21, which release 1.9 read as changing nothing at the ports
+  (the FIFO took only 14 beats with it).
+- The metal-only patch script hands a failed self-check's patterns to its search, so the
+  revision's register change now runs to its end (`Metal-only dry runs
+  <metal_eco_dry_runs.rst>`_). It misses setup by 0.362 ns, which is listed.
+- CI runs in four groups side by side.
 
 Release 1.9
 -----------

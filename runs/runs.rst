@@ -738,3 +738,23 @@ stage named, in um2.
      - 0
      - 299,881
      - :doc:`input_reset`
+   * - ``make signoff`` from a clean checkout, three levels (byte for byte the layouts of 622817f)
+     - 182aaa1
+     - sign-off at every level, stopped before the dry runs
+     - +1.270, +0.682, +0.383
+     - 0
+     - +0.120, +0.105, +0.117 (ff)
+     - as 622817f
+     - 0
+     - as 622817f
+     - :doc:`make_signoff_clean`
+   * - revision, register change on spares (metal-only dry run)
+     - 5157dee
+     - sign-off (slack failed, 15 of 16 passed)
+     - -0.362
+     - -5.388
+     - +0.105 (ff)
+     - not read
+     - 0
+     - not read
+     - :doc:`metal_eco_dry_runs`
