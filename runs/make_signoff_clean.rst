@@ -47,8 +47,8 @@ We stopped the run after 4 hours 11 minutes, when it reached its dry runs, since
 hours (the crosstalk check takes about half an hour on each of the eight). They ran in the
 working build on the same layouts with the same scripts instead (`Metal-only dry runs
 <metal_eco_dry_runs.rst>`_): seven pass all 16 checks and the revision's register change fails
-slack, which ``signoff/pending`` lists. Current density passed on the dry runs that reached it
-and the crosstalk check ran on DRY_COUNT of them. So this release has no ``make signoff`` that ran
+slack, which ``signoff/pending`` lists. Current density passed on the five dry runs that reached
+it, and the crosstalk check ran on four of them before we stopped that loop too. So this release has no ``make signoff`` that ran
 to its end, and one whole run needs about nine hours on this machine.
 
 Release 1.6

@@ -61,6 +61,45 @@ change on the base passes at +0.437 ns. The check registers (``checks``) are the
 so the base has no such path behind the header decision. We did not change the mapping, so the other dry runs stay as they were. A change on
 this path of the revision needs more than the spares' metal, and the item stays open.
 
+Current density and crosstalk run one dry run after another, about half an hour each for the
+crosstalk check beside other runs. We stopped the loop after the first five dry runs' current
+density and four crosstalk checks, to land in time. The revision's register change, the speed
+grade's lane round and the packer after the lane round got neither check in this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dry run
+     - current density, worst
+     - crosstalk setup / hold, ss, func
+     - state-changing / data glitch
+   * - lane round, base
+     - 69.9%
+     - -12.903 / -13.124 ns
+     - 99.9% / 121.7%
+   * - register, base
+     - 70.8%
+     - -6.262 / -2.536 ns
+     - 100.0% / 121.7%
+   * - packer, base
+     - 70.5%
+     - -12.837 / -3.059 ns
+     - 100.0% / 121.7%
+   * - set register, base
+     - 70.5%
+     - -12.904 / -3.133 ns
+     - 99.9% / 121.7%
+   * - gated-clock register, base
+     - 70.0%
+     - not run
+     - not run
+
+Every crosstalk verdict is OPEN, inside the base's rows of ``signoff/pending``. The base's own
+layout reads -12.901 ns in shift and -7.583 ns in func. The lane round, packer and set register
+runs keep that shift-mode figure (-12.903 ns for the lane round, with -7.587 ns in func). On the
+register change shift passes (+1.632 ns) and func reads -6.262 ns. We did not look into why the
+register change loses the whole-cycle arc.
+
 Release 1.9
 -----------
 
