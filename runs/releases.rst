@@ -21,7 +21,8 @@ checkout <make_signoff_clean.rst>`_). It changes:
 - The metal-only patch script hands a failed self-check's patterns to its search, so the
   revision's register change now runs to its end (`Metal-only dry runs
   <metal_eco_dry_runs.rst>`_). It misses setup by 0.362 ns, which is listed.
-- CI runs in four groups side by side.
+- CI runs in four groups side by side. ``.ci/run`` passed 46 of 46 on a fresh clone of
+  ``d9331e2`` with an empty ``HOME`` in 12 minutes 49 seconds, beside other runs.
 
 Release 1.9
 -----------
