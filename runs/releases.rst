@@ -8,8 +8,9 @@ checkout of releases up to 1.6 and of release 1.10 (`make signoff from a clean c
 Release 1.10
 ------------
 
-Release 1.10 changes no RTL, constraint or layout script, so its layouts are those of ``622817f``,
-rebuilt byte for byte by ``make signoff`` from a clean checkout (`make signoff from a clean
+Commit ``2dcef55`` changes no RTL, constraint or layout script, so its layouts are those of
+``622817f``, rebuilt byte for byte by ``make signoff`` from a clean checkout of ``182aaa1`` with
+SIGNOFF PASS at all three levels, stopped before its dry runs (`make signoff from a clean
 checkout <make_signoff_clean.rst>`_). It changes:
 
 - The interface and the specification say that a further core reset keeps the beats still held
